@@ -1,0 +1,139 @@
+// MBIST sequencer
+module hkc_mbist_seq #(
+  parameter int NUM_BANKS = 8
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 mbist_mode,
+  input  logic                 mbist_start,
+  input  logic                 register_start,
+  output logic                 mbist_done,
+  output logic                 mbist_fail,
+  output logic                 running,
+  output logic [NUM_BANKS-1:0] fail_by_bank,
+
+  input  logic                 top_empty,
+  input  logic [NUM_BANKS-1:0] bank_ready,
+  input  logic [NUM_BANKS-1:0] bank_idle,
+  input  logic [NUM_BANKS-1:0] bank_mbist_done,
+  input  logic [NUM_BANKS-1:0] bank_mbist_fail,
+  output logic                 bank_mbist_start,
+
+  output logic                 banks_ready
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DRAIN,
+    START,
+    TEST,
+    CLEAR
+  } state_t;
+
+  // Eight quiet cycles cover the spine and the registered bank flags, so a request still on its way to a
+  // bank, or a flag that has not yet turned, cannot end the drain early.
+  localparam logic [3:0] SETTLE_CYCLES = 4'd8;
+
+  state_t               state;
+  logic [3:0]           wait_count;
+  logic                 start_synced;
+  logic                 start_previous;
+  logic                 start_request;
+
+  logic [NUM_BANKS-1:0] ready_seen;
+  logic [NUM_BANKS-1:0] idle_seen;
+  logic [NUM_BANKS-1:0] done_seen;
+  logic [NUM_BANKS-1:0] fail_seen;
+  logic                 drained;
+
+  hkc_sync u_start_sync (
+    .clk(clk),
+    .async_in(mbist_start),
+    .sync_out(start_synced)
+  );
+
+  // register the bank flags at the centre
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_previous <= 1'b0;
+      ready_seen <= '0;
+      idle_seen <= '0;
+      done_seen <= '0;
+      fail_seen <= '0;
+    end else begin
+      start_previous <= start_synced;
+      ready_seen <= bank_ready;
+      idle_seen <= bank_idle;
+      done_seen <= bank_mbist_done;
+      fail_seen <= bank_mbist_fail;
+    end
+  end
+
+  assign start_request = (mbist_mode && start_synced && !start_previous) || register_start;
+  assign drained = top_empty && idle_seen == '1;
+  assign banks_ready = ready_seen == '1;
+
+  // step through drain, start, test and clear
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      wait_count <= '0;
+      bank_mbist_start <= 1'b0;
+      mbist_done <= 1'b0;
+      mbist_fail <= 1'b0;
+      fail_by_bank <= '0;
+    end else begin
+      bank_mbist_start <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start_request) begin
+            state <= DRAIN;
+            wait_count <= '0;
+            mbist_done <= 1'b0;
+            mbist_fail <= 1'b0;
+            fail_by_bank <= '0;
+          end
+        end
+        DRAIN: begin
+          if (!drained) begin
+            wait_count <= '0;
+          end else if (wait_count == SETTLE_CYCLES) begin
+            state <= START;
+          end else begin
+            wait_count <= wait_count + 4'd1;
+          end
+        end
+        START: begin
+          state <= TEST;
+          wait_count <= '0;
+          bank_mbist_start <= 1'b1;
+        end
+        TEST: begin
+          if (wait_count != SETTLE_CYCLES) begin
+            wait_count <= wait_count + 4'd1;
+          end else if (done_seen == '1) begin
+            state <= CLEAR;
+            wait_count <= '0;
+            fail_by_bank <= fail_seen;
+            mbist_fail <= fail_seen != '0;
+          end
+        end
+        CLEAR: begin
+          if (wait_count != SETTLE_CYCLES) begin
+            wait_count <= wait_count + 4'd1;
+          end else if (banks_ready) begin
+            state <= IDLE;
+            mbist_done <= 1'b1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign running = state != IDLE;
+
+endmodule
