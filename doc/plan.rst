@@ -1,0 +1,767 @@
+==========================
+rokycany-hkc specification
+==========================
+
+rokycany-hkc is the hot-key lease read cache of a 400G SmartNIC. It serves
+reads of the hottest keys of a replicated key-value store from the NIC's own
+memory, and it serves a key only while the lease that the primary granted for
+it is valid, so that a write at the primary can go ahead once the lease has
+run out or this block has acknowledged its revocation. The block is built in
+ASAP7 for a 1.2 GHz core clock. It holds up to 8,192 values of up to 32 bytes
+in eight identical bank partitions of twelve 256x128 SRAMs each, under a top
+that steers requests to the banks and merges their answers.
+
+The ports, words, codes, registers and the outcome of every race are defined
+in the interface description (Ports and registers). This document gives the
+design behind them: the pipeline, the memories, the rules that keep leases
+safe, reset, test, clocks and the floorplan.
+
+Function
+========
+
+Two lookup ports on the north edge take one 128-bit request each per cycle.
+A request names an object ID and asks for a READ (return the value) or a
+PROBE (return only the result). The top mixes the object ID into a 64-bit hash,
+which picks the bank, the set and the stored tag, and sends the request to its
+bank. The bank looks the key up in a 4-way set, checks the lease of the way
+that matches, reads and corrects the value, and returns the response to the
+top, which merges the eight banks' responses onto the response port of the
+request's own lookup port. The cache sustains one lookup per port and cycle
+when keys are spread evenly over the banks.
+
+The transport engine on the south edge grants, renews and revokes leases over
+a 352-bit lease channel. A grant is a GRANT beat with the deadline and length
+followed by a FILL beat with the value. The top pairs the beats in channel
+order, steers each operation to the bank of its key, and merges the banks'
+96-bit acknowledgments back onto one port. The shared 32-bit time base enters
+on the south edge too and reaches every bank through the same number of
+registers.
+
+Configuration (the lease guard and the ECC injection) and status counters sit
+in register-ring nodes on a separate 250 MHz clock, one node in each bank and
+one at the top. A BIST sequencer at the top runs March tests on all 96 macros.
+
+Structure
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - Units
+   * - ``hkc_top``
+     - Two lookup ingresses with hash and steering. The request spine, which
+       broadcasts both ports to all banks with a one-hot valid and gets
+       credits back per bank and port. Landing buffers for each bank and port
+       at the centre and two merge arbiters, each round-robin over the banks.
+       The lease ingress with GRANT and FILL pairing, hash and steering. The
+       acknowledgment landing buffers, hold logic and merge. The time-base
+       pipeline. Reset synchronizers and reset pipelines. The top ring node
+       and the ring endpoints. The MBIST sequencer. Scan chain heads and
+       tails.
+   * - ``hkc_bank``
+     - Two request queues of 8 entries. The issue arbiter. Tag and lease read
+       with the 4-way compare and the lease check. Slab read, SEC-DED
+       syndrome and correction. The response queue and sender. The grant and
+       revoke engine with SEC-DED encoding, the expiry sweep and the tag
+       clear. The BIST controller (``hkc_bist``). The ring node with the
+       configuration and counter registers and the crossings to the core
+       (``hkc_bank_regs``).
+
+The hardened bank is placed eight times, as ``u_bank_0`` to ``u_bank_7``. The
+twelve SRAM instances are direct children of the bank (``u_tag_0``,
+``u_tag_1``, ``u_lease``, ``u_slab_0`` to ``u_slab_8``), each an ``hkc_sram``
+that holds the macro as ``u_macro``.
+
+The sizing parameter is ``NUM_BANKS``, planned 8 and accepted from 4 to 8. The
+bank is chosen by multiply-shift, so every value in the range spreads keys
+evenly. The planned cell counts are 36,000 in a bank and 32,000 in the top's
+own logic, about 320,000 in all.
+
+Bank pipeline
+=============
+
+Issue
+-----
+
+A bank issues one operation per cycle into its issue register. Every operation
+uses the tag and lease macros at the edge after it issues and the slab macros
+exactly two cycles later, so no two operations ever meet on a macro, and a
+write is seen by every operation issued after it. Because the macros have no
+bit mask, every write is a read-modify-write of whole words.
+
+The issue slot goes to the first of:
+
+#. BIST, which runs alone
+#. the engine's urgent work: the tag clear, the read and the write of a lease
+   operation, and the read or write of a sweep step that is due
+#. a lookup, round-robin between the two request queues, when the response
+   queue has a place for it
+#. the read or write of a sweep step that is not yet due.
+
+The BIST multiplexer sits ahead of the issue register, so it adds no gate
+between the macros and the hit-vector register.
+
+Lookup
+------
+
+The request is accepted at edge E0 and the receiver samples the response at
+E14, for every bank, when nothing contends. The spine is one registered cycle
+each way for all banks. Bank edge B0 is top edge E2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Edge
+     - Where
+     - Register loaded
+   * - E0
+     - top
+     - Port register.
+   * - E1
+     - top
+     - Hash and bank select. This register drives the request spine.
+   * - E2
+     - bank
+     - Request input register, after one cycle of spine wire.
+   * - E3
+     - bank
+     - Issue register. An empty request queue is passed by, so E2 to E3 is
+       one edge.
+   * - E4
+     - bank
+     - Tag and lease macros take the set address. The bank's time-base copy
+       of this cycle is the one the lease check uses.
+   * - E5
+     - bank
+     - Hit vector: macro read, wire and 4-way compare.
+   * - E6
+     - bank
+     - All nine slab macros take the set address (READ only). Lease check
+       result.
+   * - E7
+     - bank
+     - Slab data after the way select.
+   * - E8
+     - bank
+     - SEC-DED syndrome of the four lanes.
+   * - E9
+     - bank
+     - Corrected response word, masked to its length, into the response
+       queue (passed by when empty).
+   * - E10
+     - bank
+     - Response output register (``rsp_valid``, ``rsp_port``, ``rsp_data``).
+   * - E11
+     - top
+     - Landing register, after one cycle of spine wire.
+   * - E12
+     - top
+     - Merge register.
+   * - E13
+     - top
+     - Port output register (``rspN_valid``, ``rspN_data``).
+   * - E14
+     - receiver
+     - Samples the response.
+
+The tag path from E4 to E5 (macro read, about 470 ps with wire and compare)
+and the slab read with the way select (about 400 ps) are the tightest stages.
+The syndrome and the correction each take 300 to 350 ps. These figures rest on
+the abstract SRAM model and are estimates.
+
+Lease operations
+----------------
+
+A REVOKE or RENEW beat accepted at E0, or the FILL beat of a grant, gives an
+acknowledgment that the receiver samples at E18, for every bank, when nothing
+contends. The acknowledgment path is padded to make the total exactly 18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Edge
+     - Where
+     - Register loaded
+   * - E0
+     - top
+     - Lease port register.
+   * - E1
+     - top
+     - Operation register: the FILL joins the waiting GRANT, or a beat
+       becomes a protocol error. Hash and bank select. This register drives
+       the lease spine.
+   * - E2
+     - bank
+     - Lease input register. An empty lease queue is passed by.
+   * - E3
+     - bank
+     - Issue register with the engine's read of the set. The bank hashes the
+       object ID on the way.
+   * - E4
+     - bank
+     - Tag and lease macros take the set address.
+   * - E5
+     - bank
+     - Hit vector.
+   * - E6
+     - bank
+     - Lease check of all four ways. For a grant, slab macro 8 takes the
+       address so that its check-bit word can be merged.
+   * - E7
+     - bank
+     - Decision: the way to write.
+   * - E8
+     - bank
+     - Issue register with the write. The count of lookups issued so far is
+       snapshotted.
+   * - E9
+     - bank
+     - Tag and lease macros take the write.
+   * - E11
+     - bank
+     - Slab macros take the write (grant only).
+   * - E15
+     - bank
+     - Acknowledgment output register (``ack_valid``), at least seven
+       cycles after the write issued and the cycle after the last counted
+       response reached E10.
+   * - E16
+     - top
+     - Acknowledgment landing register.
+   * - E17
+     - top
+     - ``lease_ack`` output register, after the hold check and the merge.
+   * - E18
+     - receiver
+     - Samples the acknowledgment.
+
+The last lookup counted by the snapshot is one issued at E7, whose response
+reaches E10 at E14, so the fixed wait to E15 costs nothing. A protocol error
+and a revoke or renew of an absent key pass the same stages without a write.
+
+The engine runs one lease operation at a time in the order they reach the
+bank, and it starts an operation only after the acknowledgment of the one
+before has left the bank. The lease queue holds two operations, which is the
+top's credit count.
+
+Memories
+========
+
+Every memory is a ``fakeram_256x128`` behind ``hkc_sram``: one port, 256 words
+of 128 bits, read data one cycle after the address, whole-word writes. A set is
+one word in each macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Instance
+     - Role
+     - Word (one set)
+   * - ``u_tag_0``
+     - tag
+     - Way 0 in bits 63:0, way 1 in bits 127:64.
+   * - ``u_tag_1``
+     - tag
+     - Way 2 in bits 63:0, way 3 in bits 127:64.
+   * - ``u_lease``
+     - lease
+     - Deadline of way *w* in bits ``[32w+31:32w]``.
+   * - ``u_slab_0`` to ``u_slab_7``
+     - value
+     - Way *w* value bits 127:0 in ``u_slab_<2w>``, bits 255:128 in
+       ``u_slab_<2w+1>``.
+   * - ``u_slab_8``
+     - check bits
+     - Way *w* in bits ``[32w+31:32w]``. The check byte of lane *l* (value
+       bits ``[64l+63:64l]``) is at ``[32w+8l+7:32w+8l]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Tag word bits
+     - Field
+   * - 55:0
+     - Stored tag, hash bits 63:8.
+   * - 56
+     - Valid.
+   * - 61:57
+     - Value length in bytes minus one.
+   * - 63:62
+     - Zero.
+
+The stored value is the full FILL payload. The response masks the bytes at and
+above the length after correction.
+
+SEC-DED
+-------
+
+Each 64-bit lane of a value is protected by a (72,64) Hsiao code: codeword bits
+0 to 63 are the data and bits 64 to 71 the check byte. Every column of the
+parity-check matrix has odd weight, so a single-bit error gives an odd syndrome
+equal to its column and is corrected, and any double error gives a non-zero
+even syndrome. A non-zero syndrome that matches no column is reported as
+uncorrectable. The exact matrix is defined by the RTL module
+``hkc_secded_encode``, and the syndrome and correction modules and the
+reference model use the same one. The engine encodes the four lanes between
+E2 and E9 of a grant. A lookup computes the four syndromes at E8 and corrects
+at E9.
+
+Leases
+======
+
+Lease check
+-----------
+
+A way passes when ``$signed(deadline - T) > $signed({2'b0, guard})``, where
+*T* is the bank's copy of the time base in the cycle its tag and lease macros
+are read. The guard is a 30-bit unsigned value, so it is always positive in
+the 32-bit comparison. The same check serves lookups, the replacement rule and
+the sweep.
+
+Replacement
+-----------
+
+A grant rewrites the key's own way if the key is present. Otherwise it takes
+the lowest invalid way, then the lowest way whose lease fails, then the way
+whose lease runs out first (smallest signed ``deadline - T``, lowest way on a
+tie). The key that a grant evicts gets no acknowledgment. Its reads that were
+issued before the write are covered by the grant's own acknowledgment, which
+is released by the same rule as a revoke's.
+
+Acknowledgment release
+----------------------
+
+Each bank counts the lookups it issues, served or not. When the engine issues
+an operation's write (or decides an operation that has no write), it stores
+the count beside the operation's acknowledgment. The bank also counts the
+responses loaded into its output register. An acknowledgment leaves the bank
+when that count has reached its snapshot, and no earlier than the cycle after
+the last of those responses was loaded.
+
+A response that has left the bank can still wait in the top's landing buffer
+while the merge serves seven other banks. When an acknowledgment enters the
+top's acknowledgment landing register, the top counts the responses of that
+bank that are then in its landing buffers or merge registers of either port,
+and holds the acknowledgment until every one of them has reached its port
+output register. No read that saw the lease therefore leaves the block after
+the acknowledgment. Every kind of operation waits, found or not,
+because a key evicted by a grant can still have reads in flight.
+
+Expiry sweep and the time base
+------------------------------
+
+A lease that runs out without a revoke leaves its way valid, and after 2^31
+ticks the signed difference would turn positive and serve the old value again.
+The engine therefore sweeps the sets: it reads set *p* (a pointer that runs
+from 0 to 255 and wraps) and writes back the tag words with every valid way
+whose lease fails made invalid. It writes nothing when no way has lapsed.
+
+Sweep steps use issue slots that lookups leave free, one step after another.
+Once 256 cycles have passed since the last completed step, the step is due
+and its read and write go ahead of lookups. The engine runs either one lease
+operation or one sweep step, never both, so their read-to-write intervals
+never overlap and a sweep write can never put back a way that a revoke
+removed or undo a grant. A lease operation takes the engine from a sweep step
+that has not yet written, and the step is repeated at the same set. Sweep
+steps run while an acknowledgment waits for release: that wait is at least
+seven cycles, and a due step needs six, so even a bank that receives lease
+operations back to back completes a due step within 32 cycles. Completed
+steps are therefore at most 288 cycles apart, and a full pass takes at most
+256 x 288 = 73,728 cycles.
+
+The time base must advance by less than 2^14 ticks per core cycle. A full
+pass then covers less than 73,728 x 2^14, about 1.21 x 10^9 ticks. A deadline
+is at most 2^29 ticks behind the time base when its beat is sent, so at the
+moment a lease first fails, ``deadline - T`` is above -2^29, and by the time
+the sweep has removed it the difference is still above -1.75 x 10^9, clear of
+the wrap at -2^31 (-2.15 x 10^9).
+
+Guard
+-----
+
+A served read must reach its receiver before its deadline. The time base that
+the check uses is old by the time-base delay, and the read spends its
+residency in the block after the check, so the guard must exceed both together.
+
+The time-base delay is 2 cycles. The pin is registered at the top's south
+port, again at the top's spine register, and a third time in the bank, so the
+bank's copy in the cycle after edge *I* holds the value sampled at the pin at
+*I* - 2.
+
+The residency is counted from edge *I*, at which the read's tag and lease
+macros take the address, to the edge at which its receiver samples it. The
+fixed stages take 10 cycles (E4 to E14). A read can also wait, and every wait
+after the check is behind the response queue, the landing buffers and the
+merge:
+
+- the bank's response queue holds at most 8 responses, counting reserved
+  places for lookups between E4 and E9, so at most 7 are ahead of the read
+- one response can be in the bank's output register and two in the top's
+  landing buffer of the read's port
+- a landing buffer entry at the head is granted by its port's round-robin
+  merge within ``NUM_BANKS`` = 8 cycles, and a freed landing place is filled
+  again within 4 cycles, which the 8-cycle wait hides.
+
+At most 10 responses are ahead of the read, and each of them and the read
+itself waits at most 8 cycles for the merge, so the residency is at most
+10 + 11 x 8 = 98 cycles. Response ports have no ready, so nothing after the
+merge can stall. The guard must therefore exceed 2 + 98 = 100 core cycles of
+time-base advance, that is ``GUARD`` > 100 x (largest advance per core cycle).
+With a time base that advances at most one tick per core cycle, ``GUARD``
+must be at least 101. With a nanosecond time base it must be at least 84.
+The bound grows with the response queue depth and with ``NUM_BANKS``.
+
+Reset
+=====
+
+Domains
+-------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous at the top's pins. Each
+goes through an ``hkc_sync`` two-flop synchronizer in its own clock, and its
+output, the synchronized reset, clears the port ready registers of that domain
+(``lkp0_ready``, ``lkp1_ready`` and ``lease_ready`` for the core,
+``ring_in_ready`` for the ring). No ready depends on a reset pin through logic
+alone.
+
+In each domain the synchronized reset is registered once more, in one copy for
+the top's own logic and one copy per bank. The copies are loaded together,
+so the top's logic behind the ports and every bank enter and leave reset in
+the same cycle, one cycle after the readies, and both ends of every credit
+loop restart together. The bank copies sit at the centre and reach the banks
+over one cycle of spine wire. A ring node leaves reset dropping flits until it
+sees the start mark of a message, so a message cut by the reset is never
+taken as a new one.
+
+Every flop is reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. Data registers that are always written before they are
+read get no reset.
+
+Minimum lengths
+---------------
+
+A reset pulse keeps its length through the register stage behind the
+synchronizer, so the length at the pin has to cover only the synchronizer and
+the handshakes between the clocks. The synchronizer needs the low level at two
+rising edges, because the first sample can go metastable and resolve high.
+
+The handshakes clear themselves. After a reset of its side, every
+``hkc_cdc_reg`` source keeps its request low and its word unchanged for 32 of
+its own cycles, and it starts a new transfer only once it has seen the
+acknowledge fall. The 32 cycles cover the other side's synchronizer even for a
+clock ten times slower, so a transfer cut by the reset can deliver only the
+word that was accepted, and its destination drops its acknowledge as soon as
+the request is seen low. A destination that is reset simply captures the
+pending word again. No reset length is therefore needed for the handshakes,
+and two cycles suffice in either domain. The minimum at the pins is set to
+**8 core cycles** for ``core_rst_n`` and **8 ring cycles** for
+``ring_rst_n``, four times that.
+
+After a ring reset the configuration crossings wait their 32 ring cycles
+(128 ns) before they carry a new write to the core.
+
+After a core reset
+------------------
+
+The banks write all 256 tag words invalid, one per cycle and tag macros only,
+before ``bank_ready`` rises. The top raises its readies once every bank is
+ready. The core's copy of the guard resets to 2^30 - 1, so nothing is served,
+and a flag crosses to every ring node, which then sends ``GUARD`` and
+``ECC_INJECT`` to the core again. The flag waits out its source's 32 core
+cycles (27 ns) and crosses in about 12 ns, and each register takes one
+handshake of at most 35 ns, so the guard is back within 100 ns, before the
+clear ends (213 ns). The resend does not arm an ECC injection. The counters
+restart at zero.
+
+A ring reset alone leaves the core running on its last copy. The ring nodes'
+registers go to their reset values and are not sent to the core. The counters
+keep counting in the core and are copied to the ring side again.
+
+When both resets overlap, the resend after the core reset finds the ring
+nodes at their reset values and sends the maximum guard, so nothing is served
+until the guard is written again. The interface description (Ports and
+registers, section Resets) gives the observable timing.
+
+Clock-domain crossings
+======================
+
+Each crossing between the ring and the core is an ``hkc_cdc_reg``: one
+register value with its address moves per four-phase handshake, with two-flop
+synchronizers on the request and the acknowledge. A reset of either side in
+mid-transfer leaves the other side with either the old or the new value. The
+configuration crosses from ring to core when written or resent. The eight
+counters and the MBIST status cross from core to ring in turn, about 35 ns
+each, so a ring read of a counter is at most a few hundred nanoseconds old.
+The MBIST start crosses like a configuration write. ``mbist_start`` enters
+through its own ``hkc_sync``.
+
+MBIST
+=====
+
+The sequencer at the top starts on a rising edge of the synchronized
+``mbist_start`` while ``mbist_mode`` is 1, or on a ring write of 1 to bit 0 of
+``MBIST_CONTROL``, and ignores a start while a run is going on. It runs four
+phases:
+
+#. Drain. The top lowers the lookup and lease readies and waits until every
+   accepted lookup has been answered and every lease operation acknowledged:
+   all banks idle, the top's pipelines and buffers empty and the last
+   acknowledgment accepted.
+#. Run. All banks start ``hkc_bist`` together. Each drives one command a
+   cycle to its twelve macros in parallel: March C- (10N) with a solid and
+   then a checkerboard background, 5,120 commands, and compares the read
+   data two cycles after each read command.
+#. Clear. Each bank writes all its tag words invalid, as after a reset.
+#. Done. ``mbist_done`` rises with ``mbist_fail``, the OR of the banks'
+   fails, both held until the next start. The readies rise again.
+
+A run of an idle block takes about 5,400 core cycles from start to done: a few
+cycles of drain, 5,120 commands and the read pipeline, and 256 cycles of
+clear. The requirement is under 40,000. The BIST compare taps the macro
+outputs with one small load per bit and adds no gate to the tag compare path.
+A run with all 96 macros accessed every cycle is also the worst case for IR
+drop.
+
+Register ring
+=============
+
+The ring carries 16-bit flits on ``ring_clk`` from ``ring_in`` on the west
+edge through the top node (node 8), bank 0 to bank 7, and out at
+``ring_out`` on the east edge, with valid and ready on every hop. Each bank
+learns its node number from its tied ``bank_id``. A node handles one message
+at a time, so messages keep their order. Bit 15 of every flit marks the first
+flit of a message, which lets every node find the start of a message after a
+reset and abandon a message cut short. The flit format and the registers are
+given in the interface description (Ports and registers, section Register
+ring).
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Clock
+     - Port
+     - Period
+     - Modes
+   * - core clock
+     - ``core_clk``
+     - 0.833 ns
+     - func, mbist
+   * - ring clock
+     - ``ring_clk``
+     - 4.0 ns, asynchronous to the core
+     - func, mbist
+   * - shift clock
+     - ``core_clk`` and ``ring_clk``
+     - 5.0 ns each
+     - shift
+
+The modes are ``func``, ``mbist`` (``mbist_mode`` at 1, same clocks) and
+``shift`` (``scan_en`` at 1). Setup uncertainty is 25 ps and hold uncertainty
+8 ps, with 5% early and late derates, in every mode. Setup is signed off at SS
+(0.63 V, 100 C) and hold at every corner, FF included. The core and ring
+clocks are asynchronous in every mode, and every path between them goes
+through a synchronizer. ``mbist_mode`` is static (case analysis), and
+``mbist_start``, ``mbist_done`` and ``mbist_fail`` get a maximum delay.
+
+The clock reaches the top's centre registers and the bank clock pins over a
+shared trunk, with at most 120 ps of skew between them at SS, so that the 5%
+derate applies only to a short unshared part of the tree. Hold at FF into the
+macro inputs is about 30 ps short on each of about 1,650 pins per bank, and
+each takes one or two hold buffers (estimate, from the abstract SRAM model).
+
+Floorplan
+=========
+
+The figures here are the first cut from the architecture. The outline is set
+at RTL freeze from the measured cell area, and it never grows after that.
+
+Bank
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Size
+   * - Macro
+     - 16.72 x 84.0 um, pins on one long edge on M4, obstruction M1 to M4
+   * - Bank
+     - about 180 x 202 um
+   * - Macro area
+     - 12 x 1,404.5 = 16,854 um2
+   * - Cell area
+     - about 6,000 um2 for 36,000 cells
+
+The macros stand in two rows of six columns, as three facing pairs: a mirrored
+column with its pins east, a logic channel of about 24 um, and a column with
+its pins west, so every macro's pins face a channel. The centre pair holds the
+two tag macros in the north row, next to the request pins, and the lease and
+check-bit macros in the south row, with the compare, the hit-vector register
+and the lease check in the channel between them. Each way's two slab macros
+face one outer channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Row
+     - West pair
+     - Centre pair
+     - East pair
+   * - North
+     - ``u_slab_0``, ``u_slab_1`` (way 0)
+     - ``u_tag_0``, ``u_tag_1``
+     - ``u_slab_4``, ``u_slab_5`` (way 2)
+   * - South
+     - ``u_slab_2``, ``u_slab_3`` (way 1)
+     - ``u_lease``, ``u_slab_8``
+     - ``u_slab_6``, ``u_slab_7`` (way 3)
+
+Across the bank the three pairs take 3 x (2 x 16.72 + 24) = 172 um of the
+180 um width. Down the bank the two rows take 168 um of 202 um. The first cut
+leaves 10 um at the north and south edges for pin access and a 14 um channel
+between the rows.
+
+The request, response and BIST pins, ``bank_ready``, ``bank_idle`` and
+``core_clk`` are on the bank's north edge, above the centre channel. The lease,
+acknowledgment and time-base pins are on the south edge. The ring and scan
+inputs, ``ring_clk`` and ``ring_rst_n`` are on the west edge and the ring and
+scan outputs on the east edge, all in the northern third.
+
+Strip
+-----
+
+The top's outline is a strip of 8 banks, 7 channels of 10 um between them and
+15 um at each end: 8 x 180 + 7 x 10 + 2 x 15 = 1,540 um wide. It is 70 um of
+north band, 202 um of banks and 36 um of south band: 308 um high, a ratio of
+5.0 to 1.
+
+The north band carries the request broadcast and eight 289-bit return buses
+converging on the centre, where the lookup and response ports sit. The
+busiest cut crosses about 1,400 wires. The south band carries the lease
+broadcast, the acknowledgment merge and the time base from the centre of the
+south edge. The channels between banks are plain, at most 12 um wide, and
+carry only ring and scan wires. The top's own cells, its scan flops included,
+sit in the bands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Ports
+   * - North
+     - ``lkp0_*``, ``lkp1_*``, ``rsp0_*``, ``rsp1_*``, at the centre
+   * - South
+     - ``lease_*``, ``lease_ack_*``, ``time_base``, at the centre
+   * - West
+     - ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``,
+       ``ring_in_*``, ``scan_en``, ``scan_in``, ``mbist_mode``,
+       ``mbist_start``
+   * - East
+     - ``ring_out_*``, ``scan_out``, ``mbist_done``, ``mbist_fail``
+
+Layers and power
+----------------
+
+Banks route M1 to M6, with rails on M1 and M2 and straps on M5 and M6. Their
+supply pins are on M6. The top routes signals up to M7 and builds its grid on
+M8 and M9, with M7 used only for via landings, fed at M9 points on a 50 um
+grid for each rail. Long spine nets (the end banks' buses and both broadcasts)
+are routed on M4 and M6 only.
+
+Static IR drop is limited to 3% per rail, shared as 1% in the bank and 2% at
+the top, because the drops of the two levels add. Each macro is taken as
+drawing 4 mW, as if accessed every cycle, which is 48 mW per bank and 384 mW
+for the block on top of the logic.
+
+Scan
+====
+
+Every flop is a scan flop, and every clock gate (``hkc_icg``) takes
+``scan_en`` on its SE pin. Core and ring flops are on separate chains: K core
+chains on ``core_clk`` and R ring chains on ``ring_clk``, with K + R scan
+ports. Each chain runs west to east through all eight banks, picking up the
+top's flops between banks by their x position, so no chain doubles back along
+the strip. A chain holds at most 800 flops. K and R are set after the first
+synthesis, with 10% headroom, as
+K = ceil(1.1 x core flops / 800) and R = ceil(1.1 x ring flops / 800).
+The current values in ``hkc_pkg`` are K = 96 and R = 5. K = 96 fits up to
+about 69,800 core flops, and the planned count gives about 725 a chain. The bank has K + R scan
+inputs on its west edge and outputs on its east edge, and it carries one
+segment of every chain.
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Figure
+     - Derivation
+     - Margin
+   * - Bank utilization
+     - (16,854 + 6,000) / (180 x 202) = 22,854 / 36,360
+     - 62.9% against 63%
+   * - Strip
+     - 1,540 x 308 um = 0.474 mm2
+     - ratio 5.0 to 1
+   * - Channels between banks
+     - 10 um
+     - 2 um under the 12 um limit
+   * - North band tracks
+     - 70 um / 48 nm on M4 plus 70 um / 64 nm on M6 = about 2,550 tracks
+     - 1,400 wires use about 55%
+   * - Spine wire, end bank
+     - 700 um on M4 and M6 at about 0.5 ps/um = 350 ps, plus clock to
+       output, setup, 120 ps skew, 25 ps uncertainty and 5% derate, about
+       575 ps
+     - about 250 ps under 833 ps (on M2 at 0.88 ps/um it fails)
+   * - Lookup latency
+     - 14 edges for every bank
+     - none, fixed by the requirements
+   * - Revoke to acknowledgment
+     - 18 edges, the bank's acknowledgment held at least seven cycles after
+       its write
+     - none, fixed by the requirements
+   * - MBIST
+     - 5,120 commands + 256 clear + drain, about 5,400 cycles
+     - 7 times under 40,000
+   * - Scan chains
+     - about 725 flops per chain
+     - 10% under 800
+   * - Guard
+     - 2 + 98 = 100 core cycles of time-base advance
+     - set by the user above this
+   * - Sweep pass
+     - 256 x 288 = 73,728 cycles, under 1.21 x 10^9 ticks
+     - 0.4 x 10^9 ticks to the wrap
+
+Figures that rest on the abstract SRAM model (its size, pin positions, read
+time and power) are estimates: the macro and bank sizes, the utilization, the
+tag and slab stage times, the hold shortfall at the macro pins, the macro
+power and the IR drop. The spine wire delay per micrometre is also an estimate
+until the routed top gives the real figure.
+
+Protocol models
+===============
+
+The lease protocol and the bank pipeline are checked by two Murphi models at
+the smallest size at which requests collide, run by ``make model``. The
+message model covers the lease channel, the acknowledgment release and the
+reads of one key. The pipeline model follows the bank cycle by cycle with the
+issue arbiter, the engine, the sweep and the response path, using only the
+stalls and bypasses given here. They check ownership, data, order and
+deadlock.
