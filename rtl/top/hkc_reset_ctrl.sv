@@ -27,15 +27,20 @@ module hkc_reset_ctrl #(
     .sync_out(ring_port_rst_n)
   );
 
-  // One register stage for the top logic and one per bank, so every copy leaves reset on the same edge.
-  // The bank copies sit at the centre and reach the banks over one cycle of spine wire.
+  // The bank copies sit at the centre and reach the banks over one cycle of spine wire, and every bank
+  // registers them again at its edge. The top logic gets two stages, so every copy leaves reset on the same edge.
+  logic core_top_stage_n;
+  logic ring_top_stage_n;
+
   always_ff @(posedge core_clk) begin
-    core_top_rst_n <= core_port_rst_n;
+    core_top_stage_n <= core_port_rst_n;
+    core_top_rst_n <= core_top_stage_n;
     core_bank_rst_n <= {NUM_BANKS{core_port_rst_n}};
   end
 
   always_ff @(posedge ring_clk) begin
-    ring_top_rst_n <= ring_port_rst_n;
+    ring_top_stage_n <= ring_port_rst_n;
+    ring_top_rst_n <= ring_top_stage_n;
     ring_bank_rst_n <= {NUM_BANKS{ring_port_rst_n}};
   end
 
