@@ -1,0 +1,122 @@
+# rokycany-hkc build
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+export PLATFORM_DIR THREADS
+
+include tools/tools.mk
+
+.PHONY: all ci synth floorplan place abstract checks bank-synth bank-floorplan bank-place bank-abstract bank-picture bank-checks check-fails FORCE
+all: place
+
+# Rewrite a stage's stamp only when the content of its inputs changes, so a
+# stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(PLATFORM_DIR)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# Run one flow stage of a block in the router and keep its log
+define flow_stage
+	@mkdir -p $(@D)
+	BLOCK=$(1) $(PNR_RUN) flow/lib/$(2).tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+endef
+
+# bank sources
+BANK := build/hkc_bank
+BANK_RTL ?= rtl/hkc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
+BANK_SDC := constraints/hkc_bank/func.sdc
+BANK_SETUP := flow/lib/common.tcl flow/hkc_bank/setup.tcl rtl/hkc_pkg.sv $(BANK_SDC)
+
+# bank synthesis
+$(BANK)/synth/inputs.sha: $(BANK_RTL) $(BANK_SDC) tools/synth.tcl FORCE
+	$(stamp)
+
+$(BANK)/synth/hkc_bank.v: $(BANK)/synth/inputs.sha
+	SYNTH_TOP=hkc_bank SYNTH_RTL="$(BANK_RTL)" SYNTH_SDC=$(BANK_SDC) SYNTH_OUT=$@ \
+	SYNTH_VT="LVT RVT SLVT" $(SYNTH_RUN) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/log
+
+# bank floorplan, scan swap and power grid
+$(BANK)/floorplan/inputs.sha: $(BANK)/synth/hkc_bank.v $(BANK_SETUP) flow/lib/floorplan.tcl flow/hkc_bank/floorplan.tcl FORCE
+	$(stamp)
+
+$(BANK)/floorplan/hkc_bank.odb: $(BANK)/floorplan/inputs.sha
+	$(call flow_stage,hkc_bank,floorplan)
+
+$(BANK)/scan/inputs.sha: $(BANK)/floorplan/hkc_bank.odb $(BANK_SETUP) flow/lib/scan_swap.tcl FORCE
+	$(stamp)
+
+$(BANK)/scan/hkc_bank.odb: $(BANK)/scan/inputs.sha
+	$(call flow_stage,hkc_bank,scan_swap)
+
+$(BANK)/grid/inputs.sha: $(BANK)/scan/hkc_bank.odb $(BANK_SETUP) flow/lib/grid.tcl FORCE
+	$(stamp)
+
+$(BANK)/grid/hkc_bank.odb: $(BANK)/grid/inputs.sha
+	$(call flow_stage,hkc_bank,grid)
+
+# bank placement, scan stitching and repair
+$(BANK)/global/inputs.sha: $(BANK)/grid/hkc_bank.odb $(BANK_SETUP) flow/lib/global_place.tcl FORCE
+	$(stamp)
+
+$(BANK)/global/hkc_bank.odb: $(BANK)/global/inputs.sha
+	$(call flow_stage,hkc_bank,global_place)
+
+$(BANK)/stitch/inputs.sha: $(BANK)/global/hkc_bank.odb $(BANK_SETUP) flow/lib/scan_stitch.tcl FORCE
+	$(stamp)
+
+$(BANK)/stitch/hkc_bank.odb: $(BANK)/stitch/inputs.sha
+	$(call flow_stage,hkc_bank,scan_stitch)
+
+$(BANK)/place/inputs.sha: $(BANK)/stitch/hkc_bank.odb $(BANK_SETUP) flow/lib/detail_place.tcl FORCE
+	$(stamp)
+
+$(BANK)/place/hkc_bank.odb: $(BANK)/place/inputs.sha
+	$(call flow_stage,hkc_bank,detail_place)
+	BLOCK=hkc_bank STAGE=place $(PNR_FAILING_PATHS) > $(@D)/causes.log 2>&1 || true
+	@cat $(@D)/report.txt
+
+# bank views for the top: abstract LEF and one Liberty file a corner
+$(BANK)/abstract/inputs.sha: $(BANK)/place/hkc_bank.odb $(BANK_SETUP) flow/lib/abstract.tcl FORCE
+	$(stamp)
+
+$(BANK)/abstract/hkc_bank.lef: $(BANK)/abstract/inputs.sha
+	@mkdir -p $(@D)
+	BLOCK=hkc_bank CORNER=slow $(PNR_RUN) flow/lib/abstract.tcl > $(@D)/slow.log 2>&1 || { tail -20 $(@D)/slow.log; exit 1; }
+	BLOCK=hkc_bank CORNER=fast $(PNR_RUN) flow/lib/abstract.tcl > $(@D)/fast.log 2>&1 || { tail -20 $(@D)/fast.log; exit 1; }
+
+# picture of the placed bank, drawn by OpenROAD from the DEF
+$(BANK)/place/hkc_bank.png: $(BANK)/place/hkc_bank.odb flow/lib/picture.tcl
+	BLOCK=hkc_bank STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > $(BANK)/place/picture.log 2>&1
+
+bank-synth: $(BANK)/synth/hkc_bank.v
+bank-floorplan: $(BANK)/grid/hkc_bank.odb
+bank-place: $(BANK)/place/hkc_bank.odb
+bank-abstract: $(BANK)/abstract/hkc_bank.lef
+bank-picture: $(BANK)/place/hkc_bank.png
+
+# the project's own checks of the placed bank
+bank-checks: bank-place
+	python3 scripts/check_vt.py $(BANK)/place/hkc_bank.def
+	python3 scripts/check_scan.py $(BANK)/place/hkc_bank.def
+	python3 scripts/check_floorplan.py --setup flow/hkc_bank/setup.tcl $(BANK)/place/hkc_bank.def
+
+# show that the floorplan check fails on a known bad layout
+check-fails:
+	@if python3 scripts/check_floorplan.py --setup flow/hkc_bank/setup.tcl tests/cases/bad_floorplan.def; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else echo "check_floorplan failed on the bad floorplan, as it must"; fi
+
+# what CI runs of the flow so far
+ci: bank-checks check-fails
+
+synth: bank-synth
+floorplan: bank-floorplan
+place: bank-place
+abstract: bank-abstract
+checks: bank-checks check-fails
+
+# top level
+-include flow/hkc_top/top.mk
