@@ -28,8 +28,8 @@ package hkc_pkg;
   localparam int ACK_LANDING_DEPTH = 2;
 
   // scan chains, set from the first synthesis with 10% headroom
-  localparam int SCAN_CORE_CHAINS = 96;
-  localparam int SCAN_RING_CHAINS = 5;
+  localparam int SCAN_CORE_CHAINS = 126;
+  localparam int SCAN_RING_CHAINS = 6;
   localparam int SCAN_CHAINS = SCAN_CORE_CHAINS + SCAN_RING_CHAINS;
 
   // lookup opcodes

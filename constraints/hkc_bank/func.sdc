@@ -54,9 +54,8 @@ set_output_delay {*}$core_outside -max 550 $north_outputs
 set_output_delay {*}$core_outside -min 0 $north_outputs
 
 # core reset (north edge)
-# The top's last reset register for each bank stands beside the bank's pin, so
-# the outside takes 200 ps and the reset tree inside the bank gets the rest.
-set_input_delay {*}$core_outside -max 200 [get_ports core_rst_n]
+# The bank registers the reset at its edge, so the pin is a spine port like the others.
+set_input_delay {*}$core_outside -max 550 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 
 # lease spine and time base (south edge)
@@ -79,8 +78,8 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # scan ports
 # Each chain's ports go on its own clock and take 333 ps, 40% of the core
-# period. Chains 0 to 95 hold core flops and 96 to 100 ring flops (hkc_pkg).
-set core_chains 96
+# period. Chains 0 to 125 hold core flops and 126 to 131 ring flops (hkc_pkg).
+set core_chains 126
 set core_scan {}
 set ring_scan {}
 foreach port [get_ports {scan_in[*]}] {

@@ -37,8 +37,8 @@ set core_outputs [get_ports {req0_credit req1_credit rsp_valid rsp_port rsp_data
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_out_ready ring_rst_n bank_id[*]}]
 set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
 
-# Chains 0 to 95 hold core flops and 96 to 100 ring flops (hkc_pkg).
-set core_chains 96
+# Chains 0 to 125 hold core flops and 126 to 131 ring flops (hkc_pkg).
+set core_chains 126
 foreach port [get_ports {scan_in[*]}] {
   regexp {\[(\d+)\]} [get_name $port] -> chain
   if {$chain < $core_chains} {

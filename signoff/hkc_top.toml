@@ -1,0 +1,38 @@
+# hkc_top: the top, with eight hkc_bank partitions
+include = "signoff/hkc_top.limits.toml"
+design = "designs/hkc_top.json"
+patience = 3
+
+[files]
+synth = "build/hkc_top/synth/hkc_top.v"
+def = "build/hkc_top/final/hkc_top.def"
+gds = "build/hkc_top/final/hkc_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hkc_top/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/hkc_top/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hkc_top/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "hkc_bank"
+lef = "build/hkc_bank/views/hkc_bank.lef"
+gds = "build/hkc_bank/final/hkc_bank.gds"
+lib = { slow = "build/hkc_bank/views/hkc_bank_slow.lib", typical = "build/hkc_bank/views/hkc_bank_typical.lib", fast = "build/hkc_bank/views/hkc_bank_fast.lib" }
+report = "build/signoff/hkc_bank/report.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
