@@ -1,0 +1,54 @@
+# hkc_top settings
+
+# stage folder and views
+set build_dir build/top_flow
+set sdc_file constraints/hkc_top/func.sdc
+set bank_view_dir build/hkc_bank/abstract
+if {[info exists ::env(TOP_BANK_VIEWS)]} {
+  set bank_view_dir $::env(TOP_BANK_VIEWS)
+}
+set macro_lefs [list $bank_view_dir/hkc_bank.lef]
+set macro_libraries [list $bank_view_dir/hkc_bank_slow.lib]
+
+# floorplan
+set bank_master hkc_bank
+set bank_count 8
+set bank_channel 10.0
+set end_space 15.0
+set north_band 70.0
+set south_band 36.0
+set site_width 0.054
+set row_height 0.270
+# Snap bank x to 0.432 um and y to 2.16 um so that the bank's M4 and M5 pin tracks and the rows line up
+# with the top's.
+set bank_x_grid 0.432
+set bank_y_grid 2.16
+# Cut rows half a channel and a site around each bank, so no row is left in a channel and the top's cells
+# keep to the bands. The snap can widen a channel by one x grid step.
+set macro_halo [expr {($bank_channel + $bank_x_grid) / 2 + $site_width}]
+
+# pins
+set pin_pitch 0.24
+set pin_depth 0.5
+
+# power grid and routing
+set min_layer M2
+set max_layer M7
+set clock_min_layer M4
+set spine_layers M4-M6
+set spine_length 150.0
+set strap_width 1.6
+set strap_pitch 20.0
+
+# placement and repair
+# Scan flops and clock gates come only from the flow's own steps.
+set place_density 0.40
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DFFASRHQN*}
+
+# scan, with the chain counts of the package
+set file [open rtl/hkc_pkg.sv]
+set package [read $file]
+close $file
+regexp {SCAN_CORE_CHAINS\s*=\s*(\d+)} $package -> core_chains
+regexp {SCAN_RING_CHAINS\s*=\s*(\d+)} $package -> ring_chains
+set max_chain_flops 800

@@ -1,0 +1,82 @@
+# hkc_top flow, included by the root Makefile
+
+TOP := build/top_flow
+TOP_RTL ?= rtl/hkc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_SDC := constraints/hkc_top/func.sdc
+TOP_BANK_VIEWS ?= $(BANK)/abstract
+TOP_BANK_LEF := $(TOP_BANK_VIEWS)/hkc_bank.lef
+TOP_BANK_LIB := $(TOP_BANK_VIEWS)/hkc_bank_slow.lib
+TOP_SETUP := flow/lib/common.tcl flow/hkc_top/setup.tcl rtl/hkc_pkg.sv $(TOP_SDC) constraints/hkc_top/mbist.sdc constraints/hkc_top/shift.sdc
+export TOP_BANK_VIEWS
+
+.PHONY: top-synth top-floorplan top-place top-clock top-eco top-picture top-clean
+
+# Run one top stage of the flow's own scripts in the router and keep its log
+define top_stage
+	@mkdir -p $(@D)
+	BLOCK=hkc_top TOP_LAYER_HOOK=$(PNR_LAYER_HOOK) $(PNR_RUN) $(1) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+endef
+
+# top synthesis, with the bank as a black box of its slow view
+$(TOP)/synth/inputs.sha: $(TOP_RTL) $(TOP_SDC) $(TOP_BANK_LIB) tools/synth.tcl FORCE
+	$(stamp)
+
+$(TOP)/synth/hkc_top.v: $(TOP)/synth/inputs.sha
+	SYNTH_TOP=hkc_top SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_OUT=$@ \
+	SYNTH_VT="LVT RVT SLVT" SYNTH_BLACKBOXES=hkc_bank SYNTH_MACRO_LIBS=$(TOP_BANK_LIB) \
+	$(SYNTH_RUN) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/log
+
+# top floorplan, scan swap and power grid
+$(TOP)/floorplan/inputs.sha: $(TOP)/synth/hkc_top.v $(TOP_BANK_LEF) $(TOP_SETUP) flow/lib/floorplan.tcl flow/hkc_top/floorplan.tcl FORCE
+	$(stamp)
+
+$(TOP)/floorplan/hkc_top.odb: $(TOP)/floorplan/inputs.sha
+	$(call flow_stage,hkc_top,floorplan)
+
+$(TOP)/scan/inputs.sha: $(TOP)/floorplan/hkc_top.odb $(TOP_SETUP) flow/lib/scan_swap.tcl FORCE
+	$(stamp)
+
+$(TOP)/scan/hkc_top.odb: $(TOP)/scan/inputs.sha
+	$(call flow_stage,hkc_top,scan_swap)
+
+$(TOP)/grid/inputs.sha: $(TOP)/scan/hkc_top.odb $(TOP_SETUP) flow/hkc_top/pdn.tcl FORCE
+	$(stamp)
+
+$(TOP)/grid/hkc_top.odb: $(TOP)/grid/inputs.sha
+	$(call top_stage,flow/hkc_top/pdn.tcl)
+
+# top placement, scan stitching through the banks and repair
+$(TOP)/place/inputs.sha: $(TOP)/grid/hkc_top.odb $(TOP_SETUP) flow/hkc_top/place.tcl flow/hkc_top/stitch.tcl $(PNR_LAYER_HOOK) FORCE
+	$(stamp)
+
+$(TOP)/place/hkc_top.odb: $(TOP)/place/inputs.sha
+	$(call top_stage,flow/hkc_top/place.tcl)
+
+top-synth: $(TOP)/synth/hkc_top.v
+top-floorplan: $(TOP)/grid/hkc_top.odb
+top-place: $(TOP)/place/hkc_top.odb
+
+# top clock tree
+$(TOP)/clock/inputs.sha: $(TOP)/place/hkc_top.odb $(TOP_SETUP) flow/hkc_top/clock.tcl FORCE
+	$(stamp)
+
+$(TOP)/clock/hkc_top.odb: $(TOP)/clock/inputs.sha
+	$(call top_stage,flow/hkc_top/clock.tcl)
+
+top-clock: $(TOP)/clock/hkc_top.odb
+
+# an ECO on a saved stage: make top-eco ECO_FROM=clock ECO_EDITS=FILE
+top-eco:
+	@mkdir -p $(TOP)/eco
+	BLOCK=hkc_top ECO_FROM=$(ECO_FROM) ECO_EDITS=$(ECO_EDITS) $(PNR_RUN) flow/hkc_top/eco.tcl > $(TOP)/eco/log 2>&1 || { tail -20 $(TOP)/eco/log; exit 1; }
+
+# a picture of a saved stage in the open GUI's renderer
+$(TOP)/%/hkc_top.png: $(TOP)/%/hkc_top.odb
+	PICTURE_DEF=$(TOP)/$*/hkc_top.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_init flow/hkc_top/picture.tcl > $(TOP)/$*/picture.log 2>&1
+
+top-picture: $(TOP)/place/hkc_top.png
+
+top-clean:
+	rm -rf $(TOP)/floorplan $(TOP)/scan $(TOP)/grid $(TOP)/place $(TOP)/clock $(TOP)/eco
