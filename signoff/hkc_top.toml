@@ -31,6 +31,27 @@ gds = "build/hkc_bank/final/hkc_bank.gds"
 lib = { slow = "build/hkc_bank/views/hkc_bank_slow.lib", typical = "build/hkc_bank/views/hkc_bank_typical.lib", fast = "build/hkc_bank/views/hkc_bank_fast.lib" }
 report = "build/signoff/hkc_bank/report.json"
 
+# ring chains' scan ports hold ring flops and take the ring budget in the functional modes
+[[timing.port]]
+name = ["scan_in[126]", "scan_out[126]", "scan_in[127]", "scan_out[127]", "scan_in[128]", "scan_out[128]", "scan_in[129]", "scan_out[129]", "scan_in[130]", "scan_out[130]", "scan_in[131]", "scan_out[131]"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+# core chains' scan ports at 40% of the core period in the functional modes
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+
+# functional ports at 40% of the shift period in shift
+[[timing.port]]
+name = ["lkp*", "rsp*", "lease*", "time_base*", "ring_in*", "ring_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
