@@ -11,6 +11,7 @@ module hkc_mbist_seq #(
   output logic                 mbist_done,
   output logic                 mbist_fail,
   output logic                 running,
+  output logic                 hold_ports,
   output logic [NUM_BANKS-1:0] fail_by_bank,
 
   input  logic                 top_empty,
@@ -18,7 +19,7 @@ module hkc_mbist_seq #(
   input  logic [NUM_BANKS-1:0] bank_idle,
   input  logic [NUM_BANKS-1:0] bank_mbist_done,
   input  logic [NUM_BANKS-1:0] bank_mbist_fail,
-  output logic                 bank_mbist_start,
+  output logic [NUM_BANKS-1:0] bank_mbist_start,
 
   output logic                 banks_ready
 );
@@ -39,6 +40,7 @@ module hkc_mbist_seq #(
   logic [3:0]           wait_count;
   logic                 start_synced;
   logic                 start_previous;
+  logic                 register_start_seen;
   logic                 start_request;
 
   logic [NUM_BANKS-1:0] ready_seen;
@@ -46,6 +48,7 @@ module hkc_mbist_seq #(
   logic [NUM_BANKS-1:0] done_seen;
   logic [NUM_BANKS-1:0] fail_seen;
   logic                 drained;
+  logic                 finishing;
 
   hkc_sync u_start_sync (
     .clk(clk),
@@ -53,16 +56,18 @@ module hkc_mbist_seq #(
     .sync_out(start_synced)
   );
 
-  // register the bank flags at the centre
+  // register the bank flags and the ring start at the centre
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_previous <= 1'b0;
+      register_start_seen <= 1'b0;
       ready_seen <= '0;
       idle_seen <= '0;
       done_seen <= '0;
       fail_seen <= '0;
     end else begin
       start_previous <= start_synced;
+      register_start_seen <= register_start;
       ready_seen <= bank_ready;
       idle_seen <= bank_idle;
       done_seen <= bank_mbist_done;
@@ -70,25 +75,30 @@ module hkc_mbist_seq #(
     end
   end
 
-  assign start_request = (mbist_mode && start_synced && !start_previous) || register_start;
+  assign start_request = (mbist_mode && start_synced && !start_previous) || register_start_seen;
   assign drained = top_empty && idle_seen == '1;
   assign banks_ready = ready_seen == '1;
 
-  // step through drain, start, test and clear
+  // Step through drain, start, test and clear. The start has one flop per bank, so each copy can be placed
+  // on the way to its own bank.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
+      running <= 1'b0;
+      finishing <= 1'b0;
       wait_count <= '0;
-      bank_mbist_start <= 1'b0;
+      bank_mbist_start <= '0;
       mbist_done <= 1'b0;
       mbist_fail <= 1'b0;
       fail_by_bank <= '0;
     end else begin
-      bank_mbist_start <= 1'b0;
+      bank_mbist_start <= '0;
+      finishing <= 1'b0;
       case (state)
         IDLE: begin
           if (start_request) begin
             state <= DRAIN;
+            running <= 1'b1;
             wait_count <= '0;
             mbist_done <= 1'b0;
             mbist_fail <= 1'b0;
@@ -107,7 +117,7 @@ module hkc_mbist_seq #(
         START: begin
           state <= TEST;
           wait_count <= '0;
-          bank_mbist_start <= 1'b1;
+          bank_mbist_start <= '1;
         end
         TEST: begin
           if (wait_count != SETTLE_CYCLES) begin
@@ -124,16 +134,20 @@ module hkc_mbist_seq #(
             wait_count <= wait_count + 4'd1;
           end else if (banks_ready) begin
             state <= IDLE;
+            running <= 1'b0;
+            finishing <= 1'b1;
             mbist_done <= 1'b1;
           end
         end
         default: begin
           state <= IDLE;
+          running <= 1'b0;
         end
       endcase
     end
   end
 
-  assign running = state != IDLE;
+  // Keep the ports closed for one cycle after done, because the done pin has one more register stage.
+  assign hold_ports = running | finishing;
 
 endmodule

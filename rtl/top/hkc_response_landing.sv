@@ -15,12 +15,12 @@ module hkc_response_landing
   output logic [1:0][RSP_BITS-1:0] head_data,
   input  logic [1:0]               take,
 
-  output logic [1:0][1:0]          pending,
+  output logic                     landing_valid,
+  output logic                     landing_port,
+  output logic [1:0][1:0]          buffered,
   output logic                     empty
 );
 
-  logic                landing_valid;
-  logic                landing_port;
   logic [RSP_BITS-1:0] landing_data;
   logic [1:0]          landing_for;
 
@@ -86,7 +86,7 @@ module hkc_response_landing
       end
     end
 
-    assign pending[p] = count + 2'(landing_for[p]);
+    assign buffered[p] = count;
   end
 
   // return a credit per word that leaves

@@ -11,8 +11,7 @@ module hkc_response_merge
   input  logic [NUM_BANKS-1:0][RSP_BITS-1:0] head_data,
   output logic [NUM_BANKS-1:0]             take,
 
-  output logic                             merge_valid,
-  output logic [2:0]                       merge_bank,
+  output logic [NUM_BANKS-1:0]             merge_grant,
 
   output logic                             rsp_valid,
   output logic [RSP_BITS-1:0]              rsp_data,
@@ -21,8 +20,8 @@ module hkc_response_merge
 );
 
   logic [NUM_BANKS-1:0] grant;
+  logic                 merge_valid;
   logic [RSP_BITS-1:0]  selected;
-  logic [2:0]           selected_bank;
   logic [RSP_BITS-1:0]  merge_data;
 
   // pick one bank a cycle
@@ -40,23 +39,23 @@ module hkc_response_merge
 
   always_comb begin
     selected = '0;
-    selected_bank = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       selected = selected | (head_data[b] & {RSP_BITS{grant[b]}});
-      selected_bank = selected_bank | (3'(b) & {3{grant[b]}});
     end
   end
 
-  // load the merge register, then the port output register
+  // Keep the winner one-hot in the merge register. Each bank's bit then goes straight from this flop to
+  // the acknowledgment landings in the south band.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_valid <= 1'b0;
+      merge_grant <= '0;
       rsp_valid <= 1'b0;
     end else begin
       merge_valid <= grant != '0;
+      merge_grant <= grant;
       rsp_valid <= merge_valid;
     end
-    merge_bank <= selected_bank;
     merge_data <= selected;
     rsp_data <= merge_data;
   end

@@ -77,10 +77,11 @@ module hkc_top
   logic [1:0][NUM_BANKS-1:0]                  response_head_valid;
   logic [1:0][NUM_BANKS-1:0][RSP_BITS-1:0]    response_head_data;
   logic [1:0][NUM_BANKS-1:0]                  response_take;
-  logic [NUM_BANKS-1:0][1:0][1:0]             response_pending;
+  logic [NUM_BANKS-1:0]                       response_landing_valid;
+  logic [NUM_BANKS-1:0]                       response_landing_port;
+  logic [NUM_BANKS-1:0][1:0][1:0]             response_buffered;
   logic [NUM_BANKS-1:0]                       response_landing_empty;
-  logic [1:0]                                 merge_valid;
-  logic [1:0][2:0]                            merge_bank;
+  logic [1:0][NUM_BANKS-1:0]                  merge_grant;
   logic [1:0]                                 merge_empty;
 
   // lease spine and acknowledgments
@@ -103,9 +104,12 @@ module hkc_top
   logic [NUM_BANKS-1:0]                       bank_idle;
   logic [NUM_BANKS-1:0]                       bank_mbist_done;
   logic [NUM_BANKS-1:0]                       bank_mbist_fail;
-  logic                                       bank_mbist_start;
+  logic [NUM_BANKS-1:0]                       bank_mbist_start;
+  logic                                       sequencer_done;
+  logic                                       sequencer_fail;
   logic                                       banks_ready;
   logic                                       mbist_running;
+  logic                                       hold_ports;
   logic [NUM_BANKS-1:0]                       fail_by_bank;
   logic                                       register_start;
   logic                                       accept_enable;
@@ -137,7 +141,7 @@ module hkc_top
   );
 
   // Ports take new work only with every bank ready and no MBIST run.
-  assign accept_enable = banks_ready & ~mbist_running;
+  assign accept_enable = banks_ready & ~hold_ports;
 
   // take lookups on both ports
   hkc_lookup_ingress #(
@@ -176,8 +180,6 @@ module hkc_top
 
   // land responses and acknowledgments per bank
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_landing
-    logic [1:0] response_leaving;
-
     hkc_response_landing u_response (
       .clk(core_clk),
       .rst_n(core_top_rst_n),
@@ -189,12 +191,11 @@ module hkc_top
       .head_valid({response_head_valid[1][b], response_head_valid[0][b]}),
       .head_data({response_head_data[1][b], response_head_data[0][b]}),
       .take({response_take[1][b], response_take[0][b]}),
-      .pending(response_pending[b]),
+      .landing_valid(response_landing_valid[b]),
+      .landing_port(response_landing_port[b]),
+      .buffered(response_buffered[b]),
       .empty(response_landing_empty[b])
     );
-
-    assign response_leaving[0] = merge_valid[0] && merge_bank[0] == 3'(b);
-    assign response_leaving[1] = merge_valid[1] && merge_bank[1] == 3'(b);
 
     hkc_ack_landing u_ack (
       .clk(core_clk),
@@ -203,8 +204,10 @@ module hkc_top
       .ack_valid(bank_ack_valid[b]),
       .ack_data(bank_ack_data[b]),
       .ack_credit(ack_credit[b]),
-      .response_pending(response_pending[b]),
-      .response_leaving(response_leaving),
+      .response_landing_valid(response_landing_valid[b]),
+      .response_landing_port(response_landing_port[b]),
+      .response_buffered(response_buffered[b]),
+      .response_leaving({merge_grant[1][b], merge_grant[0][b]}),
       .head_valid(ack_head_valid[b]),
       .head_data(ack_head_data[b]),
       .take(ack_take[b]),
@@ -221,8 +224,7 @@ module hkc_top
     .head_valid(response_head_valid[0]),
     .head_data(response_head_data[0]),
     .take(response_take[0]),
-    .merge_valid(merge_valid[0]),
-    .merge_bank(merge_bank[0]),
+    .merge_grant(merge_grant[0]),
     .rsp_valid(rsp0_valid),
     .rsp_data(rsp0_data),
     .empty(merge_empty[0])
@@ -236,8 +238,7 @@ module hkc_top
     .head_valid(response_head_valid[1]),
     .head_data(response_head_data[1]),
     .take(response_take[1]),
-    .merge_valid(merge_valid[1]),
-    .merge_bank(merge_bank[1]),
+    .merge_grant(merge_grant[1]),
     .rsp_valid(rsp1_valid),
     .rsp_data(rsp1_data),
     .empty(merge_empty[1])
@@ -294,9 +295,10 @@ module hkc_top
     .mbist_mode(mbist_mode),
     .mbist_start(mbist_start),
     .register_start(register_start),
-    .mbist_done(mbist_done),
-    .mbist_fail(mbist_fail),
+    .mbist_done(sequencer_done),
+    .mbist_fail(sequencer_fail),
     .running(mbist_running),
+    .hold_ports(hold_ports),
     .fail_by_bank(fail_by_bank),
     .top_empty(top_empty),
     .bank_ready(bank_ready),
@@ -306,6 +308,18 @@ module hkc_top
     .bank_mbist_start(bank_mbist_start),
     .banks_ready(banks_ready)
   );
+
+  // Register the MBIST results once more for the east pins. The sequencer sits at the centre, and this
+  // stage lets the pin flops be placed at the east edge.
+  always_ff @(posedge core_clk) begin
+    if (!core_top_rst_n) begin
+      mbist_done <= 1'b0;
+      mbist_fail <= 1'b0;
+    end else begin
+      mbist_done <= sequencer_done;
+      mbist_fail <= sequencer_fail;
+    end
+  end
 
   // place the top ring node ahead of bank 0
   hkc_top_regs #(
@@ -322,8 +336,8 @@ module hkc_top
     .ring_out_valid(ring_valid[0]),
     .ring_out_ready(ring_ready[0]),
     .ring_out_data(ring_data[0]),
-    .mbist_done(mbist_done),
-    .mbist_fail(mbist_fail),
+    .mbist_done(sequencer_done),
+    .mbist_fail(sequencer_fail),
     .mbist_running(mbist_running),
     .fail_by_bank(fail_by_bank),
     .register_start(register_start)
@@ -364,7 +378,7 @@ module hkc_top
       .ack_data(bank_ack_data[b]),
       .ack_credit(ack_credit[b]),
       .time_base(bank_time_base),
-      .mbist_start(bank_mbist_start),
+      .mbist_start(bank_mbist_start[b]),
       .mbist_done(bank_mbist_done[b]),
       .mbist_fail(bank_mbist_fail[b]),
       .bank_ready(bank_ready[b]),

@@ -44,6 +44,7 @@ module hkc_top_regs
 
   logic [7:0]             fail_by_bank_wide;
   logic [STATUS_BITS-1:0] core_status;
+  logic [STATUS_BITS-1:0] status_seen;
   logic                   status_ready;
   logic                   status_valid;
   logic [STATUS_BITS-1:0] status_crossed;
@@ -128,7 +129,15 @@ module hkc_top_regs
     .dst_data(start_crossed)
   );
 
-  assign register_start = start_valid & start_crossed;
+  // Register the start here and again in the sequencer, because the sequencer is a cycle of wire away
+  // at the centre.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      register_start <= 1'b0;
+    end else begin
+      register_start <= start_valid & start_crossed;
+    end
+  end
 
   // send the status across continuously
   always_comb begin
@@ -138,6 +147,11 @@ module hkc_top_regs
 
   assign core_status = {fail_by_bank_wide, mbist_running, mbist_fail, mbist_done};
 
+  // take the status from the centre into a plain register before the crossing
+  always_ff @(posedge core_clk) begin
+    status_seen <= core_status;
+  end
+
   hkc_cdc_reg #(
     .WIDTH(STATUS_BITS)
   ) u_status_cdc (
@@ -145,7 +159,7 @@ module hkc_top_regs
     .src_rst_n(core_rst_n),
     .src_valid(1'b1),
     .src_ready(status_ready),
-    .src_data(core_status),
+    .src_data(status_seen),
     .dst_clk(ring_clk),
     .dst_rst_n(ring_rst_n),
     .dst_valid(status_valid),
