@@ -273,7 +273,11 @@ module hkc_bank_engine
   // merge the check bytes into the set's word
   always_comb begin
     merged_check = engine_check_word;
-    merged_check[32*decision_way +: 32] = fill_check ^ {24'd0, flip[71:64]};
+    for (int way = 0; way < WAYS; way++) begin
+      if (decision_way == 2'(way)) begin
+        merged_check[32*way +: 32] = fill_check ^ {24'd0, flip[71:64]};
+      end
+    end
   end
 
   assign engine_slab_data = {merged_check, value[255:128], value[127:64], value[63:0] ^ flip[63:0]};
@@ -374,22 +378,34 @@ module hkc_bank_engine
       if (op == LOP_GRANT) begin
         engine_tag_enable[decision_way[1]] = 1'b1;
         engine_tag_write[decision_way[1]] = 1'b1;
-        engine_tag_data[64*decision_way +: 64] = new_word;
         engine_lease_enable = 1'b1;
         engine_lease_write = 1'b1;
-        engine_lease_data[32*decision_way +: 32] = deadline;
-        engine_slab_enable[2*decision_way] = 1'b1;
-        engine_slab_enable[2*decision_way + 1] = 1'b1;
+        for (int way = 0; way < WAYS; way++) begin
+          if (decision_way == 2'(way)) begin
+            engine_tag_data[64*way +: 64] = new_word;
+            engine_lease_data[32*way +: 32] = deadline;
+            engine_slab_enable[2*way] = 1'b1;
+            engine_slab_enable[2*way + 1] = 1'b1;
+          end
+        end
         engine_slab_enable[8] = 1'b1;
         engine_slab_write = 1'b1;
       end else if (op == LOP_REVOKE) begin
         engine_tag_enable[decision_way[1]] = 1'b1;
         engine_tag_write[decision_way[1]] = 1'b1;
-        engine_tag_data[64*decision_way + 56] = 1'b0;
+        for (int way = 0; way < WAYS; way++) begin
+          if (decision_way == 2'(way)) begin
+            engine_tag_data[64*way + 56] = 1'b0;
+          end
+        end
       end else begin
         engine_lease_enable = 1'b1;
         engine_lease_write = 1'b1;
-        engine_lease_data[32*decision_way +: 32] = deadline;
+        for (int way = 0; way < WAYS; way++) begin
+          if (decision_way == 2'(way)) begin
+            engine_lease_data[32*way +: 32] = deadline;
+          end
+        end
       end
     end else if (lease_start_want) begin
       engine_valid = op != LOP_ERROR;
