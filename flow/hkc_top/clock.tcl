@@ -1,44 +1,55 @@
 # hkc_top clock tree
 
 source flow/lib/common.tcl
+source flow/hkc_top/stage.tcl
 
-open_stage place
+open_top_stage place
 set_dont_use $dont_use
+if {[info exists ::env(TOP_REPAIR_HOOK)] && $::env(TOP_REPAIR_HOOK) ne ""} {
+  source $::env(TOP_REPAIR_HOOK)
+}
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 file mkdir $build_dir/clock
 
 # price clock wires on M5, where the trunk runs east from the west pins
 set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
-# build the trees
-# The banks are sinks with the insertion delay of their own trees, so the builder balances their pins
-# against the centre registers.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels
+# build the trunks and leaf trees of both clocks
+# The banks are sinks with the insertion delay of their own trees from their views, so the builder
+# clocks their pins that much ahead of the centre registers.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -balance_levels {*}[tool_options clock_tree_synthesis]
 
 # read the constraints again, so that port budgets count from the port registers' mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# repair setup and hold on the built tree
+# repair setup at SS, then hold at SS and FF
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+optimize_mirroring
 check_placement
 
 save_stage clock
+estimate_parasitics -placement
+report_stage clock
 
-# report the tree and the port registers' latency, which the neighbours take as their reference
-set report_file $build_dir/clock/report.txt
-set report [open $report_file w]
+# list every clock sink with its arrival and slew at SS, for the skew report
+set sinks [open $build_dir/clock/sinks.tsv w]
+puts $sinks "clock\tpin\tkind\tx\ty\tarrival\tslew"
 foreach clock {core_clk ring_clk} {
-  puts $report [format "%s mean latency at the registers: %.1f ps" $clock [mean_clock_arrival $clock]]
+  foreach pin [get_pins -hierarchical * -filter is_register_clock] {
+    if {$clock ni [lmap each [get_property $pin clocks] {get_name $each}]} continue
+    set inst [sta::sta_to_db_inst [get_property $pin instance]]
+    set kind [expr {[[$inst getMaster] isBlock] ? "bank" : "register"}]
+    lassign [$inst getLocation] x y
+    puts $sinks [format "%s\t%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f" $clock [get_full_name $pin] $kind \
+      [expr {double($x) / [dbu]}] [expr {double($y) / [dbu]}] \
+      [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
+  }
 }
-close $report
-report_clock_skew >> $report_file
-report_wns -digits 1 >> $report_file
-report_tns -digits 1 >> $report_file
-report_worst_slack -min -digits 1 >> $report_file
-puts [read [open $report_file]]
+close $sinks

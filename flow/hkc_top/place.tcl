@@ -1,11 +1,17 @@
 # hkc_top placement
 
 source flow/lib/common.tcl
+source flow/hkc_top/stage.tcl
 
 open_stage grid
 set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 file mkdir $build_dir/place
+
+# take the tool settings for placement and repair
+if {[info exists ::env(TOP_REPAIR_HOOK)] && $::env(TOP_REPAIR_HOOK) ne ""} {
+  source $::env(TOP_REPAIR_HOOK)
+}
 
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
@@ -15,17 +21,12 @@ report_worst_slack -max -digits 1
 # stitch scan through the banks by location
 source flow/hkc_top/stitch.tcl
 
+# plan the spine repeaters
+source flow/hkc_top/spine.tcl
+
 # find the long nets once the cells have a place
 set block_db [ord::get_db_block]
-set clock_nets [lmap net [get_nets -of_objects [get_ports {core_clk ring_clk}]] {get_full_name $net}]
-set spine_nets {}
-foreach net [$block_db getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getName] in $clock_nets} continue
-  set box [$net getTermBBox]
-  if {[$box dx] + [$box dy] > $spine_length * [dbu]} {
-    lappend spine_nets [$net getName]
-  }
-}
+set spine_nets [long_nets $spine_length]
 puts "place: [llength $spine_nets] nets longer than $spine_length um"
 
 # keep the long nets on M4 to M6

@@ -37,8 +37,19 @@ set max_layer M7
 set clock_min_layer M4
 set spine_layers M4-M6
 set spine_length 150.0
+# Repeat the spine every 150 um with one strong buffer, where the repair left a small one every 60 um.
+# Nets from or to a bank that span 300 um or more get the planned repeaters.
+set spine_plan_length 300.0
+set repeater_spacing 150.0
+set repeater_reach 30.0
+set repeater_cell BUFx12f_ASAP7_75t_SL
 set strap_width 1.6
 set strap_pitch 20.0
+
+# clock tree and hold
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set hold_margin 10
 
 # placement and repair
 # Scan flops and clock gates come only from the flow's own steps.

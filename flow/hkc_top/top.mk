@@ -3,19 +3,33 @@
 TOP := build/top_flow
 TOP_RTL ?= rtl/hkc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/hkc_top/func.sdc
-TOP_BANK_VIEWS ?= $(BANK)/abstract
+# The bank's views come from its clock tree stage until its routed views are written
+# (make TOP_BANK_VIEWS=$(BANK)/views).
+TOP_BANK_VIEWS ?= $(TOP)/bank_views
 TOP_BANK_LEF := $(TOP_BANK_VIEWS)/hkc_bank.lef
 TOP_BANK_LIB := $(TOP_BANK_VIEWS)/hkc_bank_slow.lib
 TOP_SETUP := flow/lib/common.tcl flow/hkc_top/setup.tcl rtl/hkc_pkg.sv $(TOP_SDC) constraints/hkc_top/mbist.sdc constraints/hkc_top/shift.sdc
 export TOP_BANK_VIEWS
 
-.PHONY: top-synth top-floorplan top-place top-clock top-eco top-picture top-clean
+.PHONY: top-bank-views top-synth top-floorplan top-place top-clock top-groute top-eco top-picture top-clean
 
 # Run one top stage of the flow's own scripts in the router and keep its log
 define top_stage
 	@mkdir -p $(@D)
-	BLOCK=hkc_top TOP_LAYER_HOOK=$(PNR_LAYER_HOOK) $(PNR_RUN) $(1) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	BLOCK=hkc_top TOP_LAYER_HOOK=$(PNR_LAYER_HOOK) TOP_REPAIR_HOOK=$(PNR_REPAIR_HOOK) $(PNR_RUN) $(1) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 endef
+
+# bank views with its clock tree, one corner a session
+$(TOP)/bank_views/inputs.sha: $(BANK)/clock/hkc_bank.odb $(BANK_SETUP) flow/hkc_top/bank_view.tcl FORCE
+	$(stamp)
+
+$(TOP)/bank_views/hkc_bank.lef $(TOP)/bank_views/hkc_bank_slow.lib: $(TOP)/bank_views/inputs.sha
+	@for corner in slow fast; do \
+	  BLOCK=hkc_bank CORNER=$$corner VIEW_DIR=$(TOP)/bank_views $(PNR_RUN) flow/hkc_top/bank_view.tcl \
+	    > $(TOP)/bank_views/$$corner.log 2>&1 || { tail -20 $(TOP)/bank_views/$$corner.log; exit 1; }; \
+	done
+
+top-bank-views: $(TOP)/bank_views/hkc_bank.lef
 
 # top synthesis, with the bank as a black box of its slow view
 $(TOP)/synth/inputs.sha: $(TOP_RTL) $(TOP_SDC) $(TOP_BANK_LIB) tools/synth.tcl FORCE
@@ -47,24 +61,36 @@ $(TOP)/grid/hkc_top.odb: $(TOP)/grid/inputs.sha
 	$(call top_stage,flow/hkc_top/pdn.tcl)
 
 # top placement, scan stitching through the banks and repair
-$(TOP)/place/inputs.sha: $(TOP)/grid/hkc_top.odb $(TOP_SETUP) flow/hkc_top/place.tcl flow/hkc_top/stitch.tcl $(PNR_LAYER_HOOK) FORCE
+$(TOP)/place/inputs.sha: $(TOP)/grid/hkc_top.odb $(TOP_SETUP) flow/hkc_top/place.tcl flow/hkc_top/stage.tcl flow/hkc_top/stitch.tcl flow/hkc_top/spine.tcl $(PNR_LAYER_HOOK) $(PNR_REPAIR_HOOK) FORCE
 	$(stamp)
 
 $(TOP)/place/hkc_top.odb: $(TOP)/place/inputs.sha
 	$(call top_stage,flow/hkc_top/place.tcl)
+	BLOCK=hkc_top STAGE=place $(PNR_FAILING_PATHS) > $(@D)/causes.log 2>&1 || true
 
 top-synth: $(TOP)/synth/hkc_top.v
 top-floorplan: $(TOP)/grid/hkc_top.odb
 top-place: $(TOP)/place/hkc_top.odb
 
 # top clock tree
-$(TOP)/clock/inputs.sha: $(TOP)/place/hkc_top.odb $(TOP_SETUP) flow/hkc_top/clock.tcl FORCE
+$(TOP)/clock/inputs.sha: $(TOP)/place/hkc_top.odb $(TOP_SETUP) flow/hkc_top/clock.tcl flow/hkc_top/stage.tcl flow/hkc_top/clock_skew.py $(PNR_OPTIONS) $(PNR_REPAIR_HOOK) FORCE
 	$(stamp)
 
 $(TOP)/clock/hkc_top.odb: $(TOP)/clock/inputs.sha
 	$(call top_stage,flow/hkc_top/clock.tcl)
+	$(PYTHON_EXE) flow/hkc_top/clock_skew.py $(TOP)/clock/sinks.tsv $(TOP_BANK_LIB) | tee $(TOP)/clock/skew.txt
 
 top-clock: $(TOP)/clock/hkc_top.odb
+
+# top global route, with repair on the routes
+$(TOP)/groute/inputs.sha: $(TOP)/clock/hkc_top.odb $(TOP_SETUP) flow/hkc_top/global_route.tcl flow/hkc_top/stage.tcl $(PNR_LAYER_HOOK) $(PNR_REPAIR_HOOK) FORCE
+	$(stamp)
+
+$(TOP)/groute/hkc_top.odb: $(TOP)/groute/inputs.sha
+	$(call top_stage,flow/hkc_top/global_route.tcl)
+	@head -5 $(@D)/report.txt
+
+top-groute: $(TOP)/groute/hkc_top.odb
 
 # an ECO on a saved stage: make top-eco ECO_FROM=clock ECO_EDITS=FILE
 top-eco:
@@ -79,4 +105,4 @@ $(TOP)/%/hkc_top.png: $(TOP)/%/hkc_top.odb
 top-picture: $(TOP)/place/hkc_top.png
 
 top-clean:
-	rm -rf $(TOP)/floorplan $(TOP)/scan $(TOP)/grid $(TOP)/place $(TOP)/clock $(TOP)/eco
+	rm -rf $(TOP)/floorplan $(TOP)/scan $(TOP)/grid $(TOP)/place $(TOP)/clock $(TOP)/groute $(TOP)/eco
