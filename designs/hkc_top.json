@@ -85,7 +85,7 @@
       "+test=wrap",
       "+test=resets",
       "+test=reset_random +seed=1",
-      "+test=reset_random +seed=2"
+      "+test=reset_random +seed=2 +core_reset_cycles=8"
     ]
   },
   "spec": "doc/plan.rst",
