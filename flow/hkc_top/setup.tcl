@@ -1,7 +1,7 @@
 # hkc_top settings
 
 # stage folder and views
-set build_dir build/top_flow
+set build_dir build/hkc_top
 set sdc_file constraints/hkc_top/func.sdc
 set bank_view_dir build/hkc_bank/abstract
 if {[info exists ::env(TOP_BANK_VIEWS)]} {

@@ -1,6 +1,6 @@
 # hkc_top flow, included by the root Makefile
 
-TOP := build/top_flow
+TOP := build/hkc_top
 TOP_RTL ?= rtl/hkc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/hkc_top/func.sdc
 # The bank's views come from its clock tree stage until its routed views are written
@@ -11,7 +11,7 @@ TOP_BANK_LIB := $(TOP_BANK_VIEWS)/hkc_bank_slow.lib
 TOP_SETUP := flow/lib/common.tcl flow/hkc_top/setup.tcl rtl/hkc_pkg.sv $(TOP_SDC) constraints/hkc_top/mbist.sdc constraints/hkc_top/shift.sdc
 export TOP_BANK_VIEWS
 
-.PHONY: top-bank-views top-synth top-floorplan top-place top-clock top-groute top-eco top-picture top-clean
+.PHONY: top-bank-views top-synth top-floorplan top-place top-clock top-groute top-eco top-picture top-clean top-checks top-check-fails
 
 # Run one top stage of the flow's own scripts in the router and keep its log
 define top_stage
@@ -71,6 +71,17 @@ $(TOP)/place/hkc_top.odb: $(TOP)/place/inputs.sha
 top-synth: $(TOP)/synth/hkc_top.v
 top-floorplan: $(TOP)/grid/hkc_top.odb
 top-place: $(TOP)/place/hkc_top.odb
+
+# the project's own checks of the placed top, with the bank's chain segments
+top-checks: top-place
+	python3 scripts/check_top.py --setup flow/hkc_top/setup.tcl --bank-def $(BANK)/place/hkc_bank.def $(TOP)/place/hkc_top.def
+
+# show that the top check fails on a known bad strip
+check-fails: top-check-fails
+top-check-fails:
+	@if python3 scripts/check_top.py --setup flow/hkc_top/setup.tcl --bank-def tests/cases/bad_top_bank.def tests/cases/bad_top.def; then \
+	  echo "check_top passed a bad strip"; exit 1; \
+	else echo "check_top failed on the bad strip, as it must"; fi
 
 # top clock tree
 $(TOP)/clock/inputs.sha: $(TOP)/place/hkc_top.odb $(TOP_SETUP) flow/hkc_top/clock.tcl flow/hkc_top/stage.tcl flow/hkc_top/clock_skew.py $(PNR_OPTIONS) $(PNR_REPAIR_HOOK) FORCE
