@@ -23,6 +23,11 @@ every cycle in which ``rsp0_valid`` or ``rsp1_valid`` is high, and it must
 keep the request tags of its outstanding lookups on one port distinct if it
 needs to tell the responses apart.
 
+Each lookup port takes one request per cycle when every run of eight
+consecutive lookups on that port goes to eight different banks. With
+uniformly random keys expect slightly less, about 0.998 per cycle, because a
+backlog in one bank's response path stalls the port for a while.
+
 Every input is characterized as driven by a ``BUFx4_ASAP7_75t_L`` and every
 output as loading 5 fF.
 
@@ -99,7 +104,7 @@ Reset
 Hold ``core_rst_n`` low for at least 8 ``core_clk`` cycles and ``ring_rst_n``
 for at least 8 ``ring_clk`` cycles, with both clocks running. The two may be
 asserted and released in any order. At power-up, assert both, then release
-them and wait for the lookup and lease readies to rise, about 260 core cycles
+them and wait for the lookup and lease readies to rise, about 265 core cycles
 after the core reset is released.
 
 Each reset alone leaves the other domain running. After a core reset alone
@@ -124,12 +129,14 @@ To run MBIST from the pins:
    lowers its lookup and lease readies.
 #. Keep taking acknowledgments on ``lease_ack``, because the block finishes
    every accepted operation before it tests the memories.
-#. Wait for ``mbist_done``, about 5,400 core cycles, then read
+#. Wait for ``mbist_done``, 5,411 core cycles on an idle block, then read
    ``mbist_fail``. ``MBIST_STATUS`` on the ring also gives the failing banks.
+   The readies rise one cycle after ``mbist_done``.
 #. Lower ``mbist_start`` and set ``mbist_mode`` back to 0.
 
 Writing 1 to bit 0 of the top node's ``MBIST_CONTROL`` register starts the
-same run. After a run the cache is empty and every lease it held is gone, so
+same run. Write it only after the core reset has ended, because a write that
+reaches the core during the reset is lost and no run starts afterwards. After a run the cache is empty and every lease it held is gone, so
 the transport engine must grant again the keys it wants served.
 
 Register ring
@@ -204,7 +211,7 @@ figures rest on the abstract SRAM model and are estimates.
 Scan
 ====
 
-The block has 101 scan chains: ``scan_in[95:0]`` and ``scan_out[95:0]`` are
-core chains shifted on ``core_clk``, and bits 100:96 are ring chains shifted
-on ``ring_clk``. Each chain holds at most 800 flops. The number of chains is
+The block has 132 scan chains. ``scan_in[125:0]`` and ``scan_out[125:0]``
+are core chains shifted on ``core_clk``, and bits 131:126 are ring chains
+shifted on ``ring_clk``. Each chain holds at most 800 flops. The number of chains is
 set from synthesis and will be confirmed with the netlist.

@@ -19,7 +19,7 @@ of a value is bits ``[8i+7:8i]``.
 
 The package ``hkc_pkg`` holds every size, field offset and code below. The
 sizes used in this document are ``NUM_BANKS`` = 8 (the top parameter, 4 to 8
-allowed) and ``SCAN_CHAINS`` = 101, made of 96 core chains and 5 ring chains.
+allowed) and ``SCAN_CHAINS`` = 132, made of 126 core chains and 6 ring chains.
 The chain counts are set from synthesis and can change.
 
 Ports of hkc_top
@@ -178,13 +178,13 @@ register. Every output of the block is a flop output except ``scan_out``.
      - Scan shift enable. Tie it to 0 in the functional and MBIST modes.
    * - ``scan_in``
      - in
-     - 101
+     - 132
      - shift
-     - Chain inputs. Bits 95:0 are core chains on ``core_clk``, bits 100:96
+     - Chain inputs. Bits 125:0 are core chains on ``core_clk``, bits 131:126
        ring chains on ``ring_clk``.
    * - ``scan_out``
      - out
-     - 101
+     - 132
      - shift
      - Chain outputs, same order. Tied to 0 in the RTL, and the chains are
        stitched after synthesis.
@@ -216,11 +216,13 @@ is registered once on the receiving side.
      - 1
      - core
      - Core reset, active low, synchronous, from the top's reset pipeline.
+       The bank registers it once more before use.
    * - ``ring_rst_n``
      - in
      - 1
      - ring
      - Ring reset, active low, synchronous, from the top's reset pipeline.
+       The bank registers it once more before use.
    * - ``bank_id``
      - in
      - 3
@@ -348,7 +350,7 @@ is registered once on the receiving side.
      - Ring output to the downstream node.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 101, 101
+     - 1, 132, 132
      - shift
      - As at the top. The bank's chains are segments of the top's chains.
 
@@ -633,8 +635,13 @@ buffer is full, which happens when the bank of the next lease operation has no
 credit.
 
 Responses of one lookup port leave in any order across banks and in the order
-of acceptance within one bank. Use the request tag to match them. With evenly
-spread keys both ports take a lookup in every cycle.
+of acceptance within one bank. Use the request tag to match them.
+
+Both ports take a lookup in every cycle when keys are evenly spread, that is
+when on each port every run of eight consecutive lookups goes to eight
+different banks, the keys being otherwise random. With uniformly random keys
+the rate is slightly lower (0.998 to 0.999 lookups per cycle and port), because
+a backlog in one bank's response path blocks the port's ingress for a while.
 
 At the bank, a request sampled at edge B0 (``reqN_valid``) is presented on
 ``rsp_valid`` after edge B8 and sampled by the top at B9 without contention.
@@ -662,8 +669,8 @@ before it steers them to a bank.
        or above 32
      - One protocol error with that ID and sequence.
    * - GRANT, then any other beat
-     - A protocol error with the GRANT's ID and sequence. The next beat is
-       then handled on its own.
+     - A protocol error with the GRANT's ID and sequence, steered to its bank
+       first. The next beat is then handled on its own.
    * - FILL that does not follow an unpaired GRANT
      - A protocol error with the FILL's ID and sequence.
    * - REVOKE, RENEW
@@ -724,13 +731,14 @@ the address, and an operation's write is seen by every access after it. The
 acknowledgment of every operation, of every kind and status, is held back so
 that it is presented on ``lease_ack_valid`` no earlier than the last response
 of any lookup of that bank that was issued before the operation's write (or,
-for an operation without a write, before its decision). For a test this gives
+for an operation without a write, before the edge at which its write would
+have issued). For a test this gives
 two rules, for lookups of the operation's own key and of any key that a grant
 evicts:
 
 - A response that saw the state before the operation is sampled no later than
   the edge at which ``lease_ack_valid`` is first sampled high with this
-  acknowledgment.
+  acknowledgment. Both at the same edge counts as in order.
 - A lookup accepted at or after that edge sees the state after the operation.
 
 A lookup whose acceptance and response both fall between the operation's
@@ -767,9 +775,9 @@ difference can wrap.
 
 The sweep reads one set at a time in spare issue slots, set 0 to 255 and
 around again, and makes every valid way whose lease fails the check invalid.
-Every set is swept at least once in every 73,728 core cycles. A key whose
+Every set is swept at least once in every 65,536 core cycles. A key whose
 lease fails the check therefore gives EXPIRED or MISS, the order being free,
-and gives MISS to every lookup accepted 74,000 core cycles or more after the
+and gives MISS to every lookup accepted 66,000 core cycles or more after the
 first cycle in which its lease failed.
 A sweep step changes nothing else. It does not count in any register and it
 never sends an acknowledgment.
@@ -968,18 +976,21 @@ MBIST
 
 MBIST starts on a rising edge of ``mbist_start`` (after its synchronizer)
 while ``mbist_mode`` is 1, or on a ring write of 1 to bit 0 of
-``MBIST_CONTROL``. A start while a run is going on is ignored. A level that
-is high when a core reset ends counts as a rising edge.
+``MBIST_CONTROL``. A start while a run is going on is ignored. A pin level
+that is high when a core reset ends counts as a rising edge. A ring write that
+reaches the core while it is in reset is lost, and no run starts when the
+reset ends, so write ``MBIST_CONTROL`` only after the core reset has ended.
 
-Within three cycles of a start, ``mbist_done`` and ``mbist_fail`` fall and the
-readies of the lookup and lease ports are lowered. Every request accepted
+Let *s* be the first core edge at which the synchronizer captures the rising
+``mbist_start``. From edge *s* + 3, ``mbist_done`` and ``mbist_fail`` are low
+and so are the readies of the lookup and lease ports. Every request accepted
 until then is answered and every operation acknowledged, which needs
 ``lease_ack_ready``. A GRANT still waiting for its FILL stays waiting through
-the run. The BIST then runs on all banks at once, followed by the
-clear of every tag, after which ``mbist_done`` rises with ``mbist_fail`` and
-the readies rise again. A run of an idle block takes about 5,400 core cycles
-from start to done, and always fewer than 40,000. The cache is empty after a
-run, the counters do not change and the configuration is kept.
+the run. The BIST then runs on all banks at once, followed by the clear of
+every tag. ``mbist_done`` then rises together with ``mbist_fail``, and the
+readies rise one edge later. On an idle block ``mbist_done`` rises at edge
+*s* + 5,411, and a run always takes fewer than 40,000 cycles. The cache is
+empty after a run, the counters do not change and the configuration is kept.
 
 Resets
 ======
@@ -1006,9 +1017,12 @@ falls), and *u* the same for the rising pin.
      - those accepted at edges up to *t* + 2
      - flits accepted at ring edges up to *t* + 2
    * - Outputs quiet
-     - no response or acknowledgment presented after edge *t* + 3 until
-       the readies rise again
-     - ``ring_out_valid`` low from ring edge *t* + 3 until after the release
+     - ``rsp0_valid``, ``rsp1_valid`` and ``lease_ack_valid`` low from edge
+       *t* + 4 until the readies rise again
+     - ``ring_out_valid`` low from ring edge *t* + 4 until after the release
+   * - Logic in reset
+     - the top and every bank, at edges *t* + 4 to *u* + 3
+     - every ring node, at ring edges *t* + 4 to *u* + 3
    * - State lost
      - queues, pipelines, operations and acknowledgments not yet sent, the
        cache contents, the counters, an armed injection, an MBIST run
@@ -1017,9 +1031,9 @@ falls), and *u* the same for the rising pin.
      - ring-side registers
      - the core's copy of the configuration, the counters, the cache
    * - After the release
-     - every tag is cleared (256 cycles), then the readies rise about 260
-       cycles after *u*
-     - ``ring_in_ready`` rises within 8 ring cycles after *u*
+     - every tag is cleared (256 cycles), then the readies rise at edge
+       *u* + 262
+     - ``ring_in_ready`` rises at ring edge *u* + 4
 
 A lookup or operation accepted before its reset may be answered correctly or
 not at all. No port takes a transfer while the logic behind it is in reset or
@@ -1069,8 +1083,9 @@ Where requests meet
    * - Two operations on one key
      - Done in channel order. The second sees the first's write.
    * - The sweep against lookups
-     - A sweep write, and a sweep read forced after 256 cycles without a
-       step, each take one issue slot, so a lookup can be one cycle late.
+     - A sweep write, and a sweep read forced 224 cycles after the last
+       completed step, each take one issue slot, so a lookup can be one cycle
+       late.
        A lookup of a lapsed key gives EXPIRED before the sweep removes it
        and MISS after.
    * - The sweep against lease operations
@@ -1098,8 +1113,8 @@ Where requests meet
      - The core keeps either the old or the new value.
    * - MBIST start during a core reset
      - A pin that is high, with ``mbist_mode`` at 1, when the reset ends
-       starts a run. A ring write to ``MBIST_CONTROL`` during the reset starts
-       a run when the reset ends.
+       starts a run. A ring write to ``MBIST_CONTROL`` that reaches the core
+       during the reset is lost and starts no run.
    * - A core reset during MBIST
      - The run stops, ``mbist_done`` and ``mbist_fail`` read 0, and the clear
        after the reset empties the cache.

@@ -26,8 +26,8 @@ which picks the bank, the set and the stored tag, and sends the request to its
 bank. The bank looks the key up in a 4-way set, checks the lease of the way
 that matches, reads and corrects the value, and returns the response to the
 top, which merges the eight banks' responses onto the response port of the
-request's own lookup port. The cache sustains one lookup per port and cycle
-when keys are spread evenly over the banks.
+request's own lookup port. Each port takes one lookup per cycle when keys are
+spread evenly over the banks (section Lookup rate).
 
 The transport engine on the south edge grants, renews and revokes leases over
 a 352-bit lease channel. A grant is a GRANT beat with the deadline and length
@@ -77,7 +77,9 @@ that holds the macro as ``u_macro``.
 The sizing parameter is ``NUM_BANKS``, planned 8 and accepted from 4 to 8. The
 bank is chosen by multiply-shift, so every value in the range spreads keys
 evenly. The planned cell counts are 36,000 in a bank and 32,000 in the top's
-own logic, about 320,000 in all.
+own logic, about 320,000 in all. The figures locked for sign-off are twice
+these, 72,000 for a bank and 64,000 for the top's own logic, and sign-off
+allows 1.5 times a locked figure.
 
 Bank pipeline
 =============
@@ -172,6 +174,20 @@ and the slab read with the way select (about 400 ps) are the tightest stages.
 The syndrome and the correction each take 300 to 350 ps. These figures rest on
 the abstract SRAM model and are estimates.
 
+Lookup rate
+-----------
+
+Keys are spread evenly when, on each lookup port, every run of eight
+consecutive lookups goes to eight different banks, the keys being otherwise
+random. On such a stream each port accepts one lookup in every cycle.
+
+With uniformly random keys the rate falls just short of that, to 0.999 and
+0.998 lookups per cycle on the two ports over 100,000 cycles. The two merges
+run at exactly their capacity, so a backlog that forms in one bank's response
+path drains only slowly. While it lasts, that bank's request credits run out,
+and the port's single ingress head waits for them and blocks the requests
+behind it to other banks. This is a limit of the design.
+
 Lease operations
 ----------------
 
@@ -245,8 +261,9 @@ and a revoke or renew of an absent key pass the same stages without a write.
 
 The engine runs one lease operation at a time in the order they reach the
 bank, and it starts an operation only after the acknowledgment of the one
-before has left the bank. The lease queue holds two operations, which is the
-top's credit count.
+before has left the bank, so at most one acknowledgment waits in the bank.
+The write issues five edges after the read (E3 and E8). The lease queue holds
+two operations, which is the top's credit count.
 
 Memories
 ========
@@ -338,19 +355,23 @@ Acknowledgment release
 ----------------------
 
 Each bank counts the lookups it issues, served or not. When the engine issues
-an operation's write (or decides an operation that has no write), it stores
-the count beside the operation's acknowledgment. The bank also counts the
+an operation's write, it stores the count beside the operation's
+acknowledgment. An operation that writes nothing takes its snapshot at the
+same edge, where its write would have issued. The bank also counts the
 responses loaded into its output register. An acknowledgment leaves the bank
 when that count has reached its snapshot, and no earlier than the cycle after
 the last of those responses was loaded.
 
 A response that has left the bank can still wait in the top's landing buffer
-while the merge serves seven other banks. When an acknowledgment enters the
-top's acknowledgment landing register, the top counts the responses of that
-bank that are then in its landing buffers or merge registers of either port,
-and holds the acknowledgment until every one of them has reached its port
-output register. No read that saw the lease therefore leaves the block after
-the acknowledgment. Every kind of operation waits, found or not,
+while the merge serves seven other banks. When an acknowledgment lands at the
+top, it waits for every response of its bank, on either port, that landed at
+least one cycle earlier and has not yet been loaded into its port output
+register. A response that lands on the same edge as the acknowledgment is not
+waited for. It cannot be one that the snapshot counted, because the bank
+releases an acknowledgment only in the cycle after its last counted response.
+No read that saw the lease therefore leaves the block after the
+acknowledgment. A response and its acknowledgment can be sampled at the same
+edge, which counts as in order. Every kind of operation waits, found or not,
 because a key evicted by a grant can still have reads in flight.
 
 Expiry sweep and the time base
@@ -363,24 +384,24 @@ from 0 to 255 and wraps) and writes back the tag words with every valid way
 whose lease fails made invalid. It writes nothing when no way has lapsed.
 
 Sweep steps use issue slots that lookups leave free, one step after another.
-Once 256 cycles have passed since the last completed step, the step is due
+Once 224 cycles have passed since the last completed step, the step is due
 and its read and write go ahead of lookups. The engine runs either one lease
 operation or one sweep step, never both, so their read-to-write intervals
 never overlap and a sweep write can never put back a way that a revoke
 removed or undo a grant. A lease operation takes the engine from a sweep step
 that has not yet written, and the step is repeated at the same set. Sweep
-steps run while an acknowledgment waits for release: that wait is at least
-seven cycles, and a due step needs six, so even a bank that receives lease
+steps run while an acknowledgment waits for release. That wait is at least
+seven cycles and a due step needs six, so even a bank that receives lease
 operations back to back completes a due step within 32 cycles. Completed
-steps are therefore at most 288 cycles apart, and a full pass takes at most
-256 x 288 = 73,728 cycles.
+steps are therefore at most 256 cycles apart, and a full pass takes at most
+256 x 256 = 65,536 cycles.
 
 The time base must advance by less than 2^14 ticks per core cycle. A full
-pass then covers less than 73,728 x 2^14, about 1.21 x 10^9 ticks. A deadline
-is at most 2^29 ticks behind the time base when its beat is sent, so at the
-moment a lease first fails, ``deadline - T`` is above -2^29, and by the time
-the sweep has removed it the difference is still above -1.75 x 10^9, clear of
-the wrap at -2^31 (-2.15 x 10^9).
+pass then covers less than 65,536 x 2^14 = 2^30 ticks, about 1.07 x 10^9. A
+deadline is at most 2^29 ticks behind the time base when its beat is sent, so
+at the moment a lease first fails, ``deadline - T`` is above -2^29, and by the
+time the sweep has removed it the difference is still above -1.61 x 10^9,
+clear of the wrap at -2^31 (-2.15 x 10^9).
 
 Guard
 -----
@@ -430,14 +451,15 @@ output, the synchronized reset, clears the port ready registers of that domain
 ``ring_in_ready`` for the ring). No ready depends on a reset pin through logic
 alone.
 
-In each domain the synchronized reset is registered once more, in one copy for
-the top's own logic and one copy per bank. The copies are loaded together,
-so the top's logic behind the ports and every bank enter and leave reset in
-the same cycle, one cycle after the readies, and both ends of every credit
-loop restart together. The bank copies sit at the centre and reach the banks
-over one cycle of spine wire. A ring node leaves reset dropping flits until it
-sees the start mark of a message, so a message cut by the reset is never
-taken as a new one.
+In each domain the synchronized reset feeds two pipelines. Each bank copy is
+registered once at the centre, reaches its bank over one cycle of spine wire
+and is registered again at the bank's own edge. The top's own logic and the
+top ring node take two register stages after the synchronizer. Every bank and
+the top's logic behind the ports therefore enter and leave reset on the same
+edge, two edges after the readies fall, and both ends of every credit loop
+restart together. A ring node leaves reset dropping flits until it sees the
+start mark of a message, so a message cut by the reset is never taken as a
+new one.
 
 Every flop is reset synchronously, because no ASAP7 scan flop has an
 asynchronous reset. Data registers that are always written before they are
@@ -446,7 +468,7 @@ read get no reset.
 Minimum lengths
 ---------------
 
-A reset pulse keeps its length through the register stage behind the
+A reset pulse keeps its length through the register stages behind the
 synchronizer, so the length at the pin has to cover only the synchronizer and
 the handshakes between the clocks. The synchronizer needs the low level at two
 rising edges, because the first sample can go metastable and resolve high.
@@ -457,9 +479,12 @@ its own cycles, and it starts a new transfer only once it has seen the
 acknowledge fall. The 32 cycles cover the other side's synchronizer even for a
 clock ten times slower, so a transfer cut by the reset can deliver only the
 word that was accepted, and its destination drops its acknowledge as soon as
-the request is seen low. A destination that is reset simply captures the
-pending word again. No reset length is therefore needed for the handshakes,
-and two cycles suffice in either domain. The minimum at the pins is set to
+the request is seen low. A request that reaches a destination in reset is
+acknowledged without a capture. The word is lost, which is harmless for the
+configuration (it is sent again after a core reset) and for the counters and
+the status (they are copied again), but it loses an MBIST start (section
+MBIST). No reset length is therefore needed for the handshakes, and two
+cycles suffice in either domain. The minimum at the pins is set to
 **8 core cycles** for ``core_rst_n`` and **8 ring cycles** for
 ``ring_rst_n``, four times that.
 
@@ -506,8 +531,10 @@ MBIST
 
 The sequencer at the top starts on a rising edge of the synchronized
 ``mbist_start`` while ``mbist_mode`` is 1, or on a ring write of 1 to bit 0 of
-``MBIST_CONTROL``, and ignores a start while a run is going on. It runs four
-phases:
+``MBIST_CONTROL``, and ignores a start while a run is going on. A ring write
+that reaches the core while the core is in reset is lost and does not start a
+run when the reset ends, so software must write ``MBIST_CONTROL`` after the
+core reset has ended. The sequencer runs four phases:
 
 #. Drain. The top lowers the lookup and lease readies and waits until every
    accepted lookup has been answered and every lease operation acknowledged:
@@ -521,10 +548,15 @@ phases:
 #. Done. ``mbist_done`` rises with ``mbist_fail``, the OR of the banks'
    fails, both held until the next start. The readies rise again.
 
-A run of an idle block takes about 5,400 core cycles from start to done: a few
-cycles of drain, 5,120 commands and the read pipeline, and 256 cycles of
-clear. The requirement is under 40,000. The BIST compare taps the macro
-outputs with one small load per bit and adds no gate to the tag compare path.
+The sequencer sits at the centre, and ``mbist_done`` and ``mbist_fail`` take
+one more register on the way to their pins at the east edge. At a start the
+pins fall on the same edge as the readies. At the end the pins rise one edge
+before the readies, because the sequencer keeps the ports closed for one more
+cycle. A run of an idle block takes 5,411 core cycles from the start to
+``mbist_done`` at the pin: the drain, 5,120 commands and the read pipeline,
+and 256 cycles of clear. The requirement is under 40,000. The BIST compare
+taps the macro outputs with one small load per bit and adds no gate to the
+tag compare path.
 A run with all 96 macros accessed every cycle is also the worst case for IR
 drop.
 
@@ -574,8 +606,9 @@ through a synchronizer. ``mbist_mode`` is static (case analysis), and
 ``mbist_start``, ``mbist_done`` and ``mbist_fail`` get a maximum delay.
 
 The clock reaches the top's centre registers and the bank clock pins over a
-shared trunk, with at most 120 ps of skew between them at SS, so that the 5%
-derate applies only to a short unshared part of the tree. Hold at FF into the
+shared trunk, with at most 120 ps of skew between them at SS (69 ps in the
+routed top), so that the 5% derate applies only to a short unshared part of
+the tree. Hold at FF into the
 macro inputs is about 30 ps short on each of about 1,650 pins per bank, and
 each takes one or two hold buffers (estimate, from the abstract SRAM model).
 
@@ -697,9 +730,8 @@ top's flops between banks by their x position, so no chain doubles back along
 the strip. A chain holds at most 800 flops. K and R are set after the first
 synthesis, with 10% headroom, as
 K = ceil(1.1 x core flops / 800) and R = ceil(1.1 x ring flops / 800).
-The current values in ``hkc_pkg`` are K = 96 and R = 5. K = 96 fits up to
-about 69,800 core flops, and the planned count gives about 725 a chain. The bank has K + R scan
-inputs on its west edge and outputs on its east edge, and it carries one
+The current values in ``hkc_pkg`` are K = 126 and R = 6. K = 126 fits up to
+about 91,600 core flops. The bank has K + R scan inputs on its west edge and outputs on its east edge, and it carries one
 segment of every chain.
 
 Sizes and margins
@@ -737,17 +769,17 @@ Sizes and margins
        its write
      - none, fixed by the requirements
    * - MBIST
-     - 5,120 commands + 256 clear + drain, about 5,400 cycles
+     - 5,120 commands + 256 clear + drain = 5,411 cycles
      - 7 times under 40,000
    * - Scan chains
-     - about 725 flops per chain
-     - 10% under 800
+     - K = ceil(1.1 x core flops / 800) = 126
+     - 10% under 800 flops per chain
    * - Guard
      - 2 + 98 = 100 core cycles of time-base advance
      - set by the user above this
    * - Sweep pass
-     - 256 x 288 = 73,728 cycles, under 1.21 x 10^9 ticks
-     - 0.4 x 10^9 ticks to the wrap
+     - 256 x 256 = 65,536 cycles, under 2^30 ticks
+     - 0.54 x 10^9 ticks to the wrap
 
 Figures that rest on the abstract SRAM model (its size, pin positions, read
 time and power) are estimates: the macro and bank sizes, the utilization, the
@@ -765,3 +797,39 @@ reads of one key. The pipeline model follows the bank cycle by cycle with the
 issue arbiter, the engine, the sweep and the response path, using only the
 stalls and bypasses given here. They check ownership, data, order and
 deadlock.
+
+Both models take these rules from the design:
+
+- The engine's read and write take the issue slot ahead of lookups.
+- An operation that writes nothing takes its snapshot where its write would
+  have issued.
+- When a GRANT is followed by a beat that does not pair with it, the GRANT's
+  protocol error goes to its bank first, and the other beat follows as an
+  operation of its own.
+- A response and its acknowledgment sampled at the same edge are in order.
+
+The models differ from the RTL in two places. The pipeline model issues the
+engine's write three edges after its read, where the RTL takes five. The
+message model lets the engine start the next operation while up to two
+acknowledgments wait in order, each with its own snapshot, which includes the
+RTL's rule of one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Result
+     - States, or the failing case
+   * - ``lease_messages``
+     - pass
+     - 13.1 million
+   * - ``bank_pipeline``
+     - pass
+     - 4.3 million
+   * - ``bank_pipeline_sweep_overlap``
+     - counterexample, as expected
+     - the revoked key is restored by the sweep write-back
+   * - ``*_no_bank_hold``, ``*_no_top_hold``
+     - counterexample, as expected
+     - the acknowledgment leaves ahead of a read that saw the lease
