@@ -11,8 +11,27 @@ SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 # the router runs one flow script a session
 PNR_RUN = $(PNR_TOOL) -exit
 
+# options of the router's own, which the flow adds to OpenROAD's commands
+PNR_OPTIONS := tools/pnr_options.tcl
+export PNR_OPTIONS
+
+# spine layer assignment and repair settings of the top, sourced by its flow scripts
+PNR_LAYER_HOOK := tools/spine_layers.tcl
+PNR_REPAIR_HOOK := tools/top_repair.tcl
+
 # placed-path causes for the timing report
 PNR_FAILING_PATHS = $(PNR_TOOL) -exit tools/failing_paths.tcl
 
 SIM_RUN = $(SIM_TOOL) sim
 EQUIV_RUN = $(EQUIV_TOOL) --config
+
+# routed netlist against the RTL: TOP JOB NETLIST OUT_DIR RTL_FILES
+EQUIV_LAYOUT = tools/equiv.sh
+BANK_EQUIV_JOB := tools/hkc_bank_equiv.yaml
+
+# both benches in the four-state simulator
+FOUR_STATE_SIM = $(SIM_TOOL) sim --timescale 1ns/1ps
+.PHONY: bench-four-state
+bench-four-state:
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tb/run.sh bank -s four-state
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tb/run.sh top -s four-state
