@@ -70,7 +70,8 @@
       "+test=ecc",
       "+test=wrap",
       "+test=resets",
-      "+test=sweep_overlap"
+      "+test=sweep_overlap",
+      "+test=revoke_inflight_reads"
     ]
   },
   "spec": "doc/plan.rst",

@@ -85,7 +85,8 @@
       "+test=wrap",
       "+test=resets",
       "+test=reset_random +seed=1",
-      "+test=reset_random +seed=2 +core_reset_cycles=8"
+      "+test=reset_random +seed=2 +core_reset_cycles=8",
+      "+test=sweep_revoke_race"
     ]
   },
   "spec": "doc/plan.rst",

@@ -753,6 +753,19 @@ module hkc_bank_tb;
              real'(cycle - start_cycle));
     landing_drain_pct = 100;
     ack_drain_pct = 100;
+
+    // fill both request queues and drain them
+    for (int burst = 0; burst < 4; burst++) begin
+      send_permille = 1000;
+      landing_drain_pct = (burst % 2 == 0) ? 100 : 50;
+      start_traffic(0);
+      core_cycles(200);
+      stop_traffic();
+      wait_quiet(4000);
+    end
+    note("request queues filled and drained");
+    send_permille = 125;
+    landing_drain_pct = 100;
     check_counts(BANK_ID, 0);
     $display("FIGURE cycles %0d", cycle);
   endtask
@@ -811,6 +824,21 @@ module hkc_bank_tb;
     stop_traffic();
     run_bist(cycles);
     note($sformatf("second BIST took %0d cycles", cycles));
+
+    // hold the start high through a run and after it
+    wait_quiet(4000);
+    @(posedge core_clk);
+    mbist_start <= 1'b1;
+    mbist_busy = 1;
+    core_cycles(3);
+    while (mbist_done !== 1'b1 && mbist_busy) @(posedge core_clk);
+    core_cycles(2000);
+    if (mbist_done !== 1'b1 || bank_ready !== 1'b1) fail("a start held high ran BIST again");
+    @(posedge core_clk);
+    mbist_start <= 1'b0;
+    core_cycles(4);
+    note("start held through a run");
+    check_served("after a run with the start held");
     check_counts(BANK_ID, 0);
   endtask
 
@@ -928,6 +956,12 @@ module hkc_bank_tb;
     ecc_case(16'hc1c0, 4, RES_ERROR, 0, "check bits 64 and 65", id);
     ecc_case(16'h0000, 32, RES_HIT, 0, "nothing armed", id);
     ecc_case(16'h00a0, 2, RES_HIT, 1, "bit 32 of a two-byte value", id);
+
+    // give bit numbers with their enables low
+    for (int index = 0; index < 72; index += 7) begin
+      ecc_case(16'(index), 32, RES_HIT, 0, $sformatf("bit A %0d without its enable", index), id);
+      ecc_case(16'((71 - index) << 8), 32, RES_HIT, 0, $sformatf("bit B %0d without its enable", 71 - index), id);
+    end
     renew(double_id, far_deadline(), seq);
     expect_ack(seq, ACK_RENEWED, "renew of a damaged key");
     expect_result(0, double_id, LKP_READ, RES_ERROR, "after renew");
@@ -1164,6 +1198,114 @@ module hkc_bank_tb;
     end
     stop_traffic();
     wait_quiet(2000);
+
+    // Read lapsed sets while the sweep passes live ones. A sweep step must
+    // write back the ways of its own set, never those of a later read.
+    begin
+      logic [63:0] lapsed_keys[$];
+      for (int group = 0; group < 8; group++) begin
+        s = free_set();
+        for (int way = 0; way < WAYS; way++) begin
+          lapsed = make_id(0, s, 1, random64());
+          grant(lapsed, 4, 32'(time_now) - 32'(GUARD * 4), seq);
+          lapsed_keys.push_back(lapsed);
+        end
+      end
+      wait_quiet(2000);
+      hot_keys = lapsed_keys;
+      hot_pct = 100;
+      send_permille = 300;
+      start_traffic(0);
+      core_cycles(3000);
+      stop_traffic();
+      hot_pct = 0;
+      hot_keys.delete();
+      wait_quiet(2000);
+      note("lapsed sets read during a sweep pass");
+      foreach (pool[i]) expect_result(i % 2, pool[i], LKP_READ, RES_HIT, "live key after lapsed reads");
+    end
+    check_counts(BANK_ID, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // revoke_inflight_reads: reads of a key on both ports every cycle while it
+  // is revoked, then while it is evicted and revoked
+
+  task automatic test_revoke_inflight_reads();
+    int rounds;
+    logic [63:0] a;
+    logic [63:0] others[3];
+    logic [63:0] evictor;
+    logic [31:0] base;
+    int s;
+    int seq;
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 24;
+    bring_up();
+    fill_pool(16);
+    wait_quiet(4000);
+    s = free_set();
+    send_permille = 1000;
+    miss_pct = 0;
+    probe_pct = 0;
+    error_permille = 0;
+    hot_pct = 100;
+
+    // revoke a key under reads from both ports
+    for (int round = 0; round < rounds; round++) begin
+      a = make_id(0, s, 1, random64());
+      grant(a, 32, far_deadline(), seq);
+      expect_ack(seq, ACK_GRANTED, "grant of the read key");
+      hot_keys.delete();
+      hot_keys.push_back(a);
+      landing_drain_pct = (round % 3 == 2) ? 40 : 100;
+      start_traffic(0);
+      core_cycles(random_below(24));
+      revoke(a, seq);
+      expect_ack(seq, ACK_REVOKED, "revoke under reads");
+      core_cycles(20 + random_below(8));
+      stop_traffic();
+      wait_quiet(2000);
+      expect_result(round % 2, a, LKP_READ, RES_MISS, "read after the revoke");
+    end
+    note("revokes under reads done");
+
+    // evict the key with a grant, then revoke it, under reads
+    for (int round = 0; round < rounds; round++) begin
+      a = make_id(0, s, 1, random64());
+      foreach (others[i]) others[i] = make_id(0, s, 1, random64());
+      evictor = make_id(0, s, 1, random64());
+      base = far_deadline();
+      grant(a, 32, base, seq);
+      foreach (others[i]) grant(others[i], 8, base + 32'(1000 * (i + 1)), seq);
+      wait_quiet(2000);
+      hot_keys.delete();
+      hot_keys.push_back(a);
+      landing_drain_pct = (round % 3 == 2) ? 40 : 100;
+      ack_drain_pct = (round % 4 == 3) ? 30 : 100;
+      start_traffic(0);
+      core_cycles(random_below(24));
+      grant(evictor, 16, base + 32'(100000), seq);
+      revoke(a, seq);
+      expect_ack(seq, ACK_NOT_PRESENT, "revoke of the evicted key under reads");
+      core_cycles(20 + random_below(8));
+      stop_traffic();
+      wait_quiet(2000);
+      expect_result(round % 2, a, LKP_READ, RES_MISS, "read after the eviction");
+      expect_result(round % 2, evictor, LKP_READ, RES_HIT, "read of the evicting key");
+      revoke(evictor, seq);
+      foreach (others[i]) revoke(others[i], seq);
+      wait_quiet(2000);
+    end
+    note("evictions under reads done");
+    hot_pct = 0;
+    hot_keys.delete();
+    send_permille = 125;
+    miss_pct = 10;
+    probe_pct = 10;
+    error_permille = 5;
+    landing_drain_pct = 100;
+    ack_drain_pct = 100;
+    wait_quiet(2000);
     check_counts(BANK_ID, 0);
   endtask
 
@@ -1192,6 +1334,7 @@ module hkc_bank_tb;
       "wrap": test_wrap();
       "resets": test_resets();
       "sweep_overlap": test_sweep_overlap();
+      "revoke_inflight_reads": test_revoke_inflight_reads();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(4);

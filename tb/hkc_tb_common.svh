@@ -175,7 +175,7 @@
     ring_flits.push_back({1'b0, data[29:15]});
   endfunction
 
-  function automatic void ring_collect(input logic [15:0] flit);
+  task automatic ring_collect(input logic [15:0] flit);
     ring_message_t message;
     if (flit[15]) begin
       ring_partial.delete();
@@ -183,6 +183,7 @@
       return;
     end
     if (ring_partial.size() == 0) begin
+      fail($sformatf("ring_out sent data flit %h outside a message", flit));
       return;
     end
     ring_partial.push_back(flit);
@@ -195,7 +196,7 @@
       ring_received.push_back(message);
       ring_partial.delete();
     end
-  endfunction
+  endtask
 
   always @(posedge ring_clk) begin
     if (ring_in_valid && ring_in_ready === 1'b1 && ring_flits.size() != 0) begin

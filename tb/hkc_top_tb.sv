@@ -120,6 +120,9 @@ module hkc_top_tb;
   int miss_pct = 10;
   int probe_pct = 10;
   int error_permille = 5;
+  bit spread = 0;
+  int spread_order[2][BANKS];
+  int spread_next[2] = '{0, 0};
 
   // last revoke acknowledgment and last fill of each key
   longint revoked_at[logic [63:0]];
@@ -146,7 +149,16 @@ module hkc_top_tb;
     logic [3:0] opcode;
     logic [35:0] reserved;
     draw = random_below(100);
-    if (hot_keys.size() != 0 && draw < hot_pct) begin
+    if (spread) begin
+      int b;
+      b = spread_order[port][spread_next[port]];
+      spread_next[port] = (spread_next[port] + 1) % BANKS;
+      if (pool_by_bank[b].size() == 0 || draw < miss_pct) begin
+        id = make_id(b, random_below(SETS), BANKS, random64());
+      end else begin
+        id = pool_by_bank[b][random_below(pool_by_bank[b].size())];
+      end
+    end else if (hot_keys.size() != 0 && draw < hot_pct) begin
       id = hot_keys[random_below(hot_keys.size())];
     end else if (pool.size() == 0 || draw < hot_pct + miss_pct) begin
       id = random64();
@@ -789,13 +801,30 @@ module hkc_top_tb;
   // ---------------------------------------------------------------------------
   // workload: both ports offer a lookup every cycle
 
+  // Repeat one order of the eight banks on each port, so every eight
+  // lookups in a row go to eight banks.
+  function automatic void shuffle_banks();
+    for (int p = 0; p < 2; p++) begin
+      for (int b = 0; b < BANKS; b++) spread_order[p][b] = b;
+      for (int b = BANKS - 1; b > 0; b--) begin
+        int other;
+        int kept;
+        other = random_below(b + 1);
+        kept = spread_order[p][b];
+        spread_order[p][b] = spread_order[p][other];
+        spread_order[p][other] = kept;
+      end
+      spread_next[p] = 0;
+    end
+  endfunction
+
   task automatic test_workload();
     longint start_count[2];
     longint start_cycle;
     real start_ns;
     real rate[2];
     int window;
-    if (!$value$plusargs("window=%d", window)) window = 3000;
+    if (!$value$plusargs("window=%d", window)) window = 20000;
 
     bring_up();
     fill_pool(64);
@@ -803,6 +832,10 @@ module hkc_top_tb;
     note($sformatf("%0d keys granted", pool.size()));
     check_latencies();
 
+    // take the window with evenly spread keys
+    shuffle_banks();
+    spread = 1;
+    note($sformatf("bank order port 0 %p, port 1 %p", spread_order[0], spread_order[1]));
     start_traffic(24);
     core_cycles(300);
     start_count = accepted_lookups;
@@ -815,10 +848,26 @@ module hkc_top_tb;
     $display("FIGURE workload_start_ns %0.1f", start_ns);
     $display("FIGURE workload_end_ns %0.1f", $realtime);
     stop_traffic();
+    spread = 0;
     wait_quiet(4000);
     note($sformatf("lookup rate port 0 %0.2f%%, port 1 %0.2f%%, latency %0d to %0d cycles", rate[0], rate[1],
                    latency_low, latency_high));
     $display("FIGURE lookup_rate_pct %0.1f", rate[0] < rate[1] ? rate[0] : rate[1]);
+
+    // fill and drain the request queues of one bank at a time
+    miss_pct = 0;
+    hot_pct = 100;
+    for (int b = 0; b < BANKS; b++) begin
+      hot_keys = pool_by_bank[b];
+      start_traffic(0);
+      core_cycles(120);
+      stop_traffic();
+      wait_quiet(4000);
+    end
+    hot_keys.delete();
+    hot_pct = 0;
+    miss_pct = 10;
+    note("request queues of every bank filled and drained");
     check_all_counts();
     $display("FIGURE cycles %0d", cycle);
   endtask
@@ -939,11 +988,129 @@ module hkc_top_tb;
   // ---------------------------------------------------------------------------
   // lease_races: revoke, evict and renew a hot key under full load
 
+  typedef struct {
+    int bank;
+    int kind;
+    int way;
+    logic [63:0] keys[4];
+    logic [63:0] added[2];
+  } case_t;
+
+  // Fill sets of every bank in way order, change one way per case, then
+  // grant a new key and check which key it replaced.
+  task automatic check_replacement();
+    case_t cases[$];
+    bit used[BANKS][SETS];
+    logic [31:0] base;
+    int seq;
+
+    foreach (pool[i]) used[model.bank_index(pool[i])][set_of(pool[i])] = 1;
+    base = far_deadline();
+    base = {base[31:21], 1'b1, 20'h00100};
+
+    // fill one set per case, ways 0 to 3 in grant order
+    for (int kind = 0; kind < 5; kind++) begin
+      for (int way = 0; way < 4; way++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          case_t c;
+          int s;
+          do s = random_below(SETS); while (used[b][s]);
+          used[b][s] = 1;
+          c.bank = b;
+          c.kind = kind;
+          c.way = way;
+          for (int w = 0; w < 4; w++) begin
+            logic [31:0] deadline;
+            c.keys[w] = make_id(b, s, BANKS, random64());
+            deadline = base + 32'(1000 * (w + 1));
+            if (kind == 2 && w == way) deadline = 32'(time_now) - 32'(GUARD * 4);
+            if (kind == 3) deadline = base + 32'(1000 * (1 + (w - way + 4) % 4));
+            grant(c.keys[w], 1 + 7 * w, deadline, seq);
+          end
+          c.added[0] = make_id(b, s, BANKS, random64());
+          c.added[1] = make_id(b, s, BANKS, random64());
+          cases.push_back(c);
+        end
+      end
+    end
+    wait_quiet(20000);
+
+    // kinds: 0 own way, 1 one invalid way, 2 one lapsed way, 3 earliest deadline, 4 two invalid ways
+    foreach (cases[i]) begin
+      case (cases[i].kind)
+        0: grant(cases[i].keys[cases[i].way], 32, base + 32'(50000), seq);
+        1: revoke(cases[i].keys[cases[i].way], seq);
+        4: begin
+          revoke(cases[i].keys[cases[i].way], seq);
+          revoke(cases[i].keys[(cases[i].way + 2) % 4], seq);
+        end
+        default: ;
+      endcase
+    end
+    foreach (cases[i]) begin
+      grant(cases[i].added[0], 9, base + 32'(20000), seq);
+      if (cases[i].kind == 4) grant(cases[i].added[1], 10, base + 32'(30000), seq);
+    end
+    wait_quiet(20000);
+
+    // look up every key
+    foreach (cases[i]) begin
+      int gone[$];
+      case (cases[i].kind)
+        0: gone.push_back(cases[i].way == 0 ? 1 : 0);
+        4: ;
+        default: gone.push_back(cases[i].way);
+      endcase
+      if (cases[i].kind == 4) begin
+        gone.push_back(cases[i].way);
+        gone.push_back((cases[i].way + 2) % 4);
+      end
+      for (int w = 0; w < 4; w++) begin
+        logic [1:0] result;
+        result = (w inside {gone}) ? RES_MISS : RES_HIT;
+        expect_result(w % 2, cases[i].keys[w], LKP_READ, result,
+                      $sformatf("replacement kind %0d way %0d bank %0d, key of way %0d", cases[i].kind, cases[i].way,
+                                cases[i].bank, w));
+      end
+      expect_result(i % 2, cases[i].added[0], LKP_READ, RES_HIT, "granted key");
+      if (cases[i].kind == 4) expect_result(i % 2, cases[i].added[1], LKP_READ, RES_HIT, "second granted key");
+    end
+    note($sformatf("replacement checked in %0d sets", cases.size()));
+  endtask
+
+  // hold lease_ack_ready low and check that each bank's acknowledgment is still presented
+  task automatic check_ack_without_ready();
+    int seq;
+    logic [3:0] status;
+    wait_quiet(2000);
+    ack_stall_pct = 100;
+    core_cycles(4);
+    for (int b = 0; b < BANKS; b++) begin
+      revoke(make_id(b, random_below(SETS), BANKS, random64()), seq);
+      wait_ack(seq, 1, status);
+      if (ack_cycle[seq] - beat_accepted[seq] != ACK_LATENCY) begin
+        fail($sformatf("bank %0d: acknowledgment presented %0d cycles after its beat with lease_ack_ready low", b,
+                       ack_cycle[seq] - beat_accepted[seq]));
+      end
+      core_cycles(20 + random_below(20));
+      if (lease_ack_valid !== 1'b1) fail("lease_ack_valid fell while lease_ack_ready was low");
+      ack_stall_pct = 0;
+      core_cycles(3);
+      ack_stall_pct = 100;
+      core_cycles(2);
+    end
+    ack_stall_pct = 0;
+    wait_quiet(2000);
+    note("acknowledgments presented with lease_ack_ready low");
+  endtask
+
   task automatic test_lease_races();
     int hot_banks[3] = '{0, 5, 7};
     bring_up();
     fill_pool(16);
     wait_quiet(4000);
+    check_ack_without_ready();
+    check_replacement();
 
     foreach (hot_banks[h]) begin
       int b;
@@ -1278,6 +1445,15 @@ module hkc_top_tb;
     ecc_case(2, 16'h7f7f, 32, RES_HIT, 0, "no enable", id);
     ecc_case(7, 16'h00bc, 1, RES_HIT, 1, "bit 60 of a one-byte value", id);
 
+    // flip each check bit, and write ECC_INJECT on every bank with a far grant after it
+    for (int r = 0; r < 8; r++) begin
+      ecc_case(3, 16'h00c0 + 16'(r), 32, RES_HIT, 1, $sformatf("check bit %0d", 64 + r), id);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      ecc_case(b, 16'h00c0 + 16'((b + 5) % 8), 32, RES_HIT, 1, $sformatf("check bit %0d of bank %0d", 64 + (b + 5) % 8, b), id);
+      ecc_case(b, 16'h0000, 32, RES_HIT, 0, $sformatf("nothing armed in bank %0d", b), id);
+    end
+
     // renew, then grant again, a damaged key
     renew(double_id, far_deadline(), seq);
     expect_ack(seq, ACK_RENEWED, "renew of a damaged key");
@@ -1595,6 +1771,54 @@ module hkc_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // sweep_revoke_race: revokes while the sweep takes every spare slot
+
+  task automatic test_sweep_revoke_race();
+    logic [63:0] live[$];
+    logic [63:0] lapsed[$];
+    int seqs[$];
+    int seq;
+    longint lapse_cycle;
+
+    bring_up();
+
+    // give sets of every bank a lapsed key in way 0 and a live one in way 1
+    for (int i = 0; i < 32; i++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        int s;
+        logic [63:0] id;
+        s = 8 * i + (b + i) % 8;
+        id = make_id(b, s, BANKS, random64());
+        grant(id, 8, 32'(time_now) - 32'(GUARD * 4), seq);
+        lapsed.push_back(id);
+        id = make_id(b, s, BANKS, random64());
+        grant(id, 16, far_deadline(), seq);
+        live.push_back(id);
+      end
+      while (lease_queue.size() > 16) @(posedge core_clk);
+    end
+    wait_quiet(20000);
+    lapse_cycle = cycle;
+    note($sformatf("%0d sets hold a live and a lapsed key", live.size()));
+
+    // revoke every live key with the lookup ports idle
+    foreach (live[i]) begin
+      revoke(live[i], seq);
+      seqs.push_back(seq);
+    end
+    foreach (seqs[i]) expect_ack(seqs[i], ACK_REVOKED, "revoke beside a lapsed key");
+    foreach (live[i]) expect_result(i % 2, live[i], LKP_READ, RES_MISS, "revoked key beside a lapsed key");
+    note("revoked keys miss");
+
+    // wait out the sweep bound
+    while (cycle < lapse_cycle + 74000) core_cycles(1000);
+    foreach (lapsed[i]) expect_result(i % 2, lapsed[i], LKP_READ, RES_MISS, "lapsed key after a sweep pass");
+    note("lapsed keys swept");
+    wait_quiet(2000);
+    check_all_counts();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
 
   initial begin
@@ -1620,6 +1844,7 @@ module hkc_top_tb;
       "wrap": test_wrap();
       "resets": test_resets();
       "reset_random": test_reset_random();
+      "sweep_revoke_race": test_sweep_revoke_race();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(4);

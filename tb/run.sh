@@ -7,8 +7,8 @@ cd "$(dirname "$0")/.."
 bench=${1:-}
 shift || true
 case "$bench" in
-  top) tests=(workload mbist lease_races malformed ecc wrap resets "reset_random +seed=1" "reset_random +seed=2 +core_reset_cycles=8") ;;
-  bank) tests=(workload mbist lease_races ecc wrap resets sweep_overlap) ;;
+  top) tests=(workload mbist lease_races malformed ecc wrap resets "reset_random +seed=1" "reset_random +seed=2 +core_reset_cycles=8" sweep_revoke_race) ;;
+  bank) tests=(workload mbist lease_races ecc wrap resets sweep_overlap revoke_inflight_reads) ;;
   *) echo "usage: $0 top|bank [-s verilator|four-state] [-t TEST,...] [--seed N] [--no-build]" >&2; exit 2 ;;
 esac
 
