@@ -2,11 +2,12 @@
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
+PYTHON_EXE ?= python3
 export PLATFORM_DIR THREADS
 
 include tools/tools.mk
 
-.PHONY: all ci synth floorplan place abstract checks bank-synth bank-floorplan bank-place bank-abstract bank-picture bank-checks check-fails FORCE
+.PHONY: all ci synth floorplan place abstract checks bank-synth bank-floorplan bank-place bank-clock bank-groute bank-route bank-eco bank-final bank-views bank-equiv bank-abstract bank-picture bank-checks check-fails FORCE
 all: place
 
 # Rewrite a stage's stamp only when the content of its inputs changes, so a
@@ -78,7 +79,71 @@ $(BANK)/place/hkc_bank.odb: $(BANK)/place/inputs.sha
 	BLOCK=hkc_bank STAGE=place $(PNR_FAILING_PATHS) > $(@D)/causes.log 2>&1 || true
 	@cat $(@D)/report.txt
 
-# bank views for the top: abstract LEF and one Liberty file a corner
+# bank clock tree, with setup and hold repair at SS and FF
+$(BANK)/clock/inputs.sha: $(BANK)/place/hkc_bank.odb $(BANK_SETUP) flow/lib/clock.tcl flow/hkc_bank/clock.tcl $(PNR_OPTIONS) FORCE
+	$(stamp)
+
+$(BANK)/clock/hkc_bank.odb: $(BANK)/clock/inputs.sha
+	$(call flow_stage,hkc_bank,clock)
+	@head -5 $(@D)/report.txt
+
+# bank global route, with repair on the routes
+$(BANK)/groute/inputs.sha: $(BANK)/clock/hkc_bank.odb $(BANK_SETUP) flow/lib/global_route.tcl $(PNR_OPTIONS) FORCE
+	$(stamp)
+
+$(BANK)/groute/hkc_bank.odb: $(BANK)/groute/inputs.sha
+	$(call flow_stage,hkc_bank,global_route)
+	@head -5 $(@D)/report.txt
+
+# bank detailed route
+$(BANK)/route/inputs.sha: $(BANK)/groute/hkc_bank.odb $(BANK_SETUP) flow/lib/detail_route.tcl $(PNR_OPTIONS) FORCE
+	$(stamp)
+
+$(BANK)/route/hkc_bank.odb: $(BANK)/route/inputs.sha
+	$(call flow_stage,hkc_bank,detail_route)
+	@head -5 $(@D)/report.txt
+
+# bank ECO on the routed block, for what the extracted wires still miss
+$(BANK)/eco/inputs.sha: $(BANK)/route/hkc_bank.odb $(BANK_SETUP) flow/hkc_bank/eco.tcl $(PNR_OPTIONS) FORCE
+	$(stamp)
+
+$(BANK)/eco/hkc_bank.odb: $(BANK)/eco/inputs.sha
+	@mkdir -p $(@D)
+	BLOCK=hkc_bank $(PNR_RUN) flow/hkc_bank/eco.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@head -5 $(@D)/report.txt
+
+# bank final layout: fill, DEF and database, netlist and parasitics
+$(BANK)/final/inputs.sha: $(BANK)/eco/hkc_bank.odb $(BANK_SETUP) flow/lib/final.tcl FORCE
+	$(stamp)
+
+$(BANK)/final/hkc_bank.odb: $(BANK)/final/inputs.sha
+	@mkdir -p $(@D)
+	BLOCK=hkc_bank FINAL_FROM=eco $(PNR_RUN) flow/lib/final.tcl > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@head -5 $(@D)/report.txt
+
+# bank GDS, streamed from the DEF with the library's cell layouts
+$(BANK)/final/hkc_bank.gds: $(BANK)/final/hkc_bank.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --platform $(PLATFORM_DIR) --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  --allow-empty fakeram_ $(BANK)/final/hkc_bank.def $@ > $(BANK)/final/gds.log 2>&1 || { tail -5 $(BANK)/final/gds.log; exit 1; }
+	@tail -1 $(BANK)/final/gds.log
+
+# bank views for the top from the routed block, one corner a session
+$(BANK)/views/inputs.sha: $(BANK)/final/hkc_bank.odb $(BANK_SETUP) flow/lib/abstract.tcl FORCE
+	$(stamp)
+
+$(BANK)/views/hkc_bank.lef: $(BANK)/views/inputs.sha
+	@for corner in slow typical fast; do \
+	  echo "views: $$corner"; \
+	  BLOCK=hkc_bank CORNER=$$corner VIEW_STAGE=final $(PNR_RUN) flow/lib/abstract.tcl > $(@D)/$$corner.log 2>&1 || { tail -20 $(@D)/$$corner.log; exit 1; }; \
+	done
+
+# equivalence of the routed bank with its RTL, scan_en held low
+$(BANK)/equiv/pass: $(BANK)/final/hkc_bank.odb $(BANK_RTL) $(BANK_EQUIV_JOB) $(EQUIV_LAYOUT) scripts/remove_port.py
+	@rm -f $@
+	$(EQUIV_LAYOUT) hkc_bank $(BANK_EQUIV_JOB) $(BANK)/final/hkc_bank.v $(BANK)/equiv $(BANK_RTL)
+	@touch $@
+
+# placed views for the top: abstract LEF and one Liberty file a corner
 $(BANK)/abstract/inputs.sha: $(BANK)/place/hkc_bank.odb $(BANK_SETUP) flow/lib/abstract.tcl FORCE
 	$(stamp)
 
@@ -87,15 +152,22 @@ $(BANK)/abstract/hkc_bank.lef: $(BANK)/abstract/inputs.sha
 	BLOCK=hkc_bank CORNER=slow $(PNR_RUN) flow/lib/abstract.tcl > $(@D)/slow.log 2>&1 || { tail -20 $(@D)/slow.log; exit 1; }
 	BLOCK=hkc_bank CORNER=fast $(PNR_RUN) flow/lib/abstract.tcl > $(@D)/fast.log 2>&1 || { tail -20 $(@D)/fast.log; exit 1; }
 
-# picture of the placed bank, drawn by OpenROAD from the DEF
-$(BANK)/place/hkc_bank.png: $(BANK)/place/hkc_bank.odb flow/lib/picture.tcl
-	BLOCK=hkc_bank STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > $(BANK)/place/picture.log 2>&1
+# picture of a stage of the bank, drawn by OpenROAD from the DEF
+$(BANK)/%/hkc_bank.png: $(BANK)/%/hkc_bank.odb flow/lib/picture.tcl
+	BLOCK=hkc_bank STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/picture.tcl > $(BANK)/$*/picture.log 2>&1
 
 bank-synth: $(BANK)/synth/hkc_bank.v
 bank-floorplan: $(BANK)/grid/hkc_bank.odb
 bank-place: $(BANK)/place/hkc_bank.odb
+bank-clock: $(BANK)/clock/hkc_bank.odb
+bank-groute: $(BANK)/groute/hkc_bank.odb
+bank-route: $(BANK)/route/hkc_bank.odb
+bank-eco: $(BANK)/eco/hkc_bank.odb
+bank-final: $(BANK)/final/hkc_bank.odb $(BANK)/final/hkc_bank.gds $(BANK)/final/hkc_bank.png
+bank-views: $(BANK)/views/hkc_bank.lef
+bank-equiv: $(BANK)/equiv/pass
 bank-abstract: $(BANK)/abstract/hkc_bank.lef
-bank-picture: $(BANK)/place/hkc_bank.png
+bank-picture: $(BANK)/place/hkc_bank.png $(BANK)/final/hkc_bank.png
 
 # the project's own checks of the placed bank
 bank-checks: bank-place
@@ -110,7 +182,8 @@ check-fails:
 	else echo "check_floorplan failed on the bad floorplan, as it must"; fi
 
 # what CI runs of the flow so far
-ci: bank-checks check-fails
+ci:
+	bash scripts/ci.sh
 
 synth: bank-synth
 floorplan: bank-floorplan
@@ -120,3 +193,11 @@ checks: bank-checks check-fails
 
 # top level
 -include flow/hkc_top/top.mk
+-include model/model.mk
+
+# small picture of the routed bank for the README
+doc/images/hkc_bank_routed.png: $(BANK)/final/hkc_bank.odb flow/lib/picture.tcl
+	BLOCK=hkc_bank STAGE=final PICTURE_RESOLUTION=0.45 PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -exit flow/lib/picture.tcl > $(BANK)/final/readme_picture.log 2>&1
+
+readme-picture: doc/images/hkc_bank_routed.png

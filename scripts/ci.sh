@@ -42,6 +42,9 @@ check bank-place make bank-checks
 check check-fails make check-fails
 check bank-early signoff run signoff/hkc_bank.toml --early build/hkc_bank/place/hkc_bank.def --out "$out/signoff/bank_early"
 
+# bank to GDS and its views
+check bank-route make bank-final bank-views
+
 # top flow through placement, constraints and taps
 check top-place make top-place
 check top-checks make top-checks

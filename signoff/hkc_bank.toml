@@ -61,3 +61,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
+
+# register crossings between core_clk and ring_clk (hkc_cdc_reg, four-phase handshake)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_config_cdc.request", "u_regs.u_config_cdc.acknowledge", "u_regs.u_count_cdc.request", "u_regs.u_count_cdc.acknowledge", "u_regs.u_resend_cdc.request", "u_regs.u_resend_cdc.acknowledge"]
+reason = "each handshake's request and acknowledge enter a two-flop synchronizer on the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_config_cdc.hold", "u_regs.u_count_cdc.hold"]
+to = ["u_regs.u_config_cdc.dst_data", "u_regs.u_count_cdc.dst_data"]
+reason = "the held word stays still from its accept until the acknowledge returns, and dst_data loads it only on the synchronized request"
+
+# bit 5 of the length only marks 32, which length minus one in five bits already holds
+[[allow]]
+what = "unread_input"
+names = ["lop_data[131]"]
+reason = "the bank keeps length minus one in five bits, and the top sends only lengths 1 to 32, so bit 5 of the length never changes what is stored"

@@ -1,4 +1,94 @@
-# hkc_bank ECO edits
+# hkc_bank ECO on the routed block
 
-# No ECO has been asked for. Edits to the routed database go here, one step
-# each, so that make can replay them on a rebuilt database.
+source flow/lib/common.tcl
+
+set ::clock_tree_built 1
+open_stage route corners
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+apply_tool_settings
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+file mkdir $build_dir/eco
+
+# Time the routed wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco/before.spef
+read_spef $build_dir/eco/before.spef
+report_checks -path_delay max -group_path_count 5 -format end > $build_dir/eco/before.txt
+report_checks -path_delay min -group_path_count 5 -format end >> $build_dir/eco/before.txt
+report_check_types -max_slew -max_capacitance -violators >> $build_dir/eco/before.txt
+
+# Return each net's pins with the master and place of their cells
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set entries {}
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      lappend entries "[$inst getName]/[[$pin getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+# Repair slew, setup and hold on the extracted wires
+# Setup is repaired again after hold, because hold buffers on the input
+# ports take setup slack from the same paths.
+set before [net_pins]
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+
+# Legalize only new and resized cells
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net whose pins changed or moved
+set after [net_pins]
+set changed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+puts "eco: $changed nets to route again"
+global_route -end_incremental
+
+# Route what changed
+detailed_route -output_drc $build_dir/eco/drc.rpt \
+  -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+check_placement
+
+save_stage eco
+
+# Time the routed wires again
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco/$block.spef
+read_spef $build_dir/eco/$block.spef
+report_stage eco

@@ -9,7 +9,11 @@ read_lef $::env(TOP_BANK_VIEWS)/hkc_bank.lef
 read_def $::env(PICTURE_DEF)
 
 # draw cells, blocks and pins without the routing layers, fine enough to show single cells
-save_image -resolution 0.12 \
+set resolution 0.12
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Layers/* false} \
   -display_option {Instances/* true} \
   -display_option [list "Shape Types/Pins" true] \

@@ -15,5 +15,12 @@ foreach lef $macro_lefs {
 read_def build/$block/$stage/$block.def
 
 # Draw cells and macros without the power grid
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  build/$block/$stage/$block.png
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+set picture build/$block/$stage/$block.png
+if {[info exists ::env(PICTURE_PNG)]} {
+  set picture $::env(PICTURE_PNG)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture

@@ -17,6 +17,17 @@ proc net_driver {net} {
   return ""
 }
 
+# Count the pins that a net drives
+proc net_loads {net} {
+  set loads 0
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 # Name the clock port behind a clock pin, through buffers and clock gates
 proc clock_port {pin} {
   set net [$pin getNet]
@@ -138,18 +149,30 @@ foreach {domain flops} $domains {
       set previous [pin_net $inst QN]
     }
 
-    # Replace the tie on scan_out with the chain's last flop
+    # Replace the constant on scan_out with the chain's last flop
+    # Synthesis drives each scan_out from a shared tie through a buffer of its
+    # own. The buffer goes too, because its net keeps the port's name and would
+    # read as a second driver of the port.
     set out_port [$block_db findBTerm scan_out\[$index\]]
-    set tie_net [$out_port getNet]
-    if {$tie_net ne "NULL"} {
+    set old_net [$out_port getNet]
+    if {$old_net ne "NULL"} {
       $out_port disconnect
-      set tie [net_driver $tie_net]
-      if {$tie ne "" && [string match TIE* [[[$tie getInst] getMaster] getName]]} {
-        odb::dbInst_destroy [$tie getInst]
+    }
+    while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [net_loads $old_net] == 0} {
+      set driver [net_driver $old_net]
+      set next_net NULL
+      if {$driver ne ""} {
+        set inst [$driver getInst]
+        if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+          break
+        }
+        if {[$inst findITerm A] ne "NULL"} {
+          set next_net [[$inst findITerm A] getNet]
+        }
+        odb::dbInst_destroy $inst
       }
-      if {[llength [$tie_net getITerms]] == 0} {
-        odb::dbNet_destroy $tie_net
-      }
+      odb::dbNet_destroy $old_net
+      set old_net $next_net
     }
     $out_port connect $previous
     puts $report "chain $index $domain [llength $chain] flops"

@@ -1,0 +1,25 @@
+# Final stage
+
+source flow/lib/common.tcl
+
+set ::clock_tree_built 1
+set source_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "route"}]
+open_stage $source_stage corners
+set_propagated_clock [all_clocks]
+
+# Fill every row
+filler_placement $fill_cells
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+
+# Write the layout before extraction, which drops the router's patches
+save_stage final
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/final/$block.v
+
+# Extract and time both corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final/$block.spef
+read_spef $build_dir/final/$block.spef
+report_stage final

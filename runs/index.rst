@@ -1,0 +1,70 @@
+====
+Runs
+====
+
+One row a run that decided something. Timing is at SS unless noted; WNS and
+TNS in ps. Each run's record gives the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - First bank placement
+     - hkc_bank
+     - placement
+     - +12.2
+     - 0
+     - +13.5 (ideal clocks)
+     - 0 (trial route)
+     - not run
+     - 22,734 cells and macros
+     - bank flow log, commit 79f9a9a
+   * - Bank to GDS
+     - hkc_bank
+     - sign-off
+     - +14.0
+     - 0
+     - +8.1 at FF
+     - 0
+     - 0
+     - 35,475 die
+     - `hkc_bank_signoff.rst`
+   * - First top placement
+     - hkc_top
+     - placement
+     - -196.1
+     - -27,550
+     - not run
+     - 0 over real tracks
+     - not run
+     - 467,191 die
+     - `hkc_top_place.rst`
+   * - Planned spine repeaters
+     - hkc_top
+     - placement
+     - -14.2
+     - -151
+     - not run
+     - 3 edges over real tracks
+     - not run
+     - 467,191 die
+     - `hkc_top_spine.rst`
+   * - First top clock tree
+     - hkc_top
+     - clock tree
+     - -116.2
+     - -7,289
+     - -62 (SS), -74 (FF)
+     - not run
+     - not run
+     - 467,191 die
+     - `hkc_top_clock.rst`
