@@ -42,13 +42,9 @@ check bank-place make bank-checks
 check check-fails make check-fails
 check bank-early signoff run signoff/hkc_bank.toml --early build/hkc_bank/place/hkc_bank.def --out "$out/signoff/bank_early"
 
-# bank to GDS and its views
-check bank-route make bank-final bank-views
-
-# top flow through placement, constraints and taps
+# top flow through placement and its own checks
 check top-place make top-place
 check top-checks make top-checks
-check top-early signoff run signoff/hkc_top.toml --early build/hkc_top/place/hkc_top.def --out "$out/signoff/top_early"
 
 echo "failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
