@@ -37,7 +37,7 @@ TNS in ps. Each run's record gives the cause and the fix.
      - 0
      - 0
      - 35,475 die
-     - `hkc_bank_signoff.rst`
+     - `hkc_bank_route.rst`
    * - First top placement
      - hkc_top
      - placement
