@@ -12,7 +12,7 @@ merges their answers.
 ![Routed bank partition](doc/images/hkc_bank_routed.png)
 
 The routed bank, 177.6 x 199.8 um, drawn by `make readme-picture` from the
-layout of commit `FIGURES_COMMIT`: the tag pair in the centre north, the lease
+layout of commit `837973f` (RTL of `3a591c5`): the tag pair in the centre north, the lease
 and check-bit macros in the centre south, each way's two slab macros facing an
 outer channel.
 
@@ -26,7 +26,7 @@ open. RTL freeze has not been declared.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 1.2 GHz at SS, 5% OCV, 25 ps setup uncertainty | bank routed: setup slack +14.0 ps at SS, all modes | bank sign-off run, commit `FIGURES_COMMIT` |
+| core clock 1.2 GHz at SS, 5% OCV, 25 ps setup uncertainty | bank routed: setup slack +14.0 ps at SS, all modes | bank sign-off run, commit `837973f` (RTL of `3a591c5`) |
 | hold at every corner, 8 ps uncertainty | bank routed: hold slack +8.1 ps at FF | same |
 | top placed timing (trial target: WNS no worse than -42 ps) | WNS -14.2 ps at SS, ideal clocks; -116 ps after the first clock tree | `runs/hkc_top_spine.rst`, `runs/hkc_top_clock.rst` |
 | static IR drop at most 3% a rail (bank share 1%) | bank 0.53% (3.7 mV), with 4 mW a macro; top not run | bank sign-off run |
