@@ -1009,7 +1009,7 @@ module hkc_top_tb;
     base = {base[31:21], 1'b1, 20'h00100};
 
     // fill one set per case, ways 0 to 3 in grant order
-    for (int kind = 0; kind < 5; kind++) begin
+    for (int kind = 0; kind < 6; kind++) begin
       for (int way = 0; way < 4; way++) begin
         for (int b = 0; b < BANKS; b++) begin
           case_t c;
@@ -1023,19 +1023,26 @@ module hkc_top_tb;
             logic [31:0] deadline;
             c.keys[w] = make_id(b, s, BANKS, random64());
             deadline = base + 32'(1000 * (w + 1));
-            if (kind == 2 && w == way) deadline = 32'(time_now) - 32'(GUARD * 4);
+            if ((kind == 2 || kind == 5) && w == way) deadline = 32'(time_now) - 32'(GUARD * 4);
+            if (kind == 5 && w == (way + 2) % 4) deadline = 32'(time_now) - 32'(GUARD * 4);
             if (kind == 3) deadline = base + 32'(1000 * (1 + (w - way + 4) % 4));
             grant(c.keys[w], 1 + 7 * w, deadline, seq);
           end
           c.added[0] = make_id(b, s, BANKS, random64());
           c.added[1] = make_id(b, s, BANKS, random64());
+
+          // Grant into lapsed ways straight after the fill, because the sweep
+          // would soon turn them into invalid ways.
+          if (kind == 2 || kind == 5) grant(c.added[0], 9, base + 32'(20000), seq);
+          if (kind == 5) grant(c.added[1], 10, base + 32'(30000), seq);
           cases.push_back(c);
         end
       end
     end
     wait_quiet(20000);
 
-    // kinds: 0 own way, 1 one invalid way, 2 one lapsed way, 3 earliest deadline, 4 two invalid ways
+    // kinds: 0 own way, 1 one invalid way, 2 one lapsed way, 3 earliest deadline, 4 two invalid ways,
+    // 5 two lapsed ways
     foreach (cases[i]) begin
       case (cases[i].kind)
         0: grant(cases[i].keys[cases[i].way], 32, base + 32'(50000), seq);
@@ -1048,6 +1055,7 @@ module hkc_top_tb;
       endcase
     end
     foreach (cases[i]) begin
+      if (cases[i].kind inside {2, 5}) continue;
       grant(cases[i].added[0], 9, base + 32'(20000), seq);
       if (cases[i].kind == 4) grant(cases[i].added[1], 10, base + 32'(30000), seq);
     end
@@ -1058,10 +1066,10 @@ module hkc_top_tb;
       int gone[$];
       case (cases[i].kind)
         0: gone.push_back(cases[i].way == 0 ? 1 : 0);
-        4: ;
+        4, 5: ;
         default: gone.push_back(cases[i].way);
       endcase
-      if (cases[i].kind == 4) begin
+      if (cases[i].kind inside {4, 5}) begin
         gone.push_back(cases[i].way);
         gone.push_back((cases[i].way + 2) % 4);
       end
@@ -1073,7 +1081,7 @@ module hkc_top_tb;
                                 cases[i].bank, w));
       end
       expect_result(i % 2, cases[i].added[0], LKP_READ, RES_HIT, "granted key");
-      if (cases[i].kind == 4) expect_result(i % 2, cases[i].added[1], LKP_READ, RES_HIT, "second granted key");
+      if (cases[i].kind inside {4, 5}) expect_result(i % 2, cases[i].added[1], LKP_READ, RES_HIT, "second granted key");
     end
     note($sformatf("replacement checked in %0d sets", cases.size()));
   endtask
@@ -1452,6 +1460,11 @@ module hkc_top_tb;
     for (int b = 0; b < BANKS; b++) begin
       ecc_case(b, 16'h00c0 + 16'((b + 5) % 8), 32, RES_HIT, 1, $sformatf("check bit %0d of bank %0d", 64 + (b + 5) % 8, b), id);
       ecc_case(b, 16'h0000, 32, RES_HIT, 0, $sformatf("nothing armed in bank %0d", b), id);
+      id = make_id(b, random_below(SETS), BANKS, random64());
+      grant(id, 8, 32'(time_now) + 32'(GUARD / 2), seq);
+      expect_ack(seq, ACK_GRANTED, "grant inside the guard");
+      lookup_once(b % 2, id, LKP_READ, response, latency);
+      if (response.result == RES_HIT) fail($sformatf("bank %0d served a lease inside the guard after ECC_INJECT was written", b));
     end
 
     // renew, then grant again, a damaged key
