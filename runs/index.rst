@@ -38,6 +38,16 @@ TNS in ps. Each run's record gives the cause and the fix.
      - 0
      - 35,475 die
      - `hkc_bank_route.rst`
+   * - Bank whole sign-off
+     - hkc_bank
+     - SIGNOFF PASS
+     - +5.1
+     - 0
+     - +10.1 at FF
+     - 0
+     - 0
+     - 35,475 die
+     - `hkc_bank_signoff.rst`
    * - First top placement
      - hkc_top
      - placement

@@ -1,0 +1,52 @@
+Whole sign-off of the bank
+==========================
+
+The routed bank of commit 837973f (RTL of 3a591c5) was run through the whole
+sign-off with ``signoff run signoff/hkc_bank.toml -j 8 --record`` on
+2026-12-24. It reported ``SIGNOFF PASS`` with 27 checks passed and wrote the
+bank's rows of ``runs/signoff.csv``. The two items that the earlier run had left
+open were settled without a layout change: the unread ``lop_data[131]`` is
+listed under ``[[allow]]``, and the mutants check passes with the tests added
+since. The scan output drivers, listed as open after an earlier run, pass in
+this one, so the row was dropped.
+
+Lines of the report::
+
+   PASS  slack        54 of 54 items passed, 293 s
+   PASS  clocks       24 of 24 items passed, 855 s
+   PASS  ir           2 of 2 items passed, 803 s
+   PASS  drc          3 of 3 items passed, 830 s
+   PASS  lvs          7 of 7 items passed, 124 s
+   PASS  mutants      2 of 2 items passed, 914 s
+   SIGNOFF PASS hkc_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst (func and mbist, SS)
+     - +5.1 ps
+   * - Hold slack, worst (FF)
+     - +10.1 ps
+   * - Clock latency at SS, skew, slew at TT
+     - 268 ps, 31.8 ps, 34.8 ps
+   * - Port register skew
+     - 17.7 ps
+   * - Power (estimate, abstract SRAM model)
+     - 95.9 mW
+   * - Static IR drop
+     - 0.47%
+   * - Utilization
+     - 67.5%
+   * - Lines and branches covered
+     - 100%, 98.0%
+   * - Mutants caught, control mutants caught
+     - 86.7%, 70.0%
+   * - DRC, router violations
+     - 0, 0
+
+Setup slack at SS came out 8.9 ps lower than in the run of 10:38 on the same
+layout, which used an earlier release of the sign-off command. The checks
+not applicable are the kit's antenna rules (ASAP7 has none) and the
+project-level items that a bank without hardened blocks does not have.
