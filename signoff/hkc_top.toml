@@ -38,12 +38,17 @@ modes = ["func", "mbist"]
 input_ns = [0.0, 1.6]
 output_ns = [0.0, 1.6]
 
-# core chains' scan ports at 40% of the core period in the functional modes
+# core chains' scan inputs at 40% of the core period in the functional modes
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = "scan_in*"
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.333]
-output_ns = [0.0, 0.333]
+
+# core chains' scan outputs end in the east bank: a register beside the pin takes them
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.2]
 
 # functional ports at 40% of the shift period in shift
 [[timing.port]]

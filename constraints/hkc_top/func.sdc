@@ -89,9 +89,11 @@ set bist_outputs [get_ports {mbist_done mbist_fail}]
 set_max_delay 833 -ignore_clock_latency -to $bist_outputs
 set_false_path -hold -to $bist_outputs
 
-# scan ports at 40% of their clock's period
+# scan ports in the functional modes
 # Chains 0 to 125 hold core flops and 126 to 131 ring flops (SCAN_CORE_CHAINS in the package). A scan
-# output is driven by a functional flop in every mode, so the scan ports keep their budgets here too.
+# output is driven by a functional flop in every mode, so the scan ports keep budgets here too. The core
+# chains end in the east bank, whose scan outputs leave it late in the cycle, so a core scan output
+# leaves 200 ps outside, for a register beside the pin in the chip's test logic.
 set core_chains 126
 set core_scan_in {}
 set core_scan_out {}
@@ -109,7 +111,7 @@ foreach port [get_ports {scan_in[*]}] {
 }
 set_input_delay {*}$core_outside -max 333 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 333 $core_scan_out
+set_output_delay {*}$core_outside -max 200 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_input_delay {*}$ring_outside -max 1600 $ring_scan_in
 set_input_delay {*}$ring_outside -min 0 $ring_scan_in
