@@ -9,10 +9,17 @@ import sys
 import klayout.db as db
 
 
+def top_cell_name(path):
+    block = db.Layout()
+    block.read(path)
+    return block.top_cell().name
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--platform", required=True)
     parser.add_argument("--lef", action="append", default=[], help="macro LEF, once a file")
+    parser.add_argument("--gds", action="append", default=[], help="hardened block's layout, once a file")
     parser.add_argument("--allow-empty", action="append", default=[], help="cells that have no GDS, such as fakeram_256x128")
     parser.add_argument("def_file")
     parser.add_argument("gds_file")
@@ -51,15 +58,30 @@ def main():
 
     # Stop on a cell that no library draws
     # The DEF's vias come in as cells named VIA_*, drawn by the reader itself.
+    blocks = {top_cell_name(path) for path in args.gds}
     missing = []
     for cell in layout.each_cell():
         if cell.cell_index() == top.cell_index() or cell.name in found or cell.name.startswith("VIA_"):
+            continue
+        if cell.name in blocks:
             continue
         if not any(cell.name.startswith(prefix) for prefix in args.allow_empty):
             missing.append(cell.name)
     if missing:
         print(f"merge_gds: FAIL, no layout for {len(missing)} cells, such as {sorted(missing)[:5]}")
         return 1
+
+    # Put each hardened block's own layout in place of its abstract
+    for path in args.gds:
+        block = db.Layout()
+        block.read(path)
+        source = block.top_cell()
+        targets = [cell for cell in layout.each_cell() if cell.name == source.name and cell.cell_index() != top.cell_index()]
+        for cell in targets:
+            cell.clear()
+            cell.copy_tree(source)
+            found.add(cell.name)
+        print(f"merge_gds: {os.path.basename(path)} read, block {source.name}")
 
     layout.write(args.gds_file)
     print(f"merge_gds: wrote {args.gds_file} with {len(found)} library cells, top cell {top.name}")

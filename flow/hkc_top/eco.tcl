@@ -1,17 +1,122 @@
-# hkc_top ECO
+# hkc_top ECO on the routed strip
 
 source flow/lib/common.tcl
+source flow/hkc_top/stage.tcl
 
-open_stage $::env(ECO_FROM)
+open_top_stage route
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 set_dont_use $dont_use
+apply_tool_settings
+if {[info exists ::env(TOP_REPAIR_HOOK)] && $::env(TOP_REPAIR_HOOK) ne ""} {
+  source $::env(TOP_REPAIR_HOOK)
+}
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 file mkdir $build_dir/eco
 
-# apply the edits, then legalize only what moved
-source $::env(ECO_EDITS)
-estimate_parasitics -placement
+# time the routed wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco/before.spef
+read_spef $build_dir/eco/before.spef
+report_checks -path_delay max -group_path_count 5 -format end > $build_dir/eco/before.txt
+report_checks -path_delay min -group_path_count 5 -format end >> $build_dir/eco/before.txt
+report_check_types -max_slew -max_capacitance -violators >> $build_dir/eco/before.txt
+
+# Return each net's pins with the master and place of their cells
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set entries {}
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      lappend entries "[$inst getName]/[[$pin getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+# repair slew, setup and hold on the extracted wires
+# Setup is repaired again after hold, because hold buffers on the input
+# ports take setup slack from the same paths.
+set before [net_pins]
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+
+# pad the hold misses that repair leaves at the capture pins
+# Some input ports feed a setup-critical count and, through one gate, the data
+# pins of registers that miss hold. A buffer at such a data pin delays the
+# short branch alone, where the pin has setup slack to give.
+for {set round 0} {$round < $hold_pad_rounds} {incr round} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin slack_max] > $hold_pad_setup_slack} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    break
+  }
+  foreach pin $pins {
+    insert_buffer -buffer_cell $hold_pad_cell -load_pins $pin -buffer_name hold_pad -net_name hold_pad
+  }
+  estimate_parasitics -global_routing
+  puts "eco: hold pad round $round, [llength $pins] data pins"
+}
+
+# legalize only new and resized cells
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# take the wires off every net whose pins changed or moved
+set after [net_pins]
+set changed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+puts "eco: $changed nets to route again"
+global_route -end_incremental
+
+# route what changed
+detailed_route -output_drc $build_dir/eco/drc.rpt \
+  -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+check_antennas -report_file $build_dir/eco/antenna.rpt
 check_placement
 
 save_stage eco
-report_wns -digits 1 > $build_dir/eco/report.txt
-report_tns -digits 1 >> $build_dir/eco/report.txt
+
+# time the routed wires again
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco/$block.spef
+read_spef $build_dir/eco/$block.spef
+report_stage eco

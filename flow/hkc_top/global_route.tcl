@@ -20,13 +20,15 @@ if {[info exists ::env(TOP_LAYER_HOOK)] && $::env(TOP_LAYER_HOOK) ne ""} {
   source $::env(TOP_LAYER_HOOK)
 }
 
-# route, then repair on the routes
+# route, then repair setup on the routes
+# Hold is repaired on the extracted wires of the routed strip only. Hold repair
+# here added 15,000 buffers and left an overflow of 25,000 gcell edges.
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/groute/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -3,7 +3,7 @@
 # stage folder and views
 set build_dir build/hkc_top
 set sdc_file constraints/hkc_top/func.sdc
-set bank_view_dir build/hkc_bank/abstract
+set bank_view_dir build/hkc_bank/views
 if {[info exists ::env(TOP_BANK_VIEWS)]} {
   set bank_view_dir $::env(TOP_BANK_VIEWS)
 }
@@ -49,12 +49,24 @@ set strap_pitch 20.0
 # clock tree and hold
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set setup_margin 10
 set hold_margin 10
+set hold_pad_cell BUFx2_ASAP7_75t_R
+set hold_pad_rounds 6
+set hold_pad_setup_slack 60
 
 # placement and repair
 # Scan flops and clock gates come only from the flow's own steps.
 set place_density 0.40
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DFFASRHQN*}
+
+# fill, in each threshold voltage, because a filler must match its neighbours' implant
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # scan, with the chain counts of the package
 set file [open rtl/hkc_pkg.sv]

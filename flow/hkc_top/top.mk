@@ -3,15 +3,14 @@
 TOP := build/hkc_top
 TOP_RTL ?= rtl/hkc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/hkc_top/func.sdc
-# The bank's views come from its clock tree stage until its routed views are written
-# (make TOP_BANK_VIEWS=$(BANK)/views).
-TOP_BANK_VIEWS ?= $(TOP)/bank_views
+# The bank's views come from its routed layout, one corner a session (make bank-views).
+TOP_BANK_VIEWS ?= $(BANK)/views
 TOP_BANK_LEF := $(TOP_BANK_VIEWS)/hkc_bank.lef
 TOP_BANK_LIB := $(TOP_BANK_VIEWS)/hkc_bank_slow.lib
 TOP_SETUP := flow/lib/common.tcl flow/hkc_top/setup.tcl rtl/hkc_pkg.sv $(TOP_SDC) constraints/hkc_top/mbist.sdc constraints/hkc_top/shift.sdc
 export TOP_BANK_VIEWS
 
-.PHONY: top-bank-views top-synth top-floorplan top-place top-clock top-groute top-eco top-picture top-clean top-checks top-check-fails
+.PHONY: top-bank-views top-synth top-floorplan top-place top-clock top-groute top-route top-eco top-final top-picture top-clean top-checks top-check-fails
 
 # Run one top stage of the flow's own scripts in the router and keep its log
 define top_stage
@@ -19,17 +18,10 @@ define top_stage
 	BLOCK=hkc_top TOP_LAYER_HOOK=$(PNR_LAYER_HOOK) TOP_REPAIR_HOOK=$(PNR_REPAIR_HOOK) $(PNR_RUN) $(1) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 endef
 
-# bank views with its clock tree, one corner a session
-$(TOP)/bank_views/inputs.sha: $(BANK)/clock/hkc_bank.odb $(BANK_SETUP) flow/hkc_top/bank_view.tcl FORCE
-	$(stamp)
+# the bank's routed views, each corner written in a session of its own
+$(TOP_BANK_VIEWS)/hkc_bank_slow.lib $(TOP_BANK_VIEWS)/hkc_bank_fast.lib: $(TOP_BANK_LEF) ;
 
-$(TOP)/bank_views/hkc_bank.lef $(TOP)/bank_views/hkc_bank_slow.lib: $(TOP)/bank_views/inputs.sha
-	@for corner in slow fast; do \
-	  BLOCK=hkc_bank CORNER=$$corner VIEW_DIR=$(TOP)/bank_views $(PNR_RUN) flow/hkc_top/bank_view.tcl \
-	    > $(TOP)/bank_views/$$corner.log 2>&1 || { tail -20 $(TOP)/bank_views/$$corner.log; exit 1; }; \
-	done
-
-top-bank-views: $(TOP)/bank_views/hkc_bank.lef
+top-bank-views: $(TOP_BANK_LEF)
 
 # top synthesis, with the bank as a black box of its slow view
 $(TOP)/synth/inputs.sha: $(TOP_RTL) $(TOP_SDC) $(TOP_BANK_LIB) tools/synth.tcl FORCE
@@ -103,10 +95,39 @@ $(TOP)/groute/hkc_top.odb: $(TOP)/groute/inputs.sha
 
 top-groute: $(TOP)/groute/hkc_top.odb
 
-# an ECO on a saved stage: make top-eco ECO_FROM=clock ECO_EDITS=FILE
-top-eco:
-	@mkdir -p $(TOP)/eco
-	BLOCK=hkc_top ECO_FROM=$(ECO_FROM) ECO_EDITS=$(ECO_EDITS) $(PNR_RUN) flow/hkc_top/eco.tcl > $(TOP)/eco/log 2>&1 || { tail -20 $(TOP)/eco/log; exit 1; }
+# top detailed route
+$(TOP)/route/inputs.sha: $(TOP)/groute/hkc_top.odb $(TOP_SETUP) flow/hkc_top/route.tcl flow/hkc_top/stage.tcl FORCE
+	$(stamp)
+
+$(TOP)/route/hkc_top.odb: $(TOP)/route/inputs.sha
+	$(call top_stage,flow/hkc_top/route.tcl)
+	@head -5 $(@D)/report.txt
+
+# top ECO on the routed strip, for what the extracted wires still miss
+$(TOP)/eco/inputs.sha: $(TOP)/route/hkc_top.odb $(TOP_SETUP) flow/hkc_top/eco.tcl flow/hkc_top/stage.tcl $(PNR_OPTIONS) $(PNR_REPAIR_HOOK) FORCE
+	$(stamp)
+
+$(TOP)/eco/hkc_top.odb: $(TOP)/eco/inputs.sha
+	$(call top_stage,flow/hkc_top/eco.tcl)
+	@head -5 $(@D)/report.txt
+
+# top final layout: fill, DEF and database, netlist and parasitics
+$(TOP)/final/inputs.sha: $(TOP)/eco/hkc_top.odb $(TOP_SETUP) flow/hkc_top/final.tcl flow/hkc_top/stage.tcl FORCE
+	$(stamp)
+
+$(TOP)/final/hkc_top.odb: $(TOP)/final/inputs.sha
+	$(call top_stage,flow/hkc_top/final.tcl)
+	@head -5 $(@D)/report.txt
+
+# top GDS, with the bank's own layout in each bank
+$(TOP)/final/hkc_top.gds: $(TOP)/final/hkc_top.odb $(BANK)/final/hkc_bank.gds $(TOP_BANK_LEF) scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --platform $(PLATFORM_DIR) --lef $(TOP_BANK_LEF) \
+	  --gds $(BANK)/final/hkc_bank.gds --allow-empty fakeram_ $(TOP)/final/hkc_top.def $@ > $(TOP)/final/gds.log 2>&1 || { tail -5 $(TOP)/final/gds.log; exit 1; }
+	@tail -1 $(TOP)/final/gds.log
+
+top-route: $(TOP)/route/hkc_top.odb
+top-eco: $(TOP)/eco/hkc_top.odb
+top-final: $(TOP)/final/hkc_top.odb $(TOP)/final/hkc_top.gds
 
 # a picture of a saved stage in the open GUI's renderer
 $(TOP)/%/hkc_top.png: $(TOP)/%/hkc_top.odb
@@ -116,4 +137,4 @@ $(TOP)/%/hkc_top.png: $(TOP)/%/hkc_top.odb
 top-picture: $(TOP)/place/hkc_top.png
 
 top-clean:
-	rm -rf $(TOP)/floorplan $(TOP)/scan $(TOP)/grid $(TOP)/place $(TOP)/clock $(TOP)/groute $(TOP)/eco
+	rm -rf $(TOP)/floorplan $(TOP)/scan $(TOP)/grid $(TOP)/place $(TOP)/clock $(TOP)/groute $(TOP)/route $(TOP)/eco $(TOP)/final

@@ -1,0 +1,26 @@
+# hkc_top final layout
+
+source flow/lib/common.tcl
+source flow/hkc_top/stage.tcl
+
+open_top_stage eco
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# fill every row
+filler_placement $fill_cells
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+
+# write the layout before extraction, which drops the router's patches
+save_stage final
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/final/$block.v
+
+# extract and time both corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final/$block.spef
+read_spef $build_dir/final/$block.spef
+report_stage final
