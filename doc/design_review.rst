@@ -202,8 +202,9 @@ written is marked *planned*.
      - Software writes ``MBIST_CONTROL`` only after the core reset has ended.
        A write during the reset is lost, and no run starts when it ends.
      - fixed in the specification
-     - unit test ``cdc_reg`` (capture refused in reset); planned: a write
-       during a core reset in ``hkc_top_tb +test=resets``
+     - unit test ``cdc_reg`` (capture refused in reset),
+       ``hkc_top_tb +test=resets`` (a write in a core reset is answered 0
+       and starts no run, a write after the reset starts one)
    * - 18
      - ``rspN_valid`` is still high after edge *t* + 3 of a core reset and
        ``ring_out_valid`` after ring edge *t* + 3 of a ring reset, later than
@@ -212,8 +213,9 @@ written is marked *planned*.
      - The outputs are quiet from edge *t* + 4, which follows from the bank's
        own reset register.
      - fixed in the specification
-     - ``hkc_top_tb +test=resets`` checks quiet outputs from edge *t* + 7
-       only, so the edge *t* + 4 is not yet held by a run
+     - ``hkc_top_tb +test=resets`` and ``hkc_top_tb +test=reset_random``
+       check every reset from edge *t* + 4 (``resets`` sees the valids high
+       after edge *t* + 3 in both domains, a flit held on ``ring_out``)
    * - 19
      - The engine's way-indexed part-select stores were read by another front
        end as no store, so a grant into way 1 left the set unchanged.

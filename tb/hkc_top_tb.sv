@@ -422,9 +422,6 @@ module hkc_top_tb;
       fail($sformatf("ready high %0d edges into core reset (lkp %b lease %b)", core_low_edges, lkp_ready,
                      lease_ready));
     end
-    if (core_low_edges >= 7 && (rsp_valid != 0 || lease_ack_valid !== 1'b0)) begin
-      fail($sformatf("response or acknowledgment %0d edges into core reset", core_low_edges));
-    end
     if (core_release >= 0) begin
       if (cycle - core_release < CLEAR_CYCLES && (lkp_ready != 0 || lease_ready !== 1'b0)) begin
         fail($sformatf("ready high %0d edges after core reset, before the tag clear can end",
@@ -540,9 +537,6 @@ module hkc_top_tb;
       if (ring_low_edges >= 4 && ring_in_ready !== 1'b0) begin
         fail($sformatf("ring_in_ready high %0d ring edges into ring reset", ring_low_edges));
       end
-      if (ring_low_edges >= 6 && ring_out_valid !== 1'b0) begin
-        fail($sformatf("ring_out_valid high %0d ring edges into ring reset", ring_low_edges));
-      end
       if (ring_low_edges == 6) begin
         ring_partial.delete();
         ring_received.delete();
@@ -553,6 +547,71 @@ module hkc_top_tb;
         if (ring_cycle - ring_release == 9 && !ring_ready_seen) begin
           fail("ring_in_ready still low 9 ring cycles after ring reset");
         end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Quiet outputs in reset
+
+  // Sample between edges, so each value read is the one set by the edge just before. The counts give n
+  // after edge t + n, where t is the edge at which the pin synchronizer first captures the low level.
+  int core_since_capture = -1;
+  int core_last_valid = -1;
+  int ring_since_capture = -1;
+  int ring_last_valid = -1;
+
+  function automatic string last_valid_text(input int last);
+    return last < 0 ? "none high after edge t" : $sformatf("last high after edge t + %0d", last);
+  endfunction
+
+  // check responses and acknowledgments from edge t + 4 until the readies rise
+  always @(negedge core_clk) begin
+    if (!finishing) begin
+      if (core_low_edges == 1) begin
+        core_since_capture = 0;
+        core_last_valid = -1;
+      end else if (core_since_capture >= 0) begin
+        core_since_capture++;
+      end
+
+      if (core_since_capture >= 4 && (rsp_valid !== 2'b00 || lease_ack_valid !== 1'b0)) begin
+        fail($sformatf("core reset: rsp_valid %b lease_ack_valid %b after edge t + %0d", rsp_valid,
+                       lease_ack_valid, core_since_capture));
+      end else if (core_since_capture >= 0 && (rsp_valid[0] === 1'b1 || rsp_valid[1] === 1'b1 ||
+                                               lease_ack_valid === 1'b1)) begin
+        core_last_valid = core_since_capture;
+      end
+
+      if (core_since_capture >= 0 && core_low_edges == 0 && (lkp_ready != 2'b00 || lease_ready === 1'b1)) begin
+        note($sformatf("core reset: rsp and lease_ack quiet from edge t + 4 to t + %0d, %s", core_since_capture,
+                       last_valid_text(core_last_valid)));
+        core_since_capture = -1;
+      end
+    end
+  end
+
+  // check ring_out_valid from ring edge t + 4 to the edge that sees the pin high
+  always @(negedge ring_clk) begin
+    if (!finishing) begin
+      if (ring_low_edges == 1) begin
+        ring_since_capture = 0;
+        ring_last_valid = -1;
+      end else if (ring_since_capture >= 0) begin
+        ring_since_capture++;
+      end
+
+      if (ring_since_capture >= 4 && ring_out_valid !== 1'b0) begin
+        fail($sformatf("ring reset: ring_out_valid %b after ring edge t + %0d", ring_out_valid,
+                       ring_since_capture));
+      end else if (ring_since_capture >= 0 && ring_out_valid === 1'b1) begin
+        ring_last_valid = ring_since_capture;
+      end
+
+      if (ring_since_capture >= 0 && ring_low_edges == 0) begin
+        note($sformatf("ring reset: ring_out quiet from ring edge t + 4 to t + %0d, %s", ring_since_capture,
+                       last_valid_text(ring_last_valid)));
+        ring_since_capture = -1;
       end
     end
   end
@@ -1565,7 +1624,7 @@ module hkc_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // resets: each reset alone and together, at the minimum length
+  // resets: each reset alone and together, at the minimum length, and MBIST_CONTROL written in a core reset
 
   task automatic regrant_pool(input int count);
     int seq;
@@ -1617,6 +1676,70 @@ module hkc_top_tb;
     if (value !== 30'h3fff_ffff) fail($sformatf("GUARD of bank %0d reads %h after a ring reset", bank, value));
   endtask
 
+  // write MBIST_CONTROL while the core is in reset, then after it
+  task automatic check_mbist_write_in_reset();
+    logic [29:0] value;
+    longint limit;
+    longint start_edge;
+
+    // Hold the core reset for 480 cycles (400 ns), so the write's answer and the 64 ring cycles that the
+    // start may take to cross both fall inside it.
+    fork
+      reset_pins(1, 0, 480, 0, 0.37);
+      begin
+        wait (core_low_edges >= 5);
+        ring_access(RING_WRITE, RING_TOP_NODE, REG_MBIST_CONTROL, 30'h1, value);
+        if (value !== 30'h0) fail($sformatf("write to MBIST_CONTROL in a core reset answered %h", value));
+        ring_cycles(64);
+        if (core_low_edges == 0) fail("core reset ended before the MBIST_CONTROL write could reach the core");
+      end
+    join
+    note("MBIST_CONTROL written during a core reset");
+
+    // check that no run starts after the release
+    wait_ports_ready(600);
+    for (int i = 0; i < 6000; i++) begin
+      @(posedge core_clk);
+      if (mbist_done !== 1'b0 || mbist_fail !== 1'b0 || lkp_ready != 2'b11 || lease_ready !== 1'b1) begin
+        fail($sformatf("MBIST run after a write in a core reset (done %b fail %b lkp %b lease %b)", mbist_done,
+                       mbist_fail, lkp_ready, lease_ready));
+        break;
+      end
+    end
+    ring_read(RING_TOP_NODE, REG_MBIST_STATUS, value);
+    if (value !== 30'h0) fail($sformatf("MBIST_STATUS reads %h after a write in a core reset, expected 0", value));
+    note("no MBIST run in 6000 cycles after the core reset");
+
+    // start a run from the ring with the core out of reset
+    ring_access(RING_WRITE, RING_TOP_NODE, REG_MBIST_CONTROL, 30'h1, value);
+    if (value !== 30'h0) fail($sformatf("write to MBIST_CONTROL answered %h", value));
+    limit = ring_cycle + 64;
+    while (lkp_ready != 2'b00 && ring_cycle < limit) @(posedge core_clk);
+    if (lkp_ready != 2'b00) begin
+      fail("no MBIST run within 64 ring cycles of a write after the core reset");
+      return;
+    end
+    mbist_busy = 1;
+    start_edge = cycle;
+    note("MBIST started from the ring after the core reset");
+
+    // wait for the run to end
+    while (mbist_done !== 1'b1 && cycle - start_edge < 45000) @(posedge core_clk);
+    @(posedge core_clk);
+    if (mbist_done !== 1'b1) begin
+      fail("MBIST after the core reset did not finish within 45,000 cycles");
+    end else begin
+      note($sformatf("MBIST after the core reset took %0d cycles from the readies' fall",
+                     mbist_done_edge - start_edge));
+      if (mbist_fail !== 1'b0) fail("mbist_fail set after a run on good macros");
+    end
+    core_cycles(2);
+    if (lkp_ready != 2'b11 || lease_ready !== 1'b1) fail("readies low after MBIST");
+    core_cycles(int'(1000.0 / core_period_ns));
+    ring_read(RING_TOP_NODE, REG_MBIST_STATUS, value);
+    if (value !== 30'h1) fail($sformatf("MBIST_STATUS reads %h after a good run, expected 1", value));
+  endtask
+
   task automatic test_resets();
     int seq;
     logic [63:0] held_id;
@@ -1626,6 +1749,7 @@ module hkc_top_tb;
     logic [29:0] other_guard;
     response_t response;
     longint latency;
+    longint limit;
 
     bring_up();
     fill_pool(8);
@@ -1675,6 +1799,18 @@ module hkc_top_tb;
     ring_stall_pct = 0;
     ring_received.delete();
     note("ring reset alone, messages on the ring");
+
+    // reset the ring with a flit held on ring_out
+    ring_stall_pct = 100;
+    ring_push(RING_READ, 4, REG_GUARD, '0);
+    limit = ring_cycle + ring_timeout;
+    while ((ring_flits.size() != 0 || ring_out_valid !== 1'b1) && ring_cycle < limit) @(posedge ring_clk);
+    if (ring_out_valid !== 1'b1) fail("no flit reached ring_out with ring_out_ready held low");
+    ring_cycles(3);
+    reset_pins(0, 1, 0, RING_RESET_CYCLES, 0.7);
+    ring_stall_pct = 0;
+    ring_received.delete();
+    note("ring reset alone, a flit held on ring_out");
     stop_traffic();
     wait_quiet(2000);
     check_served("core guard after a ring reset");
@@ -1738,6 +1874,11 @@ module hkc_top_tb;
     core_cycles(200);
     if (mbist_done !== 1'b0) fail("MBIST ran on after a core reset, or a held start level started it");
     check_served("after a core reset during MBIST");
+    wait_quiet(2000);
+
+    // write MBIST_CONTROL during a core reset and after it
+    check_mbist_write_in_reset();
+    check_served("after a ring start following a core reset");
     wait_quiet(2000);
     check_counts(0, 0);
   endtask
