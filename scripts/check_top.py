@@ -14,7 +14,7 @@ from defread import Layout, read_settings
 BANK_MASTER = "hkc_bank"
 BANK_COUNT = 8
 WIDEST_CHANNEL = 12.0
-ASPECT_RANGE = (4.5, 5.5)
+ASPECT_RANGE = (4.0, 4.5)
 TOP_LAYER = "M7"
 MAX_CHAIN_FLOPS = 800
 
@@ -23,8 +23,8 @@ OUTLINE_INPUTS = {
     "bank_count": 8,
     "bank_channel": 10.0,
     "end_space": 15.0,
-    "north_band": 70.0,
-    "south_band": 36.0,
+    "north_band": 100.0,
+    "south_band": 56.0,
 }
 
 PORT_EDGES = [

@@ -27,9 +27,10 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# repair setup at SS, then hold at SS and FF
+# repair setup at SS
+# Hold is repaired on the routed strip's extracted wires. Hold chains added here
+# sat on the reset and BIST paths that the routes then made setup-critical.
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement

@@ -3,7 +3,7 @@
 source flow/lib/common.tcl
 source flow/hkc_top/stage.tcl
 
-open_top_stage eco
+open_top_stage $::env(TOP_FINAL_FROM)
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]

@@ -18,7 +18,17 @@ check_antennas -report_file $build_dir/route/antenna.rpt
 save_stage route
 
 # time the routed wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/route/$block.spef
-read_spef $build_dir/route/$block.spef
-report_stage route
+# Extraction refuses a layout with shorts. The stage then times the global
+# routes and says so, and no parasitics are written.
+if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+  puts "route: extraction refused ($message), timing on the global routes"
+  estimate_parasitics -global_routing
+  report_stage route
+  set report [open $build_dir/route/report.txt a]
+  puts $report "extraction refused: $message"
+  close $report
+} else {
+  write_spef $build_dir/route/$block.spef
+  read_spef $build_dir/route/$block.spef
+  report_stage route
+}

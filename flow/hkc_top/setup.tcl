@@ -15,8 +15,8 @@ set bank_master hkc_bank
 set bank_count 8
 set bank_channel 10.0
 set end_space 15.0
-set north_band 70.0
-set south_band 36.0
+set north_band 100.0
+set south_band 56.0
 set site_width 0.054
 set row_height 0.270
 # Snap bank x to 0.432 um and y to 2.16 um so that the bank's M4 and M5 pin tracks and the rows line up
@@ -57,7 +57,7 @@ set hold_pad_setup_slack 60
 
 # placement and repair
 # Scan flops and clock gates come only from the flow's own steps.
-set place_density 0.40
+set place_density 0.30
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DFFASRHQN*}
 
 # fill, in each threshold voltage, because a filler must match its neighbours' implant
@@ -75,3 +75,4 @@ close $file
 regexp {SCAN_CORE_CHAINS\s*=\s*(\d+)} $package -> core_chains
 regexp {SCAN_RING_CHAINS\s*=\s*(\d+)} $package -> ring_chains
 set max_chain_flops 800
+set bank_scan_report build/hkc_bank/stitch/report.txt

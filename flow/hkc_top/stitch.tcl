@@ -137,31 +137,64 @@ proc segment_of {inst} {
   return $segment
 }
 
-# assign each segment's flops to chains by height, then order each piece west to east
+# find the room on each chain for the top's flops, after its eight bank segments
+set room {}
+set file [open $bank_scan_report]
+foreach line [split [read $file] \n] {
+  if {[regexp {^chain (\d+) \S+ (\d+) flops} $line -> chain flops]} {
+    dict set room $chain [expr {$max_chain_flops - $bank_count * $flops}]
+  }
+}
+close $file
+
+# give each segment's flops to as few chains as the lengths allow, by height
+# Every chain that takes flops in a segment climbs from a bank's east pins into
+# the band and back down to the next bank's west pins, and the channels and the
+# lowest rows of the band cannot take that for every chain in every segment.
+# Chains are therefore filled in turn, west to east, to an even length.
 set chain_count [list core_clk $core_chains ring_clk $ring_chains]
 set first_chain [list core_clk 0 ring_clk $core_chains]
 set pieces {}
 foreach {domain flops} $domains {
   set count [dict get $chain_count $domain]
+  set first [dict get $first_chain $domain]
+  set target [expr {int(ceil(double([llength $flops]) / $count))}]
   set by_segment {}
   foreach inst $flops {
     dict lappend by_segment [segment_of $inst] $inst
   }
-  dict for {segment members} $by_segment {
-    set by_height [lsort -command {apply {{a b} {
+  set chain $first
+  set taken 0
+  for {set segment 0} {$segment <= $bank_count} {incr segment} {
+    if {![dict exists $by_segment $segment]} continue
+    set left [lsort -command {apply {{a b} {
       expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
-    }}} $members]
-    set total [llength $by_height]
-    for {set band 0} {$band < $count} {incr band} {
+    }}} [dict get $by_segment $segment]]
+    while {[llength $left]} {
+      if {$chain >= $first + $count} {
+        error "the $domain chains have no room left for [llength $left] flops of segment $segment"
+      }
+      set size [expr {min($target - $taken, [dict get $room $chain] - $taken, [llength $left])}]
+      if {$size <= 0} {
+        incr chain
+        set taken 0
+        continue
+      }
       set piece [lsort -command {apply {{a b} {
         expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
-      }}} [lrange $by_height [expr {$band * $total / $count}] [expr {($band + 1) * $total / $count - 1}]]]
+      }}} [lrange $left 0 [expr {$size - 1}]]]
+      set left [lrange $left $size end]
       # End no piece on a synchronizer's first stage.
       set last [lindex $piece end]
       if {[llength $piece] > 1 && [dict exists $first_stages $last]} {
         set piece [lreplace $piece end-1 end $last [lindex $piece end-1]]
       }
-      dict set pieces [expr {[dict get $first_chain $domain] + $band}] $segment $piece
+      dict set pieces $chain $segment $piece
+      incr taken $size
+      if {$taken >= $target || $taken >= [dict get $room $chain]} {
+        incr chain
+        set taken 0
+      }
     }
   }
 }

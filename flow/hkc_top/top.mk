@@ -23,6 +23,9 @@ $(TOP_BANK_VIEWS)/hkc_bank_slow.lib $(TOP_BANK_VIEWS)/hkc_bank_fast.lib: $(TOP_B
 
 top-bank-views: $(TOP_BANK_LEF)
 
+# the bank's chain segments, which the top's stitch fills up to 800 flops
+$(BANK)/stitch/report.txt: $(BANK)/stitch/hkc_bank.odb ;
+
 # top synthesis, with the bank as a black box of its slow view
 $(TOP)/synth/inputs.sha: $(TOP_RTL) $(TOP_SDC) $(TOP_BANK_LIB) tools/synth.tcl FORCE
 	$(stamp)
@@ -53,7 +56,7 @@ $(TOP)/grid/hkc_top.odb: $(TOP)/grid/inputs.sha
 	$(call top_stage,flow/hkc_top/pdn.tcl)
 
 # top placement, scan stitching through the banks and repair
-$(TOP)/place/inputs.sha: $(TOP)/grid/hkc_top.odb $(TOP_SETUP) flow/hkc_top/place.tcl flow/hkc_top/stage.tcl flow/hkc_top/stitch.tcl flow/hkc_top/spine.tcl $(PNR_LAYER_HOOK) $(PNR_REPAIR_HOOK) FORCE
+$(TOP)/place/inputs.sha: $(TOP)/grid/hkc_top.odb $(BANK)/stitch/report.txt $(TOP_SETUP) flow/hkc_top/place.tcl flow/hkc_top/stage.tcl flow/hkc_top/stitch.tcl flow/hkc_top/spine.tcl $(PNR_LAYER_HOOK) $(PNR_REPAIR_HOOK) FORCE
 	$(stamp)
 
 $(TOP)/place/hkc_top.odb: $(TOP)/place/inputs.sha
@@ -112,7 +115,10 @@ $(TOP)/eco/hkc_top.odb: $(TOP)/eco/inputs.sha
 	@head -5 $(@D)/report.txt
 
 # top final layout: fill, DEF and database, netlist and parasitics
-$(TOP)/final/inputs.sha: $(TOP)/eco/hkc_top.odb $(TOP_SETUP) flow/hkc_top/final.tcl flow/hkc_top/stage.tcl FORCE
+# TOP_FINAL_FROM=route takes the routed strip without the ECO.
+TOP_FINAL_FROM ?= eco
+export TOP_FINAL_FROM
+$(TOP)/final/inputs.sha: $(TOP)/$(TOP_FINAL_FROM)/hkc_top.odb $(TOP_SETUP) flow/hkc_top/final.tcl flow/hkc_top/stage.tcl FORCE
 	$(stamp)
 
 $(TOP)/final/hkc_top.odb: $(TOP)/final/inputs.sha
