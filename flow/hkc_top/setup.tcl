@@ -75,4 +75,6 @@ close $file
 regexp {SCAN_CORE_CHAINS\s*=\s*(\d+)} $package -> core_chains
 regexp {SCAN_RING_CHAINS\s*=\s*(\d+)} $package -> ring_chains
 set max_chain_flops 800
+# asynchronous pins, whose first flops are synchronizer stages that no chain piece may end on
+set async_inputs {core_rst_n ring_rst_n mbist_start}
 set bank_scan_report build/hkc_bank/stitch/report.txt

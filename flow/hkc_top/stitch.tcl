@@ -31,12 +31,12 @@ proc clock_port {pin} {
   return ""
 }
 
-# name what drives a data pin: a port, a scan flop, or nothing found
+# name what drives a data pin: a port and its name, a scan flop, or nothing found
 proc data_source {pin} {
   set net [$pin getNet]
   while {$net ne "NULL"} {
     foreach port [$net getBTerms] {
-      return port
+      return "port [$port getName]"
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -108,7 +108,11 @@ foreach inst [$block_db getInsts] {
 set first_stages {}
 dict for {inst port} $clock_of {
   set source [data_source [$inst findITerm D]]
-  if {$source eq "port" || ($source ne "" && [dict get $clock_of $source] ne $port)} {
+  if {[lindex $source 0] eq "port"} {
+    if {[lindex $source 1] in $async_inputs} {
+      dict set first_stages $inst 1
+    }
+  } elseif {$source ne "" && [dict get $clock_of $source] ne $port} {
     dict set first_stages $inst 1
   }
 }
@@ -184,11 +188,16 @@ foreach {domain flops} $domains {
         expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
       }}} [lrange $left 0 [expr {$size - 1}]]]
       set left [lrange $left $size end]
-      # End no piece on a synchronizer's first stage.
-      set last [lindex $piece end]
-      if {[llength $piece] > 1 && [dict exists $first_stages $last]} {
-        set piece [lreplace $piece end-1 end $last [lindex $piece end-1]]
+      # End no piece on a synchronizer's first stage: move the last flop that is none to the end.
+      for {set index [expr {[llength $piece] - 1}]} {$index >= 0} {incr index -1} {
+        if {![dict exists $first_stages [lindex $piece $index]]} {
+          break
+        }
       }
+      if {$index < 0} {
+        error "piece of chain $chain in segment $segment holds only synchronizer first stages"
+      }
+      set piece [concat [lreplace $piece $index $index] [list [lindex $piece $index]]]
       dict set pieces $chain $segment $piece
       incr taken $size
       if {$taken >= $target || $taken >= [dict get $room $chain]} {

@@ -13,9 +13,11 @@ export TOP_BANK_VIEWS
 .PHONY: top-bank-views top-synth top-floorplan top-place top-clock top-groute top-route top-eco top-final top-picture top-clean top-checks top-check-fails
 
 # Run one top stage of the flow's own scripts in the router and keep its log
+# The thread count is pinned, because the router's results follow it.
+TOP_THREADS := 8
 define top_stage
 	@mkdir -p $(@D)
-	BLOCK=hkc_top TOP_LAYER_HOOK=$(PNR_LAYER_HOOK) TOP_REPAIR_HOOK=$(PNR_REPAIR_HOOK) $(PNR_RUN) $(1) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	BLOCK=hkc_top THREADS=$(TOP_THREADS) TOP_LAYER_HOOK=$(PNR_LAYER_HOOK) TOP_REPAIR_HOOK=$(PNR_REPAIR_HOOK) $(PNR_RUN) $(1) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 endef
 
 # the bank's routed views, each corner written in a session of its own
