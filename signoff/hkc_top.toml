@@ -62,3 +62,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
+
+# resets and the MBIST start pin, asynchronous at the west edge
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_reset.u_core_sync.meta", "u_reset.u_ring_sync.meta"]
+reason = "each reset pin enters its own two-flop synchronizer, which the top's reset pipeline follows"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_start"]
+to = ["u_mbist.u_start_sync.meta"]
+reason = "the tester's start level enters a two-flop synchronizer on core_clk"
+
+# register crossings between core_clk and ring_clk (hkc_cdc_reg, four-phase handshake)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_start_cdc.request", "u_regs.u_start_cdc.acknowledge", "u_regs.u_status_cdc.request", "u_regs.u_status_cdc.acknowledge"]
+reason = "each handshake's request and acknowledge enter a two-flop synchronizer on the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_start_cdc.hold", "u_regs.u_status_cdc.hold"]
+to = ["u_regs.u_start_cdc.dst_data", "u_regs.u_status_cdc.dst_data"]
+reason = "the held word stays still from its accept until the acknowledge returns, and dst_data loads it only on the synchronized request"
