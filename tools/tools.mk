@@ -35,3 +35,12 @@ FOUR_STATE_SIM = $(SIM_TOOL) sim --timescale 1ns/1ps
 bench-four-state:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tb/run.sh bank -s four-state
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tb/run.sh top -s four-state
+
+# gate-level and reset benches in the four-state simulator, at most four threads, netlists without timing
+GATE_SIM = $(SIM_TOOL) sim --threads 4 --timescale 1ns/1ps -nospecify
+RESET_SIM = $(SIM_TOOL) sim --threads 4 --timescale 1ns/1ps
+
+# final top netlist against the RTL, with the banks as boxes under the floorplan's names
+# Their scan inputs are left out, because the layout stitches the chains anew and scan_en is held low.
+TOP_EQUIV_JOB := tools/hkc_top_equiv.yaml
+TOP_EQUIV_BOXES = EQUIV_BOXES=hkc_bank EQUIV_BOX_LIBS=$(TOP_BANK_LIB) EQUIV_BOX_NAMES='g_bank[N].u_bank=u_bank_N' EQUIV_BOX_PINS=hkc_bank.scan_in
