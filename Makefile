@@ -201,3 +201,88 @@ doc/images/hkc_bank_routed.png: $(BANK)/final/hkc_bank.odb flow/lib/picture.tcl
 	openroad -exit flow/lib/picture.tcl > $(BANK)/final/readme_picture.log 2>&1
 
 readme-picture: doc/images/hkc_bank_routed.png
+
+# routed checks, equivalence of the top, their fail cases and the whole sign-off
+.PHONY: bank-routed-check top-routed-check top-equiv routed-check-fails equiv-fails signoff signoff-bank signoff-top
+
+-include tb/gate.mk
+-include flow/flat/flat.mk
+
+# routed layout check of each level
+$(BANK)/final/routed_check.txt: $(BANK)/final/hkc_bank.odb $(BANK_SETUP) constraints/hkc_bank/mbist.sdc constraints/hkc_bank/shift.sdc flow/lib/check_routed.tcl
+	BLOCK=hkc_bank CHECK_DRC_REPORTS="$(BANK)/route/drc.rpt $(BANK)/eco/drc.rpt" $(PNR_RUN) flow/lib/check_routed.tcl \
+	  > $(@D)/routed_check.log 2>&1 || { tail -20 $(@D)/routed_check.log; exit 1; }
+
+$(TOP)/final/routed_check.txt: $(TOP)/final/hkc_top.odb $(TOP_SETUP) flow/lib/check_routed.tcl
+	BLOCK=hkc_top CHECK_DRC_REPORTS="$(TOP)/route/drc.rpt $(TOP)/eco/drc.rpt" $(PNR_RUN) flow/lib/check_routed.tcl \
+	  > $(@D)/routed_check.log 2>&1 || { tail -20 $(@D)/routed_check.log; exit 1; }
+
+bank-routed-check: $(BANK)/final/routed_check.txt
+	python3 scripts/check_routed.py --level hkc_bank $<
+
+top-routed-check: $(TOP)/final/routed_check.txt
+	python3 scripts/check_routed.py --level hkc_top $<
+
+# equivalence of the final top with its RTL, scan_en held low
+$(TOP)/equiv/pass: $(TOP)/final/hkc_top.odb $(TOP_RTL) $(TOP_BANK_LIB) $(TOP_EQUIV_JOB) $(EQUIV_LAYOUT) scripts/remove_port.py
+	@rm -f $@
+	$(TOP_EQUIV_BOXES) $(EQUIV_LAYOUT) hkc_top $(TOP_EQUIV_JOB) $(TOP)/final/hkc_top.v $(TOP)/equiv $(TOP_RTL)
+	@touch $@
+
+top-equiv: $(TOP)/equiv/pass
+
+# show that the routed check fails on a known bad layout, once for each kind of fault
+ROUTED_FAILS := build/check_fails/routed
+ROUTED_FAULTS := "sdc_error func" "unmatched func" "unconstrained func" placement macro supply_pin supply_wire \
+  unrouted "drc tests/cases/bad_routed_drc.rpt" "drc fresh" "hkc_bank:routed:setup/func/SS"
+
+check-fails: routed-check-fails equiv-fails
+routed-check-fails:
+	@mkdir -p $(ROUTED_FAILS)
+	BLOCK=hkc_bank CHECK_LAYOUT=tests/cases/bad_routed.def CHECK_MODES=func=tests/cases/bad_routed.sdc \
+	  CHECK_STAGE_REPORT=tests/cases/bad_routed_report.txt CHECK_DRC_REPORTS=tests/cases/bad_routed_drc.rpt \
+	  CHECK_OUT=$(ROUTED_FAILS)/routed_check.txt $(PNR_RUN) flow/lib/check_routed.tcl \
+	  > $(ROUTED_FAILS)/routed_check.log 2>&1 || { tail -20 $(ROUTED_FAILS)/routed_check.log; exit 1; }
+	@if python3 scripts/check_routed.py --level hkc_bank --pending tests/cases/bad_routed_pending \
+	    $(ROUTED_FAILS)/routed_check.txt > $(ROUTED_FAILS)/judged.log; then \
+	  echo "check_routed passed a bad layout"; exit 1; fi
+	@for fault in $(ROUTED_FAULTS); do \
+	  grep -q "^FAIL $$fault" $(ROUTED_FAILS)/judged.log || { echo "check_routed missed: $$fault"; exit 1; }; \
+	done
+	@grep -q "^OPEN hkc_bank:routed:hold/func/FF" $(ROUTED_FAILS)/judged.log || { echo "check_routed missed the pending row"; exit 1; }
+	@echo "check_routed failed on each fault of the bad layout, as it must"
+	@if python3 scripts/check_routed.py --level hkc_bank tests/cases/bad_routed_check.txt > $(ROUTED_FAILS)/garbled.log; then \
+	  echo "check_routed passed a report it could not read"; exit 1; fi
+	@grep -q "^FAIL report: line" $(ROUTED_FAILS)/garbled.log && grep -q "^FAIL report: no end line" $(ROUTED_FAILS)/garbled.log \
+	  && grep -q "^FAIL unrouted: missing" $(ROUTED_FAILS)/garbled.log || { echo "check_routed missed a fault of the garbled report"; exit 1; }
+	@echo "check_routed failed on a garbled report, as it must"
+
+# show that equivalence fails once a box input of the final netlist is tied low
+$(TOP)/equiv_fails/hkc_top.v: $(TOP)/final/hkc_top.odb
+	@mkdir -p $(@D)
+	sed -E "0,/^( *hkc_bank u_bank_0 \(\.[a-z_0-9]+)\([^)]*\)/s//\1(1'b0)/" $(TOP)/final/hkc_top.v > $@.new
+	@if cmp -s $(TOP)/final/hkc_top.v $@.new; then echo "no bank input to tie in $(TOP)/final/hkc_top.v"; exit 1; fi
+	@mv $@.new $@
+
+equiv-fails: $(TOP)/equiv_fails/hkc_top.v
+	@status=0; $(TOP_EQUIV_BOXES) $(EQUIV_LAYOUT) hkc_top $(TOP_EQUIV_JOB) $< $(TOP)/equiv_fails/run $(TOP_RTL) \
+	  > $(TOP)/equiv_fails/log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equivalence failed on the top with a bank input tied low, as it must"; \
+	else tail -5 $(TOP)/equiv_fails/log; echo "equivalence of the changed top ended with $$status, not 1"; exit 1; fi
+
+# whole sign-off, every level from the sources to GDS, stopping at the first step that fails
+SIGNOFF_STEPS := bank-final bank-views top-final signoff-bank signoff-top bank-routed-check top-routed-check \
+  bank-equiv top-equiv gate-scan-top four-state-reset flat-timing budget-check
+
+signoff:
+	@for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: stopped, $$step failed"; exit 1; }; \
+	done
+	@echo "signoff: all $(words $(SIGNOFF_STEPS)) steps passed"
+
+signoff-bank:
+	signoff run signoff/hkc_bank.toml
+
+signoff-top:
+	signoff run signoff/hkc_top.toml
