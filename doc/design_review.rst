@@ -97,9 +97,12 @@ written is marked *planned*.
      - Long spine nets and both broadcasts are routed on M4 and M6 only. The
        clock reaches the centre and the bank pins over a shared trunk with
        at most 120 ps of skew between them at SS.
-     - fixed
-     - ``runs/hkc_top_spine.rst``, ``runs/hkc_top_clock.rst`` (69 ps
-       between centre and bank registers)
+     - open
+     - ``runs/hkc_top_spine.rst``, ``runs/hkc_top_clock.rst`` (44 ps
+       between centre and bank registers after the tree of run 32). The
+       spine to the end banks still misses setup at SS after routing
+       (``runs/hkc_top_route.rst``), and how much tree the centre and the
+       banks share was not measured.
    * - 8
      - The locked ``cells`` figure was called a ceiling without saying that
        sign-off allows 1.5 times it.

@@ -606,8 +606,8 @@ through a synchronizer. ``mbist_mode`` is static (case analysis), and
 ``mbist_start``, ``mbist_done`` and ``mbist_fail`` get a maximum delay.
 
 The clock reaches the top's centre registers and the bank clock pins over a
-shared trunk, with at most 120 ps of skew between them at SS (69 ps in the
-routed top), so that the 5% derate applies only to a short unshared part of
+shared trunk, with at most 120 ps of skew between them at SS (44 ps after the
+top's clock tree of run 32), so that the 5% derate applies only to a short unshared part of
 the tree. Hold at FF into the
 macro inputs is about 30 ps short on each of about 1,650 pins per bank, and
 each takes one or two hold buffers (estimate, from the abstract SRAM model).
@@ -676,9 +676,9 @@ Strip
 -----
 
 The top's outline is a strip of 8 banks, 7 channels of 10 um between them and
-15 um at each end: 8 x 180 + 7 x 10 + 2 x 15 = 1,540 um wide. It is 70 um of
-north band, 202 um of banks and 36 um of south band: 308 um high, a ratio of
-5.0 to 1.
+15 um at each end: 8 x 180 + 7 x 10 + 2 x 15 = 1,540 um wide. The first cut
+had 70 um of north band, 202 um of banks and 36 um of south band. The routed
+strip needed taller bands (see the outline at RTL freeze below).
 
 The north band carries the request broadcast and eight 289-bit return buses
 converging on the centre, where the lookup and response ports sit. The
@@ -704,6 +704,49 @@ sit in the bands.
        ``mbist_start``
    * - East
      - ``ring_out_*``, ``scan_out``, ``mbist_done``, ``mbist_fail``
+
+Outline at RTL freeze
+---------------------
+
+The RTL was frozen at commit 3a591c5. The outlines below come from the
+synthesized netlists of that RTL (``make bank-floorplan``, ``make
+top-floorplan``), with every flop counted at the area of its scan twin, and
+they are the outlines of the signed-off layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Bank
+     - Strip
+   * - Synthesized cells
+     - 28,613
+     - 36,040 of the top's own
+   * - Cell area, scan flops counted
+     - 5,431 um2
+     - 12,578 um2 after placement, in the bands
+   * - Macro area
+     - 12 x 1,404.5 = 16,854 um2
+     - 8 banks of 35,475 um2
+   * - Core area at 63% utilization
+     - (16,854 + 5,431) / 0.63 = 35,379 um2
+     - not sized by utilization
+   * - Outline
+     - 177.552 x 199.8 um (core 199.26 um high)
+     - 1,523.232 x 356.13 um, a ratio of 4.28 to 1
+   * - Derivation
+     - height from the two macro rows and bands, width on the site grid
+     - 8 x 177.552 + 7 x 10.368 + 2 x 15.12 wide, 56.16 + 199.8 + 100.17 high
+
+The channels between banks come out at 10.368 um, under the 12 um limit,
+because the bank pitch is snapped to 0.432 um so that the bank's M4 and M5
+pin tracks line up with the top's. The bands are 100.17 um (north) and
+56.16 um (south). At the centre of the strip 1,990 nets cross the north band
+and 959 the south band, against 43.8 horizontal tracks per um on M2, M4 and
+M6 together, so the bands use about 45% and 39% of their tracks. The first
+cut of 70 and 36 um used 65% and 60%, and its detailed route did not close
+(``runs/hkc_top_route.rst``). After the clock tree and repair, the routed bank is 67.5% full.
 
 Layers and power
 ----------------
@@ -748,14 +791,14 @@ Sizes and margins
      - (16,854 + 6,000) / (180 x 202) = 22,854 / 36,360
      - 62.9% against 63%
    * - Strip
-     - 1,540 x 308 um = 0.474 mm2
-     - ratio 5.0 to 1
+     - 1,523.232 x 356.13 um = 0.542 mm2
+     - ratio 4.28 to 1
    * - Channels between banks
      - 10 um
      - 2 um under the 12 um limit
    * - North band tracks
-     - 70 um / 48 nm on M4 plus 70 um / 64 nm on M6 = about 2,550 tracks
-     - 1,400 wires use about 55%
+     - 100 um / 48 nm on M4 plus 100 um / 64 nm on M6 = about 3,650 tracks
+     - 1,990 wires at the centre use about 55%
    * - Spine wire, end bank
      - 700 um on M4 and M6 at about 0.5 ps/um = 350 ps, plus clock to
        output, setup, 120 ps skew, 25 ps uncertainty and 5% derate, about

@@ -121,3 +121,56 @@ Not checked
 The views come from the bank's estimated wires, which the notes put about 40 ps
 over a routed bank's latency. Clock slew limits, the tree's wire on real routes
 and the tree of the MBIST mode were not checked.
+
+Trunk to the centre and the routed bank views
+---------------------------------------------
+
+Runs 20 to 22 started from the bank's routed views (``build/hkc_bank/views``,
+each corner written in a session of its own), in place of the views written
+off the bank's clock tree stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup WNS, TNS at SS (ps)
+     - Hold WNS at SS, FF (ps)
+     - Skew centre to banks (ps)
+   * - 20
+     - routed bank views, the builder's own tree from the west pin
+     - -55.4, -419
+     - -61.4, -52.4
+     - 55.4
+   * - 21
+     - as 20, with a trunk of seven BUFx24 from the west pin to the centre of
+       the strip, and the builder's trees below its last buffer and each
+       clock gate
+     - -345.2, -529,535
+     - -350.9, -247.3
+     - 400.4
+   * - 22
+     - as 20, top netlist synthesized with the 200 ps scan output budget
+     - -21.1, -726
+     - 0, -22.4
+     - 50.6
+
+In run 20 the bank pins were reached at 586 to 621 ps and the banks' registers
+at 901 to 937 ps, against 881 to 933 ps for the top's registers. The bank's
+tree now adds 315 ps, 21 ps less than the view of the clock tree stage.
+
+The own trunk of run 21 moved 5,172 loads below its last buffer, but the
+63 clock gates of the top hold most registers behind them, and the builder
+balances a net that it is given only within that net. The gated branches were
+built apart and came out up to 400 ps off the bank registers, so the trunk was
+dropped. The builder's own tree keeps the skew between the centre registers and
+the banks' registers to 50.6 ps in run 22, under the 120 ps limit. How much of
+the tree the two share was not measured, so the shared trunk of the
+architecture is not shown.
+
+The port hold misses of runs 15 to 19 did not come back. The port registers'
+reference now sits in a tree whose top registers are within 35 ps of each
+other, and the repair chains five or six BUFx4 on each lease input
+(``lease_data[35]`` met hold by 7.9 ps at FF in run 20). What was left in run
+20 were ``lease_ack_ready`` (-63.3 ps at SS), which also carries a setup path
+of -5.2 ps into the acknowledgment counts, and ``lease_valid`` (-17.7 ps at FF).
