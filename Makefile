@@ -234,7 +234,7 @@ top-equiv: $(TOP)/equiv/pass
 # show that the routed check fails on a known bad layout, once for each kind of fault
 ROUTED_FAILS := build/check_fails/routed
 ROUTED_FAULTS := "sdc_error func" "unmatched func" "unconstrained func" placement macro supply_pin supply_wire \
-  unrouted "drc tests/cases/bad_routed_drc.rpt" "drc fresh" "hkc_bank:routed:setup/func/SS"
+  unrouted "drc tests/cases/bad_routed_drc.rpt" "drc fresh" "routed:hkc_bank:setup/func/SS"
 
 check-fails: routed-check-fails equiv-fails
 routed-check-fails:
@@ -249,7 +249,7 @@ routed-check-fails:
 	@for fault in $(ROUTED_FAULTS); do \
 	  grep -q "^FAIL $$fault" $(ROUTED_FAILS)/judged.log || { echo "check_routed missed: $$fault"; exit 1; }; \
 	done
-	@grep -q "^OPEN hkc_bank:routed:hold/func/FF" $(ROUTED_FAILS)/judged.log || { echo "check_routed missed the pending row"; exit 1; }
+	@grep -q "^OPEN routed:hkc_bank:hold/func/FF" $(ROUTED_FAILS)/judged.log || { echo "check_routed missed the pending row"; exit 1; }
 	@echo "check_routed failed on each fault of the bad layout, as it must"
 	@if python3 scripts/check_routed.py --level hkc_bank tests/cases/bad_routed_check.txt > $(ROUTED_FAILS)/garbled.log; then \
 	  echo "check_routed passed a report it could not read"; exit 1; fi

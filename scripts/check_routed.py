@@ -25,12 +25,12 @@ def read_pending(path):
 
 def pending_key(item, keys):
     """The pending key that lists an item of this check, or None."""
-    level, check, name = item.split(":", 2)
+    check, level, name = item.split(":", 2)
     for key in keys:
         parts = key.split(":", 2)
-        if len(parts) != 3 or parts[1] != check:
+        if len(parts) != 3 or parts[0] != check:
             continue
-        if fnmatch.fnmatchcase(level, parts[0]) and fnmatch.fnmatchcase(name, parts[2]):
+        if fnmatch.fnmatchcase(level, parts[1]) and fnmatch.fnmatchcase(name, parts[2]):
             return key
     return None
 
@@ -126,7 +126,7 @@ def main():
         faults = report["faults"].get((check, scope), [])
         # Router violations may stand as an open item of the pending list.
         if check == "drc" and count:
-            key = pending_key(f"{args.level}:routed:drc", keys)
+            key = pending_key(f"routed:{args.level}:drc", keys)
             if key:
                 print(f"OPEN {name}: {count} found, {checked} checked, pending as {key}")
                 passed += 1
@@ -139,8 +139,8 @@ def main():
         print(f"note {note}")
 
     # Negative slack of the final stage, unless the pending list has it
-    # The key's check is 'routed', the project's own, because the flow's timer
-    # and the sign-off command's can differ by a few ps.
+    # Keys start with 'routed', the project's own, because the flow's timer and
+    # the sign-off command's can differ by a few ps.
     if not report["slack"]:
         result(False, "slack: no corner in the final stage report")
     for corner, setup, hold in report["slack"]:
@@ -148,7 +148,7 @@ def main():
             result(False, f"slack: unknown corner {corner}")
             continue
         for kind, value in (("setup", setup), ("hold", hold)):
-            item = f"{args.level}:routed:{kind}/{args.mode}/{CORNERS[corner]}"
+            item = f"routed:{args.level}:{kind}/{args.mode}/{CORNERS[corner]}"
             if value >= 0:
                 result(True, f"{item}: {value:.1f} ps")
                 continue
