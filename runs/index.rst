@@ -78,3 +78,33 @@ TNS in ps. Each run's record gives the cause and the fix.
      - not run
      - 467,191 die
      - `hkc_top_clock.rst`
+   * - Top clock tree on the routed bank views (run 22)
+     - hkc_top
+     - clock tree
+     - -21.1
+     - -726
+     - 0 (SS), -22.4 (FF)
+     - not run
+     - not run
+     - 467,191 die
+     - `hkc_top_clock.rst`
+   * - First top detailed route (run 24)
+     - hkc_top
+     - detailed route
+     - -515.9 (global route)
+     - -364,316
+     - -68.1 (SS), -120.7 (FF)
+     - none over the tracks
+     - 72,666
+     - 467,191 die
+     - `hkc_top_route.rst`
+   * - Taller bands, fewer scan excursions (run 32)
+     - hkc_top
+     - ECO and GDS
+     - -126.8
+     - -33,552
+     - -28.4 (SS), -39.7 (FF)
+     - none over the tracks
+     - 48
+     - 542,469 die
+     - `hkc_top_route.rst`

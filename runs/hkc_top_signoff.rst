@@ -1,0 +1,69 @@
+Whole sign-off of the top
+=========================
+
+The top of run 32 (``runs/hkc_top_route.rst``, commit 98c3f1f, RTL of 3a591c5)
+went through ``signoff run signoff/hkc_top.toml -j 10`` on 2026-12-24, with the
+banks as their routed views and their GDS, and the bank's own whole run
+(``runs/hkc_bank_signoff.rst``) as its report. The layout is the ECO's, with
+48 router violations and the slack of that stage.
+
+Lines of the report::
+
+   PASS  bench        14 of 14 items passed, 178 s
+   PASS  coverage     3 of 3 items passed, 276 s
+   PASS  mutants      2 of 2 items passed, 989 s
+   PASS  gatesim      20 of 20 items passed, 697 s
+   FAIL  equiv        5 of 6 items passed, 358 s
+   FAIL  rtl          5 of 6 items passed, 598 s
+   FAIL  crossings    7 of 8 items passed, 2242 s
+   FAIL  electrical   10 of 19 items passed, 2441 s
+   FAIL  slack        43 of 54 items passed, 2453 s
+   FAIL  drc          3 of 6 items passed, 5317 s
+   PASS  clocks       24 of 24 items passed, 5563 s
+   FAIL  ir           0 of 2 items passed, 5569 s
+   PASS  lvs          7 of 7 items passed, 5846 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Miss
+     - Cause
+   * - slack
+     - setup -134 ps at SS (1,015 ends), hold -29 ps at SS and -42 ps at FF
+     - acknowledgment landing to merge and the request spine into the end
+       banks; hold at ``lease_valid`` and ``lease_ack_ready``
+   * - electrical
+     - 382 pins over the 320 ps slew limit at SS, worst 1.32 ns
+     - repair buffers whose nets the router took round the congestion
+   * - drc
+     - V6 spacing 20,212, M7 width 472, M5 spacing 8
+     - the top grid's via arrays between M6 and M7 have no cut pitch, and its
+       M7 straps are wider than the rule allows
+   * - ir
+     - VDD 9.3% (65.4 mV), VSS 16.5% (116 mV), against 2%
+     - input buffers at the north edge, far from the M9 pins
+   * - crossings
+     - ``core_rst_n`` synchronizer's first stage feeds ``u_bank_0/scan_in[0]``
+     - the stitch sees a synchronizer stage only behind buffers
+   * - equiv, rtl
+     - 144 of 6,120 bank inputs differ from the synthesized netlist, all
+       ``scan_in``
+     - the stitch through the top's flops; ``[[inserted]]`` names ports only
+
+Every miss is listed in ``signoff/pending``. The equivalence of the routed top
+with its RTL, with the banks as boxes and their scan inputs left off, passes in
+``make top-equiv``, which stands in for the two ``tool:`` rows.
+
+Flat timing across both levels on the same layout (``make flat-timing``, each
+bank copy with its own parasitics) reads -126.8 ps setup at SS in func,
+-195.8 ps in mbist, and hold -34.7 ps at SS and -50.2 ps at FF. The bank port
+budgets against it (``make budget-check``) overrun at the end banks' spine
+inputs (720.6 ps of 550 at bank 0, 709.5 ps at bank 7), at the scan ports of
+every bank, and at the centre banks' outputs, whose early arrival falls up to
+22.4 ps under the budget of 0 at FF. The scan shift simulation passed on all
+132 chains of the final netlists (``make gate-scan-top``), and no control
+output was unknown after reset (``make four-state-reset``).
+
+Not run: DRC and LVS of the banks inside the top (the top reads them as their
+own GDS, which their own run checked), and a second whole run after fixes.
