@@ -71,8 +71,9 @@ The delays count from the mean arrival of the clock at the block's port
 registers, not from the clock pin on the west edge. The reference clock for
 the budgets therefore carries the insertion delay of the port registers at
 each corner. The block publishes that latency per corner and caps it, so that
-you can balance your own clock tree to it. The figures come from the routed
-layout and are filled in when the block is signed off.
+you can balance your own clock tree to it. The figures below are the mean
+arrival at the port registers in the top's whole sign-off run on the layout
+of commit 98c3f1f, which is not signed off yet, so they can still move.
 
 .. list-table::
    :header-rows: 1
@@ -83,13 +84,13 @@ layout and are filled in when the block is signed off.
      - TT
      - FF
    * - ``core_clk``, north and south ports
-     - measured after layout
-     - measured after layout
-     - measured after layout
+     - 769 ps
+     - 625 ps
+     - 550 ps
    * - ``ring_clk``, ring ports
-     - measured after layout
-     - measured after layout
-     - measured after layout
+     - 598 ps
+     - 495 ps
+     - 441 ps
 
 Clocks
 ======

@@ -22,6 +22,10 @@ Lines of the report::
    PASS  clocks       24 of 24 items passed, 5563 s
    FAIL  ir           0 of 2 items passed, 5569 s
    PASS  lvs          7 of 7 items passed, 5846 s
+   PASS  routing      6 of 6 items passed, 7376 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL hkc_top (not signed off): 21 passed; failed: equiv, rtl, crossings, ir, drc, slack, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +34,11 @@ Lines of the report::
      - Miss
      - Cause
    * - slack
-     - setup -134 ps at SS (1,015 ends), hold -29 ps at SS and -42 ps at FF
-     - acknowledgment landing to merge and the request spine into the end
-       banks; hold at ``lease_valid`` and ``lease_ack_ready``
+     - setup -134 ps at SS in func (1,015 ends) and -202 ps in mbist, hold
+       -29 ps at SS and -42 ps at FF
+     - acknowledgment landing to merge, the request spine into the end banks,
+       and in mbist the start synchronizer to the per-bank fail flags; hold at
+       ``lease_valid`` and ``lease_ack_ready``
    * - electrical
      - 382 pins over the 320 ps slew limit at SS, worst 1.32 ns
      - repair buffers whose nets the router took round the congestion
@@ -50,6 +56,14 @@ Lines of the report::
      - 144 of 6,120 bank inputs differ from the synthesized netlist, all
        ``scan_in``
      - the stitch through the top's flops; ``[[inserted]]`` names ports only
+
+   * - levels
+     - no run of the bank judged its GDS
+     - the top's GDS target streamed the bank's GDS again after the bank's
+       run, because the merge script had changed; both come from the same DEF
+   * - record
+     - no row for the top in ``runs/signoff.csv``
+     - recorded once the top passes everything else
 
 Every miss is listed in ``signoff/pending``. The equivalence of the routed top
 with its RTL, with the banks as boxes and their scan inputs left off, passes in

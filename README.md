@@ -26,10 +26,10 @@ review or a failing test, named in its commit.
 The **bank is signed off**: its whole sign-off run gave `SIGNOFF PASS` (27
 checks, `runs/hkc_bank_signoff.rst`). The **top is not signed off**. It is
 routed to GDS at full size, and its whole sign-off run (`runs/hkc_top_signoff.rst`)
-passes LVS, clocks, constraints, power, grid, placement, macros, benches,
-coverage, mutants and gate-level simulation, and fails on slack, slew, DRC in
-the top's grid, IR drop, one reset crossing and the comparison of the banks'
-scan inputs. Every miss is listed in `signoff/pending`.
+passes LVS, routing, clocks, constraints, power, grid, placement, macros,
+benches, coverage, mutants and gate-level simulation, and fails on slack,
+slew, DRC in the top's grid, IR drop, one reset crossing, the comparison of
+the banks' scan inputs, and the level and record checks. Every miss is listed in `signoff/pending`.
 
 Bank figures come from the bank's whole sign-off run on the layout of commit
 `837973f`. Top figures come from the layout of commit `98c3f1f` (run 32): the
@@ -38,7 +38,7 @@ top's whole sign-off run on that layout.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 1.2 GHz at SS, 5% OCV, 25 ps setup uncertainty | bank: +5.1 ps; top: -134 ps in the sign-off run, -126.8 ps flat across both levels | bank and top sign-off runs, `make flat-timing` |
+| core clock 1.2 GHz at SS, 5% OCV, 25 ps setup uncertainty | bank: +5.1 ps; top: -134 ps (func) and -202 ps (mbist, from the MBIST start synchronizer to the per-bank fail flags) in the sign-off run, -126.8 ps flat across both levels | bank and top sign-off runs, `make flat-timing` |
 | hold at every corner, 8 ps uncertainty | bank: +10.1 ps at FF; top: -29 ps at SS and -42 ps at FF (`lease_valid`, `lease_ack_ready`) | same |
 | skew between centre and bank registers at most 120 ps at SS | 44 ps after the top's clock tree | `runs/hkc_top_clock.rst` |
 | static IR drop at most 3% a rail (bank share 1%) | bank 0.47% | bank sign-off run |
