@@ -75,6 +75,8 @@ Open at the time of these figures:
 - the centre banks' outputs fall up to 22 ps under their hold budget of 0 in
   flat timing;
 - a shared clock trunk is not built (the builder's own tree meets the skew);
+- the top's level check (its run saw the bank's GDS streamed again after the
+  bank's own run) and its record row, both waiting on a second whole run;
 - lookups on uniformly random keys are accepted at 99.8% to 99.9% over 100,000
   cycles, a limit of the design described in the specification.
 
