@@ -50,3 +50,9 @@ Setup slack at SS came out 8.9 ps lower than in the run of 10:38 on the same
 layout, which used an earlier release of the sign-off command. The checks
 not applicable are the kit's antenna rules (ASAP7 has none) and the
 project-level items that a bank without hardened blocks does not have.
+
+The top's GDS target streamed the bank's GDS again from the same DEF once the
+merge script had changed, so the whole run was repeated on the new file the
+same day (``signoff run signoff/hkc_bank.toml -j 6``). It reported
+``SIGNOFF PASS hkc_bank: 28 passed``, the record check included, within 2% of
+the figures above.
