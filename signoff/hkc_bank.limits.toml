@@ -30,3 +30,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline at RTL freeze: 177.552 x 199.8 um, macros and cells at 63% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 35475

@@ -70,3 +70,8 @@ min = 100.0
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 39999
+
+# strip outline at RTL freeze: 1,523.232 x 356.13 um; it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 542469
