@@ -122,7 +122,12 @@ $(BANK)/final/hkc_bank.odb: $(BANK)/final/inputs.sha
 	@head -5 $(@D)/report.txt
 
 # bank GDS, streamed from the DEF with the library's cell layouts
-$(BANK)/final/hkc_bank.gds: $(BANK)/final/hkc_bank.odb scripts/merge_gds.py
+# The stamp keeps the GDS, which the bank's sign-off run judges, from being streamed
+# again for a new date alone.
+$(BANK)/final/gds.sha: $(BANK)/final/hkc_bank.odb scripts/merge_gds.py FORCE
+	$(stamp)
+
+$(BANK)/final/hkc_bank.gds: $(BANK)/final/gds.sha
 	$(PYTHON_EXE) scripts/merge_gds.py --platform $(PLATFORM_DIR) --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	  --allow-empty fakeram_ $(BANK)/final/hkc_bank.def $@ > $(BANK)/final/gds.log 2>&1 || { tail -5 $(BANK)/final/gds.log; exit 1; }
 	@tail -1 $(BANK)/final/gds.log

@@ -128,7 +128,10 @@ $(TOP)/final/hkc_top.odb: $(TOP)/final/inputs.sha
 	@head -5 $(@D)/report.txt
 
 # top GDS, with the bank's own layout in each bank
-$(TOP)/final/hkc_top.gds: $(TOP)/final/hkc_top.odb $(BANK)/final/hkc_bank.gds $(TOP_BANK_LEF) scripts/merge_gds.py
+$(TOP)/final/gds.sha: $(TOP)/final/hkc_top.odb $(BANK)/final/hkc_bank.gds $(TOP_BANK_LEF) scripts/merge_gds.py FORCE
+	$(stamp)
+
+$(TOP)/final/hkc_top.gds: $(TOP)/final/gds.sha
 	$(PYTHON_EXE) scripts/merge_gds.py --platform $(PLATFORM_DIR) --lef $(TOP_BANK_LEF) \
 	  --gds $(BANK)/final/hkc_bank.gds --allow-empty fakeram_ $(TOP)/final/hkc_top.def $@ > $(TOP)/final/gds.log 2>&1 || { tail -5 $(TOP)/final/gds.log; exit 1; }
 	@tail -1 $(TOP)/final/gds.log
