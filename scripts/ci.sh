@@ -68,7 +68,6 @@ check() {
 # Function and early checks
 # The early checks read only the placed DEFs, which the layout lane leaves alone once written.
 function_lane() {
-  check function lock signoff lock
   check function units tests/units/run.sh
   check function bank-function signoff run signoff/hkc_bank.toml --only lock,design,bench,coverage,mutants \
     -j "$lane_threads" --out "$out/signoff/bank_function"

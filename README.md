@@ -86,8 +86,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the locked-limit check, the unit tests, the function checks of both
-levels (design, benches, coverage, mutants), both levels through detailed
+It runs the unit tests, the function checks of both levels (locked limits,
+design, benches, coverage, mutants), both levels through detailed
 routing, the ECO and GDS, the early constraint and tap checks, the project's
 floorplan, scan and routed-layout checks, equivalence of both final netlists
 with the RTL, and the failure of each own check on a bad case
@@ -102,9 +102,6 @@ with the RTL, and the failure of each own check on a bad case
 | `make flat-timing`, `make budget-check` | flat timing across both levels, and the banks' port budgets against it |
 | `make signoff` | every level from the sources to GDS, both whole sign-off runs and the own scripts (outside CI) |
 | `make model` | Murphi models of the lease protocol and the bank pipeline (outside CI) |
-
-Copy the locked limits in with `rsync -rl --exclude pending ../shared/lock/ .`
-and compare them with `signoff lock`.
 
 ## Tools
 
