@@ -83,7 +83,10 @@ def main():
             found.add(cell.name)
         print(f"merge_gds: {os.path.basename(path)} read, block {source.name}")
 
-    layout.write(args.gds_file)
+    # Write no time stamps, so the same layout always gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.gds_file, options)
     print(f"merge_gds: wrote {args.gds_file} with {len(found)} library cells, top cell {top.name}")
     return 0
 
