@@ -45,6 +45,28 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 repair_design
+
+# Move late-enabled clock gates toward the registers' mean clock arrival
+# A gate sits high in the tree, so its clock pin leads the mean arrival that the port budgets count from,
+# and an enable straight from a spine port misses setup there however its wire is drawn. A clock buffer
+# ahead of the gate's clock pin delays the gate and the registers behind it.
+for {set round 0} {$round < $gate_skew_rounds} {incr round} {
+  set late {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable [get_pins "[$inst getName]/ENA"]
+    if {[get_property $enable slack_max] < $setup_margin} {
+      lappend late "[$inst getName]/CLK"
+    }
+  }
+  if {![llength $late]} {
+    break
+  }
+  foreach pin $late {
+    insert_buffer -buffer_cell $gate_skew_cell -load_pins [get_pins $pin] -buffer_name gate_skew -net_name gate_skew
+  }
+  puts "eco: gate skew round $round, [llength $late] clock gates"
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin

@@ -30,6 +30,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DFFASRHQN*}
 set setup_margin 10
 set hold_margin 10
 
+# ECO: one clock buffer a round ahead of a clock gate whose enable misses setup
+set gate_skew_cell BUFx2_ASAP7_75t_L
+set gate_skew_rounds 3
+
 # Fill the rows with decap cells where they fit and filler cells elsewhere, in
 # each threshold voltage, because the filler must match its neighbours' implant.
 # Their M1 shapes stay clear of the wires, which start on M2.
