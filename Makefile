@@ -212,6 +212,7 @@ readme-picture: doc/images/hkc_bank_routed.png
 
 -include tb/gate.mk
 -include flow/flat/flat.mk
+-include flow/handoff/handoff.mk
 
 # routed layout check of each level
 $(BANK)/final/routed_check.txt: $(BANK)/final/hkc_bank.odb $(BANK_SETUP) constraints/hkc_bank/mbist.sdc constraints/hkc_bank/shift.sdc flow/lib/check_routed.tcl

@@ -1,0 +1,75 @@
+# Hand-off views of the strip and its bank, included by the root Makefile
+
+HANDOFF := build/handoff
+HANDOFF_THREADS := 3
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func mbist shift
+
+# Final layouts, their GDS and the bank's views, read and never rebuilt here
+HANDOFF_INPUTS := $(TOP)/final/hkc_top.odb $(TOP)/final/hkc_top.def $(TOP)/final/hkc_top.v $(TOP)/final/hkc_top.spef \
+  $(TOP)/final/hkc_top.gds $(BANK)/final/hkc_bank.odb $(BANK)/final/hkc_bank.def $(BANK)/final/hkc_bank.v \
+  $(BANK)/final/hkc_bank.spef $(BANK)/final/hkc_bank.gds $(TOP_BANK_LEF) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BANK_VIEWS)/hkc_bank_$(corner).lib)
+
+# Pairs of a file and what it was made from, the first of which must be the newer
+HANDOFF_ORDER := $(TOP)/final/hkc_top.gds:$(TOP)/final/hkc_top.def $(TOP)/final/hkc_top.gds:$(BANK)/final/hkc_bank.gds \
+  $(BANK)/final/hkc_bank.gds:$(BANK)/final/hkc_bank.def $(TOP_BANK_LEF):$(BANK)/final/hkc_bank.odb \
+  $(TOP)/final/hkc_top.spef:$(TOP)/final/hkc_top.odb
+
+.PHONY: handoff handoff-inputs handoff-check-fails
+
+# Run one views session of the strip: SESSION
+define handoff_session
+BLOCK=hkc_top THREADS=$(HANDOFF_THREADS) HANDOFF_OUT=$(HANDOFF) HANDOFF_SESSION=$(1) \
+  $(PNR_RUN) flow/hkc_top/views.tcl > $(HANDOFF)/work/$(1).log 2>&1 || { tail -20 $(HANDOFF)/work/$(1).log; exit 1; }; \
+grep -h '^views ' $(HANDOFF)/work/$(1).log | tail -3
+endef
+
+handoff-inputs:
+	@status=0; for input in $(HANDOFF_INPUTS); do \
+	  test -s $$input || { echo "handoff: $$input is missing"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "handoff: make bank-final bank-views top-final first"; exit 1; fi
+	@for pair in $(HANDOFF_ORDER); do \
+	  newer=$${pair%%:*}; older=$${pair##*:}; \
+	  test ! $$older -nt $$newer || { echo "handoff: $$newer is older than $$older, which it is made from"; exit 1; }; \
+	done
+	@echo "handoff: inputs present and in order"
+
+handoff: handoff-inputs
+	@rm -rf $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/verilog $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/work
+	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/verilog $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/work
+	cp $(TOP)/final/hkc_top.gds $(BANK)/final/hkc_bank.gds $(HANDOFF)/gds/
+	cp $(TOP)/final/hkc_top.v $(BANK)/final/hkc_bank.v $(HANDOFF)/verilog/
+	cp $(TOP_BANK_LEF) $(HANDOFF)/lef/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BANK_VIEWS)/hkc_bank_$(corner).lib) $(HANDOFF)/lib/
+	@# ASAP7 has one set of extraction rules, so every corner takes the final extraction.
+	@for corner in $(HANDOFF_CORNERS); do \
+	  cp $(TOP)/final/hkc_top.spef $(HANDOFF)/spef/hkc_top_$$corner.spef; \
+	  cp $(BANK)/final/hkc_bank.spef $(HANDOFF)/spef/hkc_bank_$$corner.spef; \
+	done
+	@for session in $(HANDOFF_CORNERS) $(HANDOFF_MODES); do \
+	  echo "handoff: $$session"; \
+	  $(call handoff_session,$$session); \
+	done
+	@cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/work/latency_$(corner).tsv) | awk 'NR == 1 || !/^clock/' > $(HANDOFF)/latency.tsv
+	@cp $(HANDOFF)/work/pins.tsv $(HANDOFF)/pins.tsv
+	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF)
+	@cd $(HANDOFF) && find gds lef lib verilog spef sdc latency.tsv pins.tsv -type f | sort | xargs sha256sum > manifest.sha256
+	@{ echo "top $$(sha256sum < $(TOP)/final/hkc_top.odb | cut -c1-16)"; echo "bank $$(sha256sum < $(BANK)/final/hkc_bank.odb | cut -c1-16)"; } > $(HANDOFF)/source.txt
+	@echo "handoff: views of $$(cat $(HANDOFF)/source.txt | tr '\n' ' ')in $(HANDOFF)"
+
+# show that the hand-off check fails on a view with an M8 supply shape and a missing corner
+HANDOFF_BAD := build/handoff_fails
+handoff-check-fails:
+	@test -s $(HANDOFF)/manifest.sha256 || { echo "handoff-check-fails: run make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	@cd $(HANDOFF) && cp -r --parents lef lib/hkc_top_slow.lib lib/hkc_top_typical.lib lib/hkc_bank_*.lib verilog/hkc_top.v sdc pins.tsv latency.tsv $(CURDIR)/$(HANDOFF_BAD)/
+	@mkdir -p $(HANDOFF_BAD)/gds $(HANDOFF_BAD)/spef && touch $(HANDOFF_BAD)/gds/hkc_top.gds
+	@sed -i '0,/^      LAYER M9 ;/s//      LAYER M8 ;\n        RECT  0 0 1.6 1.6 ;\n&/' $(HANDOFF_BAD)/lef/hkc_top.lef
+	@status=0; $(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_BAD) > $(HANDOFF_BAD)/check.out 2>&1 || status=$$?; \
+	for fault in "supply pin VDD has a shape on M8" "lib/hkc_top_fast.lib is missing" "gds/hkc_top.gds is empty"; do \
+	  grep -q "$$fault" $(HANDOFF_BAD)/check.out || { cat $(HANDOFF_BAD)/check.out; echo "check_handoff missed: $$fault"; exit 1; }; \
+	done; \
+	if [ $$status -eq 1 ]; then echo "check_handoff failed on the bad views, as it must"; \
+	else cat $(HANDOFF_BAD)/check.out; echo "check_handoff ended with $$status on the bad views, not 1"; exit 1; fi
