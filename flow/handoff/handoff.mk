@@ -4,6 +4,7 @@ HANDOFF := build/handoff
 HANDOFF_THREADS := 3
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func mbist shift
+HANDOFF_COMPARE_CORNERS ?= SS FF
 
 # Final layouts, their GDS and the bank's views, read and never rebuilt here
 HANDOFF_INPUTS := $(TOP)/final/hkc_top.odb $(TOP)/final/hkc_top.def $(TOP)/final/hkc_top.v $(TOP)/final/hkc_top.spef \
@@ -16,7 +17,7 @@ HANDOFF_ORDER := $(TOP)/final/hkc_top.gds:$(TOP)/final/hkc_top.def $(TOP)/final/
   $(BANK)/final/hkc_bank.gds:$(BANK)/final/hkc_bank.def $(TOP_BANK_LEF):$(BANK)/final/hkc_bank.odb \
   $(TOP)/final/hkc_top.spef:$(TOP)/final/hkc_top.odb
 
-.PHONY: handoff handoff-inputs handoff-check-fails
+.PHONY: handoff handoff-inputs handoff-compare handoff-check-fails handoff-compare-fails
 
 # Run one views session of the strip: SESSION
 define handoff_session
@@ -73,3 +74,37 @@ handoff-check-fails:
 	done; \
 	if [ $$status -eq 1 ]; then echo "check_handoff failed on the bad views, as it must"; \
 	else cat $(HANDOFF_BAD)/check.out; echo "check_handoff ended with $$status on the bad views, not 1"; exit 1; fi
+
+# Port slack of the strip's views against flat timing of the same layout
+HANDOFF_COMPARE := $(HANDOFF)/compare
+HANDOFF_FLAT_ENV = FLAT_MODE=func FLAT_OUT=$(HANDOFF_COMPARE)/flat FLAT_TOP_NETLIST=$(TOP)/final/hkc_top.v \
+  FLAT_TOP_SPEF=$(TOP)/final/hkc_top.spef FLAT_BANK_NETLIST=$(BANK)/final/hkc_bank.v FLAT_BANK_SPEF=$(BANK)/final/hkc_bank.spef \
+  FLAT_PATH_COUNT=10
+
+handoff-compare:
+	@test -s $(HANDOFF)/manifest.sha256 || { echo "handoff-compare: run make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_COMPARE) && mkdir -p $(HANDOFF_COMPARE)
+	@for corner in $(HANDOFF_COMPARE_CORNERS); do \
+	  echo "handoff-compare: model at $$corner"; \
+	  BLOCK=hkc_top THREADS=$(HANDOFF_THREADS) HANDOFF_OUT=$(HANDOFF) COMPARE_OUT=$(HANDOFF_COMPARE) COMPARE_CORNER=$$corner \
+	    $(PNR_RUN) flow/handoff/model_timing.tcl > $(HANDOFF_COMPARE)/model_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_COMPARE)/model_$$corner.log; exit 1; }; \
+	  echo "handoff-compare: flat at $$corner"; \
+	  BLOCK=hkc_top THREADS=$(HANDOFF_THREADS) FLAT_CORNER=$$corner $(HANDOFF_FLAT_ENV) COMPARE_OUT=$(HANDOFF_COMPARE) \
+	    $(PNR_RUN) flow/handoff/flat_ports.tcl > $(HANDOFF_COMPARE)/flat_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_COMPARE)/flat_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/compare_views.py --dir $(HANDOFF_COMPARE) --latency $(HANDOFF)/latency.tsv \
+	  --corners "$(HANDOFF_COMPARE_CORNERS)" | tee $(HANDOFF_COMPARE)/report.txt
+
+# show that the comparison fails when the model lost a port group at one corner
+handoff-compare-fails:
+	@test -s $(HANDOFF_COMPARE)/report.txt || { echo "handoff-compare-fails: run make handoff-compare first"; exit 1; }
+	@rm -rf $(HANDOFF_BAD)/compare && mkdir -p $(HANDOFF_BAD)/compare
+	@cp $(HANDOFF_COMPARE)/*.tsv $(HANDOFF_BAD)/compare/
+	@sed -i '/^south_in\t/d' $(HANDOFF_BAD)/compare/model_SS.tsv
+	@status=0; $(PYTHON_EXE) scripts/compare_views.py --dir $(HANDOFF_BAD)/compare --latency $(HANDOFF)/latency.tsv \
+	  --corners "$(HANDOFF_COMPARE_CORNERS)" > $(HANDOFF_BAD)/compare.out 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "south_in.*missing from model_SS.tsv" $(HANDOFF_BAD)/compare.out; then \
+	  echo "compare_views failed on a model without the south inputs, as it must"; \
+	else cat $(HANDOFF_BAD)/compare.out; echo "compare_views ended with $$status on a lost group, not 1"; exit 1; fi
