@@ -108,3 +108,13 @@ TNS in ps. Each run's record gives the cause and the fix.
      - 48
      - 542,469 die
      - `hkc_top_route.rst`
+   * - Hand-off views against flat timing
+     - hkc_top
+     - hand-off views
+     - -126.8 (flat)
+     - -33,537
+     - -34.7 (SS), -50.2 (FF)
+     - not run
+     - not run
+     - 542,469 die
+     - `hkc_top_views.rst`

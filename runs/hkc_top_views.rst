@@ -1,0 +1,143 @@
+Views of the strip
+==================
+
+``make handoff`` wrote the hand-off views from the final layouts of run 32
+(top of commit 98c3f1f, database ``361e70e1fcfaab20``) and of the signed-off
+bank (commit 837973f, database ``dd6fbf587b353bd0``), in 75 s on three
+threads. The views check passed (1,631 signal pins, supply pins on M9 only,
+obstructions on M1 to M7). ``make handoff-compare`` then timed the strip's own
+Liberty and LEF in a harness of its own, in a fresh session a corner, against
+flat timing of both levels on the same netlists and parasitics, in func mode
+at SS and FF (71 s).
+
+The strip's Liberty counts its arcs from the clock pin, and the SDC counts the
+port budgets from the port registers' mean clock arrival. The comparison
+therefore moves the view's slack by the strip's mean latency of each corner
+(below, from the views sessions), so that both columns count from the same
+registers.
+
+.. list-table:: Worst port slack in ps, flat run / view at the mean latency / difference
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+   * - North inputs
+     - 93.8 / 148.2 / +54.4
+     - 69.9 / 118.8 / +48.9
+     - 7.8 / 47.6 / +39.8
+   * - North outputs
+     - 69.4 / 80.8 / +11.4
+     - 70.1 / 87.2 / +17.1
+     - 34.3 / 23.8 / -10.5
+   * - South inputs
+     - -51.8 / 2.4 / +54.2
+     - -34.7 / 14.3 / +49.0
+     - -50.2 / -10.4 / +39.8
+   * - South outputs
+     - 118.3 / 129.7 / +11.4
+     - 55.4 / 72.5 / +17.1
+     - 44.7 / 28.6 / -16.1
+   * - Ring inputs
+     - 1,403.8 / 1,471.2 / +67.4
+     - 86.2 / 99.0 / +12.8
+     - 27.9 / 40.1 / +12.2
+   * - Ring outputs
+     - 1,678.7 / 1,655.5 / -23.2
+     - 145.4 / 170.7 / +25.3
+     - 50.3 / 72.7 / +22.4
+   * - Core scan inputs
+     - 27.1 / 79.6 / +52.5
+     - 45.7 / 97.0 / +51.3
+     - 8.6 / 48.6 / +40.0
+   * - Core scan outputs
+     - 126.8 / 123.8 / -3.0
+     - 187.5 / 190.3 / +2.8
+     - 75.6 / 74.7 / -0.9
+   * - Ring scan inputs
+     - 2,036.2 / 2,103.8 / +67.6
+     - 99.3 / 110.7 / +11.4
+     - 28.9 / 40.8 / +11.9
+   * - Ring scan outputs
+     - 1,693.0 / 1,670.2 / -22.8
+     - 373.3 / 414.5 / +41.2
+     - 210.1 / 212.0 / +1.9
+   * - Resets and ``mbist_start``
+     - 663.8 / 1,289.2 / +625.4
+     - not checked
+     - not checked
+   * - ``mbist_done``, ``mbist_fail``
+     - 187.4 / -600.6 / -788.0
+     - not checked
+     - not checked
+
+.. list-table:: Mean clock arrival at the strip's own registers, from the clock pin (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 734.2
+     - 594.5
+     - 521.8
+   * - ``ring_clk``
+     - 567.6
+     - 468.3
+     - 417.1
+
+What differs and why
+--------------------
+
+Most of the difference is the reference of the budgets, not the view. The
+flat run counts each budget from one register near the mean, at its late
+arrival where it launches and its early arrival where it captures, with the
+5% derate on its whole tree. For ``core_clk`` at SS that register is clocked
+at 685.1 ps early and 788.5 ps late, against the mean of 734.2 ps. This
+accounts for +54.3 ps at the inputs' setup and +49.1 ps at their hold, and the
+north and south inputs differ by exactly that, to within 0.3 ps. At FF the
+same reckoning gives +26.7 and +39.9 ps, as measured. The view's arcs
+therefore reproduce the flat paths through the strip's ports.
+
+At the outputs the flat run also credits the clock path that the launching
+register shares with the reference register (37.0 ps of reconvergence
+pessimism at SS on ``rsp0_data[227]``), which a view cannot know. With 0.7 ps
+more in the view's arc, the outputs differ by 49.1 - 37.0 - 0.7 = +11.4 ps at
+setup. The ring ports differ more
+because the flat run's ``ring_clk`` reference is a register of a bank node
+(mean 598.9 ps at SS), where the strip's own ring registers average 567.6 ps.
+
+The view is wrong at the ports bounded by a maximum delay that ignores clock
+latency. The view folds the clock latency of the synchronizers into the arcs
+of the resets and ``mbist_start``, which look 625 ps better at SS than they
+are, and the writer leaves the bound on ``mbist_done`` and ``mbist_fail`` out
+of the model, whose arcs then carry the full latency and fail by 600 ps. These
+pins must be timed against the bounds of the strip's SDC, not the view.
+
+The south inputs miss hold in flat timing (-34.7 ps at SS and -50.2 ps at FF,
+``lease_valid`` and ``lease_ack_ready``), which the view at the mean latency
+shows as +14.3 and -10.4 ps. The sign-off frame takes no part of the chip's
+clock path as shared with the strip's, so the chip must meet it unless its own
+timing credits the shared part.
+
+Other findings
+--------------
+
+- The outermost rails of the top's grid lie on the north (``VDD``) and south
+  (``VSS``) edges, and their stacks up to M9 reach 0.04 um past the die. The
+  abstract's obstructions and the M9 supply pins therefore span -0.04 to
+  356.17 um in y, against a size of 356.13 um.
+- The strip's Liberty gives an area of 201,514 um2, not the die's 542,469 um2.
+- ASAP7 has one set of extraction rules, so the SPEF of every corner is the
+  same final extraction.
+
+Not run
+-------
+
+TT was not compared, because flat timing runs at SS and FF only, and the
+mbist and shift modes were not compared, because the views are written in
+func mode. The abstract was not read by another router, nor checked against
+the GDS, and no sign-off check was run on the views. The port slack rests on
+the bank's views and the abstract SRAM models and is an estimate.
