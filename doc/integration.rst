@@ -1,124 +1,412 @@
 =================
-Integration notes
+Integration guide
 =================
 
-rokycany-hkc is delivered as one hard block, ``hkc_top``, with the eight bank
-partitions inside it. It sits in a strip of about 1,540 x 308 um between the
-packet pipeline on the north side and the transport engine on the south side.
-These notes tell you how to connect it, bring it up and keep its lease
-guarantees. The ports and the behaviour seen at them are defined in the
-interface description (Ports and registers), and the design in the
-specification.
+``hkc_top`` is the hot-key lease read cache, delivered as one hard block with
+its eight ``hkc_bank`` partitions inside (``u_bank_0`` to ``u_bank_7``, west to
+east). It sits in a strip between the packet pipeline on its north side and
+the transport engine on its south side, with the register ring entering on the
+west edge and leaving on the east edge. This guide tells you how to place,
+power, clock and connect it, how to bring it up, and how to build its views.
+The behaviour at the ports is defined in the interface description (Ports and
+registers), and the design behind it in the specification.
 
-Instantiation
-=============
+The figures below come from the final layout of run 32 (top of commit 98c3f1f,
+banks of commit 837973f). The top is not signed off yet (run record Whole
+sign-off of the top), so the layout and its figures can still move. Timing and
+power figures rest on the abstract SRAM models and are estimates.
 
-Instantiate ``hkc_top`` with its default ``NUM_BANKS`` of 8. The hand-off
-views are the GDS, LEF, Liberty (one file per corner), the netlist, SPEF and
-SDC. Inside the block the banks are named ``u_bank_0`` to ``u_bank_7``.
+Outline and pins
+================
 
-Tie ``scan_en`` to 0 and ``mbist_mode`` to a static level outside test. The
-response ports have no ready, so the packet pipeline must take a response in
-every cycle in which ``rsp0_valid`` or ``rsp1_valid`` is high, and it must
-keep the request tags of its outstanding lookups on one port distinct if it
-needs to tell the responses apart.
+The block is 1,523.232 x 356.13 um, with its origin at the south-west corner
+(specification, section Outline at RTL freeze). Its pins are 24 nm wide and
+0.5 um deep, on M5 along the north and south edges and on M4 along the west
+and east edges. The table gives their places along each edge, from the
+abstract that ``make handoff`` wrote (run record Views of the strip).
 
-Each lookup port takes one request per cycle when every run of eight
-consecutive lookups on that port goes to eight different banks. With
-uniformly random keys expect slightly less, about 0.998 per cycle, because a
-backlog in one bank's response path stalls the port for a while.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 8 8 20 20
 
-Every input is characterized as driven by a ``BUFx4_ASAP7_75t_L`` and every
-output as loading 5 fF.
+   * - Edge
+     - Pins
+     - Dir
+     - Layer
+     - From (um)
+     - To (um)
+   * - North
+     - ``rsp0_data``, ``rsp0_valid``
+     - out
+     - M5
+     - x = 661.164
+     - x = 730.284
+   * - North
+     - ``lkp0_ready``, ``lkp0_valid``, ``lkp0_data``
+     - both
+     - M5
+     - x = 730.524
+     - x = 761.484
+   * - North
+     - ``lkp1_ready``, ``lkp1_valid``, ``lkp1_data``
+     - both
+     - M5
+     - x = 761.724
+     - x = 792.684
+   * - North
+     - ``rsp1_valid``, ``rsp1_data``
+     - out
+     - M5
+     - x = 792.924
+     - x = 862.044
+   * - South
+     - ``time_base``
+     - in
+     - M5
+     - x = 703.644
+     - x = 711.084
+   * - South
+     - ``lease_ready``, ``lease_valid``, ``lease_data``
+     - both
+     - M5
+     - x = 711.324
+     - x = 796.044
+   * - South
+     - ``lease_ack_ready``, ``lease_ack_valid``, ``lease_ack_data``
+     - both
+     - M5
+     - x = 796.284
+     - x = 819.564
+   * - West
+     - ``ring_in_data``, ``ring_in_ready``, ``ring_in_valid``
+     - both
+     - M4
+     - y = 189.804
+     - y = 191.532
+   * - West
+     - ``scan_in``, ``scan_en``
+     - in
+     - M4
+     - y = 191.628
+     - y = 252.204
+   * - West
+     - ``mbist_start``, ``mbist_mode``, ``ring_rst_n``, ``core_rst_n``,
+       ``ring_clk``, ``core_clk``
+     - in
+     - M4
+     - y = 301.308
+     - y = 306.108
+   * - East
+     - ``ring_out_data``, ``ring_out_ready``, ``ring_out_valid``
+     - both
+     - M4
+     - y = 189.420
+     - y = 191.052
+   * - East
+     - ``scan_out``
+     - out
+     - M4
+     - y = 191.148
+     - y = 203.724
+   * - East
+     - ``mbist_fail``, ``mbist_done``
+     - out
+     - M4
+     - y = 301.308
+     - y = 302.268
+
+Each pin's exact place is in ``build/handoff/pins.tsv``. Place the packet
+pipeline's ports opposite the centre of the north edge and the transport
+engine's opposite the centre of the south edge, because the block's port
+registers sit there and its budgets leave the rest of the cycle to your wires.
+
+Layers and keep-outs
+====================
+
+The block routes signals on M1 to M7. The banks use M1 to M6, and the top
+uses up to M7 for signals and via landings. Its power grid is on M8 and M9.
+The abstract obstructs M1 to M7 over the whole block and has no obstruction on
+M8 or M9, where only the supply pins are drawn. Route nothing of your own over
+the block. The grid also has M8 straps that the abstract does not show, and
+it is being redesigned with M8 and M9 over the whole strip.
+
+The outermost standard-cell rails lie on the north edge (``VDD``) and the south
+edge (``VSS``), and their via stacks up to M9 reach 0.04 um past the edge. The
+abstract's obstructions and supply pins therefore span y = -0.04 to 356.17 um.
+Keep at least 0.04 um plus the layer's spacing between those edges and any
+shape of yours on M1 to M9. The west and east edges have no overhang.
+
+Supply pins and feed points
+===========================
+
+``VDD`` and ``VSS`` are on M9 only, as 76 vertical straps each, 1.6 um wide and
+running the full height of the block. ``VDD`` straps are centred at
+x = 15 + 20k um and ``VSS`` straps at x = 5 + 20k um, for k = 0 to 75, so the
+two nets alternate every 10 um. Connect the chip's grid to these straps, and
+feed each rail at points on a 50 um grid along them (specification, section
+Layers and power).
+
+Static IR drop is limited to 3% a rail, 1% in each bank and 2% in the top's
+grid, with every macro taken as drawing 4 mW. The bank meets its share
+(0.47%, run record Whole sign-off of the bank). The top's grid does not yet
+(9.3% on ``VDD`` and 16.5% on ``VSS`` with the rails fed along every strap, run
+record Whole sign-off of the top), which is why it is being redesigned, and
+the strap places above will change with it. These figures are estimates.
+
+Clocks and latency
+==================
+
+``core_clk`` runs at 0.833 ns and ``ring_clk`` at 4.0 ns, asynchronous to each
+other. In the shift mode both run at 5.0 ns. Both clocks enter on the west
+edge and must run while their resets are held, because every flop in the
+block is reset synchronously.
+
+The port budgets count from the mean clock arrival at the block's own
+registers, not from the clock pin. Balance your clock tree so that the
+registers that drive and take the block's ports are clocked this much after
+the clock reaches the block's pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Mean latency from the clock pin
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 734.2 ps
+     - 594.5 ps
+     - 521.8 ps
+   * - ``ring_clk``
+     - 567.6 ps
+     - 468.3 ps
+     - 417.1 ps
+
+These come from ``make handoff`` on the layout of run 32 (run record Views of
+the strip), with the pin driven by an ideal edge. The top's whole sign-off run
+on the same layout, with its own extraction and a ``BUFx4_ASAP7_75t_L`` driving
+the pin, gave 769 ps at SS.
+
+The block's sign-off counts each budget from one register near the mean, with
+the 5% derate on that register's whole tree. Timed at the mean latency above,
+the Liberty view therefore gives up to 54 ps more setup slack and 49 ps more
+hold slack at SS at the inputs than the block's own sign-off (run record Views
+of the strip). The sign-off frame is the one to meet unless your timing
+credits the clock path that your registers share with the block's.
 
 Port budgets
 ============
 
+The block is signed off with every input driven by a ``BUFx4_ASAP7_75t_L``
+and every output loading 5 fF. The delays below are what your side may use, counted
+from the mean latency above. The last two columns give the worst slack that the
+block leaves at its side in flat timing of both levels (run record Views of
+the strip).
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 14 26
+   :widths: 28 12 20 20 20
 
-   * - Edge
-     - Ports
+   * - Ports
      - Clock
      - Input and output delay
-   * - North
-     - ``lkp0_*``, ``lkp1_*``, ``rsp0_*``, ``rsp1_*``
+     - Setup slack at SS
+     - Hold slack at FF
+   * - ``lkp0_*``, ``lkp1_*`` (north inputs)
      - core
      - 333 ps
-   * - South
-     - ``lease_*``, ``lease_ack_*``, ``time_base``
+     - 93.8 ps
+     - 7.8 ps
+   * - ``rsp0_*``, ``rsp1_*``, ``lkpN_ready`` (north outputs)
+     - core
+     - 333 ps
+     - 69.4 ps
+     - 34.3 ps
+   * - ``lease_*``, ``lease_ack_ready``, ``time_base`` (south inputs)
      - core
      - 417 ps
-   * - West, east
-     - ``ring_in_*``, ``ring_out_*``
+     - -51.8 ps
+     - -50.2 ps
+   * - ``lease_ready``, ``lease_ack_*`` (south outputs)
+     - core
+     - 417 ps
+     - 118.3 ps
+     - 44.7 ps
+   * - ``ring_in_*``, ``ring_out_*``
      - ring
      - 1.6 ns
-   * - West, east
-     - ``scan_in``, ``scan_out``
+     - 1,403.8 ps
+     - 27.9 ps
+   * - ``scan_in[125:0]`` in func and mbist
+     - core
+     - 333 ps
+     - 27.1 ps
+     - 8.6 ps
+   * - ``scan_out[125:0]`` in func and mbist
+     - core
+     - 200 ps
+     - 126.8 ps
+     - 75.6 ps
+   * - ``scan_in[131:126]``, ``scan_out[131:126]`` in func and mbist
+     - ring
+     - 1.6 ns
+     - 1,693.0 ps
+     - 28.9 ps
+   * - every data and scan port in shift
      - shift
-     - 2.0 ns (40% of the 5 ns shift period)
-   * - West
-     - ``mbist_mode``
-     - static
-     - case analysis
-   * - West, east
-     - ``mbist_start``, ``mbist_done``, ``mbist_fail``
+     - 2.0 ns, 40% of the 5 ns period
+     - not compared
+     - not compared
+   * - ``core_rst_n``, ``ring_rst_n``, ``mbist_start``
      - none
-     - maximum delay only
+     - at most 833 ps from the pin to the synchronizer, no hold check
+     - 663.8 ps
+     - none
+   * - ``mbist_done``, ``mbist_fail``
+     - none
+     - at most 833 ps from the register to the pin, no hold check
+     - 187.4 ps
+     - none
+   * - ``mbist_mode``, ``scan_en``
+     - static
+     - held by case analysis
+     - none
+     - none
 
-The delays count from the mean arrival of the clock at the block's port
-registers, not from the clock pin on the west edge. The reference clock for
-the budgets therefore carries the insertion delay of the port registers at
-each corner. The block publishes that latency per corner and caps it, so that
-you can balance your own clock tree to it. The figures below are the mean
-arrival at the port registers in the top's whole sign-off run on the layout
-of commit 98c3f1f, which is not signed off yet, so they can still move.
+The south inputs miss setup and hold inside the block today (hold at
+``lease_valid`` and ``lease_ack_ready``, as in the sign-off run), so give them
+the most margin you can. A ``core_clk`` scan output leaves 200 ps outside in
+the functional modes, for a register of the chip's test logic beside the pin,
+because the core chains end in the east bank late in the cycle.
+
+The Liberty view is wrong for the resets, ``mbist_start``, ``mbist_done`` and
+``mbist_fail``. Their bounds ignore clock latency, which the view folds into
+their arcs, so it shows the inputs 625 ps better and the outputs 788 ps worse
+than they are at SS. Time those pins against the bounds above, from the
+block's SDC.
+
+Connecting the ports
+====================
+
+Instantiate ``hkc_top`` with its default ``NUM_BANKS`` of 8. Tie ``scan_en``
+to 0 and ``mbist_mode`` to a static level outside test.
+
+The response ports have no ready, so the packet pipeline must take a response
+in every cycle in which ``rsp0_valid`` or ``rsp1_valid`` is high. A lookup is
+answered only on the response port of its own lookup port. Keep the request
+tags of your outstanding lookups on one port distinct if you need to tell
+their responses apart. Each lookup port takes one request per cycle when every
+run of eight consecutive lookups on that port goes to eight different banks.
+With uniformly random keys expect about 0.998 per cycle (specification,
+section Lookup rate).
+
+The transport engine must keep to the lease rules of the interface description
+(section Lease operations). The ones that most often trip an integration are
+these:
+
+- Send a grant as a GRANT beat directly followed by its FILL beat, with the
+  same object ID and sequence. A GRANT waits for its FILL without a time limit.
+- Give every GRANT and RENEW a deadline between 2^29 ticks behind and
+  2^31 - 1 ticks ahead of ``time_base``.
+- Match acknowledgments to operations by sequence number. One bank answers in
+  channel order, but the acknowledgments of different banks can overtake each
+  other.
+- Let the primary write a key only after its REVOKED or NOT_PRESENT
+  acknowledgment, or once ``time_base`` has reached the deadline.
+- Take acknowledgments promptly. While ``lease_ack_ready`` is low the banks'
+  acknowledgment buffers fill and ``lease_ready`` falls.
+
+Drive ``time_base`` from the chip's time base in the ``core_clk`` domain. It
+must never step back and must advance by less than 2^14 ticks per core cycle,
+because the expiry sweep relies on that limit to remove every lapsed lease
+before the deadline comparison wraps.
+
+Register ring
+=============
+
+Connect ``ring_in`` to the upstream node of the chip's register ring and
+``ring_out`` to the downstream one. Flits are 16 bits with valid and ready on
+every hop, and a message is three flits. The message passes the top node
+(node 8) and then bank 0 to bank 7. A node answers a WRITE or READ to its own
+number with a RESPONSE that goes on to ``ring_out``, and passes every other
+message unchanged. The flit format is in the interface description (section
+Register ring).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 16 10 20 10 44
 
-   * - Clock latency to the port registers
-     - SS
-     - TT
-     - FF
-   * - ``core_clk``, north and south ports
-     - 769 ps
-     - 625 ps
-     - 550 ps
-   * - ``ring_clk``, ring ports
-     - 598 ps
-     - 495 ps
-     - 441 ps
+   * - Node
+     - Address
+     - Register
+     - Access
+     - Use
+   * - 0 to 7
+     - 0x01
+     - ``GUARD``
+     - RW
+     - Lease guard in time-base ticks. Resets to 0x3FFFFFFF, which serves
+       nothing.
+   * - 0 to 7
+     - 0x02
+     - ``ECC_INJECT``
+     - RW
+     - Test injection of codeword bits into the next grant.
+   * - 0 to 7
+     - 0x08 to 0x0f
+     - counters
+     - RO
+     - Lookups, hits, misses, expiries, ECC results, grants and revokes.
+   * - 8
+     - 0x01
+     - ``MBIST_CONTROL``
+     - WO
+     - Writing 1 to bit 0 starts MBIST.
+   * - 8
+     - 0x02
+     - ``MBIST_STATUS``
+     - RO
+     - Done, fail, running, and the fail of each bank.
 
-Clocks
-======
+Program ``GUARD`` in every bank node before the transport engine grants any
+lease. A write reaches the core within 64 ring cycles after the first flit of
+its RESPONSE leaves ``ring_out``, so wait that long before you rely on it. The
+guard must exceed the time-base advance over 100 core cycles (specification,
+section Guard). For a time base that advances at most one tick per core cycle,
+write at least 101.
 
-``core_clk`` runs at 0.833 ns and ``ring_clk`` at 4.0 ns, asynchronous to each
-other. In the shift mode both run at 5.0 ns. Both clocks must run while their
-resets are held, because every flop in the block is reset synchronously.
+For example, writing 128 to ``GUARD`` of bank 3 is the flits 0x8601, 0x0080
+and 0x0000, and the node answers with 0xC601, 0x0080 and 0x0000.
 
 Reset
 =====
 
-Hold ``core_rst_n`` low for at least 8 ``core_clk`` cycles and ``ring_rst_n``
-for at least 8 ``ring_clk`` cycles, with both clocks running. The two may be
-asserted and released in any order. At power-up, assert both, then release
-them and wait for the lookup and lease readies to rise, about 265 core cycles
-after the core reset is released.
+Both reset pins are asynchronous and active low, and each is synchronized in
+its own clock. Hold ``core_rst_n`` low for at least 8 ``core_clk`` cycles and
+``ring_rst_n`` for at least 8 ``ring_clk`` cycles, with both clocks running.
+The two can be asserted and released in any order.
 
-Each reset alone leaves the other domain running. After a core reset alone
-the block restores its guard from the ring nodes by itself, within the
-post-reset clear. After a ring reset alone the block goes on serving with the
-guard it had, but the ring registers read their reset values, so write
-``GUARD`` again. After both resets, or at power-up, nothing is served until
-you write ``GUARD``.
+At power-up:
 
-You must stop the lookups and the lease channel for neither reset, but every
-operation accepted before a reset may go unanswered, and every lease held in
-the cache is lost without an acknowledgment when the core is reset. This is
-safe for the store, because a lost lease is no longer served.
+#. Start both clocks.
+#. Assert both resets for at least 8 cycles of their clocks.
+#. Release them. ``ring_in_ready`` rises 4 ring edges after the ring
+   synchronizer sees the release.
+#. Wait for ``lkp0_ready``, ``lkp1_ready`` and ``lease_ready``. They rise 262
+   core edges after the core synchronizer sees the release, once every tag is
+   cleared.
+#. Write ``GUARD`` in every bank node and wait for it to reach the core, as in
+   Register ring. Until then nothing is served.
+
+A core reset alone clears the cache, and every lease that it held is lost
+without an acknowledgment. The block then restores its guard from the ring
+nodes by itself, within 100 ns of the release and before the clear ends. A
+ring reset alone leaves the core serving with the guard it had, but the ring
+registers read their reset values, so write ``GUARD`` again to make them agree.
+You need not stop the lookups or the lease channel for either reset, but every
+operation accepted before a reset may go unanswered. The timing of every edge
+is in the interface description (section Resets).
 
 MBIST
 =====
@@ -130,89 +418,85 @@ To run MBIST from the pins:
    lowers its lookup and lease readies.
 #. Keep taking acknowledgments on ``lease_ack``, because the block finishes
    every accepted operation before it tests the memories.
-#. Wait for ``mbist_done``, 5,411 core cycles on an idle block, then read
-   ``mbist_fail``. ``MBIST_STATUS`` on the ring also gives the failing banks.
+#. Wait for ``mbist_done`` and read ``mbist_fail``. On an idle block
+   ``mbist_done`` rises 5,411 core cycles after the synchronizer sees the
+   start (``hkc_top_tb +test=mbist``), and a run always takes fewer than
+   40,000.
    The readies rise one cycle after ``mbist_done``.
 #. Lower ``mbist_start`` and set ``mbist_mode`` back to 0.
 
-Writing 1 to bit 0 of the top node's ``MBIST_CONTROL`` register starts the
-same run. Write it only after the core reset has ended, because a write that
-reaches the core during the reset is lost and no run starts afterwards. After a run the cache is empty and every lease it held is gone, so
-the transport engine must grant again the keys it wants served.
-
-Register ring
-=============
-
-The ring enters on the west edge and leaves on the east edge. Connect
-``ring_in`` to the upstream node of the chip's register ring and ``ring_out``
-to the downstream one. Each message is three 16-bit flits, and every write or
-read is answered by a RESPONSE message that travels on to ``ring_out``. Bank
-nodes are numbers 0 to 7, and the top node is number 8.
-
-Program ``GUARD`` in every bank node before the transport engine grants any
-lease, and wait until the RESPONSE of each write has left ``ring_out`` and 64
-more ring cycles have passed. Until then the guard is at its maximum and no
-read is served. The guard must exceed the time-base advance over 100 core
-cycles, as derived in the specification (section Guard). For a time base
-that advances at most one tick per core cycle, write at least 101.
-
-For example, writing 128 to ``GUARD`` of bank 3 is the flits 0x8601, 0x0080,
-0x0000, and the node answers with 0xC601, 0x0080, 0x0000.
-
-Time base
-=========
-
-Drive ``time_base`` from the chip's time base in the core clock domain. It must
-never step back, and it must advance by less than 2^14 ticks per core cycle.
-The block compares deadlines against it modulo 2^32, and its expiry sweep
-relies on that limit to remove every lapsed lease before the comparison
-wraps.
-
-Lease protocol
-==============
-
-The transport engine must keep to these rules:
-
-- Send a grant as a GRANT beat directly followed by its FILL beat, with the
-  same object ID and sequence and a length of 1 to 32 bytes. Any other
-  sequence is acknowledged as PROTOCOL_ERROR, and a GRANT waits for the next
-  beat without a time limit.
-- Give every GRANT and RENEW a deadline between 2^29 ticks behind and
-  2^31 - 1 ahead of ``time_base``.
-- Use sequence numbers that let you match each acknowledgment to its
-  operation. The acknowledgments of one bank come back in channel order, but
-  those of different banks can overtake each other.
-- Let the primary write a key only after its REVOKED or NOT_PRESENT
-  acknowledgment, or once ``time_base`` has reached the deadline. An
-  acknowledgment leaves only after every read that saw the lease has left the
-  block.
-- After a RENEW that shortens a lease, treat the old deadline as valid until
-  RENEWED has arrived.
-- Take acknowledgments promptly. While ``lease_ack_ready`` is low the banks'
-  acknowledgment buffers fill and ``lease_ready`` falls.
-
-A grant can evict another key of the same set without telling you. The
-evicted key is no longer served, and a later REVOKE of it is answered
-NOT_PRESENT.
-
-Layers and power
-================
-
-The block uses M1 to M7 for signals. Banks route M1 to M6 and the top up to
-M7. The top's power grid is on M8 and M9, and its supply pins, ``VDD`` and
-``VSS``, are on M9, to be fed at points on a 50 um grid for each rail. Keep
-your own M7 routing off the block's area and connect the chip's grid to the
-M9 pins.
-
-The block's static IR drop is held to 2% in the top's grid and 1% in each
-bank, measured from its M9 pins, with every macro taken as drawing 4 mW. The
-chip grid above the pins must fit the rest of the chip's budget. The power
-figures rest on the abstract SRAM model and are estimates.
+Writing 1 to bit 0 of ``MBIST_CONTROL`` in the top node starts the same run,
+and ``MBIST_STATUS`` then also gives the failing banks. Write it only after
+the core reset has ended, because a write that reaches the core during the
+reset is lost and no run starts afterwards. After a run the cache is empty and
+every lease it held is gone, so the transport engine must grant again the keys
+it wants served.
 
 Scan
 ====
 
-The block has 132 scan chains. ``scan_in[125:0]`` and ``scan_out[125:0]``
-are core chains shifted on ``core_clk``, and bits 131:126 are ring chains
-shifted on ``ring_clk``. Each chain holds at most 800 flops. The number of chains is
-set from synthesis and will be confirmed with the netlist.
+Every flop is a scan flop, and every clock gate takes ``scan_en``. Core and
+ring flops are on separate chains. The K core chains shift on ``core_clk`` on
+``scan_in[K-1:0]`` and ``scan_out[K-1:0]``, and the R ring chains shift on
+``ring_clk`` on the next R bits. Each chain runs west to east through all eight banks, picking up the
+top's flops between banks by their place along the strip, and holds at most
+800 flops.
+
+K and R are the package parameters ``SCAN_CORE_CHAINS`` and
+``SCAN_RING_CHAINS``, set as K = ceil(1.1 x core flops / 800) and
+R = ceil(1.1 x ring flops / 800) (specification, section Scan). They are 126
+and 6 today, and the chains are being restructured, so take the count from the
+package and the port widths from the hand-off netlist. In the layout of run 32
+the 132 chains hold 704 to 728 flops each, and all of them shift through in
+gate-level simulation (``make gate-scan-top``).
+
+To shift, hold ``scan_en`` at 1 and run both clocks at 5.0 ns. Change
+``scan_en`` only while both clocks are stopped, and wait one shift period
+before the next edge, because its tree across the strip is bounded to one
+shift period and has no hold check.
+
+Views
+=====
+
+``make handoff`` builds every view from the final layouts into
+``build/handoff``. It needs the final bank, the bank's views and the final top
+(``make bank-final bank-views top-final``), reads them without changing them,
+and stops with an error when one is missing or older than the file it was
+made from. ``make handoff-compare`` then times the strip's Liberty and LEF in a
+fresh session against flat timing of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Folder
+     - Contents
+   * - ``gds``
+     - ``hkc_top.gds`` with the banks' layout merged in, and ``hkc_bank.gds``,
+       as the final stages streamed them.
+   * - ``lef``
+     - ``hkc_top.lef``, the strip's abstract, and ``hkc_bank.lef``, the bank's
+       abstract as the top reads it.
+   * - ``lib``
+     - ``hkc_top_slow.lib``, ``_typical`` and ``_fast`` at SS (0.63 V,
+       100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written in a
+       session of its own, and the bank's views at the same corners.
+   * - ``verilog``
+     - The final netlists of the strip and the bank, fill and tap cells left
+       out.
+   * - ``spef``
+     - The parasitics of both levels at each corner. ASAP7 has one set of
+       extraction rules, so the three files of a level are the same
+       extraction.
+   * - ``sdc``
+     - ``hkc_top_func.sdc``, ``_mbist`` and ``_shift``, written from the
+       layout in ps and fF, with each budget's reference register named.
+   * - top files
+     - ``latency.tsv`` (the mean latency above), ``pins.tsv`` (every pin
+       with its edge, layer and place), ``manifest.sha256`` and
+       ``source.txt`` (the databases the views come from).
+
+The strip's Liberty is written without the drivers that the SDC sets on the
+inputs, so apply your own drivers to it. Its area (201,514 um2) is not the
+die's (542,469 um2); take the size from the LEF. The chain table is not among
+the views yet.
