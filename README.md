@@ -100,6 +100,7 @@ with the RTL, and the failure of each own check on a bad case
 | `make checks`, `make check-fails` | own checks, and their failure on known bad cases |
 | `make gate-scan-top`, `make four-state-reset` | scan shift through every chain at gate level, unknowns after reset |
 | `make flat-timing`, `make budget-check` | flat timing across both levels, and the banks' port budgets against it |
+| `make handoff`, `make handoff-compare` | the strip's hand-off views from the final layouts, and their port slack against flat timing |
 | `make signoff` | every level from the sources to GDS, both whole sign-off runs and the own scripts (outside CI) |
 | `make model` | Murphi models of the lease protocol and the bank pipeline (outside CI) |
 
