@@ -12,10 +12,13 @@ HANDOFF_INPUTS := $(TOP)/final/hkc_top.odb $(TOP)/final/hkc_top.def $(TOP)/final
   $(BANK)/final/hkc_bank.spef $(BANK)/final/hkc_bank.gds $(TOP_BANK_LEF) \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BANK_VIEWS)/hkc_bank_$(corner).lib)
 
-# Pairs of a file and what it was made from, the first of which must be the newer
-HANDOFF_ORDER := $(TOP)/final/hkc_top.gds:$(TOP)/final/hkc_top.def $(TOP)/final/hkc_top.gds:$(BANK)/final/hkc_bank.gds \
-  $(BANK)/final/hkc_bank.gds:$(BANK)/final/hkc_bank.def $(TOP_BANK_LEF):$(BANK)/final/hkc_bank.odb \
-  $(TOP)/final/hkc_top.spef:$(TOP)/final/hkc_top.odb
+# Stamps of the GDS and the bank's views, each with the hashes of the inputs it was made from
+HANDOFF_STAMPS ?= $(TOP)/final/gds.sha $(BANK)/final/gds.sha $(TOP_BANK_VIEWS)/inputs.sha
+
+# Pairs of a file and its stamp or source, the first of which must be the newer
+HANDOFF_ORDER := $(TOP)/final/hkc_top.gds:$(TOP)/final/gds.sha $(BANK)/final/hkc_bank.gds:$(BANK)/final/gds.sha \
+  $(TOP_BANK_LEF):$(TOP_BANK_VIEWS)/inputs.sha $(TOP)/final/hkc_top.spef:$(TOP)/final/hkc_top.odb \
+  $(BANK)/final/hkc_bank.spef:$(BANK)/final/hkc_bank.odb
 
 .PHONY: handoff handoff-inputs handoff-compare handoff-check-fails handoff-compare-fails
 
@@ -31,6 +34,11 @@ handoff-inputs:
 	  test -s $$input || { echo "handoff: $$input is missing"; status=1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "handoff: make bank-final bank-views top-final first"; exit 1; fi
+	@for stamp in $(HANDOFF_STAMPS); do \
+	  test -s $$stamp || { echo "handoff: $$stamp is missing"; exit 1; }; \
+	  tail -n +2 $$stamp | sha256sum --check --quiet > /dev/null 2>&1 \
+	    || { echo "handoff: $$stamp no longer matches its inputs: make bank-final bank-views top-final"; exit 1; }; \
+	done
 	@for pair in $(HANDOFF_ORDER); do \
 	  newer=$${pair%%:*}; older=$${pair##*:}; \
 	  test ! $$older -nt $$newer || { echo "handoff: $$newer is older than $$older, which it is made from"; exit 1; }; \
@@ -60,7 +68,8 @@ handoff: handoff-inputs
 	@{ echo "top $$(sha256sum < $(TOP)/final/hkc_top.odb | cut -c1-16)"; echo "bank $$(sha256sum < $(BANK)/final/hkc_bank.odb | cut -c1-16)"; } > $(HANDOFF)/source.txt
 	@echo "handoff: views of $$(cat $(HANDOFF)/source.txt | tr '\n' ' ')in $(HANDOFF)"
 
-# show that the hand-off check fails on a view with an M8 supply shape and a missing corner
+# show that the input check fails on a stale stamp, and the views check on a view with an M8 supply
+# shape, a missing corner and an empty GDS
 HANDOFF_BAD := build/handoff_fails
 handoff-check-fails:
 	@test -s $(HANDOFF)/manifest.sha256 || { echo "handoff-check-fails: run make handoff first"; exit 1; }
@@ -68,6 +77,11 @@ handoff-check-fails:
 	@cd $(HANDOFF) && cp -r --parents lef lib/hkc_top_slow.lib lib/hkc_top_typical.lib lib/hkc_bank_*.lib verilog/hkc_top.v sdc pins.tsv latency.tsv $(CURDIR)/$(HANDOFF_BAD)/
 	@mkdir -p $(HANDOFF_BAD)/gds $(HANDOFF_BAD)/spef && touch $(HANDOFF_BAD)/gds/hkc_top.gds
 	@sed -i '0,/^      LAYER M9 ;/s//      LAYER M8 ;\n        RECT  0 0 1.6 1.6 ;\n&/' $(HANDOFF_BAD)/lef/hkc_top.lef
+	@sed '2s/^[0-9a-f]\{8\}/00000000/' $(TOP)/final/gds.sha > $(HANDOFF_BAD)/gds.sha
+	@if $(MAKE) --no-print-directory handoff-inputs HANDOFF_STAMPS=$(HANDOFF_BAD)/gds.sha > $(HANDOFF_BAD)/stale.out 2>&1 \
+	    || ! grep -q "no longer matches its inputs" $(HANDOFF_BAD)/stale.out; then \
+	  cat $(HANDOFF_BAD)/stale.out; echo "handoff-inputs passed a stamp that does not match the top's database"; exit 1; \
+	else echo "handoff-inputs failed on a stale stamp, as it must"; fi
 	@status=0; $(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_BAD) > $(HANDOFF_BAD)/check.out 2>&1 || status=$$?; \
 	for fault in "supply pin VDD has a shape on M8" "lib/hkc_top_fast.lib is missing" "gds/hkc_top.gds is empty"; do \
 	  grep -q "$$fault" $(HANDOFF_BAD)/check.out || { cat $(HANDOFF_BAD)/check.out; echo "check_handoff missed: $$fault"; exit 1; }; \
