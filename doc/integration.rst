@@ -461,8 +461,8 @@ Views
 ``make handoff`` builds every view from the final layouts into
 ``build/handoff``. It needs the final bank, the bank's views and the final top
 (``make bank-final bank-views top-final``), reads them without changing them,
-and stops with an error when one is missing or older than the file it was
-made from. ``make handoff-compare`` then times the strip's Liberty and LEF in a
+and stops with an error when one is missing, or when a GDS or the bank's views
+no longer match the database they were made from. ``make handoff-compare`` then times the strip's Liberty and LEF in a
 fresh session against flat timing of both levels.
 
 .. list-table::
