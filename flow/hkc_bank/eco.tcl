@@ -71,6 +71,29 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
 
+# Pad the data pins that repair leaves inside the hold margin
+# The gate skew above delays the lease queue's registers, and repair then left a spine input 2 ps over its
+# hold check at FF, which sign-off read as a miss of 1.4 ps. A buffer at the data pin delays that branch
+# alone, where the pin has setup slack to give.
+set pad_cell BUFx2_ASAP7_75t_R
+set pad_setup_slack 60
+for {set round 0} {$round < 4} {incr round} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin slack_max] > $pad_setup_slack} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    break
+  }
+  foreach pin $pins {
+    insert_buffer -buffer_cell $pad_cell -load_pins $pin -buffer_name hold_pad -net_name hold_pad
+  }
+  puts "eco: hold pad round $round, [llength $pins] data pins"
+}
+
 # Legalize only new and resized cells
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
