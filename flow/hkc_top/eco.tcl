@@ -40,16 +40,51 @@ proc net_pins {} {
   return $pins
 }
 
-# repair slew, setup and hold on the extracted wires
-# Setup is repaired again after hold, because hold buffers on the input
-# ports take setup slack from the same paths.
 set before [net_pins]
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_design
+
+# pad port hold once per input bit, ahead of its fanout
+# The port budgets count from the registers' mean clock arrival, so with 5% derates every input path loses
+# about a tenth of the latency at hold. One pad on the port's net serves all its loads, where repair would
+# pad each load, as long as the port's paths have the setup slack to give.
+set input_ports {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ni {scan_en core_rst_n ring_rst_n mbist_mode mbist_start}} {
+    lappend input_ports $port
+  }
+}
+set port_pads 0
+for {set round 0} {$round < $hold_pad_rounds} {incr round} {
+  set padded 0
+  foreach port $input_ports {
+    set hold_path [find_timing_paths -from $port -path_delay min -group_path_count 1]
+    set setup_path [find_timing_paths -from $port -path_delay max -group_path_count 1]
+    if {![llength $hold_path] || ![llength $setup_path]} continue
+    if {[get_property $hold_path slack] >= $hold_margin} continue
+    if {[get_property $setup_path slack] < $hold_pad_setup_slack} continue
+    set net [get_nets -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
+    if {![llength $net]} {
+      set net [get_nets -of_objects $port]
+    }
+    insert_buffer -buffer_cell $port_hold_cell -net $net -buffer_name port_hold_pad -net_name port_hold_pad
+    incr padded
+  }
+  incr port_pads $padded
+  if {!$padded} {
+    break
+  }
+  puts "eco: port hold round $round, $padded input bits padded"
+}
+puts "eco: $port_pads port hold pads"
+
+# repair slew, setup and hold on the extracted wires
+# Slew and load keep a margin, because each new buffer's route can still go round a crowded row. Setup is
+# repaired again after hold, because hold buffers on the input ports take setup slack from the same paths.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin

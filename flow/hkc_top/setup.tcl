@@ -54,6 +54,9 @@ set hold_margin 10
 set hold_pad_cell BUFx2_ASAP7_75t_R
 set hold_pad_rounds 6
 set hold_pad_setup_slack 60
+set slew_margin 20
+# Pad input ports with the delay cell, which gives about 40 ps at FF where the hold buffer gives 15.
+set port_hold_cell HB4xp67_ASAP7_75t_R
 
 # placement and repair
 # Scan flops and clock gates come only from the flow's own steps.
