@@ -13,6 +13,37 @@ if {[info exists ::env(TOP_REPAIR_HOOK)] && $::env(TOP_REPAIR_HOOK) ne ""} {
   source $::env(TOP_REPAIR_HOOK)
 }
 
+# keep the acknowledgment landings' copies of the response state in the south band
+# Each landing registers the response landing state from the north band on arrival, so that wire has a
+# cycle of its own. Left free, the placer drew those registers beside their drivers in the north band,
+# and the landing-to-merge logic then crossed the bank row within its cycle (-134 ps at SS). A small
+# region under the strip's centre holds them and leaves the rest of the band to the placer.
+set block_db [ord::get_db_block]
+set bank_bottom {}
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set bottom [[$inst getBBox] yMin]
+    if {$bank_bottom eq "" || $bottom < $bank_bottom} {
+      set bank_bottom $bottom
+    }
+  }
+}
+set die [$block_db getDieArea]
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set ack_region_width 40.0
+set half_width [expr {int($ack_region_width / 2 * [dbu])}]
+set region [odb::dbRegion_create $block_db ack_south]
+odb::dbBox_create $region [expr {$centre - $half_width}] [$die yMin] [expr {$centre + $half_width}] $bank_bottom
+set group [odb::dbGroup_create $region ack_south]
+set fenced 0
+foreach inst [$block_db getInsts] {
+  if {[regexp {^g_landing\\?\[\d+\\?\]\.u_ack\.(landing_valid_seen|landing_port_seen|buffered_seen|leaving_seen)} [$inst getName]]} {
+    $group addInst $inst
+    incr fenced
+  }
+}
+puts "place: $fenced acknowledgment landing registers kept under the centre, below y = [expr {double($bank_bottom) / [dbu]}] um"
+
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
