@@ -419,7 +419,7 @@ To run MBIST from the pins:
 #. Keep taking acknowledgments on ``lease_ack``, because the block finishes
    every accepted operation before it tests the memories.
 #. Wait for ``mbist_done`` and read ``mbist_fail``. On an idle block
-   ``mbist_done`` rises 5,411 core cycles after the synchronizer sees the
+   ``mbist_done`` rises 5,414 core cycles after the synchronizer sees the
    start (``hkc_top_tb +test=mbist``), and a run always takes fewer than
    40,000.
    The readies rise one cycle after ``mbist_done``.

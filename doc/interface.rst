@@ -982,14 +982,14 @@ reaches the core while it is in reset is lost, and no run starts when the
 reset ends, so write ``MBIST_CONTROL`` only after the core reset has ended.
 
 Let *s* be the first core edge at which the synchronizer captures the rising
-``mbist_start``. From edge *s* + 3, ``mbist_done`` and ``mbist_fail`` are low
+``mbist_start``. From edge *s* + 4, ``mbist_done`` and ``mbist_fail`` are low
 and so are the readies of the lookup and lease ports. Every request accepted
 until then is answered and every operation acknowledged, which needs
 ``lease_ack_ready``. A GRANT still waiting for its FILL stays waiting through
 the run. The BIST then runs on all banks at once, followed by the clear of
 every tag. ``mbist_done`` then rises together with ``mbist_fail``, and the
 readies rise one edge later. On an idle block ``mbist_done`` rises at edge
-*s* + 5,411, and a run always takes fewer than 40,000 cycles. The cache is
+*s* + 5,414, and a run always takes fewer than 40,000 cycles. The cache is
 empty after a run, the counters do not change and the configuration is kept.
 
 Resets

@@ -463,7 +463,9 @@ new one.
 
 Every flop is reset synchronously, because no ASAP7 scan flop has an
 asynchronous reset. Data registers that are always written before they are
-read get no reset.
+read get no reset. Nor do the MBIST stages along the strip, because each
+follows a register that is reset with it, so they are flushed in the first
+cycle of the reset.
 
 Minimum lengths
 ---------------
@@ -548,15 +550,21 @@ core reset has ended. The sequencer runs four phases:
 #. Done. ``mbist_done`` rises with ``mbist_fail``, the OR of the banks'
    fails, both held until the next start. The readies rise again.
 
-The sequencer sits at the centre, and ``mbist_done`` and ``mbist_fail`` take
-one more register on the way to their pins at the east edge. At a start the
-pins fall on the same edge as the readies. At the end the pins rise one edge
-before the readies, because the sequencer keeps the ports closed for one more
-cycle. A run of an idle block takes 5,411 core cycles from the start to
-``mbist_done`` at the pin: the drain, 5,120 commands and the read pipeline,
-and 256 cycles of clear. The requirement is under 40,000. The BIST compare
-taps the macro outputs with one small load per bit and adds no gate to the
-tag compare path.
+The sequencer sits at the centre, and no path between it and the ends of the
+strip is left to a single cycle. The synchronized ``mbist_start`` is
+registered once more at the centre before its edge is detected, because its
+synchronizer sits at the west pin. Each bank's start, done and fail pass one
+register stage between the sequencer and the bank, one flop per bank and
+signal, so every bank starts on the same edge and reports with the same delay.
+``mbist_done`` and ``mbist_fail`` take one more register on the way to their
+pins at the east edge. At a start the pins fall on the same edge as the
+readies. At the end the pins rise one edge before the readies, because the
+sequencer keeps the ports closed for one more cycle. A run of an idle block
+takes 5,414 core cycles from the start to ``mbist_done`` at the pin: the
+drain, 5,120 commands and the read pipeline, 256 cycles of clear, and three
+cycles for the start and result stages. The requirement is under 40,000.
+The BIST compare taps the macro outputs with one small load per bit and adds
+no gate to the tag compare path.
 A run with all 96 macros accessed every cycle is also the worst case for IR
 drop.
 
@@ -812,7 +820,7 @@ Sizes and margins
        its write
      - none, fixed by the requirements
    * - MBIST
-     - 5,120 commands + 256 clear + drain = 5,411 cycles
+     - 5,120 commands + 256 clear + drain and stages = 5,414 cycles
      - 7 times under 40,000
    * - Scan chains
      - K = ceil(1.1 x core flops / 800) = 126

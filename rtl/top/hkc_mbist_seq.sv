@@ -39,14 +39,18 @@ module hkc_mbist_seq #(
   state_t               state;
   logic [3:0]           wait_count;
   logic                 start_synced;
+  logic                 start_level;
   logic                 start_previous;
   logic                 register_start_seen;
   logic                 start_request;
 
   logic [NUM_BANKS-1:0] ready_seen;
   logic [NUM_BANKS-1:0] idle_seen;
+  logic [NUM_BANKS-1:0] done_stage;
+  logic [NUM_BANKS-1:0] fail_stage;
   logic [NUM_BANKS-1:0] done_seen;
   logic [NUM_BANKS-1:0] fail_seen;
+  logic [NUM_BANKS-1:0] start_launch;
   logic                 drained;
   logic                 finishing;
 
@@ -56,43 +60,61 @@ module hkc_mbist_seq #(
     .sync_out(start_synced)
   );
 
+  // The synchronizer sits at the west pin, so its output is registered again at the centre before the
+  // edge detect, and the wire across half the strip gets a cycle of its own.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_level <= 1'b0;
+      start_previous <= 1'b0;
+    end else begin
+      start_level <= start_synced;
+      start_previous <= start_level;
+    end
+  end
+
+  // Stage the MBIST results of every bank once on the way to the centre. Each stage flop can be placed
+  // between its bank and the sequencer, and every bank has the same depth. The stages along the strip take
+  // no reset, so that no reset wire runs out to them: each follows a flop that is in reset at the same time,
+  // and they flush long before the reset ends.
+  always_ff @(posedge clk) begin
+    done_stage <= bank_mbist_done;
+    fail_stage <= bank_mbist_fail;
+  end
+
   // register the bank flags and the ring start at the centre
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_previous <= 1'b0;
       register_start_seen <= 1'b0;
       ready_seen <= '0;
       idle_seen <= '0;
       done_seen <= '0;
       fail_seen <= '0;
     end else begin
-      start_previous <= start_synced;
       register_start_seen <= register_start;
       ready_seen <= bank_ready;
       idle_seen <= bank_idle;
-      done_seen <= bank_mbist_done;
-      fail_seen <= bank_mbist_fail;
+      done_seen <= done_stage;
+      fail_seen <= fail_stage;
     end
   end
 
-  assign start_request = (mbist_mode && start_synced && !start_previous) || register_start_seen;
+  assign start_request = (mbist_mode && start_level && !start_previous) || register_start_seen;
   assign drained = top_empty && idle_seen == '1;
   assign banks_ready = ready_seen == '1;
 
-  // Step through drain, start, test and clear. The start has one flop per bank, so each copy can be placed
-  // on the way to its own bank.
+  // step through drain, start, test and clear
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       running <= 1'b0;
       finishing <= 1'b0;
       wait_count <= '0;
-      bank_mbist_start <= '0;
+      start_launch <= '0;
       mbist_done <= 1'b0;
       mbist_fail <= 1'b0;
       fail_by_bank <= '0;
     end else begin
-      bank_mbist_start <= '0;
+      start_launch <= '0;
       finishing <= 1'b0;
       case (state)
         IDLE: begin
@@ -117,7 +139,7 @@ module hkc_mbist_seq #(
         START: begin
           state <= TEST;
           wait_count <= '0;
-          bank_mbist_start <= '1;
+          start_launch <= '1;
         end
         TEST: begin
           if (wait_count != SETTLE_CYCLES) begin
@@ -145,6 +167,12 @@ module hkc_mbist_seq #(
         end
       endcase
     end
+  end
+
+  // Stage the start once on the way out, like the results. Both copies are one flop per bank, so all banks
+  // start on the same edge wherever their flops are placed.
+  always_ff @(posedge clk) begin
+    bank_mbist_start <= start_launch;
   end
 
   // Keep the ports closed for one cycle after done, because the done pin has one more register stage.
