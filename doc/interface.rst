@@ -98,7 +98,7 @@ register. Every output of the block is a flop output except ``scan_out``.
      - in
      - 1
      - core
-     - Lease channel beat.
+     - Lease channel beat. It goes to one register beside the pin.
    * - ``lease_ready``
      - out
      - 1
@@ -118,7 +118,8 @@ register. Every output of the block is a flop output except ``scan_out``.
      - in
      - 1
      - core
-     - The transport engine takes the acknowledgment.
+     - The transport engine takes the acknowledgment. It goes only to the
+       ``lease_ack`` output registers.
    * - ``lease_ack_data``
      - out
      - 96

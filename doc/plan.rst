@@ -250,10 +250,22 @@ contends. The acknowledgment path is padded to make the total exactly 18.
      - Acknowledgment landing register.
    * - E17
      - top
-     - ``lease_ack`` output register, after the hold check and the merge.
+     - ``lease_ack`` output register, after the hold check and the merge. A
+       word that meets a held output waits in the spare register beside it.
    * - E18
      - receiver
      - Samples the acknowledgment.
+
+The handshake inputs of the lease channel reach only short paths, so that
+hold buffers at their pins cost no setup. ``lease_valid`` is registered
+beside its pin and goes nowhere else. The beat itself loads into the free slot
+of the lease queue on every edge at which ``lease_ready`` is high, and the
+queue counts it from the registered copy of ``lease_valid`` one cycle later,
+taking the landed beat as held in the meantime. ``lease_ack_ready`` only
+decides whether the output register keeps its word. The merge takes a word
+whenever the spare register is empty, so its arbiter and the landing buffers
+never see the pin, and the spare keeps the full rate of one acknowledgment a
+cycle while the receiver is ready.
 
 The last lookup counted by the snapshot is one issued at E7, whose response
 reaches E10 at E14, so the fixed wait to E15 costs nothing. A protocol error

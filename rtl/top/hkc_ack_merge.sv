@@ -18,11 +18,18 @@ module hkc_ack_merge
   output logic                               empty
 );
 
-  logic                 output_free;
+  logic                 merge_free;
+  logic                 taken;
+  logic                 keep;
+  logic                 spare_valid;
+  logic [ACK_BITS-1:0]  spare_data;
   logic [NUM_BANKS-1:0] grant;
   logic [ACK_BITS-1:0]  selected;
 
-  assign output_free = !lease_ack_valid || lease_ack_ready;
+  // The merge takes a word whenever the spare register is empty, and a word that meets a held output
+  // waits there. lease_ack_ready then reaches only the valid flops and the hold of the output word, and
+  // neither the arbiter nor the landing buffers.
+  assign merge_free = !spare_valid;
 
   hkc_round_robin #(
     .WIDTH(NUM_BANKS)
@@ -30,11 +37,12 @@ module hkc_ack_merge
     .clk(clk),
     .rst_n(rst_n),
     .request(head_valid),
-    .advance(output_free),
+    .advance(merge_free),
     .grant(grant)
   );
 
-  assign take = grant & {NUM_BANKS{output_free}};
+  assign take = grant & {NUM_BANKS{merge_free}};
+  assign taken = merge_free && grant != '0;
 
   always_comb begin
     selected = '0;
@@ -43,21 +51,32 @@ module hkc_ack_merge
     end
   end
 
-  // load the output register
+  // hold the output until it is accepted
+  assign keep = lease_ack_valid && !lease_ack_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lease_ack_valid <= 1'b0;
-    end else if (output_free) begin
-      lease_ack_valid <= grant != '0;
+      spare_valid <= 1'b0;
+    end else begin
+      lease_ack_valid <= keep || spare_valid || taken;
+      spare_valid <= keep && (spare_valid || taken);
+    end
+  end
+
+  // load the output word from the spare first, else from the merge
+  always_ff @(posedge clk) begin
+    if (!keep) begin
+      lease_ack_data <= spare_valid ? spare_data : selected;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (output_free) begin
-      lease_ack_data <= selected;
+    if (merge_free) begin
+      spare_data <= selected;
     end
   end
 
-  assign empty = !lease_ack_valid;
+  assign empty = !lease_ack_valid && !spare_valid;
 
 endmodule

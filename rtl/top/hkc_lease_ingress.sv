@@ -25,9 +25,14 @@ module hkc_lease_ingress
   localparam int CREDIT_BITS = 2;
 
   logic [QUEUE_DEPTH-1:0][LEASE_BITS-1:0] queue;
+  logic                     valid_seen;
+  logic                     ready_seen;
+  logic                     landed;
   logic                     write_pointer;
+  logic                     write_slot;
   logic                     read_pointer;
   logic [1:0]               count;
+  logic [1:0]               held;
   logic                     pop;
 
   logic [LEASE_BITS-1:0]    head;
@@ -67,14 +72,34 @@ module hkc_lease_ingress
   logic                     spine_clk;
   logic                     ready_next;
 
-  // queue beats in the port register
+  // Register lease_valid beside its pin and use it nowhere else. The pin then reaches a single flop, and
+  // the counts below take a beat one cycle after it has landed, with the beat itself counted meanwhile.
+  // The flop needs no reset, because the copy of the ready is low in reset.
+  always_ff @(posedge clk) begin
+    valid_seen <= lease_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_seen <= 1'b0;
+    end else begin
+      ready_seen <= lease_ready;
+    end
+  end
+
+  assign landed = valid_seen & ready_seen;
+  assign held = count + 2'(landed);
+  assign write_slot = write_pointer ^ landed;
+
+  // Load the free slot on every edge at which the ready is high. The ready guarantees a free slot, and a
+  // word that came without lease_valid is never counted, so the entry gates do not wait for the pin.
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
     logic                  entry_clk;
     logic [LEASE_BITS-1:0] beat;
 
     hkc_icg u_entry_gate (
       .clk(clk),
-      .enable(lease_valid && lease_ready && write_pointer == 1'(i)),
+      .enable(lease_ready && write_slot == 1'(i)),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
@@ -92,15 +117,15 @@ module hkc_lease_ingress
       read_pointer <= 1'b0;
       count <= '0;
     end else begin
-      write_pointer <= write_pointer ^ (lease_valid & lease_ready);
+      write_pointer <= write_slot;
       read_pointer <= read_pointer ^ pop;
-      count <= count + 2'(lease_valid & lease_ready) - 2'(pop);
+      count <= held - 2'(pop);
     end
   end
 
   // decode the oldest beat
   assign head = queue[read_pointer];
-  assign head_valid = count != '0;
+  assign head_valid = held != '0;
   assign head_payload = head[255:0];
   assign head_id = head[319:256];
   assign head_sequence = head[347:320];
@@ -230,7 +255,7 @@ module hkc_lease_ingress
   end
 
   // raise the ready only with room for a beat on this edge and one on the next
-  assign ready_next = rst_n && accept_enable && (3'(count) + 3'(lease_ready) - 3'(pop) + 3'd1 <= 3'(QUEUE_DEPTH));
+  assign ready_next = rst_n && accept_enable && (3'(held) + 3'(lease_ready) - 3'(pop) + 3'd1 <= 3'(QUEUE_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
@@ -241,6 +266,6 @@ module hkc_lease_ingress
   end
 
   // A held GRANT does not count: it waits for its FILL across an MBIST run.
-  assign empty = count == '0 && lop_valid == '0;
+  assign empty = held == '0 && lop_valid == '0;
 
 endmodule
