@@ -463,15 +463,40 @@ output, the synchronized reset, clears the port ready registers of that domain
 ``ring_in_ready`` for the ring). No ready depends on a reset pin through logic
 alone.
 
-In each domain the synchronized reset feeds two pipelines. Each bank copy is
-registered once at the centre, reaches its bank over one cycle of spine wire
-and is registered again at the bank's own edge. The top's own logic and the
-top ring node take two register stages after the synchronizer. Every bank and
-the top's logic behind the ports therefore enter and leave reset on the same
-edge, two edges after the readies fall, and both ends of every credit loop
-restart together. A ring node leaves reset dropping flits until it sees the
-start mark of a message, so a message cut by the reset is never taken as a
-new one.
+In each domain the synchronized reset feeds two pipelines of two registers.
+Each bank copy is registered once at the centre, reaches its bank over one
+cycle of spine wire and is registered again at the bank's own edge. The top's
+own core logic is reached the same way. One register at the centre feeds a
+second register for each unit of the top, which is placed beside that unit's
+loads, so that no reset net spans the strip or joins the two bands. The top
+ring node takes two register stages after the ring synchronizer. Every bank
+and the top's logic behind the ports therefore enter and leave reset on the
+same edge, two edges after the readies fall, and both ends of every credit
+loop restart together. A ring node leaves reset dropping flits until it sees
+the start mark of a message, so a message cut by the reset is never taken as
+a new one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Second-stage copy
+     - Loads
+   * - ``core_lookup_rst_n[p]``
+     - Lookup ingress of port *p*.
+   * - ``core_response_rst_n[b]``
+     - Response landing buffers of bank *b*, in the north band.
+   * - ``core_ack_rst_n[b]``
+     - Acknowledgment landing buffer and hold counts of bank *b*, in the
+       south band.
+   * - ``core_merge_rst_n``
+     - Both response merges and their port output registers.
+   * - ``core_lease_rst_n``
+     - Lease ingress and acknowledgment merge.
+   * - ``core_control_rst_n``
+     - MBIST sequencer and the ``mbist_done`` and ``mbist_fail`` registers.
+   * - ``core_regs_rst_n``
+     - Core side of the top ring node's crossings, at the west end.
 
 Every flop is reset synchronously, because no ASAP7 scan flop has an
 asynchronous reset. Data registers that are always written before they are

@@ -7,7 +7,13 @@ module hkc_reset_ctrl #(
   input  logic                 core_rst_n,
   input  logic                 ring_rst_n,
   output logic                 core_port_rst_n,
-  output logic                 core_top_rst_n,
+  output logic [1:0]           core_lookup_rst_n,
+  output logic [NUM_BANKS-1:0] core_response_rst_n,
+  output logic [NUM_BANKS-1:0] core_ack_rst_n,
+  output logic                 core_merge_rst_n,
+  output logic                 core_lease_rst_n,
+  output logic                 core_control_rst_n,
+  output logic                 core_regs_rst_n,
   output logic [NUM_BANKS-1:0] core_bank_rst_n,
   output logic                 ring_port_rst_n,
   output logic                 ring_top_rst_n,
@@ -28,14 +34,26 @@ module hkc_reset_ctrl #(
   );
 
   // The bank copies sit at the centre and reach the banks over one cycle of spine wire, and every bank
-  // registers them again at its edge. The top logic gets two stages, so every copy leaves reset on the same edge.
+  // registers them again at its edge. The top logic gets two stages as well, so every copy leaves reset on
+  // the same edge.
   logic core_top_stage_n;
   logic ring_top_stage_n;
 
   always_ff @(posedge core_clk) begin
-    core_top_stage_n <= core_port_rst_n;
-    core_top_rst_n <= core_top_stage_n;
     core_bank_rst_n <= {NUM_BANKS{core_port_rst_n}};
+  end
+
+  // Fan the top logic's second stage out into one copy per unit, each placed beside its own loads, so no
+  // single reset net spans the bands.
+  always_ff @(posedge core_clk) begin
+    core_top_stage_n <= core_port_rst_n;
+    core_lookup_rst_n <= {2{core_top_stage_n}};
+    core_response_rst_n <= {NUM_BANKS{core_top_stage_n}};
+    core_ack_rst_n <= {NUM_BANKS{core_top_stage_n}};
+    core_merge_rst_n <= core_top_stage_n;
+    core_lease_rst_n <= core_top_stage_n;
+    core_control_rst_n <= core_top_stage_n;
+    core_regs_rst_n <= core_top_stage_n;
   end
 
   always_ff @(posedge ring_clk) begin

@@ -55,7 +55,13 @@ module hkc_top
 
   // resets
   logic                                       core_port_rst_n;
-  logic                                       core_top_rst_n;
+  logic [1:0]                                 core_lookup_rst_n;
+  logic [NUM_BANKS-1:0]                       core_response_rst_n;
+  logic [NUM_BANKS-1:0]                       core_ack_rst_n;
+  logic                                       core_merge_rst_n;
+  logic                                       core_lease_rst_n;
+  logic                                       core_control_rst_n;
+  logic                                       core_regs_rst_n;
   logic [NUM_BANKS-1:0]                       core_bank_rst_n;
   logic                                       ring_port_rst_n;
   logic                                       ring_top_rst_n;
@@ -133,7 +139,13 @@ module hkc_top
     .core_rst_n(core_rst_n),
     .ring_rst_n(ring_rst_n),
     .core_port_rst_n(core_port_rst_n),
-    .core_top_rst_n(core_top_rst_n),
+    .core_lookup_rst_n(core_lookup_rst_n),
+    .core_response_rst_n(core_response_rst_n),
+    .core_ack_rst_n(core_ack_rst_n),
+    .core_merge_rst_n(core_merge_rst_n),
+    .core_lease_rst_n(core_lease_rst_n),
+    .core_control_rst_n(core_control_rst_n),
+    .core_regs_rst_n(core_regs_rst_n),
     .core_bank_rst_n(core_bank_rst_n),
     .ring_port_rst_n(ring_port_rst_n),
     .ring_top_rst_n(ring_top_rst_n),
@@ -149,7 +161,7 @@ module hkc_top
   ) u_lookup0 (
     .clk(core_clk),
     .port_rst_n(core_port_rst_n),
-    .rst_n(core_top_rst_n),
+    .rst_n(core_lookup_rst_n[0]),
     .scan_en(scan_en),
     .accept_enable(accept_enable),
     .lkp_valid(lkp0_valid),
@@ -166,7 +178,7 @@ module hkc_top
   ) u_lookup1 (
     .clk(core_clk),
     .port_rst_n(core_port_rst_n),
-    .rst_n(core_top_rst_n),
+    .rst_n(core_lookup_rst_n[1]),
     .scan_en(scan_en),
     .accept_enable(accept_enable),
     .lkp_valid(lkp1_valid),
@@ -182,7 +194,7 @@ module hkc_top
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_landing
     hkc_response_landing u_response (
       .clk(core_clk),
-      .rst_n(core_top_rst_n),
+      .rst_n(core_response_rst_n[b]),
       .scan_en(scan_en),
       .rsp_valid(bank_rsp_valid[b]),
       .rsp_port(bank_rsp_port[b]),
@@ -199,7 +211,7 @@ module hkc_top
 
     hkc_ack_landing u_ack (
       .clk(core_clk),
-      .rst_n(core_top_rst_n),
+      .rst_n(core_ack_rst_n[b]),
       .scan_en(scan_en),
       .ack_valid(bank_ack_valid[b]),
       .ack_data(bank_ack_data[b]),
@@ -220,7 +232,7 @@ module hkc_top
     .NUM_BANKS(NUM_BANKS)
   ) u_merge0 (
     .clk(core_clk),
-    .rst_n(core_top_rst_n),
+    .rst_n(core_merge_rst_n),
     .head_valid(response_head_valid[0]),
     .head_data(response_head_data[0]),
     .take(response_take[0]),
@@ -234,7 +246,7 @@ module hkc_top
     .NUM_BANKS(NUM_BANKS)
   ) u_merge1 (
     .clk(core_clk),
-    .rst_n(core_top_rst_n),
+    .rst_n(core_merge_rst_n),
     .head_valid(response_head_valid[1]),
     .head_data(response_head_data[1]),
     .take(response_take[1]),
@@ -250,7 +262,7 @@ module hkc_top
   ) u_lease (
     .clk(core_clk),
     .port_rst_n(core_port_rst_n),
-    .rst_n(core_top_rst_n),
+    .rst_n(core_lease_rst_n),
     .scan_en(scan_en),
     .accept_enable(accept_enable),
     .lease_valid(lease_valid),
@@ -266,7 +278,7 @@ module hkc_top
     .NUM_BANKS(NUM_BANKS)
   ) u_ack_merge (
     .clk(core_clk),
-    .rst_n(core_top_rst_n),
+    .rst_n(core_lease_rst_n),
     .head_valid(ack_head_valid),
     .head_data(ack_head_data),
     .take(ack_take),
@@ -291,7 +303,7 @@ module hkc_top
     .NUM_BANKS(NUM_BANKS)
   ) u_mbist (
     .clk(core_clk),
-    .rst_n(core_top_rst_n),
+    .rst_n(core_control_rst_n),
     .mbist_mode(mbist_mode),
     .mbist_start(mbist_start),
     .register_start(register_start),
@@ -312,7 +324,7 @@ module hkc_top
   // Register the MBIST results once more for the east pins. The sequencer sits at the centre, and this
   // stage lets the pin flops be placed at the east edge.
   always_ff @(posedge core_clk) begin
-    if (!core_top_rst_n) begin
+    if (!core_control_rst_n) begin
       mbist_done <= 1'b0;
       mbist_fail <= 1'b0;
     end else begin
@@ -329,7 +341,7 @@ module hkc_top
     .ring_port_rst_n(ring_port_rst_n),
     .ring_rst_n(ring_top_rst_n),
     .core_clk(core_clk),
-    .core_rst_n(core_top_rst_n),
+    .core_rst_n(core_regs_rst_n),
     .ring_in_valid(ring_in_valid),
     .ring_in_ready(ring_in_ready),
     .ring_in_data(ring_in_data),
