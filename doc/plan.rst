@@ -250,10 +250,22 @@ contends. The acknowledgment path is padded to make the total exactly 18.
      - Acknowledgment landing register.
    * - E17
      - top
-     - ``lease_ack`` output register, after the hold check and the merge.
+     - ``lease_ack`` output register, after the hold check and the merge. A
+       word that meets a held output waits in the spare register beside it.
    * - E18
      - receiver
      - Samples the acknowledgment.
+
+The handshake inputs of the lease channel reach only short paths, so that
+hold buffers at their pins cost no setup. ``lease_valid`` is registered
+beside its pin and goes nowhere else. The beat itself loads into the free slot
+of the lease queue on every edge at which ``lease_ready`` is high, and the
+queue counts it from the registered copy of ``lease_valid`` one cycle later,
+taking the landed beat as held in the meantime. ``lease_ack_ready`` only
+decides whether the output register keeps its word. The merge takes a word
+whenever the spare register is empty, so its arbiter and the landing buffers
+never see the pin, and the spare keeps the full rate of one acknowledgment a
+cycle while the receiver is ready.
 
 The last lookup counted by the snapshot is one issued at E7, whose response
 reaches E10 at E14, so the fixed wait to E15 costs nothing. A protocol error
@@ -451,19 +463,46 @@ output, the synchronized reset, clears the port ready registers of that domain
 ``ring_in_ready`` for the ring). No ready depends on a reset pin through logic
 alone.
 
-In each domain the synchronized reset feeds two pipelines. Each bank copy is
-registered once at the centre, reaches its bank over one cycle of spine wire
-and is registered again at the bank's own edge. The top's own logic and the
-top ring node take two register stages after the synchronizer. Every bank and
-the top's logic behind the ports therefore enter and leave reset on the same
-edge, two edges after the readies fall, and both ends of every credit loop
-restart together. A ring node leaves reset dropping flits until it sees the
-start mark of a message, so a message cut by the reset is never taken as a
-new one.
+In each domain the synchronized reset feeds two pipelines of two registers.
+Each bank copy is registered once at the centre, reaches its bank over one
+cycle of spine wire and is registered again at the bank's own edge. The top's
+own core logic is reached the same way. One register at the centre feeds a
+second register for each unit of the top, which is placed beside that unit's
+loads, so that no reset net spans the strip or joins the two bands. The top
+ring node takes two register stages after the ring synchronizer. Every bank
+and the top's logic behind the ports therefore enter and leave reset on the
+same edge, two edges after the readies fall, and both ends of every credit
+loop restart together. A ring node leaves reset dropping flits until it sees
+the start mark of a message, so a message cut by the reset is never taken as
+a new one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Second-stage copy
+     - Loads
+   * - ``core_lookup_rst_n[p]``
+     - Lookup ingress of port *p*.
+   * - ``core_response_rst_n[b]``
+     - Response landing buffers of bank *b*, in the north band.
+   * - ``core_ack_rst_n[b]``
+     - Acknowledgment landing buffer and hold counts of bank *b*, in the
+       south band.
+   * - ``core_merge_rst_n``
+     - Both response merges and their port output registers.
+   * - ``core_lease_rst_n``
+     - Lease ingress and acknowledgment merge.
+   * - ``core_control_rst_n``
+     - MBIST sequencer and the ``mbist_done`` and ``mbist_fail`` registers.
+   * - ``core_regs_rst_n``
+     - Core side of the top ring node's crossings, at the west end.
 
 Every flop is reset synchronously, because no ASAP7 scan flop has an
 asynchronous reset. Data registers that are always written before they are
-read get no reset.
+read get no reset. Nor do the MBIST stages along the strip, because each
+follows a register that is reset with it, so they are flushed in the first
+cycle of the reset.
 
 Minimum lengths
 ---------------
@@ -548,15 +587,21 @@ core reset has ended. The sequencer runs four phases:
 #. Done. ``mbist_done`` rises with ``mbist_fail``, the OR of the banks'
    fails, both held until the next start. The readies rise again.
 
-The sequencer sits at the centre, and ``mbist_done`` and ``mbist_fail`` take
-one more register on the way to their pins at the east edge. At a start the
-pins fall on the same edge as the readies. At the end the pins rise one edge
-before the readies, because the sequencer keeps the ports closed for one more
-cycle. A run of an idle block takes 5,411 core cycles from the start to
-``mbist_done`` at the pin: the drain, 5,120 commands and the read pipeline,
-and 256 cycles of clear. The requirement is under 40,000. The BIST compare
-taps the macro outputs with one small load per bit and adds no gate to the
-tag compare path.
+The sequencer sits at the centre, and no path between it and the ends of the
+strip is left to a single cycle. The synchronized ``mbist_start`` is
+registered once more at the centre before its edge is detected, because its
+synchronizer sits at the west pin. Each bank's start, done and fail pass one
+register stage between the sequencer and the bank, one flop per bank and
+signal, so every bank starts on the same edge and reports with the same delay.
+``mbist_done`` and ``mbist_fail`` take one more register on the way to their
+pins at the east edge. At a start the pins fall on the same edge as the
+readies. At the end the pins rise one edge before the readies, because the
+sequencer keeps the ports closed for one more cycle. A run of an idle block
+takes 5,414 core cycles from the start to ``mbist_done`` at the pin: the
+drain, 5,120 commands and the read pipeline, 256 cycles of clear, and three
+cycles for the start and result stages. The requirement is under 40,000.
+The BIST compare taps the macro outputs with one small load per bit and adds
+no gate to the tag compare path.
 A run with all 96 macros accessed every cycle is also the worst case for IR
 drop.
 
@@ -812,7 +857,7 @@ Sizes and margins
        its write
      - none, fixed by the requirements
    * - MBIST
-     - 5,120 commands + 256 clear + drain = 5,411 cycles
+     - 5,120 commands + 256 clear + drain and stages = 5,414 cycles
      - 7 times under 40,000
    * - Scan chains
      - K = ceil(1.1 x core flops / 800) = 126
