@@ -32,6 +32,11 @@ package hkc_pkg;
   localparam int SCAN_RING_CHAINS = 6;
   localparam int SCAN_CHAINS = SCAN_CORE_CHAINS + SCAN_RING_CHAINS;
 
+  // chains of the top's own flops, outside the banks, core chains first
+  localparam int SCAN_TOP_CORE_CHAINS = 26;
+  localparam int SCAN_TOP_RING_CHAINS = 2;
+  localparam int SCAN_TOP_CHAINS = SCAN_TOP_CORE_CHAINS + SCAN_TOP_RING_CHAINS;
+
   // lookup opcodes
   localparam logic [3:0] LKP_READ = 4'd0;
   localparam logic [3:0] LKP_PROBE = 4'd1;

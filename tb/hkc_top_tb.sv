@@ -83,7 +83,9 @@ module hkc_top_tb;
     .mbist_fail(mbist_fail),
     .scan_en(scan_en),
     .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .scan_in_top('0),
+    .scan_out_top()
   );
 
   `include "hkc_tb_common.svh"

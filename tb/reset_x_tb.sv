@@ -71,7 +71,9 @@ module reset_x_tb;
     .mbist_fail(core_outputs[7]),
     .scan_en(1'b0),
     .scan_in('x),
-    .scan_out()
+    .scan_out(),
+    .scan_in_top('x),
+    .scan_out_top()
   );
 `else
   localparam int CORE_OUTPUTS = 9;

@@ -50,7 +50,9 @@ module hkc_top
   // scan
   input  logic                   scan_en,
   input  logic [SCAN_CHAINS-1:0] scan_in,
-  output logic [SCAN_CHAINS-1:0] scan_out
+  output logic [SCAN_CHAINS-1:0] scan_out,
+  input  logic [SCAN_TOP_CHAINS-1:0] scan_in_top,
+  output logic [SCAN_TOP_CHAINS-1:0] scan_out_top
 );
 
   // resets
@@ -350,7 +352,8 @@ module hkc_top
   // Scan chains are stitched after synthesis. In RTL the banks pass scan_in along and the top's outputs are zero.
   assign scan_chain[0] = scan_in;
   assign scan_out = '0;
-  assign scan_unused = ^scan_chain[NUM_BANKS];
+  assign scan_out_top = '0;
+  assign scan_unused = ^{scan_chain[NUM_BANKS], scan_in_top};
 
   // instantiate the banks
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
