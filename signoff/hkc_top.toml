@@ -31,9 +31,9 @@ gds = "build/hkc_bank/final/hkc_bank.gds"
 lib = { slow = "build/hkc_bank/views/hkc_bank_slow.lib", typical = "build/hkc_bank/views/hkc_bank_typical.lib", fast = "build/hkc_bank/views/hkc_bank_fast.lib" }
 report = "build/signoff/hkc_bank/report.json"
 
-# ring chains' scan ports hold ring flops and take the ring budget in the functional modes
+# ring chains' scan ports, through the banks and of the top's own flops, hold ring flops and take the ring budget in the functional modes
 [[timing.port]]
-name = ["scan_in[126]", "scan_out[126]", "scan_in[127]", "scan_out[127]", "scan_in[128]", "scan_out[128]", "scan_in[129]", "scan_out[129]", "scan_in[130]", "scan_out[130]", "scan_in[131]", "scan_out[131]"]
+name = ["scan_in[126]", "scan_out[126]", "scan_in[127]", "scan_out[127]", "scan_in[128]", "scan_out[128]", "scan_in[129]", "scan_out[129]", "scan_in[130]", "scan_out[130]", "scan_in[131]", "scan_out[131]", "scan_in_top[26]", "scan_out_top[26]", "scan_in_top[27]", "scan_out_top[27]"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 1.6]
 output_ns = [0.0, 1.6]

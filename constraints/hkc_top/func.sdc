@@ -90,23 +90,26 @@ set_max_delay 833 -ignore_clock_latency -to $bist_outputs
 set_false_path -hold -to $bist_outputs
 
 # scan ports in the functional modes
-# Chains 0 to 125 hold core flops and 126 to 131 ring flops (SCAN_CORE_CHAINS in the package). A scan
-# output is driven by a functional flop in every mode, so the scan ports keep budgets here too. The core
-# chains end in the east bank, whose scan outputs leave it late in the cycle, so a core scan output
-# leaves 200 ps outside, for a register beside the pin in the chip's test logic.
-set core_chains 126
+# Chains 0 to 125 of scan_in run through the banks, with core flops, and 126 to 131 with ring flops
+# (SCAN_CORE_CHAINS in the package). Chains 0 to 25 of scan_in_top hold the top's own core flops and 26
+# and 27 its ring flops (SCAN_TOP_CORE_CHAINS). A scan output is driven by a functional flop in every
+# mode, so the scan ports keep budgets here too. A core chain ends late in the cycle, in the east bank or
+# in the band far from the east edge, so a core scan output leaves 200 ps outside, for a register beside
+# the pin in the chip's test logic.
 set core_scan_in {}
 set core_scan_out {}
 set ring_scan_in {}
 set ring_scan_out {}
-foreach port [get_ports {scan_in[*]}] {
-  regexp {\[(\d+)\]} [get_name $port] -> chain
-  if {$chain < $core_chains} {
-    lappend core_scan_in $port
-    lappend core_scan_out [get_ports scan_out\[$chain\]]
-  } else {
-    lappend ring_scan_in $port
-    lappend ring_scan_out [get_ports scan_out\[$chain\]]
+foreach {input_bus output_bus first_ring} {scan_in scan_out 126 scan_in_top scan_out_top 26} {
+  foreach port [get_ports $input_bus\[*\]] {
+    regexp {\[(\d+)\]} [get_name $port] -> chain
+    if {$chain < $first_ring} {
+      lappend core_scan_in $port
+      lappend core_scan_out [get_ports $output_bus\[$chain\]]
+    } else {
+      lappend ring_scan_in $port
+      lappend ring_scan_out [get_ports $output_bus\[$chain\]]
+    }
   }
 }
 set_input_delay {*}$core_outside -max 333 $core_scan_in

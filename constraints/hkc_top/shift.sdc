@@ -30,20 +30,22 @@ set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # scan chains
-# Chains 0 to 125 hold core flops and 126 to 131 ring flops (SCAN_CORE_CHAINS in the package).
-set core_chains 126
+# Chains 0 to 125 of scan_in hold core flops and 126 to 131 ring flops (SCAN_CORE_CHAINS in the package),
+# and chains 0 to 25 of scan_in_top core flops and 26 and 27 ring flops (SCAN_TOP_CORE_CHAINS).
 set core_scan_in {}
 set core_scan_out {}
 set ring_scan_in {}
 set ring_scan_out {}
-foreach port [get_ports {scan_in[*]}] {
-  regexp {\[(\d+)\]} [get_name $port] -> chain
-  if {$chain < $core_chains} {
-    lappend core_scan_in $port
-    lappend core_scan_out [get_ports scan_out\[$chain\]]
-  } else {
-    lappend ring_scan_in $port
-    lappend ring_scan_out [get_ports scan_out\[$chain\]]
+foreach {input_bus output_bus first_ring} {scan_in scan_out 126 scan_in_top scan_out_top 26} {
+  foreach port [get_ports $input_bus\[*\]] {
+    regexp {\[(\d+)\]} [get_name $port] -> chain
+    if {$chain < $first_ring} {
+      lappend core_scan_in $port
+      lappend core_scan_out [get_ports $output_bus\[$chain\]]
+    } else {
+      lappend ring_scan_in $port
+      lappend ring_scan_out [get_ports $output_bus\[$chain\]]
+    }
   }
 }
 

@@ -138,6 +138,48 @@ place_edge_pins $west_control west M4 $levels
 place_edge_pins {mbist_done mbist_fail} east M4 [lrange $levels 4 5]
 puts "floorplan: [llength $west_ring] + [llength $west_control] west pins, [llength $east_ring] + 2 east pins"
 
+# top chain pins beside their bands
+# Each band gets one slot of equal height a chain, its core chains from the bottom up in lane order and
+# its ring chain next to the banks. A level within 0.24 um of a control pin moves up a track at a time.
+proc near_level {level levels} {
+  foreach used $levels {
+    if {abs($used - $level) < 0.24} {
+      return 1
+    }
+  }
+  return 0
+}
+set bank_top [expr {$bank_bottom + $bank_height}]
+set band_edges [list south [list 0.0 $bank_bottom] north [list $bank_top $die_height]]
+set band_chains {south {} north {}}
+for {set chain 0} {$chain < $top_core_chains + $top_ring_chains} {incr chain} {
+  set band [lindex $top_chain_bands $chain]
+  if {$chain >= $top_core_chains && $band eq "north"} {
+    dict set band_chains north [linsert [dict get $band_chains north] 0 $chain]
+  } else {
+    dict lappend band_chains $band $chain
+  }
+}
+set top_levels {}
+dict for {band chains} $band_chains {
+  lassign [dict get $band_edges $band] low high
+  set slot [expr {($high - $low) / [llength $chains]}]
+  set index 0
+  foreach chain $chains {
+    set level [expr {round(($low + ($index + 0.5) * $slot - 0.012) / 0.048) * 0.048 + 0.012}]
+    while {[near_level $level $levels]} {
+      set level [expr {$level + 0.048}]
+    }
+    dict set top_levels $chain $level
+    incr index
+  }
+}
+set top_chains [lsort -integer [dict keys $top_levels]]
+set top_positions [lmap chain $top_chains {dict get $top_levels $chain}]
+place_edge_pins [lmap chain $top_chains {string cat scan_in_top\[$chain\]}] west M4 $top_positions
+place_edge_pins [lmap chain $top_chains {string cat scan_out_top\[$chain\]}] east M4 $top_positions
+puts "floorplan: [llength $top_chains] top chain pins on each of the west and east edges"
+
 # figures for the stage report
 # The report names the north band as the middle band and the south band as the edge band.
 set macros [dict values $banks]

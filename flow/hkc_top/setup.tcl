@@ -74,7 +74,26 @@ set package [read $file]
 close $file
 regexp {SCAN_CORE_CHAINS\s*=\s*(\d+)} $package -> core_chains
 regexp {SCAN_RING_CHAINS\s*=\s*(\d+)} $package -> ring_chains
+regexp {SCAN_TOP_CORE_CHAINS\s*=\s*(\d+)} $package -> top_core_chains
+regexp {SCAN_TOP_RING_CHAINS\s*=\s*(\d+)} $package -> top_ring_chains
 set max_chain_flops 800
-# asynchronous pins, whose first flops are synchronizer stages that no chain piece may end on
-set async_inputs {core_rst_n ring_rst_n mbist_start}
+# asynchronous pins, whose first flops are synchronizer stages that no chain may end on
+# The constraints set async_inputs to port objects, so this list keeps a name of its own.
+set async_pins {core_rst_n ring_rst_n mbist_start}
 set bank_scan_report build/hkc_bank/stitch/report.txt
+
+# top chains by band
+# Each chain of the top's own flops stays in one band, so the south band takes the first chains of each
+# clock in scan_in_top and the north band the rest. The counts follow the placed flops of each band
+# with 10% headroom (14,242 core flops north and 3,883 south).
+set south_core_chains 6
+set south_ring_chains 1
+set top_chain_bands {}
+for {set chain 0} {$chain < $top_core_chains + $top_ring_chains} {incr chain} {
+  if {$chain < $top_core_chains} {
+    set band [expr {$chain < $south_core_chains ? "south" : "north"}]
+  } else {
+    set band [expr {$chain - $top_core_chains < $south_ring_chains ? "south" : "north"}]
+  }
+  lappend top_chain_bands $band
+}
