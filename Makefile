@@ -7,7 +7,7 @@ export PLATFORM_DIR THREADS
 
 include tools/tools.mk
 
-.PHONY: all ci synth floorplan place abstract checks bank-synth bank-floorplan bank-place bank-clock bank-groute bank-route bank-eco bank-final bank-views bank-equiv bank-abstract bank-picture bank-checks check-fails FORCE
+.PHONY: all ci synth floorplan place abstract checks bank-synth bank-floorplan bank-place bank-clock bank-groute bank-route bank-eco bank-final bank-views bank-equiv bank-abstract bank-picture bank-checks check-fails scan-check-fails FORCE
 all: place
 
 # Rewrite a stage's stamp only when the content of its inputs changes, so a
@@ -180,6 +180,20 @@ check-fails:
 	@if python3 scripts/check_floorplan.py --setup flow/hkc_bank/setup.tcl tests/cases/bad_floorplan.def; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else echo "check_floorplan failed on the bad floorplan, as it must"; fi
+
+# show that the scan check fails on each fault of a bad bank stitch
+SCAN_FAULTS := "chain 0: ends on a synchronizer's first stage core_meta" "chain 1: flops of .* on a ring_clk chain" \
+  "1 scan flops on no chain"
+check-fails: scan-check-fails
+scan-check-fails:
+	@mkdir -p build/check_fails
+	@if python3 scripts/check_scan.py --package tests/cases/bad_scan_pkg.sv tests/cases/bad_scan_bank.def \
+	    > build/check_fails/scan.log; then \
+	  echo "check_scan passed a bad stitch"; exit 1; fi
+	@for fault in $(SCAN_FAULTS); do \
+	  grep -q "^check_scan: FAIL, $$fault" build/check_fails/scan.log || { echo "check_scan missed: $$fault"; exit 1; }; \
+	done
+	@echo "check_scan failed on each fault of the bad stitch, as it must"
 
 # what CI runs of the flow so far
 ci:

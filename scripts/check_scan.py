@@ -9,15 +9,19 @@ from defread import Layout
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L"}
 PASS_CELLS = ("BUF", "INV", "HB")
+MACRO_CELLS = ("hkc_bank", "fakeram")
 
 
 class Netlist:
     def __init__(self, layout):
         self.layout = layout
         self.net_of = {}
+        self.pins_of = {}
+        self.source_cache = {}
         for net, pins in layout.nets.items():
             for pin in pins:
                 self.net_of[pin] = net
+                self.pins_of.setdefault(pin[0], []).append(pin[1])
 
     def master(self, inst):
         return self.layout.components[inst][0]
@@ -66,26 +70,39 @@ class Netlist:
                 return None
         return None
 
-    def launching_register(self, inst):
-        net = self.net_of.get((inst, "D"))
-        for _ in range(64):
-            source = self.driver(net)
-            if source is None or source[0] == "PIN":
-                return None
-            cell = source[0]
-            if self.master(cell).startswith("SDF"):
-                return cell
-            if not self.master(cell).startswith(PASS_CELLS):
-                return None
-            net = self.net_of.get((cell, "A"))
-        return None
+    def sources(self, net, async_inputs):
+        """What the logic on a net starts from: flop clocks, 'async' and 'port' pins, or 'macro'."""
+        if net in self.source_cache:
+            return self.source_cache[net]
+        self.source_cache[net] = frozenset()
+        found = set()
+        source = self.driver(net)
+        if source is not None:
+            cell, pin = source
+            if cell == "PIN":
+                found.add("async" if pin in async_inputs else "port")
+            elif self.master(cell).startswith("SDF"):
+                found.add(self.clock_port(cell))
+            elif self.master(cell).startswith(MACRO_CELLS):
+                found.add("macro")
+            else:
+                for input_pin in self.pins_of.get(cell, []):
+                    if input_pin not in OUTPUT_PINS:
+                        found |= self.sources(self.net_of[(cell, input_pin)], async_inputs)
+        self.source_cache[net] = frozenset(found)
+        return self.source_cache[net]
+
+    def first_stage(self, inst, async_inputs=()):
+        """A synchronizer's first stage: a flop whose data comes only from other clocks or asynchronous pins."""
+        sources = self.sources(self.net_of.get((inst, "D")), async_inputs)
+        return bool(sources) and not sources & {self.clock_port(inst), "port", "macro"}
 
 
-def package_chains(path="rtl/hkc_pkg.sv"):
+def package_chains(path="rtl/hkc_pkg.sv", prefix="SCAN_"):
     with open(path) as handle:
         text = handle.read()
-    core = int(re.search(r"SCAN_CORE_CHAINS\s*=\s*(\d+)", text).group(1))
-    ring = int(re.search(r"SCAN_RING_CHAINS\s*=\s*(\d+)", text).group(1))
+    core = int(re.search(rf"\b{prefix}CORE_CHAINS\s*=\s*(\d+)", text).group(1))
+    ring = int(re.search(rf"\b{prefix}RING_CHAINS\s*=\s*(\d+)", text).group(1))
     return core, ring
 
 
@@ -121,10 +138,8 @@ def check_chains(layout, max_flops, core_chains, ring_chains):
         clocks = {netlist.clock_port(inst) for inst in chain}
         if clocks - {domain}:
             problems.append(f"chain {index}: flops of {sorted(map(str, clocks))} on a {domain} chain")
-        if chain:
-            launch = netlist.launching_register(chain[-1])
-            if launch and netlist.clock_port(launch) != domain:
-                problems.append(f"chain {index}: ends on a synchronizer's first stage {chain[-1]}")
+        if chain and netlist.first_stage(chain[-1]):
+            problems.append(f"chain {index}: ends on a synchronizer's first stage {chain[-1]}")
     flops = {name for name, (master, _) in layout.components.items() if master.startswith("SDF")}
     if flops - stitched:
         problems.append(f"{len(flops - stitched)} scan flops on no chain, such as {sorted(flops - stitched)[0]}")
@@ -135,10 +150,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--max-flops", type=int, default=800)
+    parser.add_argument("--package", default="rtl/hkc_pkg.sv", help="package with the chain counts")
     args = parser.parse_args()
 
     print(f"check_scan: reading {args.def_file}")
-    core_chains, ring_chains = package_chains()
+    core_chains, ring_chains = package_chains(args.package)
     lengths, problems = check_chains(Layout(args.def_file), args.max_flops, core_chains, ring_chains)
     core = [lengths[index] for index in range(core_chains)]
     ring = [lengths[index] for index in range(core_chains, core_chains + ring_chains)]

@@ -48,7 +48,7 @@ SHOWN = 5
 
 class TopNetlist(Netlist):
     def scan_loads(self, net):
-        """SI pins, bank scan inputs and scan_out ports that a net reaches through buffers."""
+        """SI pins, bank scan inputs and scan output ports that a net reaches through buffers."""
         found, nets, seen = [], [net], set()
         while nets:
             current = nets.pop()
@@ -76,15 +76,16 @@ def bit(pin):
 
 
 class Results:
-    def __init__(self):
+    def __init__(self, shown=SHOWN):
         self.failed = 0
+        self.shown = shown
 
     def step(self, name, problems, summary):
         print(f"check_top: {name}: {summary}")
-        for problem in problems[:SHOWN]:
+        for problem in problems[:self.shown]:
             print(f"check_top: FAIL, {problem}")
-        if len(problems) > SHOWN:
-            print(f"check_top: FAIL, {len(problems) - SHOWN} more {name} problems")
+        if len(problems) > self.shown:
+            print(f"check_top: FAIL, {len(problems) - self.shown} more {name} problems")
         if problems:
             self.failed += 1
         else:
@@ -198,135 +199,220 @@ def bank_segments(bank_def, core_chains, ring_chains, results):
     return bank, lengths
 
 
-def check_chains_through(layout, centres, segment_lengths, core_chains, ring_chains, results):
-    netlist = TopNetlist(layout)
+class Strip:
+    """Where the banks, bands and scan pins of the placed top lie."""
+
+    def __init__(self, layout, bank, settings):
+        self.layout = layout
+        self.bank = bank
+        origins = [location for master, location in layout.components.values()
+                   if master == BANK_MASTER and location]
+        height = bank.die[3] - bank.die[1]
+        self.bank_bottom = min(location[1] for location in origins) if origins else 0.0
+        self.bank_top = self.bank_bottom + height
+        self.async_inputs = settings.get("async_pins", [])
+
+    def band(self, y):
+        if y >= self.bank_top - POSITION_TOLERANCE:
+            return "north"
+        if y <= self.bank_bottom + POSITION_TOLERANCE:
+            return "south"
+        return "bank row"
+
+    def bank_pin(self, inst, pin):
+        origin = self.layout.components[inst][1]
+        found = self.bank.pins.get(pin)
+        if origin is None or found is None or found[1] is None:
+            return None
+        return origin[0] + found[1][0], origin[1] + found[1][1]
+
+
+def walk_chain(netlist, strip, start):
+    """Stops of one chain from an input port as (kind, name, x, y), and the fault that ended it early."""
+    layout = strip.layout
+    location = layout.pins.get(start, (None, None, None))[1]
+    if location is None:
+        return [], f"no placed port {start}"
+    stops = [("port", start, *location)]
+    net = netlist.net_of.get(("PIN", start))
+    seen = set()
+    while True:
+        loads = netlist.scan_loads(net) if net else []
+        if len(loads) != 1:
+            return stops, f"{len(loads)} scan loads after {stops[-1][1]}"
+        inst, pin = loads[0]
+        if inst == "PIN":
+            location = layout.pins[pin][1]
+            stops.append(("port", pin, *(location or (math.nan, math.nan))))
+            return stops, None
+        if inst in seen:
+            return stops, f"{inst} is reached twice"
+        seen.add(inst)
+        if netlist.master(inst) == BANK_MASTER:
+            out = pin.replace("scan_in", "scan_out")
+            for kind, name in (("bank in", pin), ("bank out", out)):
+                location = strip.bank_pin(inst, name)
+                if location is None:
+                    return stops, f"no place for {inst}/{name} in the bank's layout"
+                stops.append((kind, f"{inst}/{name}", *location))
+            net = netlist.net_of.get((inst, out))
+        else:
+            x, y, _ = layout.components[inst][1]
+            stops.append(("flop", inst, x, y))
+            net = netlist.net_of.get((inst, "QN"))
+
+
+def chain_wire(stops, strip):
+    """Wire length outside the banks, and the steps that climb between the bank row and a band."""
+    wire, climbs = 0.0, 0
+    for (kind, _, x, y), (next_kind, _, next_x, next_y) in zip(stops, stops[1:]):
+        if kind == "bank in" and next_kind == "bank out":
+            continue
+        wire += abs(next_x - x) + abs(next_y - y)
+        if (strip.band(y) == "bank row") != (strip.band(next_y) == "bank row") or \
+                {strip.band(y), strip.band(next_y)} == {"north", "south"}:
+            climbs += 1
+    return wire, climbs
+
+
+def check_bank_chains(netlist, strip, segment_lengths, core_chains, ring_chains, results, table):
+    """Every bank chain joins the banks straight, scan_in to bank 0 and bank 7 to scan_out."""
+    problems = []
+    wires, hops = [], []
+    for index in range(core_chains + ring_chains):
+        stops, fault = walk_chain(netlist, strip, f"scan_in[{index}]")
+        if fault:
+            problems.append(f"chain {index}: {fault}")
+        wanted = [f"u_bank_{bank}/scan_{side}[{index}]" for bank in range(BANK_COUNT) for side in ("in", "out")]
+        flops = [name for kind, name, _, _ in stops if kind == "flop"]
+        if flops:
+            problems.append(f"chain {index}: {len(flops)} top flops between the banks, such as {flops[0]}")
+        joins = [name for kind, name, _, _ in stops if kind.startswith("bank")]
+        if not fault and joins != wanted:
+            problems.append(f"chain {index}: passes {', '.join(joins[:4])}, not the banks in order on bit {index}")
+        if not fault and stops[-1][1] != f"scan_out[{index}]":
+            problems.append(f"chain {index}: ends on {stops[-1][1]}")
+        length = len(joins) // 2 * segment_lengths.get(index, 0) + len(flops)
+        if length > MAX_CHAIN_FLOPS:
+            problems.append(f"chain {index}: {length} flops, over {MAX_CHAIN_FLOPS}")
+        wire, climbs = chain_wire(stops, strip)
+        wires.append(wire)
+        for (kind, _, x, y), (next_kind, _, next_x, next_y) in zip(stops, stops[1:]):
+            if kind == "bank out" and next_kind == "bank in":
+                hops.append(abs(next_y - y))
+        clock = "core_clk" if index < core_chains else "ring_clk"
+        table.append(f"scan_in[{index}] bank {clock} {length} {wire:.0f} {climbs} 0")
+    summary = f"{core_chains + ring_chains} chains through the banks"
+    if wires:
+        summary += f", {min(wires):.0f} to {max(wires):.0f} um of wire outside the banks"
+    if hops:
+        summary += f", channel hops off level by up to {max(hops):.3f} um"
+    results.step("bank chains", problems, summary)
+
+
+def check_top_chains(netlist, strip, settings, top_core, top_ring, results, table):
+    """Every top chain holds flops of one clock and one band, and runs west to east between its edge pins."""
     problems = []
     stitched = set()
-    totals = {}
-    top_counts = {}
-    walks = {}
-    bank_order = [f"u_bank_{index}" for index in range(BANK_COUNT)]
+    lengths, wires, backs_all, crossings = [], [], [], 0
+    south = {"core_clk": int(settings.get("south_core_chains", 0)), "ring_clk": int(settings.get("south_ring_chains", 0))}
+    die = strip.layout.die
+    for index in range(top_core + top_ring):
+        clock = "core_clk" if index < top_core else "ring_clk"
+        local = index if index < top_core else index - top_core
+        band = "south" if local < south[clock] else "north"
+        stops, fault = walk_chain(netlist, strip, f"scan_in_top[{index}]")
+        if fault:
+            problems.append(f"top chain {index}: {fault}")
+        banks = [name for kind, name, _, _ in stops if kind.startswith("bank")]
+        if banks:
+            problems.append(f"top chain {index}: passes the bank pin {banks[0]}")
+        if not fault and stops[-1][1] != f"scan_out_top[{index}]":
+            problems.append(f"top chain {index}: ends on {stops[-1][1]}")
 
-    # follow every chain from scan_in to scan_out
-    for index in range(core_chains + ring_chains):
-        domain = "core_clk" if index < core_chains else "ring_clk"
-        net = netlist.net_of.get(("PIN", f"scan_in[{index}]"))
-        banks, flops, walk = [], [], []
-        ended = False
-        while net is not None:
-            loads = netlist.scan_loads(net)
-            if len(loads) != 1:
-                after = walk[-1][1] if walk else "scan_in"
-                problems.append(f"chain {index}: {len(loads)} scan loads after {after}")
-                break
-            inst, pin = loads[0]
-            if inst == "PIN":
-                if bit(pin) != index:
-                    problems.append(f"chain {index}: ends on {pin}")
-                ended = True
-                break
-
-            if netlist.master(inst) == BANK_MASTER:
-                if bit(pin) != index:
-                    problems.append(f"chain {index}: enters {inst} on {pin}")
-                if len(banks) >= BANK_COUNT or inst != bank_order[len(banks)]:
-                    problems.append(f"chain {index}: reaches {inst} after {banks[-1] if banks else 'scan_in'}")
-                    break
-                banks.append(inst)
-                if inst in centres:
-                    walk.append((centres[inst], inst, None))
-                net = netlist.net_of.get((inst, f"scan_out[{bit(pin)}]"))
-            else:
-                if inst in stitched:
-                    problems.append(f"chain {index}: {inst} is stitched twice")
-                    break
-                stitched.add(inst)
-                flops.append(inst)
-                walk.append((layout.components[inst][1][0], inst, len(banks)))
-                net = netlist.net_of.get((inst, "QN"))
-
-        if not ended and net is None:
-            problems.append(f"chain {index}: breaks after {walk[-1][1] if walk else 'scan_in'}")
-        if banks != bank_order:
-            problems.append(f"chain {index}: passes {len(banks)} banks, not all {BANK_COUNT} in order")
-
-        clocks = {netlist.clock_port(flop) for flop in flops}
-        if clocks - {domain}:
-            problems.append(f"chain {index}: top flops of {sorted(map(str, clocks))} on a {domain} chain")
-
-        top_counts[index] = len(flops)
-        totals[index] = len(flops) + len(banks) * segment_lengths.get(index, 0)
-        if totals[index] > MAX_CHAIN_FLOPS:
-            problems.append(f"chain {index}: {totals[index]} flops ({len(flops)} top, "
-                            f"{len(banks)} x {segment_lengths.get(index, 0)} bank), over {MAX_CHAIN_FLOPS}")
-        walks[index] = walk
-
-    scan_flops = {name for name, (master, _) in layout.components.items() if master.startswith("SDF")}
-    loose = scan_flops - stitched
-    if loose:
-        problems.append(f"{len(loose)} top scan flops on no chain, such as {sorted(loose)[0]}")
-
-    core = [totals[index] for index in range(core_chains)]
-    ring = [totals[index] for index in range(core_chains, core_chains + ring_chains)]
-    longest = max(totals, key=totals.get)
-    results.step("scan chains", problems,
-                 f"{core_chains} core chains of {min(core)} to {max(core)} flops, "
-                 f"{ring_chains} ring chains of {min(ring)} to {max(ring)} flops, "
-                 f"longest chain {longest} ({top_counts[longest]} top flops), "
-                 f"{len(stitched)} of {len(scan_flops)} top scan flops stitched")
-    return walks
-
-
-def check_chain_order(walks, centres, results):
-    """Every top flop lies between the banks that it sits between on its chain, and no step runs west."""
-    bounds = [-math.inf] + [centres.get(f"u_bank_{index}", math.nan) for index in range(BANK_COUNT)] + [math.inf]
-    problems = []
-    outside = []
-    steps_back = []
-    for index, walk in walks.items():
-        for x, inst, segment in walk:
-            if segment is None:
+        # pins beside the band, inputs west and outputs east
+        for kind, name, x, y in (stops[:1] + stops[-1:]) if stops else []:
+            if kind != "port":
                 continue
-            beyond = max(bounds[segment] - x, x - bounds[segment + 1])
-            if beyond > LOCAL_REORDER:
-                outside.append(beyond)
-                west = f"u_bank_{segment - 1}" if segment else "the west edge"
-                east = f"u_bank_{segment}" if segment < BANK_COUNT else "the east edge"
-                problems.append(f"chain {index}: {inst} at x {x:.3f} lies {beyond:.3f} um outside its span "
-                                f"between {west} and {east}")
-        farthest = -math.inf
-        backs = []
-        for x, inst, _ in walk:
+            edge = "west" if name.startswith("scan_in") else "east"
+            found = edge_of((x, y), die)
+            if found != edge or strip.band(y) != band:
+                problems.append(f"top chain {index}: {name} at ({x:.3f}, {y:.3f}) is not on the {edge} edge "
+                                f"beside the {band} band")
+
+        # flops of one clock in the band, west to east
+        flops = [(name, x, y) for kind, name, x, y in stops if kind == "flop"]
+        for name, x, y in flops:
+            if name in stitched:
+                problems.append(f"top chain {index}: {name} is on another chain too")
+            stitched.add(name)
+        clocks = {netlist.clock_port(name) for name, _, _ in flops}
+        if clocks - {clock}:
+            problems.append(f"top chain {index}: flops of {sorted(map(str, clocks))} on a {clock} chain")
+        away = [(name, strip.band(y)) for name, _, y in flops if strip.band(y) != band]
+        if away:
+            problems.append(f"top chain {index}: {len(away)} flops outside the {band} band, "
+                            f"such as {away[0][0]} in the {away[0][1]}")
+        farthest, backs = -math.inf, []
+        for name, x, _ in flops:
             if x < farthest - LOCAL_REORDER:
-                backs.append((farthest - x, inst, x))
+                backs.append((farthest - x, name, x))
             farthest = max(farthest, x)
         if backs:
-            back, inst, x = max(backs)
-            steps_back.append((back, len(backs)))
-            count = f"{len(backs)} step" if len(backs) == 1 else f"{len(backs)} steps"
-            problems.append(f"chain {index}: {count} back west, the largest {back:.3f} um to {inst} at x {x:.3f}")
+            back, name, x = max(backs)
+            problems.append(f"top chain {index}: {len(backs)} steps back west, the largest {back:.3f} um to "
+                            f"{name} at x {x:.3f}")
+            backs_all.append(back)
+        if not flops:
+            problems.append(f"top chain {index}: holds no flop")
+        elif len(flops) > MAX_CHAIN_FLOPS:
+            problems.append(f"top chain {index}: {len(flops)} flops, over {MAX_CHAIN_FLOPS}")
+        elif netlist.first_stage(flops[-1][0], strip.async_inputs):
+            problems.append(f"top chain {index}: ends on a synchronizer's first stage {flops[-1][0]}")
 
-    summary = "every top flop between its banks"
-    if outside:
-        summary = f"{len(outside)} top flops outside their span between banks, by up to {max(outside):.3f} um"
-    if steps_back:
-        summary += (f", {sum(count for _, count in steps_back)} steps back west in {len(steps_back)} chains, "
-                    f"by up to {max(back for back, _ in steps_back):.3f} um")
+        wire, climbs = chain_wire(stops, strip)
+        crossings += climbs
+        if climbs:
+            problems.append(f"top chain {index}: {climbs} steps between its band and the bank row or the other band")
+        lengths.append(len(flops))
+        wires.append(wire)
+        table.append(f"scan_in_top[{index}] {band} {clock} {len(flops)} {wire:.0f} {climbs} {len(backs)}")
+
+    scan_flops = {name for name, (master, _) in strip.layout.components.items() if master.startswith("SDF")}
+    loose = scan_flops - stitched
+    if loose:
+        problems.append(f"{len(loose)} top scan flops on no top chain, such as {sorted(loose)[0]}")
+    summary = f"{top_core} core and {top_ring} ring chains of the top's flops"
+    if lengths:
+        summary += (f", {min(lengths)} to {max(lengths)} flops, {min(wires):.0f} to {max(wires):.0f} um of wire, "
+                    f"{crossings} steps out of their bands, {len(stitched)} of {len(scan_flops)} top scan flops")
+    if backs_all:
+        summary += f", steps back west by up to {max(backs_all):.3f} um"
     else:
         summary += f", no step back west beyond {LOCAL_REORDER:.0f} um"
-    results.step("scan order", problems, summary)
+    results.step("top chains", problems, summary)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--setup", default="flow/hkc_top/setup.tcl")
     parser.add_argument("--bank-def", default="build/hkc_bank/place/hkc_bank.def")
+    parser.add_argument("--package", default="rtl/hkc_pkg.sv", help="package with the chain counts")
+    parser.add_argument("--south-chains", help="CORE,RING top chains in the south band, in place of the setup's")
+    parser.add_argument("--show", type=int, default=SHOWN, help="problems printed for each check")
+    parser.add_argument("--table", help="output: one row a chain with its flops, wire and steps out of place")
     parser.add_argument("def_file")
     args = parser.parse_args()
 
-    results = Results()
+    results = Results(args.show)
     settings = read_settings(args.setup)
-    core_chains, ring_chains = package_chains()
+    with open(args.setup) as handle:
+        pins = re.search(r"^set async_pins \{([^}]*)\}", handle.read(), re.M)
+    settings["async_pins"] = pins.group(1).split() if pins else []
+    if args.south_chains:
+        settings["south_core_chains"], settings["south_ring_chains"] = args.south_chains.split(",")
+    core_chains, ring_chains = package_chains(args.package)
+    top_core, top_ring = package_chains(args.package, "SCAN_TOP_")
 
     # bank outline and its chain segments
     bank, segment_lengths = bank_segments(args.bank_def, core_chains, ring_chains, results)
@@ -335,12 +421,19 @@ def main():
     # top layout
     print(f"check_top: reading {args.def_file}")
     layout = Layout(args.def_file)
-    centres = check_banks(layout, bank_size, results)
+    check_banks(layout, bank_size, results)
     check_outline(layout, settings, bank_size, results)
     check_ports(layout, results)
     check_layers(settings, results)
-    walks = check_chains_through(layout, centres, segment_lengths, core_chains, ring_chains, results)
-    check_chain_order(walks, centres, results)
+    netlist = TopNetlist(layout)
+    strip = Strip(layout, bank, settings)
+    table = []
+    check_bank_chains(netlist, strip, segment_lengths, core_chains, ring_chains, results, table)
+    check_top_chains(netlist, strip, settings, top_core, top_ring, results, table)
+    if args.table:
+        with open(args.table, "w") as handle:
+            handle.write("chain band clock flops wire_um climbs steps_back\n" + "\n".join(table) + "\n")
+        print(f"check_top: wrote {args.table}")
 
     if results.failed:
         print(f"check_top: FAIL, {results.failed} of the checks failed")

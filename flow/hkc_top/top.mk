@@ -69,16 +69,29 @@ top-synth: $(TOP)/synth/hkc_top.v
 top-floorplan: $(TOP)/grid/hkc_top.odb
 top-place: $(TOP)/place/hkc_top.odb
 
-# the project's own checks of the placed top, with the bank's chain segments
+# the project's own checks of the placed top, with the bank's chain segments and a table of the chains
 top-checks: top-place
-	python3 scripts/check_top.py --setup flow/hkc_top/setup.tcl --bank-def $(BANK)/place/hkc_bank.def $(TOP)/place/hkc_top.def
+	python3 scripts/check_top.py --setup flow/hkc_top/setup.tcl --bank-def $(BANK)/place/hkc_bank.def \
+	  --table $(TOP)/place/chains.txt $(TOP)/place/hkc_top.def
 
-# show that the top check fails on a known bad strip
+# show that the top check fails on a known bad strip, and on each scan fault of a bad stitch
+TOP_SCAN_FAULTS := "chain 0: 1 top flops between the banks" "top chain 0: 1 flops outside the south band" \
+  "top chain 0: 2 steps between its band" "top chain 1: scan_out_top\[1\] .* is not on the east edge" \
+  "top chain 1: 1 steps back west" "top chain 2: ends on a synchronizer's first stage ring_meta" \
+  "top scan flops on no top chain"
 check-fails: top-check-fails
 top-check-fails:
 	@if python3 scripts/check_top.py --setup flow/hkc_top/setup.tcl --bank-def tests/cases/bad_top_bank.def tests/cases/bad_top.def; then \
 	  echo "check_top passed a bad strip"; exit 1; \
 	else echo "check_top failed on the bad strip, as it must"; fi
+	@mkdir -p build/check_fails
+	@if python3 scripts/check_top.py --setup flow/hkc_top/setup.tcl --package tests/cases/bad_scan_pkg.sv --south-chains 1,0 \
+	    --show 50 --bank-def tests/cases/bad_top_scan_bank.def tests/cases/bad_top_scan.def > build/check_fails/top_scan.log; then \
+	  echo "check_top passed a bad stitch"; exit 1; fi
+	@for fault in $(TOP_SCAN_FAULTS); do \
+	  grep -q "^check_top: FAIL, .*$$fault" build/check_fails/top_scan.log || { echo "check_top missed: $$fault"; exit 1; }; \
+	done
+	@echo "check_top failed on each fault of the bad stitch, as it must"
 
 # top clock tree
 $(TOP)/clock/inputs.sha: $(TOP)/place/hkc_top.odb $(TOP_SETUP) flow/hkc_top/clock.tcl flow/hkc_top/stage.tcl flow/hkc_top/clock_skew.py $(PNR_OPTIONS) $(PNR_REPAIR_HOOK) FORCE
