@@ -118,7 +118,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True, help="module whose chains are traced")
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro model files")
-    parser.add_argument("--chains", type=int, required=True, help="number of scan chains")
+    parser.add_argument("--chains", type=int, required=True, help="number of scan chains from scan_in to scan_out")
+    parser.add_argument("--top-chains", type=int, default=0,
+                        help="number of chains from scan_in_top to scan_out_top, numbered after the others")
     parser.add_argument("--table", required=True, help="output: chain, length, inversions, first scan_in bit")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
@@ -143,20 +145,22 @@ def main():
     faults = 0
     on_chains = 0
     rows = []
-    for chain in range(args.chains):
+    ports = [("scan_in", "scan_out", bit) for bit in range(args.chains)]
+    ports += [("scan_in_top", "scan_out_top", bit) for bit in range(args.top_chains)]
+    firsts = {f"{scan_in}[{bit}]": chain for chain, (scan_in, _, bit) in enumerate(ports)}
+    for chain, (scan_in, scan_out, bit) in enumerate(ports):
         try:
-            length, inversions, origin, fault = design.trace(top, f"scan_out[{chain}]")
+            length, inversions, origin, fault = design.trace(top, f"{scan_out}[{bit}]")
         except NetlistError as error:
             length, inversions, origin, fault = 0, 0, None, str(error)
-        if fault is None and origin != f"scan_in[{chain}]":
+        if fault is None and origin != f"{scan_in}[{bit}]":
             fault = f"starts at {origin}"
         if fault:
             faults += 1
-            print(f"scan_chains: chain {chain} {fault}")
+            print(f"scan_chains: chain {chain} ({scan_out}[{bit}]) {fault}")
         else:
             on_chains += length
-        first = int(origin[8:-1]) if origin and origin.startswith("scan_in[") else -1
-        rows.append(f"{chain} {length} {inversions % 2} {first}")
+        rows.append(f"{chain} {length} {inversions % 2} {firsts.get(origin, -1)}")
 
     # Write the table for a faulty netlist too, so that the simulation also judges it.
     with open(args.table, "w") as handle:

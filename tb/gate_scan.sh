@@ -41,17 +41,26 @@ for netlist in "$@"; do
   netlists+=("$copy")
 done
 
-# Derive the expected chains
-core=$(sed -n 's/.*SCAN_CORE_CHAINS = \([0-9]*\);.*/\1/p' rtl/hkc_pkg.sv)
-ring=$(sed -n 's/.*SCAN_RING_CHAINS = \([0-9]*\);.*/\1/p' rtl/hkc_pkg.sv)
-if [ -z "$core" ] || [ -z "$ring" ]; then
+# Derive the expected chains, with the top's own chains at the top level
+count() {
+  sed -n "s/.* $1 = \([0-9]*\);.*/\1/p" rtl/hkc_pkg.sv
+}
+core=$(count SCAN_CORE_CHAINS)
+ring=$(count SCAN_RING_CHAINS)
+top_chains=0
+if [ "$level" = top ]; then
+  top_core=$(count SCAN_TOP_CORE_CHAINS)
+  top_ring=$(count SCAN_TOP_RING_CHAINS)
+  top_chains=$((${top_core:-0} + ${top_ring:-0}))
+fi
+if [ -z "$core" ] || [ -z "$ring" ] || { [ "$level" = top ] && [ "$top_chains" -eq 0 ]; }; then
   echo "gate_scan: FAIL, no chain counts in rtl/hkc_pkg.sv"
   exit 1
 fi
-chains=$((core + ring))
-echo "gate_scan: tracing the $chains chains of $module"
-"$python" scripts/scan_chains.py --top "$module" --chains "$chains" --table "$out/chains.txt" \
-  --models "${cells[@]}" "${models[@]}" -- "${netlists[@]}"
+chains=$((core + ring + top_chains))
+echo "gate_scan: tracing the $chains chains of $module ($top_chains of the top's own flops)"
+"$python" scripts/scan_chains.py --top "$module" --chains $((core + ring)) --top-chains "$top_chains" \
+  --table "$out/chains.txt" --models "${cells[@]}" "${models[@]}" -- "${netlists[@]}"
 traced=$?
 if [ ! -s "$out/chains.txt" ]; then
   echo "gate_scan: FAIL, no chain table"

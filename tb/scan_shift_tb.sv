@@ -10,11 +10,18 @@ module scan_shift_tb;
   localparam int WINDOW = 256;
   localparam int MAX_CYCLES = 4096;
 
+  // The top adds the chains of its own flops after the chains through the banks.
+`ifdef SCAN_TOP
+  localparam int CHAINS = SCAN_CHAINS + SCAN_TOP_CHAINS;
+`else
+  localparam int CHAINS = SCAN_CHAINS;
+`endif
+
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
   logic scan_en = 1'b1;
-  logic [SCAN_CHAINS-1:0] scan_in = '0;
-  logic [SCAN_CHAINS-1:0] scan_out;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_out;
 
   // Hold the resets inactive and the functional inputs at 0. The resets are synchronous and reach
   // the flops only through D, which scan_en bypasses.
@@ -52,8 +59,10 @@ module scan_shift_tb;
     .mbist_done(),
     .mbist_fail(),
     .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_in(scan_in[SCAN_CHAINS-1:0]),
+    .scan_out(scan_out[SCAN_CHAINS-1:0]),
+    .scan_in_top(scan_in[CHAINS-1:SCAN_CHAINS]),
+    .scan_out_top(scan_out[CHAINS-1:SCAN_CHAINS])
   );
 `else
   hkc_bank dut (
@@ -98,8 +107,8 @@ module scan_shift_tb;
 `endif
 
   // Read the chain table
-  int expected_length [SCAN_CHAINS];
-  int expected_inversion [SCAN_CHAINS];
+  int expected_length [CHAINS];
+  int expected_inversion [CHAINS];
   int longest;
 
   task automatic read_chains(input string path);
@@ -127,14 +136,14 @@ module scan_shift_tb;
       rows++;
     end
     $fclose(handle);
-    if (rows != SCAN_CHAINS) begin
-      $fatal(1, "chain table %s: %0d rows for %0d chains", path, rows, SCAN_CHAINS);
+    if (rows != CHAINS) begin
+      $fatal(1, "chain table %s: %0d rows for %0d chains", path, rows, CHAINS);
     end
   endtask
 
   // shift history
-  logic [SCAN_CHAINS-1:0] bits_in [MAX_CYCLES];
-  logic [SCAN_CHAINS-1:0] bits_out [MAX_CYCLES];
+  logic [CHAINS-1:0] bits_in [MAX_CYCLES];
+  logic [CHAINS-1:0] bits_out [MAX_CYCLES];
 
   // Shift one cycle
   task automatic shift(input int cycle);
@@ -195,13 +204,13 @@ module scan_shift_tb;
       if (cycle < flush) begin
         bits_in[cycle] = '0;
       end else begin
-        for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+        for (int chain = 0; chain < CHAINS; chain++) begin
           bits_in[cycle][chain] = 1'($urandom);
         end
       end
     end
     $display("scan: %0d chains, longest %0d flops, flush %0d cycles, %0d cycles in all, seed %0d",
-             SCAN_CHAINS, longest, flush, total, seed);
+             CHAINS, longest, flush, total, seed);
 
     // Shift all chains
     for (int cycle = 0; cycle < total; cycle++) begin
@@ -218,7 +227,7 @@ module scan_shift_tb;
     passed = 0;
     failed = 0;
     $display("scan: chain  measured  expected  inversion  expected  result");
-    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
       automatic int unknown = 0;
       automatic string reason = "";
       int length;
