@@ -19,14 +19,17 @@ of a value is bits ``[8i+7:8i]``.
 
 The package ``hkc_pkg`` holds every size, field offset and code below. The
 sizes used in this document are ``NUM_BANKS`` = 8 (the top parameter, 4 to 8
-allowed) and ``SCAN_CHAINS`` = 132, made of 126 core chains and 6 ring chains.
-The chain counts are set from synthesis and can change.
+allowed), ``SCAN_CHAINS`` = 132 chains through the banks, made of 126 core
+chains and 6 ring chains, and ``SCAN_TOP_CHAINS`` = 28 chains of the top's own
+flops, made of 26 core chains and 2 ring chains. The chain counts are set from
+synthesis and placement and can change.
 
 Ports of hkc_top
 ================
 
 "Flop" in the meaning column says that the output comes straight from a
-register. Every output of the block is a flop output except ``scan_out``.
+register. Every output of the block is a flop output except ``scan_out`` and
+``scan_out_top``.
 
 .. list-table::
    :header-rows: 1
@@ -180,14 +183,30 @@ register. Every output of the block is a flop output except ``scan_out``.
      - in
      - 132
      - shift
-     - Chain inputs. Bits 125:0 are core chains on ``core_clk``, bits 131:126
-       ring chains on ``ring_clk``.
+     - Inputs of the chains through the banks. Bit *c* enters bank 0's
+       ``scan_in[c]``, and each bank's ``scan_out[c]`` feeds the next bank's
+       ``scan_in[c]``. Bits 125:0 are core chains on ``core_clk``, bits
+       131:126 ring chains on ``ring_clk``.
    * - ``scan_out``
      - out
      - 132
      - shift
-     - Chain outputs, same order. Tied to 0 in the RTL, and the chains are
-       stitched after synthesis.
+     - Outputs of the same chains, from bank 7's ``scan_out``. Tied to 0 in
+       the RTL, and joined after synthesis.
+   * - ``scan_in_top``
+     - in
+     - 28
+     - shift
+     - Inputs of the chains of the top's own flops, on the west edge beside
+       the band that each chain runs in. Bits 25:0 are core chains (5:0 in the
+       south band, 25:6 in the north band), bits 27:26 ring chains (26 south,
+       27 north).
+   * - ``scan_out_top``
+     - out
+     - 28
+     - shift
+     - Outputs of the same chains, on the east edge beside their band. Tied
+       to 0 in the RTL, and the chains are stitched after placement.
 
 Ports of hkc_bank
 =================
@@ -352,7 +371,8 @@ is registered once on the receiving side.
      - in, in, out
      - 1, 132, 132
      - shift
-     - As at the top. The bank's chains are segments of the top's chains.
+     - As at the top. Each of the bank's chains is one segment of the top's
+       chain of the same bit through all eight banks.
 
 Credits
 -------

@@ -701,9 +701,10 @@ sit in the bands.
    * - West
      - ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``,
        ``ring_in_*``, ``scan_en``, ``scan_in``, ``mbist_mode``,
-       ``mbist_start``
+       ``mbist_start``, and ``scan_in_top`` beside the bands
    * - East
-     - ``ring_out_*``, ``scan_out``, ``mbist_done``, ``mbist_fail``
+     - ``ring_out_*``, ``scan_out``, ``mbist_done``, ``mbist_fail``, and
+       ``scan_out_top`` beside the bands
 
 Outline at RTL freeze
 ---------------------
@@ -766,16 +767,42 @@ Scan
 ====
 
 Every flop is a scan flop, and every clock gate (``hkc_icg``) takes
-``scan_en`` on its SE pin. Core and ring flops are on separate chains: K core
-chains on ``core_clk`` and R ring chains on ``ring_clk``, with K + R scan
-ports. Each chain runs west to east through all eight banks, picking up the
-top's flops between banks by their x position, so no chain doubles back along
-the strip. A chain holds at most 800 flops. K and R are set after the first
-synthesis, with 10% headroom, as
-K = ceil(1.1 x core flops / 800) and R = ceil(1.1 x ring flops / 800).
-The current values in ``hkc_pkg`` are K = 126 and R = 6. K = 126 fits up to
-about 91,600 core flops. The bank has K + R scan inputs on its west edge and outputs on its east edge, and it carries one
-segment of every chain.
+``scan_en`` on its SE pin. Core and ring flops are on separate chains, and a
+chain holds at most 800 flops.
+
+The chains through the banks are K core chains on ``core_clk`` and R ring
+chains on ``ring_clk``, on ``scan_in`` and ``scan_out``. They are joined as the
+RTL joins the banks: ``scan_in[c]`` feeds bank 0's ``scan_in[c]``, each bank's
+``scan_out[c]`` feeds the next bank's ``scan_in[c]``, and bank 7's
+``scan_out[c]`` drives ``scan_out[c]``. They take no top flop, so each crosses
+every channel on one short wire between facing pins. The bank has K + R scan
+inputs on its west edge and outputs on its east edge, and it carries one
+segment of every chain. K = 126 and R = 6 were set from the first synthesis,
+with 10% headroom over all core and ring flops, as
+K = ceil(1.1 x core flops / 800) and R = ceil(1.1 x ring flops / 800). The
+bank is frozen with these counts, and through eight banks the chains hold 576
+to 584 core flops and 672 to 680 ring flops.
+
+The top's own flops are on chains of their own, Kt core chains and Rt ring
+chains on ``scan_in_top`` and ``scan_out_top``. Each of these chains stays in
+one band, with its input on the west edge and its output on the east edge
+beside that band. The stitch cuts the flops of one clock in one band into as
+many lanes of equal count by height as that band has chains, and takes each
+lane west to east, so no chain doubles back along the strip or leaves its band.
+Lanes suit the placement, because the top's flops fill each band evenly from
+its bottom rows to its top rows, while along the strip they gather within about
+250 um of the centre. Lanes of equal count are therefore also of nearly equal
+height (3 to 6 um in the north band, apart from its lowest and highest lanes,
+where the rows thin out), and a chain steps up and down only within its lane.
+The counts are set per band with 10% headroom from the placed top of run 32
+(14,242 core flops in the north band and 3,883 in the south band):
+Kt = ceil(1.1 x 14,242 / 800) + ceil(1.1 x 3,883 / 800) = 20 + 6 = 26.
+The 187 ring flops need one chain in each band, so Rt = 2. The south band's
+chains come first in each clock's range of ``scan_in_top``.
+
+No chain ends on the first stage of a synchronizer (a flop whose data comes
+only from another clock or an asynchronous pin), because its last flop drives
+a port, which the crossings check counts as a second load of that stage.
 
 Sizes and margins
 =================
@@ -814,9 +841,13 @@ Sizes and margins
    * - MBIST
      - 5,120 commands + 256 clear + drain = 5,411 cycles
      - 7 times under 40,000
-   * - Scan chains
-     - K = ceil(1.1 x core flops / 800) = 126
-     - 10% under 800 flops per chain
+   * - Scan chains through the banks
+     - 8 x 73 = 584 core flops and 8 x 85 = 680 ring flops a chain
+     - 27% and 15% under 800 flops per chain
+   * - Scan chains of the top's flops
+     - Kt = ceil(1.1 x 14,242 / 800) + ceil(1.1 x 3,883 / 800) = 26, about
+       713 and 647 flops a chain
+     - 11% and 19% under 800 flops per chain
    * - Guard
      - 2 + 98 = 100 core cycles of time-base advance
      - set by the user above this
