@@ -28,16 +28,24 @@ for view in ${EQUIV_BOX_LIBS:-}; do
 done
 
 # Write the reference from the RTL, without the scan outputs that the layout drives
+# EQUIV_SCAN_OUTPUTS names them, scan_out unless set.
+scan_outputs=(${EQUIV_SCAN_OUTPUTS:-scan_out})
+removed=()
+kept=()
+for port in "${scan_outputs[@]}"; do
+  removed+=(--remove-port "$port")
+  kept+=(--port "$port")
+done
 echo "equiv: writing the reference"
 gatesyn ref --top "$top" --lib "$lib_dir/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib" --lib "$lib_dir/fakeram_256x128.lib" \
-  "${views[@]}" "${boxes[@]}" --remove-port scan_out --findings "$out/in/findings.txt" \
+  "${views[@]}" "${boxes[@]}" "${removed[@]}" --findings "$out/in/findings.txt" \
   -o "$out/in/ref.v" "$@" > "$out/ref.log" 2>&1 || { tail -20 "$out/ref.log"; exit 5; }
 
 # Take the scan outputs off a copy of the netlist
 # The boxes' own scan_out pins are set aside first, because remove_port.py
 # would rename them with the port.
 sed 's/\.scan_out(/.box_scan_out(/g' "$netlist" > "$out/net_ports.v"
-python3 scripts/remove_port.py --port scan_out "$out/net_ports.v" "$out/in/net.v"
+python3 scripts/remove_port.py "${kept[@]}" "$out/net_ports.v" "$out/in/net.v"
 sed -i 's/\.box_scan_out(/.scan_out(/g' "$out/in/net.v"
 rm "$out/net_ports.v"
 

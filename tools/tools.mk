@@ -41,6 +41,8 @@ GATE_SIM = $(SIM_TOOL) sim --threads 4 --timescale 1ns/1ps -nospecify
 RESET_SIM = $(SIM_TOOL) sim --threads 4 --timescale 1ns/1ps
 
 # final top netlist against the RTL, with the banks as boxes under the floorplan's names
-# Their scan inputs are left out, because the layout stitches the chains anew and scan_en is held low.
+# The banks' scan pins are compared, since the layout joins them as the RTL does, and both scan output
+# buses are left out.
 TOP_EQUIV_JOB := tools/hkc_top_equiv.yaml
-TOP_EQUIV_BOXES = EQUIV_BOXES=hkc_bank EQUIV_BOX_LIBS=$(TOP_BANK_LIB) EQUIV_BOX_NAMES='g_bank[N].u_bank=u_bank_N' EQUIV_BOX_PINS=hkc_bank.scan_in
+TOP_EQUIV_BOXES = EQUIV_BOXES=hkc_bank EQUIV_BOX_LIBS=$(TOP_BANK_LIB) EQUIV_BOX_NAMES='g_bank[N].u_bank=u_bank_N' \
+  EQUIV_SCAN_OUTPUTS='scan_out scan_out_top'
