@@ -108,3 +108,13 @@ TNS in ps. Each run's record gives the cause and the fix.
      - 48
      - 542,469 die
      - `hkc_top_route.rst`
+   * - Banks joined straight, the top's flops on chains of their own
+     - hkc_top
+     - ECO and GDS
+     - -114.1
+     - -15,650
+     - -34.5 (SS), -35.0 (FF)
+     - none over the tracks
+     - 48
+     - 542,469 die
+     - `hkc_top_scan.rst`
