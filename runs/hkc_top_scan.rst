@@ -4,7 +4,7 @@ Scan chains of the top
 Cause
 -----
 
-In run 32 (``runs/hkc_top_route.rst``, layout of commit 98c3f1f) every chain
+In run 32 ("Routing the top", layout of commit 98c3f1f) every chain
 ran west to east through all eight banks and took the top's flops between
 banks by their x position. Each chain that took flops in a segment left a
 bank's east pins, climbed into the north band and came back down to the next
