@@ -71,7 +71,8 @@
       "+test=wrap",
       "+test=resets",
       "+test=sweep_overlap",
-      "+test=revoke_inflight_reads"
+      "+test=revoke_inflight_reads",
+      "+test=mbist_fault +fault_macro=u_tag_1 +fault_address=3 +fault_bit=0 +fault_value=0"
     ]
   },
   "spec": "doc/plan.rst",

@@ -12,6 +12,8 @@ module hkc_bank_tb;
   localparam int ACK_LATENCY = 14;
   localparam int CLEAR_CYCLES = 256;
   localparam int RESET_CYCLES = 20;
+  localparam int READY_EDGES = 258;
+  localparam int BIST_CYCLES = 5386;
 
   // ---------------------------------------------------------------------------
   // Block under test
@@ -310,6 +312,8 @@ module hkc_bank_tb;
   longint mbist_done_edge = 0;
   longint last_idle = -1000;
   longint idle_edges[$];
+  bit fault_planted = 0;
+  bit ready_rise_seen = 0;
 
   function automatic void core_flush();
     outstanding.delete();
@@ -402,12 +406,31 @@ module hkc_bank_tb;
                                     lop_credit !== 1'b0 || bank_ready !== 1'b0)) begin
           fail($sformatf("bank outputs active %0d edges into core reset: rsp %b ack %b req_credit %b lop_credit %b bank_ready %b", core_low_edges, rsp_valid, ack_valid, req_credit, lop_credit, bank_ready));
         end
+        if (core_low_edges >= 3 && (bank_idle !== 1'b0 || mbist_done !== 1'b0 || mbist_fail !== 1'b0)) begin
+          fail($sformatf("bank_idle %b mbist_done %b mbist_fail %b %0d edges into core reset", bank_idle, mbist_done,
+                         mbist_fail, core_low_edges));
+        end
       end else begin
-        if (core_low_edges != 0) core_release = cycle;
+        if (core_low_edges != 0) begin
+          core_release = cycle;
+          ready_rise_seen = 0;
+        end
         core_low_edges = 0;
       end
       if (core_release >= 0 && cycle - core_release < CLEAR_CYCLES && bank_ready === 1'b1) begin
         fail($sformatf("bank_ready high %0d edges after reset, before the tag clear can end", cycle - core_release));
+      end
+      if (core_release >= 0 && !ready_rise_seen && bank_ready === 1'b1) begin
+        ready_rise_seen = 1;
+        note($sformatf("bank_ready rose %0d edges after the first edge with core_rst_n high", cycle - core_release));
+        if (cycle - core_release != READY_EDGES) begin
+          fail($sformatf("bank_ready rose %0d edges after the reset ended, expected %0d", cycle - core_release,
+                         READY_EDGES));
+        end
+      end
+      if (core_release >= 0 && cycle - core_release == 100 && bank_idle !== 1'b1 && outstanding.size() == 0 &&
+          model.pending_acks() == 0) begin
+        fail("bank_idle low during the tag clear with no work inside");
       end
 
       if (core_low_edges < 3 && core_reset_seen) begin
@@ -420,7 +443,7 @@ module hkc_bank_tb;
           end
         end
         mbist_done_last = (mbist_done === 1'b1);
-        if (mbist_fail !== 1'b0) fail("mbist_fail high with good macros");
+        if (mbist_fail !== 1'b0 && !fault_planted) fail("mbist_fail high with good macros");
         if (bank_idle === 1'b1) idle_edges.push_back(cycle);
         while (idle_edges.size() > 0 && idle_edges[0] < cycle - 200) void'(idle_edges.pop_front());
 
@@ -789,12 +812,17 @@ module hkc_bank_tb;
         fail("bank_ready high during BIST");
         break;
       end
+      if (bank_idle !== 1'b1) begin
+        fail("bank_idle low during BIST of an idle bank");
+        break;
+      end
       @(posedge core_clk);
     end
     @(posedge core_clk);
     cycles = mbist_done_edge - start_edge;
     if (mbist_done !== 1'b1) fail("BIST did not finish within 45,000 cycles");
-    if (mbist_fail !== 1'b0) fail("mbist_fail set on good macros");
+    if (cycles != BIST_CYCLES) fail($sformatf("BIST took %0d cycles, expected %0d", cycles, BIST_CYCLES));
+    if (mbist_fail !== fault_planted) fail($sformatf("mbist_fail %b after BIST, fault planted %b", mbist_fail, fault_planted));
     if (bank_ready !== 1'b1) fail("bank_ready low after BIST");
   endtask
 
@@ -840,6 +868,30 @@ module hkc_bank_tb;
     note("start held through a run");
     check_served("after a run with the start held");
     check_counts(BANK_ID, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // mbist_fault: a stuck-at cell that +fault_macro plants in one macro model
+
+  task automatic test_mbist_fault();
+    string macro;
+    longint cycles;
+    if (!$value$plusargs("fault_macro=%s", macro)) begin
+      fail("mbist_fault needs +fault_macro");
+      return;
+    end
+    fault_planted = 1;
+    note($sformatf("stuck-at cell planted in %s", macro));
+    bring_up();
+    fill_pool(8);
+    run_bist(cycles);
+    note($sformatf("BIST took %0d cycles, mbist_fail %b", cycles, mbist_fail));
+    core_cycles(300);
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b1) fail("mbist_done and mbist_fail not held after the run");
+    core_reset(RESET_CYCLES);
+    core_cycles(2);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) fail("BIST result kept through a core reset");
+    wait_ready(600);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1329,6 +1381,7 @@ module hkc_bank_tb;
     case (test_name)
       "workload": test_workload();
       "mbist": test_mbist();
+      "mbist_fault": test_mbist_fault();
       "lease_races": test_lease_races();
       "ecc": test_ecc();
       "wrap": test_wrap();

@@ -151,6 +151,7 @@
     logic [3:0] node;
     logic [7:0] address;
     logic [29:0] data;
+    logic spare;
     longint ring_edge;
   } ring_message_t;
 
@@ -160,6 +161,7 @@
   ring_message_t ring_received[$];
   logic [15:0] ring_partial[$];
   int ring_timeout = 400;
+  localparam int RING_IDLE_LIMIT = 60;
   bit ring_out_waiting = 0;
   logic [15:0] ring_out_held = '0;
 
@@ -192,6 +194,7 @@
       message.node = ring_partial[0][12:9];
       message.address = ring_partial[0][7:0];
       message.data = {ring_partial[2][14:0], ring_partial[1][14:0]};
+      message.spare = ring_partial[0][8];
       message.ring_edge = ring_cycle;
       ring_received.push_back(message);
       ring_partial.delete();
@@ -259,6 +262,19 @@
 
   task automatic ring_read(input int node, input logic [7:0] address, output logic [29:0] value);
     ring_access(RING_READ, node, address, '0, value);
+  endtask
+
+  // time a read on an idle ring, in ring cycles from its first flit to its answer
+  task automatic ring_read_timed(input int node, input logic [7:0] address, output logic [29:0] value,
+                                 output longint taken);
+    longint start;
+    start = ring_cycle;
+    ring_read(node, address, value);
+    taken = ring_cycle - start;
+    if (taken > RING_IDLE_LIMIT) begin
+      fail($sformatf("ring: read of node %0d address %h on an idle ring took %0d ring cycles, limit %0d", node,
+                     address, taken, RING_IDLE_LIMIT));
+    end
   endtask
 
   task automatic ring_write(input int node, input logic [7:0] address, input logic [29:0] data);

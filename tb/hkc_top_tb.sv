@@ -307,6 +307,7 @@ module hkc_top_tb;
   bit ring_ready_seen = 0;
   bit mbist_busy = 0;
   bit mbist_done_last = 0;
+  bit fault_planted = 0;
   longint mbist_done_edge = 0;
 
   // drop everything in flight once the core reset acts
@@ -448,7 +449,7 @@ module hkc_top_tb;
       mbist_busy = 1;
     end
     mbist_done_last = (mbist_done === 1'b1);
-    if (mbist_fail !== 1'b0) begin
+    if (mbist_fail !== 1'b0 && !fault_planted) begin
       fail("mbist_fail high with good macros");
     end
     if (mbist_busy && (lkp_ready != 0 || lease_ready !== 1'b0)) begin
@@ -578,13 +579,16 @@ module hkc_top_tb;
       if (core_since_capture >= 4 && (rsp_valid !== 2'b00 || lease_ack_valid !== 1'b0)) begin
         fail($sformatf("core reset: rsp_valid %b lease_ack_valid %b after edge t + %0d", rsp_valid,
                        lease_ack_valid, core_since_capture));
+      end else if (core_since_capture >= 4 && (mbist_done !== 1'b0 || mbist_fail !== 1'b0)) begin
+        fail($sformatf("core reset: mbist_done %b mbist_fail %b after edge t + %0d", mbist_done, mbist_fail,
+                       core_since_capture));
       end else if (core_since_capture >= 0 && (rsp_valid[0] === 1'b1 || rsp_valid[1] === 1'b1 ||
                                                lease_ack_valid === 1'b1)) begin
         core_last_valid = core_since_capture;
       end
 
       if (core_since_capture >= 0 && core_low_edges == 0 && (lkp_ready != 2'b00 || lease_ready === 1'b1)) begin
-        note($sformatf("core reset: rsp and lease_ack quiet from edge t + 4 to t + %0d, %s", core_since_capture,
+        note($sformatf("core reset: rsp, lease_ack and MBIST pins quiet from edge t + 4 to t + %0d, %s", core_since_capture,
                        last_valid_text(core_last_valid)));
         core_since_capture = -1;
       end
@@ -699,14 +703,18 @@ module hkc_top_tb;
 
   task automatic check_ids();
     logic [29:0] value;
-    ring_read(RING_TOP_NODE, REG_ID, value);
+    longint taken;
+    longint slowest;
+    ring_read_timed(RING_TOP_NODE, REG_ID, value, slowest);
     if (value !== 30'h0c78) fail($sformatf("top node ID reads %h", value));
     for (int b = 0; b < BANKS; b++) begin
-      ring_read(b, REG_ID, value);
+      ring_read_timed(b, REG_ID, value, taken);
+      if (taken > slowest) slowest = taken;
       if (value !== 30'(12'h2d0 + b)) fail($sformatf("bank %0d ID reads %h", b, value));
       ring_read(b, REG_GUARD, value);
       if (value !== 30'h3fff_ffff) fail($sformatf("bank %0d GUARD reads %h after reset", b, value));
     end
+    note($sformatf("register reads on an idle ring took up to %0d ring cycles", slowest));
   endtask
 
   task automatic bring_up();
@@ -1042,6 +1050,92 @@ module hkc_top_tb;
     lookup_once(0, pool_by_bank[3][0], LKP_READ, response, latency);
     if (response.result != RES_HIT) fail("no hit after MBIST and a new grant");
     check_all_counts();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // mbist_fault: a stuck-at cell that +fault_macro plants in one macro model
+
+  // wait for mbist_done after a start, and return the cycles from start_edge
+  task automatic finish_mbist(input longint start_edge, output longint cycles);
+    while (mbist_done !== 1'b1 && cycle - start_edge < 45000) @(posedge core_clk);
+    @(posedge core_clk);
+    cycles = mbist_done_edge - start_edge;
+    if (mbist_done !== 1'b1) begin
+      fail("MBIST did not finish within 45,000 cycles");
+      cycles = -1;
+    end else if (cycles >= 40000) begin
+      fail($sformatf("MBIST took %0d cycles", cycles));
+    end
+  endtask
+
+  task automatic test_mbist_fault();
+    string macro;
+    int bank;
+    int open_at;
+    longint start_edge;
+    longint cycles;
+    logic [29:0] status;
+    logic [29:0] expected;
+
+    // take the bank number from the path, g_bank[N].u_bank.NAME
+    if (!$value$plusargs("fault_macro=%s", macro)) begin
+      fail("mbist_fault needs +fault_macro");
+      return;
+    end
+    open_at = -1;
+    for (int i = 0; i < macro.len(); i++) if (macro[i] == "[" && open_at < 0) open_at = i;
+    bank = (open_at >= 0) ? macro.substr(open_at + 1, open_at + 1).atoi() : -1;
+    if (bank < 0 || bank >= BANKS) begin
+      fail($sformatf("no bank number in +fault_macro=%s", macro));
+      return;
+    end
+    fault_planted = 1;
+    expected = 30'h3 | (30'h1 << (3 + bank));
+    note($sformatf("stuck-at cell planted in %s, bank %0d", macro, bank));
+
+    bring_up();
+    fill_pool(4);
+    wait_quiet(4000);
+
+    // run from the pin
+    mbist_mode = 1'b1;
+    core_cycles(4);
+    @(posedge core_clk);
+    #(0.3);
+    mbist_start = 1'b1;
+    start_edge = cycle + 1;
+    core_cycles(6);
+    mbist_busy = 1;
+    mbist_start = 1'b0;
+    finish_mbist(start_edge, cycles);
+    $display("FIGURE mbist_fault_cycles %0d", cycles);
+    if (mbist_fail !== 1'b1) fail($sformatf("mbist_fail reads %b after a run with a fault in %s", mbist_fail, macro));
+    core_cycles(int'(1000.0 / core_period_ns));
+    ring_read(RING_TOP_NODE, REG_MBIST_STATUS, status);
+    note($sformatf("run by pin: mbist_fail %b, MBIST_STATUS %h, failing banks %b", mbist_fail, status, status[10:3]));
+    if (status !== expected) fail($sformatf("MBIST_STATUS reads %h, expected %h for bank %0d", status, expected, bank));
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b1) fail("mbist_done and mbist_fail not held after the run");
+
+    // run again from the ring
+    ring_write(RING_TOP_NODE, REG_MBIST_CONTROL, 30'h1);
+    while (lkp_ready != 2'b00 && cycle < start_edge + 60000) @(posedge core_clk);
+    mbist_busy = 1;
+    start_edge = cycle - 1;
+    finish_mbist(start_edge, cycles);
+    core_cycles(int'(1000.0 / core_period_ns));
+    ring_read(RING_TOP_NODE, REG_MBIST_STATUS, status);
+    note($sformatf("run by ring: mbist_fail %b, MBIST_STATUS %h, failing banks %b", mbist_fail, status, status[10:3]));
+    if (mbist_fail !== 1'b1 || status !== expected) fail("second run did not name the same bank");
+
+    // clear the result with a core reset
+    reset_pins(1, 0, core_reset_cycles, 0, 0.37);
+    wait_ports_ready(600);
+    core_cycles(int'(1000.0 / core_period_ns));
+    ring_read(RING_TOP_NODE, REG_MBIST_STATUS, status);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0 || status !== 30'h0) begin
+      fail($sformatf("after a core reset: mbist_done %b mbist_fail %b MBIST_STATUS %h", mbist_done, mbist_fail,
+                     status));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1992,6 +2086,7 @@ module hkc_top_tb;
     case (test_name)
       "workload": test_workload();
       "mbist": test_mbist();
+      "mbist_fault": test_mbist_fault();
       "lease_races": test_lease_races();
       "malformed": test_malformed();
       "ecc": test_ecc();

@@ -10,10 +10,52 @@ module fakeram_256x128 (
 
   logic [127:0] memory [0:255];
 
+  // planted stuck-at cell
+  bit           fault_here = 0;
+  int           fault_address = 0;
+  int           fault_bit = 0;
+  int           fault_value = 0;
+
+  // Keep letters and digits only, so a path matches whether the netlist writes g_bank[3].u_bank or
+  // g_bank_3__u_bank.
+  function automatic string path_letters(input string path);
+    string kept;
+    kept = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if ((path[i] >= "a" && path[i] <= "z") || (path[i] >= "A" && path[i] <= "Z") ||
+          (path[i] >= "0" && path[i] <= "9")) begin
+        kept = {kept, path.substr(i, i)};
+      end
+    end
+    return kept;
+  endfunction
+
+  // plant the fault in the instance that +fault_macro names, for example g_bank[3].u_bank.u_slab_5
+  initial begin : plant
+    string wanted;
+    string mine;
+    if ($value$plusargs("fault_macro=%s", wanted)) begin
+      wanted = {path_letters(wanted), "umacro"};
+      mine = path_letters($sformatf("%m"));
+      for (int i = 0; i + wanted.len() <= mine.len(); i++) begin
+        if (mine.substr(i, i + wanted.len() - 1) == wanted) fault_here = 1;
+      end
+      if (fault_here) begin
+        void'($value$plusargs("fault_address=%d", fault_address));
+        void'($value$plusargs("fault_bit=%d", fault_bit));
+        void'($value$plusargs("fault_value=%d", fault_value));
+        $display("FAULT %s: address %0d bit %0d stuck at %0d", $sformatf("%m"), fault_address, fault_bit, fault_value);
+      end
+    end
+  end
+
   // read old data, write whole words; output unknown after an idle cycle
   always_ff @(posedge clk) begin
     if (ce_in) begin
       rd_out <= memory[addr_in];
+      if (fault_here && int'(addr_in) == fault_address) begin
+        rd_out[fault_bit] <= fault_value[0];
+      end
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end
