@@ -161,10 +161,13 @@ module hkc_bank_tb;
     return new_lookup(port, id, opcode, reserved);
   endfunction
 
-  // mark a bad lookup as ERROR, as the top does
+  bit spine_kind3 = 0;
+
+  // mark a bad lookup as ERROR, as the top does, or with the unused kind 3
   function automatic req_word_t spine_word(input lookup_t lookup);
     req_word_t word;
     word.kind = lookup_kind(lookup);
+    if (spine_kind3 && word.kind == OP_ERROR) word.kind = 2'd3;
     word.tag = lookup.tag;
     word.hash = key_hash(lookup.id);
     return word;
@@ -1029,6 +1032,19 @@ module hkc_bank_tb;
     expect_ack(seq, ACK_GRANTED, "grant after other operations");
     expect_result(1, id, LKP_READ, RES_HIT, "injection kept for the next grant");
     ring_write_nodes(nodes, REG_ECC_INJECT, 30'h0);
+
+    // send the unused spine kind 3, answered as ERROR
+    wait_quiet(2000);
+    spine_kind3 = 1;
+    for (int p = 0; p < 2; p++) begin
+      response_t response;
+      longint latency;
+      lookup_once(p, id, 4'(9 + p), response, latency);
+      if (response.result != RES_ERROR || response.length_m1 != 0 || response.value != 0 || response.corrected != 0) begin
+        fail($sformatf("spine kind 3 on port %0d: %s", p, response_text(response)));
+      end
+    end
+    spine_kind3 = 0;
     wait_quiet(2000);
     check_counts(BANK_ID, 0);
   endtask

@@ -245,6 +245,25 @@
     end
   endtask
 
+  // wait for a message of any kind, skipping others
+  task automatic ring_reply_any(input logic [1:0] kind, input int node, input logic [7:0] address,
+                                output ring_message_t reply, output bit found);
+    longint limit;
+    found = 0;
+    limit = ring_cycle + ring_timeout;
+    while (!found && ring_cycle < limit) begin
+      while (ring_received.size() != 0 && !found) begin
+        ring_message_t message;
+        message = ring_received.pop_front();
+        if (message.kind == kind && message.node == 4'(node) && message.address == address) begin
+          reply = message;
+          found = 1;
+        end
+      end
+      if (!found) @(posedge ring_clk);
+    end
+  endtask
+
   task automatic ring_access(input logic [1:0] kind, input int node, input logic [7:0] address,
                              input logic [29:0] data, output logic [29:0] value);
     ring_message_t reply;

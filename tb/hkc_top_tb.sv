@@ -966,6 +966,14 @@ module hkc_top_tb;
       fail("mbist_start acted while mbist_mode was 0");
     end
 
+    // arm an injection that the run must keep
+    begin
+      int nodes[$];
+      nodes.push_back(5);
+      ring_write_nodes(nodes, REG_ECC_INJECT, 30'h0085);
+      model.arm_injection(5, 16'h0085);
+    end
+
     // start an idle run by the pin
     mbist_mode = 1'b1;
     core_cycles(4);
@@ -1001,6 +1009,14 @@ module hkc_top_tb;
     ring_read(RING_TOP_NODE, REG_MBIST_STATUS, status);
     if (status !== 30'h1) fail($sformatf("MBIST_STATUS reads %h after a good run, expected 1", status));
     configure_guard(GUARD);
+    begin
+      logic [63:0] id;
+      id = make_id(5, random_below(SETS), BANKS, random64());
+      grant(id, 32, far_deadline(), seq);
+      expect_ack(seq, ACK_GRANTED, "grant after MBIST with an injection armed");
+      lookup_once(1, id, LKP_READ, response, latency);
+      if (response.result != RES_HIT || response.corrected != 1) fail("injection armed before MBIST lost by the run");
+    end
 
     // start from the ring under full load
     pool.delete();
@@ -1547,6 +1563,19 @@ module hkc_top_tb;
       end
       if (passed != 2) fail($sformatf("%0d of 2 passing messages left ring_out unchanged", passed));
     end
+    ring_flits.push_back(ring_head(RING_READ, 12, 8'h44) | 16'h0100);
+    ring_flits.push_back(16'h0000);
+    ring_flits.push_back(16'h0000);
+    ring_reply_any(RING_READ, 12, 8'h44, message, found);
+    if (!found || !message.spare) fail("a passing message lost bit 8 of its first flit");
+    ring_flits.push_back(ring_head(RING_READ, 5, REG_GUARD) | 16'h0100);
+    ring_flits.push_back(16'h1234);
+    ring_flits.push_back(16'h0042);
+    ring_reply(5, REG_GUARD, message, found);
+    if (!found || message.kind != RING_RESPONSE || message.data != GUARD || message.spare) begin
+      fail($sformatf("READ with bit 8 set and data: kind %0d data %h bit 8 %b", message.kind, message.data,
+                     message.spare));
+    end
     ring_flits.push_back(16'h1234);
     ring_flits.push_back(ring_head(RING_WRITE, 5, REG_GUARD));
     ring_flits.push_back(16'h0001);
@@ -1582,6 +1611,54 @@ module hkc_top_tb;
     if (response.result != RES_HIT || response.corrected != 0) begin
       fail($sformatf("%s: probe gave %s, corrected %0d", what, result_name(response.result), response.corrected));
     end
+  endtask
+
+  // write two values back to back on one node, and check that the core keeps the last of each register
+  task automatic check_back_to_back();
+    int nodes[$];
+    logic [63:0] id;
+    response_t response;
+    longint latency;
+    int seq;
+
+    // write GUARD twice, the last one in force
+    id = make_id(1, random_below(SETS), BANKS, random64());
+    grant(id, 16, 32'(time_now) + 32'(GUARD * 64), seq);
+    expect_ack(seq, ACK_GRANTED, "grant for back-to-back guards");
+    ring_push(RING_WRITE, 1, REG_GUARD, 30'h3fff_fff0);
+    ring_push(RING_WRITE, 1, REG_GUARD, GUARD);
+    model.set_guard(1, GUARD, 30'h3fff_fff0, cycle);
+    ring_cycles(80);
+    model.set_guard(1, GUARD, GUARD, cycle);
+    ring_cycles(80);
+    expect_result(0, id, LKP_READ, RES_HIT, "GUARD written high, then back");
+    ring_push(RING_WRITE, 1, REG_GUARD, GUARD);
+    ring_push(RING_WRITE, 1, REG_GUARD, 30'h3fff_fff0);
+    model.set_guard(1, GUARD, 30'h3fff_fff0, cycle);
+    ring_cycles(80);
+    model.set_guard(1, 30'h3fff_fff0, 30'h3fff_fff0, cycle);
+    ring_cycles(80);
+    lookup_once(1, id, LKP_READ, response, latency);
+    if (response.result == RES_HIT) fail("GUARD written back, then high: the first value stayed in force");
+
+    // write GUARD and ECC_INJECT back to back, both in force
+    ring_push(RING_WRITE, 1, REG_GUARD, GUARD);
+    ring_push(RING_WRITE, 1, REG_ECC_INJECT, 30'h0091);
+    model.set_guard(1, 30'h3fff_fff0, GUARD, cycle);
+    ring_cycles(80);
+    model.set_guard(1, GUARD, GUARD, cycle);
+    model.arm_injection(1, 16'h0091);
+    ring_cycles(80);
+    ring_received.delete();
+    id = make_id(1, random_below(SETS), BANKS, random64());
+    grant(id, 32, far_deadline(), seq);
+    expect_ack(seq, ACK_GRANTED, "grant after GUARD and ECC_INJECT back to back");
+    lookup_once(1, id, LKP_READ, response, latency);
+    if (response.result != RES_HIT || response.corrected != 1) begin
+      fail($sformatf("GUARD and ECC_INJECT back to back: read gave %s, corrected %0d", result_name(response.result),
+                     response.corrected));
+    end
+    note("back-to-back ring writes checked");
   endtask
 
   task automatic test_ecc();
@@ -1644,6 +1721,11 @@ module hkc_top_tb;
     grant(id, 32, far_deadline(), seq);
     expect_ack(seq, ACK_GRANTED, "grant taking the replaced injection");
     expect_result(1, id, LKP_READ, RES_ERROR, "replaced injection");
+    begin
+      logic [29:0] value;
+      ring_read(2, REG_ECC_INJECT, value);
+      if (value !== 30'h8483) fail($sformatf("ECC_INJECT reads %h after a grant took it, expected 8483", value));
+    end
     clean_id = make_id(2, 5, BANKS, random64());
     grant(clean_id, 32, far_deadline(), seq);
     expect_ack(seq, ACK_GRANTED, "grant after the injection was taken");
@@ -1651,6 +1733,7 @@ module hkc_top_tb;
     if (response.result != RES_HIT || response.corrected != 0) fail("injection taken twice");
 
     ring_write_nodes(nodes, REG_ECC_INJECT, 30'h0);
+    check_back_to_back();
     wait_quiet(2000);
     check_counts(2, 2);
     check_counts(7, 7);
@@ -1952,6 +2035,16 @@ module hkc_top_tb;
     expect_ack(seq, ACK_GRANTED, "grant before the guard is written");
     lookup_once(0, pool[0], LKP_READ, response, latency);
     if (response.result == RES_HIT) fail("read served before the guard was written again");
+
+    // The reset guard still passes a deadline more than 2^30 - 1 ticks ahead.
+    held_id = make_id(4, random_below(SETS), BANKS, random64());
+    grant(held_id, 8, 32'(time_now) + 32'h5000_0000, seq);
+    expect_ack(seq, ACK_GRANTED, "grant 0x50000000 ticks ahead under the reset guard");
+    expect_result(1, held_id, LKP_READ, RES_HIT, "deadline 0x50000000 ticks ahead under the reset guard");
+    grant(held_id, 8, 32'(time_now) + 32'h3fff_0000, seq);
+    expect_ack(seq, ACK_GRANTED, "renewing grant 0x3fff0000 ticks ahead under the reset guard");
+    lookup_once(0, held_id, LKP_READ, response, latency);
+    if (response.result == RES_HIT) fail("deadline 0x3fff0000 ticks ahead served under the reset guard");
     configure_guard(GUARD);
     check_served("guard written after both resets");
 
