@@ -14,8 +14,12 @@ Edges are rising edges of ``core_clk`` unless a ring edge is named. A transfer
 on a valid/ready port is *accepted* at the edge where valid and ready are both
 high. The block takes a transfer only at such an edge and does not require a
 sender to hold valid, but every valid output of the block is held, with its
-data, until it is accepted. Bit ranges are written high to low, and byte *i*
-of a value is bits ``[8i+7:8i]``.
+data, until it is accepted. A data output carries meaning only while its
+valid is high. Bit ranges are written high to low, and byte *i* of a value is
+bits ``[8i+7:8i]``.
+
+Outputs are undefined from power-up until both resets have been applied, so
+you must pulse ``core_rst_n`` and ``ring_rst_n`` before first use.
 
 The package ``hkc_pkg`` holds every size, field offset and code below. The
 sizes used in this document are ``NUM_BANKS`` = 8 (the top parameter, 4 to 8
@@ -170,7 +174,7 @@ register. Every output of the block is a flop output except ``scan_out``.
      - 1
      - core
      - Some macro failed in the last run, valid while ``mbist_done`` is 1
-       (flop).
+       (flop). ``MBIST_STATUS`` names the bank.
    * - ``scan_en``
      - in
      - 1
@@ -216,7 +220,8 @@ is registered once on the receiving side.
      - 1
      - core
      - Core reset, active low, synchronous, from the top's reset pipeline.
-       The bank registers it once more before use.
+       The bank registers it once more before use (see Bank reset and BIST
+       timing).
    * - ``ring_rst_n``
      - in
      - 1
@@ -324,7 +329,7 @@ is registered once on the receiving side.
      - 1
      - core
      - A macro of this bank failed in the last run, valid while
-       ``mbist_done`` is 1 (flop).
+       ``mbist_done`` is 1 (flop). It does not say which of the twelve.
    * - ``bank_ready``
      - out
      - 1
@@ -337,7 +342,8 @@ is registered once on the receiving side.
      - core
      - No lookup queued or in flight, no response waiting, no lease operation
        queued or running, and no acknowledgment waiting or in the output
-       register (flop).
+       register (flop). Low in reset. The tag clear and BIST do not lower
+       it.
    * - ``ring_in_valid``, ``ring_in_ready``, ``ring_in_data``
      - in, out, in
      - 1, 1, 16
@@ -385,6 +391,22 @@ reset.
      - bank
      - 2 (``ACK_LANDING_DEPTH``)
      - ``ack_credit``
+
+Bank reset and BIST timing
+--------------------------
+
+Times here are edges at which a receiver samples the outputs. Let *X* be the
+first edge at which the bank samples ``core_rst_n`` low. From edge *X* + 2
+until the reset ends, ``rsp_valid``, ``ack_valid``, every credit output,
+``bank_ready``, ``bank_idle``, ``mbist_done`` and ``mbist_fail`` are sampled
+low. Let *Y* be the first edge at which the bank samples ``core_rst_n`` high
+again. The bank clears its tags, and ``bank_ready`` is first sampled high at
+edge *Y* + 258.
+
+A ``mbist_start`` pulse sampled at edge *B0* makes ``mbist_done``,
+``mbist_fail`` and ``bank_ready`` sample low from edge *B0* + 2. After BIST
+and the clear, ``mbist_done`` is first sampled high, together with
+``mbist_fail``, at edge *B0* + 5,386, and ``bank_ready`` one edge later.
 
 Words and codes
 ===============
@@ -517,7 +539,8 @@ These stand only between the top and a bank.
      - From the lookup.
    * - 89:88
      - kind
-     - 0 READ, 1 PROBE, 2 ERROR (reserved bits or opcode bad).
+     - 0 READ, 1 PROBE, 2 ERROR (reserved bits or opcode bad). The top never
+       sends 3, which the bank answers like 2.
 
 .. list-table::
    :header-rows: 1
@@ -635,7 +658,9 @@ buffer is full, which happens when the bank of the next lease operation has no
 credit.
 
 Responses of one lookup port leave in any order across banks and in the order
-of acceptance within one bank. Use the request tag to match them.
+of acceptance within one bank. Use the request tag to match them. Every
+accepted lookup is answered exactly once unless a core reset intervenes. No
+latency bound is given under contention.
 
 Both ports take a lookup in every cycle when keys are evenly spread, that is
 when on each port every run of eight consecutive lookups goes to eight
@@ -760,7 +785,10 @@ Acknowledgments of one bank leave in the channel order of their operations.
 Acknowledgments of different banks leave in any order. A bank starts an
 operation only after the acknowledgment of the one before it has left the
 bank. At the bank, an operation sampled at edge B0 (``lop_valid``) gives
-``ack_valid`` after edge B13, sampled by the top at B14.
+``ack_valid`` after edge B13, sampled by the top at B14. The bank presents
+an acknowledgment no earlier than the cycle after the last ``rsp_valid`` of
+the lookups that issued before the operation's write, however long the
+response credits hold those responses back.
 
 The lease channel takes a beat in every cycle while ``lease_ready`` is high.
 
@@ -827,14 +855,19 @@ from ``ring_in`` through the top node (node 8), then bank 0 to bank 7, to
      - 14:0
      - data bits 29:15
 
-A READ carries zero data. A node takes a WRITE or READ with its own number
+A READ carries zero data, and a node ignores the data flits of a READ. A node
+takes a WRITE or READ with its own number
 and sends a message in its place, downstream: a RESPONSE with the same node
 and address and the register's value after the write (or the value read), or
 NO_REGISTER with zero data for an address it does not have. A write to a
 read-only register changes nothing and is answered with the current value.
-Every other message passes unchanged, so a WRITE or READ for node 9 to 15
-leaves at ``ring_out`` as it came in. Messages leave ``ring_out`` in the order
-they entered ``ring_in``.
+Every other message passes unchanged, bit 8 included, so a WRITE or READ for
+node 9 to 15 leaves at ``ring_out`` as it came in. An answer carries 0 in
+bit 8. Messages leave ``ring_out`` in the order they entered ``ring_in``.
+
+On an idle ring with ``ring_out_ready`` high, the answer to a register access
+has left ``ring_out`` within 60 ring cycles after its first flit is offered at
+``ring_in``. ``hkc_top_tb`` measures at most 27 for every node.
 
 A node that receives a first flit in the middle of a message abandons the
 partial message. It does not act on a partial message for itself, and a
@@ -872,7 +905,8 @@ write.
      - RW
      - 0
      - ``[6:0]`` codeword bit A, ``[7]`` enable A, ``[14:8]`` codeword bit B,
-       ``[15]`` enable B. A ring WRITE arms it for the next grant.
+       ``[15]`` enable B. A ring WRITE arms it for the next grant. It reads
+       the last value written, also after a grant has taken it.
    * - 0x08
      - ``LOOKUPS``
      - RO
@@ -908,7 +942,8 @@ write.
      - ``GRANTS``
      - RO
      - 0
-     - Grant operations.
+     - Grant operations (GRANTED acknowledgments), a grant of a present key
+       included. Protocol errors never count.
    * - 0x0f
      - ``REVOKES``
      - RO
@@ -921,6 +956,8 @@ reset and are copied to the ring side continuously, so a read can be up to
 
 Top node registers
 ------------------
+
+As in a bank node, registers are 30 bits, and bits not listed read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -947,8 +984,9 @@ Top node registers
      - RO
      - 0
      - ``[0]`` done, ``[1]`` fail, ``[2]`` running (from start to done),
-       ``[10:3]`` fail of bank 0 to 7. Copied from the core like the
-       counters.
+       ``[10:3]`` fail of bank 0 to 7, zero for a bank number at or above
+       ``NUM_BANKS``. Copied from the core like the counters, and exact once
+       the status has held for 1 µs.
 
 Configuration in the core
 -------------------------
@@ -957,6 +995,12 @@ The core works on its own copy of ``GUARD`` and ``ECC_INJECT``. A ring WRITE
 reaches that copy within 64 ring cycles after the first flit of its RESPONSE
 leaves ``ring_out``. Wait that long before you rely on a new guard or send the
 grant that should take an injection.
+
+A node sends one value to the core at a time, ``GUARD`` ahead of
+``ECC_INJECT``. A second write to a register whose value has not yet left
+replaces it, so the core can skip a value written in quick succession, but it
+always ends with the last value written to each register, within the same 64
+ring cycles after the last RESPONSE.
 
 ECC injection
 -------------
@@ -976,7 +1020,8 @@ MBIST
 
 MBIST starts on a rising edge of ``mbist_start`` (after its synchronizer)
 while ``mbist_mode`` is 1, or on a ring write of 1 to bit 0 of
-``MBIST_CONTROL``. A start while a run is going on is ignored. A pin level
+``MBIST_CONTROL``. A start while a run is going on is ignored, and two starts
+that reach the sequencer in one cycle start one run. A pin level
 that is high when a core reset ends counts as a rising edge. A ring write that
 reaches the core while it is in reset is lost, and no run starts when the
 reset ends, so write ``MBIST_CONTROL`` only after the core reset has ended.
@@ -989,8 +1034,21 @@ until then is answered and every operation acknowledged, which needs
 the run. The BIST then runs on all banks at once, followed by the clear of
 every tag. ``mbist_done`` then rises together with ``mbist_fail``, and the
 readies rise one edge later. On an idle block ``mbist_done`` rises at edge
-*s* + 5,411, and a run always takes fewer than 40,000 cycles. The cache is
-empty after a run, the counters do not change and the configuration is kept.
+*s* + 5,411. A run takes fewer than 40,000 cycles as long as
+``lease_ack_ready`` does not hold an acknowledgment back, because the drain
+waits for every acknowledgment to be taken. The cache is empty after a run,
+the counters do not change, and the configuration is kept, an armed
+injection included.
+
+For a ring start, *s* is the edge at which the start reaches the sequencer.
+The readies fall within 64 ring cycles after the first flit of the write's
+RESPONSE leaves ``ring_out``.
+
+Every stuck-at cell of the 96 macros fails the run, because March C- reads
+every bit of every word both as 0 and as 1. A failing macro sets the fail
+flag of its own bank and of no other: bit 3 + *bank* of ``MBIST_STATUS``,
+the bank's ``mbist_fail`` and ``mbist_fail`` at the top. Which of the bank's
+twelve macros failed is not reported.
 
 Resets
 ======
@@ -1018,7 +1076,8 @@ falls), and *u* the same for the rising pin.
      - flits accepted at ring edges up to *t* + 2
    * - Outputs quiet
      - ``rsp0_valid``, ``rsp1_valid`` and ``lease_ack_valid`` low from edge
-       *t* + 4 until the readies rise again
+       *t* + 4 until the readies rise again, ``mbist_done`` and ``mbist_fail``
+       low from edge *t* + 4 until a new run ends
      - ``ring_out_valid`` low from ring edge *t* + 4 until after the release
    * - Logic in reset
      - the top and every bank, at edges *t* + 4 to *u* + 3
@@ -1039,15 +1098,15 @@ A lookup or operation accepted before its reset may be answered correctly or
 not at all. No port takes a transfer while the logic behind it is in reset or
 clearing.
 
-After a core reset alone, the core's guard is 0x3FFFFFFF, so nothing is
-served, and the ring nodes send ``GUARD`` and then ``ECC_INJECT`` to the core
-again. The guard arrives within 100 ns of the release, before the clear ends,
+After a core reset alone, the core's guard is 0x3FFFFFFF, so only a lease
+whose deadline is more than 2^30 - 1 ticks ahead can be served, and the ring
+nodes send ``GUARD`` and then ``ECC_INJECT`` to the core again. The guard arrives within 100 ns of the release, before the clear ends,
 so the first lookup accepted when the readies rise already uses it. After a
 ring reset alone the core keeps its last guard and injection and goes on
 serving, but the ring registers read their reset values. Write ``GUARD`` again
 to make both agree. When both resets overlap, the core's guard comes back from
-the ring node at its reset value, and nothing is served until you write
-``GUARD``.
+the ring node at its reset value, and until you write ``GUARD`` only leases
+more than 2^30 - 1 ticks ahead are served.
 
 Where requests meet
 ===================
@@ -1062,6 +1121,15 @@ Where requests meet
      - Both are taken. They issue one after the other, in an order that is
        free, so one of them is one cycle late. Each is answered on its own
        port.
+   * - One key on both lookup ports in one cycle
+     - As above. Both see the same state unless an operation's write issues
+       between them, and then each follows the release rules on its own.
+   * - Two banks answer one port in one cycle
+     - The port sends one response per cycle. The others wait in their
+       landing buffers, and the round-robin merge serves every waiting bank
+       within ``NUM_BANKS`` cycles. No response is lost, and the order across
+       banks is free. Acknowledgments of several banks are merged the same
+       way.
    * - A lookup and a grant on one set
      - The lookup sees the set before or after the grant's write, as the
        release rules above allow. It never sees a mixture: tag, length,
@@ -1082,6 +1150,11 @@ Where requests meet
        renew of a key that the sweep has already removed gives NOT_PRESENT.
    * - Two operations on one key
      - Done in channel order. The second sees the first's write.
+   * - Two operations on one set of one bank
+     - Done in channel order. The second sees the first's write, so a second
+       grant into the set finds the first one's way valid and chooses by the
+       replacement rule. Keys with the same set number in different banks
+       do not interact.
    * - The sweep against lookups
      - A sweep write, and a sweep read forced 224 cycles after the last
        completed step, each take one issue slot, so a lookup can be one cycle
@@ -1103,6 +1176,15 @@ Where requests meet
      - Only the next grant of that bank after the value has reached the core
        takes it. A grant in flight while the value crosses may or may not.
        Protocol errors, revokes and renews never take it.
+   * - ECC injection against MBIST
+     - An injection armed before or during a run stays armed for the first
+       grant after it.
+   * - Two ring writes to one node in quick succession
+     - Each register ends with the last value written, in the ring node and
+       in the core. The core may skip an earlier value of the same register.
+   * - Two MBIST starts at once
+     - One run. A pin edge and a ring write that reach the sequencer in one
+       cycle, or any start during a run, start nothing more.
    * - Configuration write against lookups
      - A new guard applies to lookups checked after it reaches the core.
        Which of the lookups in flight at that time see it is free.

@@ -496,8 +496,8 @@ After a core reset
 
 The banks write all 256 tag words invalid, one per cycle and tag macros only,
 before ``bank_ready`` rises. The top raises its readies once every bank is
-ready. The core's copy of the guard resets to 2^30 - 1, so nothing is served,
-and a flag crosses to every ring node, which then sends ``GUARD`` and
+ready. The core's copy of the guard resets to 2^30 - 1, so only a lease whose
+deadline is more than 2^30 - 1 ticks ahead can pass, and a flag crosses to every ring node, which then sends ``GUARD`` and
 ``ECC_INJECT`` to the core again. The flag waits out its source's 32 core
 cycles (27 ns) and crosses in about 12 ns, and each register takes one
 handshake of at most 35 ns, so the guard is back within 100 ns, before the
@@ -509,8 +509,8 @@ registers go to their reset values and are not sent to the core. The counters
 keep counting in the core and are copied to the ring side again.
 
 When both resets overlap, the resend after the core reset finds the ring
-nodes at their reset values and sends the maximum guard, so nothing is served
-until the guard is written again. The interface description (Ports and
+nodes at their reset values and sends the maximum guard, so only such far
+deadlines are served until the guard is written again. The interface description (Ports and
 registers, section Resets) gives the observable timing.
 
 Clock-domain crossings
@@ -557,6 +557,11 @@ cycle. A run of an idle block takes 5,411 core cycles from the start to
 and 256 cycles of clear. The requirement is under 40,000. The BIST compare
 taps the macro outputs with one small load per bit and adds no gate to the
 tag compare path.
+
+Each ``hkc_bist`` keeps a fail flag for each of its twelve macros, but the
+bank sends only their OR to the top as its ``mbist_fail``. The top shows the
+eight flags in ``MBIST_STATUS`` and their OR at the pin, so a failing run
+names the bank and not the macro.
 A run with all 96 macros accessed every cycle is also the worst case for IR
 drop.
 
