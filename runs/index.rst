@@ -108,3 +108,6 @@ TNS in ps. Each run's record gives the cause and the fix.
      - 48
      - 542,469 die
      - `hkc_top_route.rst`
+
+Simulation runs are recorded on their own: `hkc_top_bist.rst` gives MBIST over
+the 96 macros, with good macros and with one stuck-at cell planted.

@@ -47,6 +47,7 @@ top's whole sign-off run on that layout.
 | no control output unknown after reset | every control output 0 or 1 at both levels, and on the routed bank | `make four-state-reset` |
 | lookup rate 100% per port on evenly spread keys | 100.0% (`bench_lookup_rate_pct`) | `hkc_top_tb +test=workload` |
 | MBIST under 40,000 core cycles | 5,411 cycles over all 96 macros | `hkc_top_tb +test=mbist` |
+| a planted fault fails MBIST and names bank and macro | fails and names bank 6 in `MBIST_STATUS`; the macro is not reported | `hkc_top_tb +test=mbist_fault`, `runs/hkc_top_bist.rst` |
 | lookup 14 cycles, revoke to acknowledgment 18, farthest bank | 14 and 18 on every bank | `hkc_top_tb` latency checks |
 | coverage at least 90% of lines and branches | bank 100% and 98.0%, top 99.7% and 98.4% | bench and coverage checks |
 | cells: bank 36,000 planned (locked 72,000) | 28,613 synthesized | bank sign-off run |
@@ -79,6 +80,8 @@ Open at the time of these figures:
   bank's own run) and its record row, both waiting on a second whole run;
 - lookups on uniformly random keys are accepted at 99.8% to 99.9% over 100,000
   cycles, a limit of the design described in the specification.
+- a failing MBIST run names the bank but not the macro, because each bank
+  sends only the OR of its twelve macro flags to the top.
 
 ## Use
 
