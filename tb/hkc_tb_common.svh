@@ -151,6 +151,7 @@
     logic [3:0] node;
     logic [7:0] address;
     logic [29:0] data;
+    logic spare;
     longint ring_edge;
   } ring_message_t;
 
@@ -160,6 +161,7 @@
   ring_message_t ring_received[$];
   logic [15:0] ring_partial[$];
   int ring_timeout = 400;
+  localparam int RING_IDLE_LIMIT = 60;
   bit ring_out_waiting = 0;
   logic [15:0] ring_out_held = '0;
 
@@ -192,6 +194,7 @@
       message.node = ring_partial[0][12:9];
       message.address = ring_partial[0][7:0];
       message.data = {ring_partial[2][14:0], ring_partial[1][14:0]};
+      message.spare = ring_partial[0][8];
       message.ring_edge = ring_cycle;
       ring_received.push_back(message);
       ring_partial.delete();
@@ -242,6 +245,25 @@
     end
   endtask
 
+  // wait for a message of any kind, skipping others
+  task automatic ring_reply_any(input logic [1:0] kind, input int node, input logic [7:0] address,
+                                output ring_message_t reply, output bit found);
+    longint limit;
+    found = 0;
+    limit = ring_cycle + ring_timeout;
+    while (!found && ring_cycle < limit) begin
+      while (ring_received.size() != 0 && !found) begin
+        ring_message_t message;
+        message = ring_received.pop_front();
+        if (message.kind == kind && message.node == 4'(node) && message.address == address) begin
+          reply = message;
+          found = 1;
+        end
+      end
+      if (!found) @(posedge ring_clk);
+    end
+  endtask
+
   task automatic ring_access(input logic [1:0] kind, input int node, input logic [7:0] address,
                              input logic [29:0] data, output logic [29:0] value);
     ring_message_t reply;
@@ -259,6 +281,19 @@
 
   task automatic ring_read(input int node, input logic [7:0] address, output logic [29:0] value);
     ring_access(RING_READ, node, address, '0, value);
+  endtask
+
+  // time a read on an idle ring, in ring cycles from its first flit to its answer
+  task automatic ring_read_timed(input int node, input logic [7:0] address, output logic [29:0] value,
+                                 output longint taken);
+    longint start;
+    start = ring_cycle;
+    ring_read(node, address, value);
+    taken = ring_cycle - start;
+    if (taken > RING_IDLE_LIMIT) begin
+      fail($sformatf("ring: read of node %0d address %h on an idle ring took %0d ring cycles, limit %0d", node,
+                     address, taken, RING_IDLE_LIMIT));
+    end
   endtask
 
   task automatic ring_write(input int node, input logic [7:0] address, input logic [29:0] data);
