@@ -10,7 +10,7 @@ TOP_BANK_LIB := $(TOP_BANK_VIEWS)/hkc_bank_slow.lib
 TOP_SETUP := flow/lib/common.tcl flow/hkc_top/setup.tcl rtl/hkc_pkg.sv $(TOP_SDC) constraints/hkc_top/mbist.sdc constraints/hkc_top/shift.sdc
 export TOP_BANK_VIEWS
 
-.PHONY: top-bank-views top-synth top-floorplan top-place top-clock top-groute top-route top-eco top-final top-picture top-clean top-checks top-check-fails
+.PHONY: top-bank-views top-synth top-floorplan top-place top-clock top-groute top-route top-eco top-final top-picture strip-picture top-clean top-checks top-check-fails
 
 # Run one top stage of the flow's own scripts in the router and keep its log
 # The thread count is pinned, because the router's results follow it.
@@ -159,6 +159,13 @@ $(TOP)/%/hkc_top.png: $(TOP)/%/hkc_top.odb
 	openroad -exit -no_init flow/hkc_top/picture.tcl > $(TOP)/$*/picture.log 2>&1
 
 top-picture: $(TOP)/place/hkc_top.png
+
+# the README's picture of the routed strip, from the GDS and DEF that top-final writes
+# It reads the final layout as it stands and leaves make's stamps alone, so it
+# also draws from a copied GDS and DEF without rerunning the flow.
+strip-picture:
+	$(PYTHON_EXE) flow/hkc_top/strip_picture.py --platform $(PLATFORM_DIR) --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  --def $(TOP)/final/hkc_top.def $(TOP)/final/hkc_top.gds doc/images/hkc_top_routed.png
 
 top-clean:
 	rm -rf $(TOP)/floorplan $(TOP)/scan $(TOP)/grid $(TOP)/place $(TOP)/clock $(TOP)/groute $(TOP)/route $(TOP)/eco $(TOP)/final
