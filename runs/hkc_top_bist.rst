@@ -9,6 +9,13 @@ on the benches of commit ``032932f``, with the RTL frozen at ``3a591c5``.
 The build folder of the run was ``build/signoff/bench_top``, and the bank's
 runs were in ``build/signoff/bench_bank``.
 
+The MBIST start, done and fail were then staged along the strip (commit
+``e6a9ece``), which adds three cycles. The same bench check on the merged RTL
+(``build/signoff/top_bench_merged``) passed with 5,414 cycles for both the run
+with good macros and the run with the fault (``bench_mbist_cycles=5414
+bench_mbist_fault_cycles=5414``). The table below gives the figures of the
+first run.
+
 The fault is a stuck-at cell in the SRAM model. ``+fault_macro`` names one
 macro instance by its path, and ``+fault_address``, ``+fault_bit`` and
 ``+fault_value`` give the cell and its value. Reads of that bit at that address
