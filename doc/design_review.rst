@@ -5,7 +5,9 @@ Design review
 Each row below is a fault of the design shown by a failing case, the change
 made for it and the runs that cover it. Rows 1 to 10 come from the first
 review of the architecture, rows 11 to 15 from the second review of the
-specification, and rows 16 to 19 were found later on the RTL. Bench tests are
+specification, rows 16 to 19 were found later on the RTL, and rows 20 to 30
+come from the review of the revised clock, scan chain, MBIST, reset and budget
+structure that followed the first routed top. Bench tests are
 named by the bench and the ``+test`` argument that selects them, and unit
 tests by their name in ``tests/units``. A test that is needed but not yet
 written is marked *planned*.
@@ -227,3 +229,125 @@ written is marked *planned*.
      - fixed
      - ``hkc_bank_tb +test=workload`` under the sign-off command's mutants
        check
+   * - 20
+     - The end banks' spine inputs keep a budget of 550 ps, but flat timing
+       of run 32 reads 720.6 ps at bank 0 and 709.5 ps at bank 7. A port
+       path gets no reconvergence credit and loses about a tenth of the
+       clock latency to the derates, about 80 ps at 800 ps, and the routed
+       repeater stages take 130 to 200 ps for each 150 um.
+     - high
+     - Spine wires held to their repeaters' plan on reserved M4 and M6
+       tracks, or a budget of its own for the spine data inputs that land in
+       a register at the bank pin. A pipeline stage is ruled out by the 14
+       and 18 cycles.
+     - open
+     - ``make budget-check``, ``make flat-timing``
+   * - 21
+     - In shift, every bank-to-bank hop of the 132 straight chains runs from
+       a bank's last chain flop to the next bank's first one with a hold
+       budget of 0 at both ports. Pin skew between neighbouring banks, the
+       derates on about 800 ps of latency and the uncertainty ask about
+       89 ps, and the channels have no rows for a hold cell.
+     - high
+     - A lockup latch behind the last flop of each bank chain segment,
+       which gives half of the shift period as hold margin, if flat timing
+       of the shift mode shows the miss.
+     - open
+     - ``make flat-timing`` in shift mode at SS and FF,
+       ``make gate-scan-top``
+   * - 22
+     - A ``lease_ack_ready`` taken into a register beside its pin cannot
+       change the output on the edge that accepts it, so with two
+       acknowledgments waiting and the ready high on two edges, the first
+       is accepted twice.
+     - high
+     - The pin reaches only the output register and a spare register
+       beside it. The merge takes a word whenever the spare is empty, so
+       the arbiter and the landing buffers never see the pin, and one
+       acknowledgment a cycle is kept.
+     - fixed
+     - ``hkc_top_tb`` acknowledgment and workload runs; hold at FF on
+       ``lease_ack_ready`` in the top's slack check
+   * - 23
+     - A ``lease_valid`` taken into a register beside its pin lets
+       ``lease_ready`` fall one edge late, so a beat can be taken with no
+       free place while the next operation's bank has no credit.
+     - medium
+     - The beat lands in the free queue slot on every edge at which
+       ``lease_ready`` is high, and the counts take the registered copy of
+       the valid one cycle later, with the beat counted as held meanwhile.
+     - fixed
+     - ``hkc_top_tb`` lease runs under a full channel; hold at FF on
+       ``lease_valid`` in the top's slack check
+   * - 24
+     - With the MBIST start, done and fail staged along the strip, the
+       sequencer reads each bank's done and fail of the last run for the
+       stages' round trip after a new start, so a second run without a
+       reset can end at once with the first run's result.
+     - high
+     - None needed in the RTL. The sequencer waits eight cycles after its
+       start before it reads done, and the staged round trip of start and
+       done takes five, so every done it reads belongs to the new run.
+     - no change
+     - ``hkc_top_tb +test=mbist`` and ``+test=mbist_fault``
+   * - 25
+     - The MBIST path from the start synchronizer to the per-bank fail flags
+       (-202 ps at SS) is not among the paths that the stages cut.
+     - high
+     - The synchronized start is registered once more at the centre before
+       its edge is detected, which moves the first edge of a pin start from
+       *s* + 3 to *s* + 4.
+     - fixed
+     - the top's slack check in the mbist mode, ``make flat-timing``
+   * - 26
+     - A reset tree split only by region leaves most of the top's reset
+       loads, which sit at the centre, on one net, and a tree deeper than
+       the banks' pipeline would keep the top in reset one edge after the
+       banks, against the quiet edge of the outputs.
+     - medium
+     - The readies stay on the synchronizer output. The first reset stage at
+       the centre drives one second-stage register for each unit (22 in all:
+       each lookup ingress, each response and acknowledgment landing, the
+       merges, the lease ingress, the sequencer and the ring node), so the
+       depth and every reset edge are unchanged.
+     - fixed
+     - ``hkc_top_tb +test=resets`` and ``+test=reset_random``,
+       ``make four-state-reset``
+   * - 27
+     - The centre banks' outputs reach the landing registers up to 22.4 ps
+       inside their hold budget of 0 at FF in flat timing of run 32.
+     - medium
+     - The bank's output hold budget set to what it delivers, and the
+       centre banks' landing inputs padded at the top, where the paths
+       have setup slack.
+     - open
+     - ``make budget-check``, ``make flat-timing`` hold at FF
+   * - 28
+     - The top's grid drops 9.3% on VDD and 16.5% on VSS against its 2%
+       share, and its V6 arrays and M7 straps break the deck (20,212 and
+       472 faults).
+     - high
+     - The bands get M1 and M2 rails tied by M3 straps and carried to M8
+       over the whole strip, V6 and V8 arrays at the deck's cut pitch, and
+       M9 feed points on a 50 um grid for each rail.
+     - fixed in the flow
+     - the ir and drc checks of the top's sign-off run
+   * - 29
+     - The interface description fixes the scan ports at 132 and the MBIST
+       edges at today's depth, and states 18 cycles only for the farthest
+       bank.
+     - medium
+     - The top's own chains get ports of their own in the package and the
+       ports table, the MBIST edges are restated, and both latencies are
+       given for every bank.
+     - fixed
+     - ``make gate-scan-top`` through all 160 chains, the bench's MBIST
+       and latency runs
+   * - 30
+     - The plan quotes no measured skew between the centre registers and the
+       banks' registers, and still credits a shared trunk that was dropped.
+     - low
+     - The plan quotes the skew of the routed tree and the credit that the
+       tree gives, and drops the trunk.
+     - fixed in the specification
+     - ``flow/hkc_top/clock_skew.py``, the clocks check of the top sign-off

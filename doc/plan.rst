@@ -655,10 +655,17 @@ clocks are asynchronous in every mode, and every path between them goes
 through a synchronizer. ``mbist_mode`` is static (case analysis), and
 ``mbist_start``, ``mbist_done`` and ``mbist_fail`` get a maximum delay.
 
-The clock reaches the top's centre registers and the bank clock pins over a
-shared trunk, with at most 120 ps of skew between them at SS (44 ps after the
-top's clock tree of run 32), so that the 5% derate applies only to a short unshared part of
-the tree. Hold at FF into the
+The clock enters at the west edge. The tree builder takes each bank's
+``core_clk`` pin as a sink with the insertion delay of the bank's own tree
+from its timing view (about 315 ps at SS), so it clocks the bank pins that
+much ahead of the top's registers: the bank pins at 505 to 583 ps and the
+top's registers at 785 to 843 ps at SS in the clock tree stage of run 34.
+The skew between the centre registers and the banks' registers must stay
+within 120 ps at SS (118 ps in that stage, ``flow/hkc_top/clock_skew.py``).
+No shared trunk is built. Every sink shares the first nine levels of the
+tree from the west pin, about 440 ps, and the 5% derates act on the rest, so
+a path between the centre and a bank loses about a tenth of its unshared
+latency at setup and at hold. Hold at FF into the
 macro inputs is about 30 ps short on each of about 1,650 pins per bank, and
 each takes one or two hold buffers (estimate, from the abstract SRAM model).
 
