@@ -46,11 +46,13 @@ module hkc_mbist_seq #(
 
   logic [NUM_BANKS-1:0] ready_seen;
   logic [NUM_BANKS-1:0] idle_seen;
+  logic [NUM_BANKS-1:0] idle_stage;
   logic [NUM_BANKS-1:0] done_stage;
   logic [NUM_BANKS-1:0] fail_stage;
   logic [NUM_BANKS-1:0] done_seen;
   logic [NUM_BANKS-1:0] fail_seen;
   logic [NUM_BANKS-1:0] start_launch;
+  logic                 empty_seen;
   logic                 drained;
   logic                 finishing;
 
@@ -72,34 +74,38 @@ module hkc_mbist_seq #(
     end
   end
 
-  // Stage the MBIST results of every bank once on the way to the centre. Each stage flop can be placed
+  // Stage every bank's idle flag and MBIST results once on the way to the centre. Each stage flop can be placed
   // between its bank and the sequencer, and every bank has the same depth. The stages along the strip take
   // no reset, so that no reset wire runs out to them: each follows a flop that is in reset at the same time,
   // and they flush long before the reset ends.
   always_ff @(posedge clk) begin
+    idle_stage <= bank_idle;
     done_stage <= bank_mbist_done;
     fail_stage <= bank_mbist_fail;
   end
 
-  // register the bank flags and the ring start at the centre
+  // Register the bank flags, the ring start and the top's empty flag at the centre. The empty flag gathers
+  // the queues of both bands, so the drain judges it a cycle late, which the settle count covers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       register_start_seen <= 1'b0;
       ready_seen <= '0;
       idle_seen <= '0;
+      empty_seen <= 1'b0;
       done_seen <= '0;
       fail_seen <= '0;
     end else begin
       register_start_seen <= register_start;
       ready_seen <= bank_ready;
-      idle_seen <= bank_idle;
+      idle_seen <= idle_stage;
+      empty_seen <= top_empty;
       done_seen <= done_stage;
       fail_seen <= fail_stage;
     end
   end
 
   assign start_request = (mbist_mode && start_level && !start_previous) || register_start_seen;
-  assign drained = top_empty && idle_seen == '1;
+  assign drained = empty_seen && idle_seen == '1;
   assign banks_ready = ready_seen == '1;
 
   // step through drain, start, test and clear
