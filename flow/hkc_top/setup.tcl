@@ -37,10 +37,11 @@ set max_layer M7
 set clock_min_layer M4
 set spine_layers M4-M6
 set spine_length 150.0
-# Repeat the spine every 150 um with one strong buffer, where the repair left a small one every 60 um.
-# Nets from or to a bank that span 300 um or more get the planned repeaters.
+# Repeat the spine every 100 um with one strong buffer. At 150 um the routed stages took 120 to 142 ps
+# (run 35), since the wire's own delay grows with the square of its length; the repair left a small
+# buffer every 60 um. Nets from or to a bank that span 300 um or more get the planned repeaters.
 set spine_plan_length 300.0
-set repeater_spacing 150.0
+set repeater_spacing 100.0
 set repeater_reach 30.0
 set repeater_cell BUFx12f_ASAP7_75t_SL
 
