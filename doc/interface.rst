@@ -427,7 +427,7 @@ edge *Y* + 258.
 A ``mbist_start`` pulse sampled at edge *B0* makes ``mbist_done``,
 ``mbist_fail`` and ``bank_ready`` sample low from edge *B0* + 2. After BIST
 and the clear, ``mbist_done`` is first sampled high, together with
-``mbist_fail``, at edge *B0* + 5,386, and ``bank_ready`` one edge later.
+``mbist_fail``, at edge *B0* + 5,387, and ``bank_ready`` one edge later.
 
 Words and codes
 ===============

@@ -85,6 +85,21 @@ flags brought out, which is an RTL change after freeze and was not made.
 The cycle counts rest on the abstract SRAM model (one cycle of read latency
 and no timing) and are estimates for the real macros.
 
+Gate-level run of the bank
+--------------------------
+
+The sign-off command's gate-level simulation of the routed bank then failed
+every seed with ``BIST took 5387 cycles, expected 5386``. The bank bench drove
+``mbist_start`` with a non-blocking write from its initial process, which
+Verilator runs as a blocking one (its INITIALDLY warning), so in the RTL build
+the bank's start register caught the pulse on the edge that drove it, one edge
+early, and the expected count had been taken from that run. Poppy, which
+schedules the write as the standard asks, measured 5,387 on the RTL as well.
+The bench now drives the start 0.1 ns after the edge, and Verilator and Poppy
+both measure 5,386 edges from the start's sampling edge *B0* to the edge that
+registers ``mbist_done``, which a receiver first samples high at *B0* + 5,387.
+The interface description gives that edge.
+
 Checks seen to fail
 -------------------
 

@@ -14,6 +14,9 @@ module hkc_bank_tb;
   localparam int RESET_CYCLES = 20;
   localparam int READY_EDGES = 258;
   localparam int BIST_CYCLES = 5386;
+  // Drive the start from the tasks just after the edge. A non-blocking write in an initial process runs as a
+  // blocking one in Verilator, where the bank then caught the pulse on the edge that drove it.
+  localparam realtime DRIVE_DELAY = 0.1ns;
 
   // ---------------------------------------------------------------------------
   // Block under test
@@ -803,11 +806,11 @@ module hkc_bank_tb;
     longint start_edge;
     wait_quiet(4000);
     @(posedge core_clk);
-    mbist_start <= 1'b1;
+    #(DRIVE_DELAY) mbist_start = 1'b1;
     mbist_busy = 1;
     start_edge = cycle + 1;
     @(posedge core_clk);
-    mbist_start <= 1'b0;
+    #(DRIVE_DELAY) mbist_start = 1'b0;
     core_cycles(2);
     if (mbist_done !== 1'b0 || bank_ready !== 1'b0) fail("mbist_done or bank_ready high after a BIST start");
     while (mbist_done !== 1'b1 && cycle - start_edge < 45000) begin
@@ -859,14 +862,14 @@ module hkc_bank_tb;
     // hold the start high through a run and after it
     wait_quiet(4000);
     @(posedge core_clk);
-    mbist_start <= 1'b1;
+    #(DRIVE_DELAY) mbist_start = 1'b1;
     mbist_busy = 1;
     core_cycles(3);
     while (mbist_done !== 1'b1 && mbist_busy) @(posedge core_clk);
     core_cycles(2000);
     if (mbist_done !== 1'b1 || bank_ready !== 1'b1) fail("a start held high ran BIST again");
     @(posedge core_clk);
-    mbist_start <= 1'b0;
+    #(DRIVE_DELAY) mbist_start = 1'b0;
     core_cycles(4);
     note("start held through a run");
     check_served("after a run with the start held");
@@ -1208,9 +1211,9 @@ module hkc_bank_tb;
     // reset the core during BIST
     wait_quiet(2000);
     @(posedge core_clk);
-    mbist_start <= 1'b1;
+    #(DRIVE_DELAY) mbist_start = 1'b1;
     @(posedge core_clk);
-    mbist_start <= 1'b0;
+    #(DRIVE_DELAY) mbist_start = 1'b0;
     core_cycles(2000);
     core_reset(RESET_CYCLES);
     core_cycles(2);
