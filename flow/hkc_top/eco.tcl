@@ -47,39 +47,40 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 
-# pad port hold once per input bit, ahead of its fanout
+# Pad port hold once per input bit, ahead of its fanout
 # The port budgets count from the registers' mean clock arrival, so with 5% derates every input path loses
 # about a tenth of the latency at hold. One pad on the port's net serves all its loads, where repair would
 # pad each load, as long as the port's paths have the setup slack to give.
+proc pad_port_hold {ports} {
+  set pads 0
+  for {set round 0} {$round < $::hold_pad_rounds} {incr round} {
+    set padded 0
+    foreach port $ports {
+      set hold_path [find_timing_paths -from $port -path_delay min -group_path_count 1]
+      set setup_path [find_timing_paths -from $port -path_delay max -group_path_count 1]
+      if {![llength $hold_path] || ![llength $setup_path]} continue
+      if {[get_property $hold_path slack] >= $::hold_margin} continue
+      if {[get_property $setup_path slack] < $::hold_pad_setup_slack} continue
+      insert_buffer -buffer_cell $::port_hold_cell -net [get_nets -of_objects $port] \
+        -buffer_name port_hold_pad -net_name port_hold_pad
+      incr padded
+    }
+    incr pads $padded
+    if {!$padded} {
+      break
+    }
+    puts "eco: port hold round $round, $padded input bits padded"
+  }
+  puts "eco: $pads port hold pads"
+}
+
 set input_ports {}
 foreach port [all_inputs -no_clocks] {
   if {[get_name $port] ni {scan_en core_rst_n ring_rst_n mbist_mode mbist_start}} {
     lappend input_ports $port
   }
 }
-set port_pads 0
-for {set round 0} {$round < $hold_pad_rounds} {incr round} {
-  set padded 0
-  foreach port $input_ports {
-    set hold_path [find_timing_paths -from $port -path_delay min -group_path_count 1]
-    set setup_path [find_timing_paths -from $port -path_delay max -group_path_count 1]
-    if {![llength $hold_path] || ![llength $setup_path]} continue
-    if {[get_property $hold_path slack] >= $hold_margin} continue
-    if {[get_property $setup_path slack] < $hold_pad_setup_slack} continue
-    set net [get_nets -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
-    if {![llength $net]} {
-      set net [get_nets -of_objects $port]
-    }
-    insert_buffer -buffer_cell $port_hold_cell -net $net -buffer_name port_hold_pad -net_name port_hold_pad
-    incr padded
-  }
-  incr port_pads $padded
-  if {!$padded} {
-    break
-  }
-  puts "eco: port hold round $round, $padded input bits padded"
-}
-puts "eco: $port_pads port hold pads"
+pad_port_hold $input_ports
 
 # repair slew, setup and hold on the extracted wires
 # Slew and load keep a margin, because each new buffer's route can still go round a crowded row. Setup is
@@ -89,27 +90,61 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
 
-# pad the hold misses that repair leaves at the capture pins
-# Some input ports feed a setup-critical count and, through one gate, the data
-# pins of registers that miss hold. A buffer at such a data pin delays the
-# short branch alone, where the pin has setup slack to give.
+# pad the hold misses that repair leaves, on their short branch
+# Some input ports feed a setup-critical count and, through one or two gates, the data pins of registers
+# that miss hold, and a data pin can also end a long path. The pad goes on the first pin back along the
+# hold path, from its end, that has setup slack to give, so it delays the short branch alone.
 for {set round 0} {$round < $hold_pad_rounds} {incr round} {
   set pins {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin slack_max] > $hold_pad_setup_slack} {
-      lappend pins $pin
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} continue
+      if {[get_property $pin slack_max] > $hold_pad_setup_slack} {
+        lappend pins [get_full_name $pin]
+        break
+      }
     }
   }
+  set pins [lsort -unique $pins]
   if {![llength $pins]} {
     break
   }
   foreach pin $pins {
-    insert_buffer -buffer_cell $hold_pad_cell -load_pins $pin -buffer_name hold_pad -net_name hold_pad
+    insert_buffer -buffer_cell $hold_pad_cell -load_pins [get_pins $pin] -buffer_name hold_pad -net_name hold_pad
   }
   estimate_parasitics -global_routing
-  puts "eco: hold pad round $round, [llength $pins] data pins"
+  puts "eco: hold pad round $round, [llength $pins] pins on short branches"
 }
+
+# pad the ports again and repair the slew that the repairs left
+# Setup repair upsized gates that a port shares with a long path, which took lease_ack_ready 31 ps under
+# hold at FF in run 36, and 11 pins were left over the slew limit.
+pad_port_hold $input_ports
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
+
+# upsize the repeaters of the spine paths that still miss setup
+# The spine repeaters are kept from repair, which would size them down, so the few end-bank paths that
+# repair leaves a few ps short get the next size on every repeater along them.
+set spine_upsize_cell BUFx16f_ASAP7_75t_SL
+set upsized {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set inst [get_property $pin instance]
+    if {[string match spine_rep* [get_full_name $inst]] && [get_name [get_property $inst liberty_cell]] eq $repeater_cell} {
+      dict set upsized [get_full_name $inst] 1
+    }
+  }
+}
+foreach name [dict keys $upsized] {
+  unset_dont_touch [get_cells $name]
+  replace_cell [get_cells $name] $spine_upsize_cell
+  set_dont_touch [get_cells $name]
+}
+puts "eco: [dict size $upsized] spine repeaters upsized"
 
 # legalize only new and resized cells
 set locked {}
