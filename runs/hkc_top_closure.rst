@@ -1,0 +1,167 @@
+Closing the top
+===============
+
+Runs 33 to 37 took the top from the layout of run 32 (``hkc_top_route.rst``)
+towards sign-off. Each ran the committed flow with eight threads from
+synthesis, or from the stage that changed, on the bank of commit ``bfc283a``
+(the bank ECO with its clock gate delayed and one hold pad). Timing is at SS
+unless noted, from the router's own extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage reached
+     - Setup WNS, TNS (ps)
+     - Hold WNS SS, FF (ps)
+     - Router violations
+     - Cells
+   * - 32
+     - layout of commit ``98c3f1f``
+     - ECO and GDS
+     - -126.8, -33,552
+     - -28.4, -39.7
+     - 48
+     - 79,555
+   * - 33
+     - a fence over the whole south band for the acknowledgment landings
+     - clock tree, stopped
+     - -792.1 at the tree
+     - -488.0 at the tree
+     - not routed
+     - 67,487
+   * - 33a
+     - the acknowledgment landings' 64 copies of the response state in a
+       40 um region under the centre; port hold pads and slew margin in the ECO
+     - detailed route, stopped
+     - -516.4 routed, before the ECO
+     - -90.9, -70.1 routed
+     - 48
+     - 67,672
+   * - 34
+     - the RTL of the MBIST stages, port registers and reset copies, the
+       straight bank chains and the top's own chains, the first band grid
+     - detailed route, stopped
+     - -439.1 at global route
+     - -277.0 at global route
+     - the first routing found no way past the M3 straps in the channels
+     - 62,010
+   * - 35
+     - as 34, the band grid's M3 straps kept out of the bank row
+     - ECO and GDS
+     - -122.8, -21,510
+     - +11.2, +0.9
+     - 0
+     - 80,995
+   * - 36
+     - as 35, spine repeaters every 100 um, the drain's empty and idle
+       flags registered
+     - ECO and GDS
+     - -5.8, -28
+     - -31.0, -31.7
+     - 0
+     - 84,379
+   * - 37
+     - as 36, ports padded again and slew repaired again after the ECO's
+       setup repair
+     - ECO and GDS
+     - see below
+     - see below
+     - see below
+     - see below
+
+Run 33 fenced every cell of the acknowledgment landings and merge into the
+south band. The detailed placer then kept every other cell out of the band,
+clock buffers included, and 2,115 gated registers of the landings ended with
+clock slews of 660 ps. Run 33a held only the 64 registers that take the
+response landing state from the north band. Its routed setup of -516.4 ps
+came from the top's reset register through a 98.8 fF net of 507 ps, which the
+RTL's reset copies then removed.
+
+Run 34 carried the first grid of the bands, whose M3 straps also crossed the
+bank row and its halos. The router spent 19 minutes on its first pass and
+reported that long searches found no way past fixed metal, so the run was
+stopped and the straps kept to the bands (commit ``3bec86e``).
+
+Run 35 routed with no violation: the 48 that runs 24 to 32 left on M5 at the
+edge pins were against the old grid. Hold closed at both corners, where run 32
+missed by 42 ps, because the ECO now pads each input bit once on the port's
+net (1,362 pads in place of about 10,000 at the loads), and no pin was over
+the slew limit in the router's timer. Setup missed by 122.8 ps on the spine
+into the end banks, where each 150 um stage took 120 to 142 ps:
+
+::
+
+   u_lease.lop_data[173]$_DFF_P_/QN      870.2
+   spine_rep38575/Y (BUFx12f)            908.1    90.4 fF
+   spine_rep38574/Y (BUFx12f)           1043.3   135.2 ps
+   spine_rep38573/Y (BUFx12f)           1163.4   120.1 ps
+   spine_rep38572/Y (BUFx12f)           1286.1   122.7 ps
+   spine_rep38571/Y (BUFx12f)           1428.1   142.0 ps
+   u_bank_7/lop_data[173]               1455.1   slack -122.8
+
+A wire's own delay grows with the square of its length, so run 36 put the
+repeaters 100 um apart. The same paths then took 55 to 72 ps a stage, and the
+routed top read -35.9 ps before the ECO and -5.8 ps after it, on four ends into
+bank 7's lease pins. Run 36 also registered the top's empty flag and staged the
+banks' idle flags ahead of the MBIST drain, whose paths read -162.2 ps in run
+35.
+
+Run 36 left ``lease_ack_ready`` 31.7 ps short of hold at FF into the 96
+``lease_ack_data`` registers. The port had met hold when the ECO padded the
+ports, and its setup repair then upsized the OR and inverter that the port
+shares with the merge's long path. Run 37 pads the ports once more after the
+repairs, and repairs slew once more for the 11 pins left over the limit.
+
+Cells by purpose
+----------------
+
+``scripts/count_cells.py`` on each final netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Purpose
+     - Run 32
+     - Run 36
+   * - synthesized logic and registers
+     - 34,504
+     - 36,236
+   * - spine repeaters
+     - 9,585
+     - 13,628
+   * - hold buffers (repair)
+     - 16,451
+     - 17,171
+   * - port hold pads
+     - 0
+     - 1,309
+   * - slew, load and length
+     - 10,233
+     - 10,725
+   * - setup repair
+     - 5,737
+     - 2,178
+   * - clock tree
+     - 1,417
+     - 1,448
+   * - port buffers
+     - 1,628
+     - 1,684
+   * - total
+     - 79,555
+     - 84,379
+
+Most hold buffers sit on scan shift paths. The flow times ``scan_en`` free,
+so each hop of the top's own chains is held to the core clock's hold check,
+and consecutive flops of a chain lane hang on different leaves of the tree.
+Ordering each lane by clock leaf would take most of them out, and was not
+tried.
+
+What was not run
+----------------
+
+Runs 33 to 36 were judged by the router's own timer. The sign-off command's
+slack, electrical, DRC and IR checks were run only on the final layout (the
+run record of the top's whole sign-off).
