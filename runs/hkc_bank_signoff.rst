@@ -56,3 +56,56 @@ merge script had changed, so the whole run was repeated on the new file the
 same day (``signoff run signoff/hkc_bank.toml -j 6``). It reported
 ``SIGNOFF PASS hkc_bank: 28 passed``, the record check included, within 2% of
 the figures above.
+
+ECO with a delayed clock gate
+-----------------------------
+
+The router's own timer read -2.3 ps at SS on the final bank, at the enable of
+the lease queue's input clock gate (``u_lease_queue.u_input_gate``), which
+``lop_valid`` drives straight from the south edge, while sign-off read +5.1 ps
+there. A clock gate sits high in the tree, 170 ps ahead of the registers'
+mean arrival from which the port budget counts, so no wire change helps. The
+ECO now puts one clock buffer ahead of a gate whose enable misses setup
+(commit ``4c9bcd5``). That delayed the queue's registers and took
+``lop_data[294]`` 1.4 ps under hold at FF in sign-off (run of 23:03, failed),
+so the ECO also pads the data pins left inside the hold margin (commit
+``bfc283a``).
+
+The whole run on that layout (``signoff run signoff/hkc_bank.toml -j 4
+--record``, commit ``2f63dfe``) gave ``SIGNOFF PASS hkc_bank: 28 passed`` and
+wrote the bank's rows of ``runs/signoff.csv``. Its gate-level simulation had
+failed once before, on the bench's own race at ``mbist_start`` (run record
+"MBIST of the top, good and faulty macros"). Lines of the report::
+
+   PASS  lvs          7 of 7 items passed, 124 s
+   PASS  slack        54 of 54 items passed, 636 s
+   PASS  ir           2 of 2 items passed, 830 s
+   PASS  gatesim      18 of 18 items passed, 1034 s
+   PASS  clocks       24 of 24 items passed, 1425 s
+   PASS  drc          3 of 3 items passed, 1513 s
+   PASS  mutants      2 of 2 items passed, 1615 s
+   SIGNOFF PASS hkc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst (SS)
+     - +17.2 ps
+   * - Hold slack, worst (FF)
+     - +1.9 ps
+   * - Router's own timer, setup at SS
+     - +12.4 ps
+   * - Static IR drop, VDD and VSS
+     - 0.47%, 0.45%
+   * - Lines and branches covered
+     - 100%, 98.0%
+   * - Mutants caught, control mutants caught
+     - 86.7%, 75.0%
+   * - Power (estimate, abstract SRAM model)
+     - 95.9 mW
+
+Hold at FF keeps 1.9 ps inside the bank. Flat timing across both levels read
+hold inside a bank 4 to 6 ps worse than the bank alone on earlier layouts, so
+the bank's own margin is thin there.
