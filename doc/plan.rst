@@ -593,6 +593,9 @@ registered once more at the centre before its edge is detected, because its
 synchronizer sits at the west pin. Each bank's start, done and fail pass one
 register stage between the sequencer and the bank, one flop per bank and
 signal, so every bank starts on the same edge and reports with the same delay.
+The banks' idle flags take the same stage, and the top's empty flag, which
+gathers the queues of both bands, is registered at the centre, so the drain
+judges both a cycle or two late, which its eight settled cycles cover.
 ``mbist_done`` and ``mbist_fail`` take one more register on the way to their
 pins at the east edge. At a start the pins fall on the same edge as the
 readies. At the end the pins rise one edge before the readies, because the
