@@ -175,18 +175,20 @@ the clock reaches the block's pin:
      - TT
      - FF
    * - ``core_clk``
-     - 734.2 ps
-     - 594.5 ps
-     - 521.8 ps
+     - 724.8 ps
+     - 589.9 ps
+     - 520.0 ps
    * - ``ring_clk``
-     - 567.6 ps
-     - 468.3 ps
-     - 417.1 ps
+     - 506.6 ps
+     - 411.7 ps
+     - 362.3 ps
 
-These come from ``make handoff`` on the layout of run 32 (run record Views of
-the strip), with the pin driven by an ideal edge. The top's whole sign-off run
-on the same layout, with its own extraction and a ``BUFx4_ASAP7_75t_L`` driving
-the pin, gave 769 ps at SS.
+These come from ``make handoff`` on the layout of run 39 (run record Closing
+the top), with the pin driven by an ideal edge. Flat timing of the same
+layout across both levels puts the top's registers at 712.9 to 762.1 ps at SS
+(mean 732.6 ps) and 507.6 to 547.4 ps at FF, and the banks' registers at
+696.3 to 781.5 ps at SS. On run 32 the views gave 734.2 ps at SS for
+``core_clk``.
 
 The block's sign-off counts each budget from one register near the mean, with
 the 5% derate on that register's whole tree. Timed at the mean latency above,
