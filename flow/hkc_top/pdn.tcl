@@ -13,45 +13,90 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# find the bank row
-set row_bottom {}
-set row_top {}
-foreach inst [$block_db getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set bottom [expr {double([$box yMin]) / [dbu]}]
-  set top [expr {double([$box yMax]) / [dbu]}]
-  if {$row_bottom eq "" || $bottom < $row_bottom} { set row_bottom $bottom }
-  if {$row_top eq "" || $top > $row_top} { set row_top $top }
-}
-
-# lay rails in the bands and M9 straps over the whole strip
-define_pdn_grid -name top -voltage_domains CORE -pins M9
+# lay rails and M3 straps in the bands
+# The M3 straps tie every rail of a net together, so the rails under the edge pins, where no via can pass
+# M5, are fed from the rails beside them. They also carry the rails up to M8 without a stack on each
+# rail, which leaves the M4 and M6 tracks above the rails to the spine.
+set rail_strap_width 0.09
+set rail_strap_pitch 5.4
+define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
-add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-  -offset [expr {$strap_pitch / 4}] -extend_to_boundary
+add_pdn_stripe -grid top -layer M3 -width $rail_strap_width -pitch $rail_strap_pitch \
+  -offset [expr {$rail_strap_pitch / 4}] -snap_to_grid
 
-# lay M8 straps over the bank row only
-# M8 stays off the bands, because there the rails reach M9 through stacked vias that an M8 strap of the
-# other net would cut.
-set m8_count [expr {int(($row_top - $row_bottom - 8.0) / $strap_pitch)}]
-add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-  -offset [expr {$row_bottom + 4.0}] -number_of_straps $m8_count -extend_to_boundary
+# lay M8 and M9 straps over the whole strip
+set strap_width 1.6
+set m8_width 0.288
+set m8_pitch 5.0
+set m9_pitch 10.0
+add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
+add_pdn_stripe -grid top -layer M9 -width $strap_width -pitch $m9_pitch -offset [expr {$m9_pitch / 4}] \
+  -extend_to_boundary
 
 # connect rails and straps
-# Limit the rail stacks to two cuts a layer, so the landings on M3 to M8 leave most spine tracks free.
+# Keep the M3 to M8 stacks to a few rows of cuts, so that their landings block few M4 and M6 tracks.
+set stack_rows 4
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M9} -max_columns 2
+add_pdn_connect -grid top -layers {M2 M3}
+add_pdn_connect -grid top -layers {M3 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# join the banks' M6 supply pins to M9, landing on M7 and M8
-# Space the V6 cuts at 78 nm, because the default array breaks the V6 spacing rule.
+# join the banks' M6 supply pins to M9
+# Keep the stacks to a few columns, because M7 may be no wider than 640 nm, and leave out the
+# bar-cut via rules, whose cuts stand closer than the V6 spacing rule allows.
+set bank_stack_columns 5
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid banks -layers {M6 M9} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid banks -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns $bank_stack_columns \
+  -dont_use_vias {widePWR} -split_cuts {M7 0.128 M8 0.128}
 
-pdngen
+pdngen -dont_add_pins
+
+# make the feed points pins
+# Each rail is fed on its own 50 um grid of M9 points, and the ground grid sits half a pitch above the
+# power grid.
+set feed_pitch 50.0
+set dbu [$block_db getDefUnits]
+set die_box [$block_db getDieArea]
+set pin_layer [[ord::get_db_tech] findLayer M9]
+set half_width [expr {round($strap_width / 2 * $dbu)}]
+foreach name {VDD VSS} first_y [list [expr {$feed_pitch / 2}] $feed_pitch] {
+  set net [$block_db findNet $name]
+  set port [$block_db findBTerm $name]
+  if {$port eq "NULL"} {
+    set port [odb::dbBTerm_create $net $name]
+  }
+  $port setIoType INOUT
+  $port setSigType [$net getSigType]
+
+  # find the net's M9 straps that run the whole height, west to east
+  # Straps that pdngen adds in the channels between banks end at the bank row and are left out.
+  set straps {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $pin_layer \
+          && [$box yMin] <= [$die_box yMin] && [$box yMax] >= [$die_box yMax]} {
+        lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  set straps [lsort -integer $straps]
+
+  # place a square of strap width every feed pitch along every strap one feed pitch from the last
+  set feeds 0
+  for {set k 0} {$k < [llength $straps]} {incr k [expr {round($feed_pitch / $m9_pitch)}]} {
+    set x [lindex $straps $k]
+    for {set y [expr {round($first_y * $dbu)}]} {$y + $half_width <= [$die_box yMax]} {incr y [expr {round($feed_pitch * $dbu)}]} {
+      set pin [odb::dbBPin_create $port]
+      odb::dbBox_create $pin $pin_layer [expr {$x - $half_width}] [expr {$y - $half_width}] \
+        [expr {$x + $half_width}] [expr {$y + $half_width}]
+      $pin setPlacementStatus FIRM
+      incr feeds
+    }
+  }
+  puts "grid: $name fed at $feeds points on [llength $straps] M9 straps"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

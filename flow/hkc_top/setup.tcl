@@ -31,7 +31,7 @@ set macro_halo [expr {($bank_channel + $bank_x_grid) / 2 + $site_width}]
 set pin_pitch 0.24
 set pin_depth 0.5
 
-# power grid and routing
+# routing
 set min_layer M2
 set max_layer M7
 set clock_min_layer M4
@@ -43,8 +43,6 @@ set spine_plan_length 300.0
 set repeater_spacing 150.0
 set repeater_reach 30.0
 set repeater_cell BUFx12f_ASAP7_75t_SL
-set strap_width 1.6
-set strap_pitch 20.0
 
 # clock tree and hold
 set clock_root_buffer BUFx24_ASAP7_75t_SL
