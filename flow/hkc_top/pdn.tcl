@@ -50,14 +50,30 @@ define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master -ha
 add_pdn_connect -grid banks -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns $bank_stack_columns \
   -dont_use_vias {widePWR} -split_cuts {M7 0.128 M8 0.128}
 
+# fence the bank row off M3
+# The M3 straps serve the rails alone. In the channels and halos they would only block the ring, scan
+# and bank pin wires, so a blockage over the bank row keeps pdngen from drawing them there.
+set row_bottom {}
+set row_top {}
+foreach inst [$block_db getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {$row_bottom eq "" || [$box yMin] < $row_bottom} { set row_bottom [$box yMin] }
+  if {$row_top eq "" || [$box yMax] > $row_top} { set row_top [$box yMax] }
+}
+set dbu [$block_db getDefUnits]
+set die_box [$block_db getDieArea]
+set halo [expr {round($macro_halo * $dbu)}]
+set fence [odb::dbObstruction_create $block_db [[ord::get_db_tech] findLayer M3] \
+  [$die_box xMin] [expr {$row_bottom - $halo}] [$die_box xMax] [expr {$row_top + $halo}]]
+
 pdngen -dont_add_pins
+odb::dbObstruction_destroy $fence
 
 # make the feed points pins
 # Each rail is fed on its own 50 um grid of M9 points, and the ground grid sits half a pitch above the
 # power grid.
 set feed_pitch 50.0
-set dbu [$block_db getDefUnits]
-set die_box [$block_db getDieArea]
 set pin_layer [[ord::get_db_tech] findLayer M9]
 set half_width [expr {round($strap_width / 2 * $dbu)}]
 foreach name {VDD VSS} first_y [list [expr {$feed_pitch / 2}] $feed_pitch] {
