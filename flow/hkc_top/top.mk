@@ -10,7 +10,7 @@ TOP_BANK_LIB := $(TOP_BANK_VIEWS)/hkc_bank_slow.lib
 TOP_SETUP := flow/lib/common.tcl flow/hkc_top/setup.tcl rtl/hkc_pkg.sv $(TOP_SDC) constraints/hkc_top/mbist.sdc constraints/hkc_top/shift.sdc
 export TOP_BANK_VIEWS
 
-.PHONY: top-bank-views top-synth top-floorplan top-place top-clock top-groute top-route top-eco top-final top-picture top-clean top-checks top-check-fails
+.PHONY: top-bank-views top-synth top-floorplan top-place top-clock top-groute top-route top-eco top-final top-picture top-ir-maps top-clean top-checks top-check-fails
 
 # Run one top stage of the flow's own scripts in the router and keep its log
 # The thread count is pinned, because the router's results follow it.
@@ -143,6 +143,17 @@ $(TOP)/%/hkc_top.png: $(TOP)/%/hkc_top.odb
 	openroad -exit -no_init flow/hkc_top/picture.tcl > $(TOP)/$*/picture.log 2>&1
 
 top-picture: $(TOP)/place/hkc_top.png
+
+# drop maps of the top's grid from a sign-off run's ir check, red at the top's 2% share
+TOP_IR_RUN ?= build/signoff/hkc_top
+TOP_IR_MAP := $(PYTHON_EXE) scripts/ir_map.py --def $(TOP)/final/hkc_top.def --volts 0.7 --limit-pct 2
+doc/images/hkc_top_ir_vdd.png: $(TOP_IR_RUN)/ir/VDD.voltage.csv scripts/ir_map.py
+	$(TOP_IR_MAP) $< $@
+
+doc/images/hkc_top_ir_vss.png: $(TOP_IR_RUN)/ir/VSS.voltage.csv scripts/ir_map.py
+	$(TOP_IR_MAP) --ground $< $@
+
+top-ir-maps: doc/images/hkc_top_ir_vdd.png doc/images/hkc_top_ir_vss.png
 
 top-clean:
 	rm -rf $(TOP)/floorplan $(TOP)/scan $(TOP)/grid $(TOP)/place $(TOP)/clock $(TOP)/groute $(TOP)/route $(TOP)/eco $(TOP)/final
