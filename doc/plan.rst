@@ -757,6 +757,65 @@ M8 and M9, with M7 used only for via landings, fed at M9 points on a 50 um
 grid for each rail. Long spine nets (the end banks' buses and both broadcasts)
 are routed on M4 and M6 only.
 
+The top's grid is built as follows (``flow/hkc_top/pdn.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 20 20
+
+   * - Layer
+     - Shapes
+     - Where
+     - Width (um)
+     - Pitch a net (um)
+   * - M1, M2
+     - rails along the rows
+     - bands
+     - 0.018
+     - 0.54
+   * - M3
+     - straps, north to south
+     - bands only
+     - 0.09
+     - 5.4
+   * - M8
+     - straps, east to west
+     - whole strip
+     - 0.288
+     - 5.0
+   * - M9
+     - straps, north to south
+     - whole strip
+     - 1.6
+     - 10.0
+   * - M9 pins
+     - feed points of 1.6 x 1.6 um
+     - whole strip
+     - 1.6
+     - 50 x 50
+
+The rails join the M3 straps at every crossing, and each M3 strap climbs to
+every M8 strap of its net in one stack of four rows of cuts. The M8 straps
+join the M9 straps in arrays at the 114 nm cut pitch. The banks' M6 pins join
+each M9 strap that crosses them through single cuts 128 nm apart on V6, V7
+and V8, so that every M7 and M8 piece is one cut wide, and the bar-cut via
+rules are not used, because their cuts stand 34 nm apart where V6 needs
+45 nm.
+
+The M3 straps are there because the north and south ports are M5 pins 0.5 um
+deep, which cover the two rails nearest each edge, so no stack can reach those
+rails where the ports stand. Through M3 they are fed from the rails beside
+them. The M3 straps also take the place of a stack on every rail, so the M4
+and M6 tracks above the rails stay free for the spine. Each stack blocks
+about seven M4 tracks and six M6 tracks over 0.09 um. The bank row and its
+halos are kept free of M3, where the straps would feed nothing and block the
+channel wires.
+
+The feed points of each rail stand on every fifth M9 strap of the net, every
+50 um along it. ``VDD`` is fed at x = 7.5 + 50i um and y = 25 + 50j um,
+``VSS`` at x = 2.5 + 50i um and y = 50 + 50j um, and these points are the
+block's supply pins.
+
 Static IR drop is limited to 3% per rail, shared as 1% in the bank and 2% at
 the top, because the drops of the two levels add. Each macro is taken as
 drawing 4 mW, as if accessed every cycle, which is 48 mW per bank and 384 mW
