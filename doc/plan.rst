@@ -661,11 +661,13 @@ through a synchronizer. ``mbist_mode`` is static (case analysis), and
 The clock enters at the west edge. The tree builder takes each bank's
 ``core_clk`` pin as a sink with the insertion delay of the bank's own tree
 from its timing view (about 315 ps at SS), so it clocks the bank pins that
-much ahead of the top's registers: the bank pins at 505 to 583 ps and the
-top's registers at 785 to 843 ps at SS in the clock tree stage of run 34.
-The skew between the centre registers and the banks' registers must stay
-within 120 ps at SS (118 ps in that stage, ``flow/hkc_top/clock_skew.py``).
-No shared trunk is built. Every sink shares the first nine levels of the
+much ahead of the top's registers: the bank pins at 553 to 580 ps and the
+top's registers at 854 to 900 ps at SS in the clock tree stage of run 36, whose
+tree the final layout of run 39 keeps. The skew between the centre registers
+and the banks' registers must stay within 120 ps at SS (45.8 ps in that stage,
+``flow/hkc_top/clock_skew.py``). Flat timing of run 39 across both levels puts
+the top's registers at 712.9 to 762.1 ps and the banks' at 696.3 to 781.5 ps
+at SS. No shared trunk is built. Every sink shares the first nine levels of the
 tree from the west pin, about 440 ps, and the 5% derates act on the rest, so
 a path between the centre and a bank loses about a tenth of its unshared
 latency at setup and at hold. Hold at FF into the

@@ -66,10 +66,25 @@ unless noted, from the router's own extraction.
      - as 36, ports padded again and slew repaired again after the ECO's
        setup repair
      - ECO and GDS
-     - see below
-     - see below
-     - see below
-     - see below
+     - -5.6, -21
+     - +9.0, -5.9 (``lease_ack_data``)
+     - 0
+     - 85,189
+   * - 38
+     - as 37, hold misses padded on their short branch
+     - ECO and GDS
+     - -5.6, -18
+     - 0, -5.9
+     - 0
+     - 85,189
+   * - 39
+     - as 38, the short-branch pads aimed at the hold margin, and the
+       repeaters of spine paths short of setup upsized (21)
+     - ECO and GDS
+     - -6.3, -19
+     - +22.7, -3.3
+     - 0
+     - 85,123
 
 Run 33 fenced every cell of the acknowledgment landings and merge into the
 south band. The detailed placer then kept every other cell out of the band,
@@ -111,8 +126,14 @@ banks' idle flags ahead of the MBIST drain, whose paths read -162.2 ps in run
 Run 36 left ``lease_ack_ready`` 31.7 ps short of hold at FF into the 96
 ``lease_ack_data`` registers. The port had met hold when the ECO padded the
 ports, and its setup repair then upsized the OR and inverter that the port
-shares with the merge's long path. Run 37 pads the ports once more after the
-repairs, and repairs slew once more for the 11 pins left over the limit.
+shares with the merge's long path. Per-load hold repair then padded some of
+the data pins and took the port's setup slack down to 4.5 ps, so the port
+itself could not take a pad. Runs 37 to 39 pad each miss on the first pin
+back along its hold path that has setup slack to give, which brought the
+port to -3.3 ps in the router's timer and -19.3 ps in flat timing
+(``make flat-timing``). The four spine ends into bank 7's lease pins stayed
+4 to 6 ps short after the repeaters on them were upsized. Eleven pins stay
+over the slew limit in the router's timer, where run 32 had 382.
 
 Cells by purpose
 ----------------
