@@ -30,15 +30,26 @@ module fakeram_256x128 (
     return kept;
   endfunction
 
+  // Return whether a path holds a part
+  function automatic bit holds(input string path, input string part);
+    for (int i = 0; i + part.len() <= path.len(); i++) begin
+      if (path.substr(i, i + part.len() - 1) == part) return 1;
+    end
+    return 0;
+  endfunction
+
   // plant the fault in the instance that +fault_macro names, for example g_bank[3].u_bank.u_slab_5
+  // The routed top names its banks u_bank_3 in place of g_bank[3].u_bank, so both forms are tried.
   initial begin : plant
     string wanted;
     string mine;
+    int    bank;
+    string rest;
     if ($value$plusargs("fault_macro=%s", wanted)) begin
-      wanted = {path_letters(wanted), "umacro"};
       mine = path_letters($sformatf("%m"));
-      for (int i = 0; i + wanted.len() <= mine.len(); i++) begin
-        if (mine.substr(i, i + wanted.len() - 1) == wanted) fault_here = 1;
+      if (holds(mine, {path_letters(wanted), "umacro"})) fault_here = 1;
+      if ($sscanf(wanted, "g_bank[%d].u_bank.%s", bank, rest) == 2) begin
+        if (holds(mine, {"ubank", $sformatf("%0d", bank), path_letters(rest), "umacro"})) fault_here = 1;
       end
       if (fault_here) begin
         void'($value$plusargs("fault_address=%d", fault_address));
