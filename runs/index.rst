@@ -128,6 +128,46 @@ TNS in ps. Each run's record gives the cause and the fix.
      - 48
      - 542,469 die
      - `hkc_top_scan.rst`
+   * - Bank ECO with the delayed clock gate, whole sign-off
+     - hkc_bank
+     - SIGNOFF PASS
+     - +17.2
+     - 0
+     - +1.9 at FF
+     - 0
+     - 0
+     - 35,475 die
+     - `hkc_bank_signoff.rst`
+   * - Integrated RTL, chains and band grid (run 35)
+     - hkc_top
+     - ECO and GDS
+     - -122.8
+     - -21,510
+     - +11.2 (SS), +0.9 (FF)
+     - 0
+     - 0
+     - 542,469 die
+     - `hkc_top_closure.rst`
+   * - Spine repeaters every 100 um (run 36)
+     - hkc_top
+     - ECO and GDS
+     - -5.8
+     - -28
+     - -31.0 (SS), -31.7 (FF)
+     - 0
+     - 0
+     - 542,469 die
+     - `hkc_top_closure.rst`
+   * - Short-branch hold pads and repeater upsizing (run 39)
+     - hkc_top
+     - ECO and GDS, whole sign-off
+     - -6.3 (router), -24.7 (sign-off)
+     - -19
+     - +22.7 (SS), -3.3 (FF); sign-off met
+     - 0
+     - 0
+     - 542,469 die
+     - `hkc_top_closure.rst`, `hkc_top_signoff.rst`
 
 Simulation runs are recorded on their own: `hkc_top_bist.rst` gives MBIST over
 the 96 macros, with good macros and with one stuck-at cell planted.
