@@ -81,3 +81,79 @@ output was unknown after reset (``make four-state-reset``).
 
 Not run: DRC and LVS of the banks inside the top (the top reads them as their
 own GDS, which their own run checked), and a second whole run after fixes.
+
+Whole run on the layout of run 39
+---------------------------------
+
+The routed strip of run 39 (commit ``fce480e``, record "Closing the top") was
+put through ``signoff run signoff/hkc_top.toml -j 4`` on the bank signed off
+at commit ``2f63dfe``. The session ended before the run did. The groups that
+had reported by then::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  structure    6 of 6 items passed, 53 s
+   PASS  design       14 of 14 items passed, 81 s
+   PASS  equiv        6 of 6 items passed, 214 s
+   PASS  crossings    8 of 8 items passed, 335 s
+   PASS  placement    4 of 4 items passed, 563 s
+   PASS  rtl          6 of 6 items passed, 726 s
+   PASS  bench        15 of 15 items passed, 774 s
+   PASS  grid         7 of 7 items passed, 1411 s
+   PASS  coverage     3 of 3 items passed, 1458 s
+   PASS  macros       7 of 7 items passed, 1613 s
+   PASS  power        4 of 4 items passed, 1811 s
+   PASS  parasitics   3 of 3 items passed, 2172 s
+   FAIL  slack        52 of 55 items passed, 2175 s
+   PASS  corners      14 of 14 items passed, 2175 s
+   FAIL  gatesim      21 of 22 items passed, 2327 s
+   PASS  exceptions   3 of 3 items passed, 5095 s
+   PASS  clocks       24 of 24 items passed, 5096 s
+   PASS  constrained  26 of 26 items passed, 5096 s
+   PASS  sdc          30 of 30 items passed, 5098 s
+   PASS  lvs          7 of 7 items passed, 5337 s
+   PASS  routing      6 of 6 items passed, 6437 s
+
+The equiv, rtl and crossings checks, which failed on run 32, now pass: the
+banks' chains are joined as the RTL joins them. Hold passes in every mode and
+corner, where run 32 missed by 42 ps at FF, and the hold row of the pending
+list was found to cover nothing. Setup misses by 24.7 ps at SS in func and
+mbist, on 24 ends::
+
+   setup/func/SS: -0.024741 ns, u_lookup1.req_data[67]$_DFF_P_/QN to u_bank_0/req1_data[67];
+   24 of 43059 endpoints miss, by 0.1622 ns in all
+
+The path launches from a spine register behind the lookup port's clock gate,
+about 60 ps later than the ungated registers, and crosses seven upsized
+repeaters of about 62 ps each to bank 0's west end.
+
+The gate-level fault run failed because the SRAM model looked for
+``g_bank[6].u_bank.u_slab_8`` while the routed top names that bank
+``u_bank_6``, so no macro took the fault and ``mbist_fail`` stayed 0. The
+model now tries both names. The gatesim check run alone on the same layout
+(``signoff run signoff/hkc_top.toml --only gatesim -j 4``, out folder
+``build/signoff/top_gatesim``) passed 22 of 22 items.
+
+The groups ir, electrical, drc and mutants had not reported. Their own tools'
+outputs in the run folder read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What its files showed
+   * - ir
+     - static drop of 70.2 mV on VDD (10.03%) and 72.8 mV on VSS (10.40%),
+       0.805 W in all, worst at the banks' supply terminals, with the band
+       cells just north of each bank over 2%
+   * - electrical
+     - 29 pins over the 320 ps slew limit at SS in func, worst 529 ps at
+       ``load_slew68031/A``; no capacitance or fanout violator
+   * - drc
+     - 187 of the deck's 1,102 windows judged
+
+The drop maps (``make top-ir-maps``, ``doc/images/hkc_top_ir_vdd.png`` and
+``_vss.png``) put the hot spots in the north band just above each bank. That
+is where the banks would be fed if their M6 supply pins reached M9 only
+through the bands. Whether the stacks from the banks' M6 pins to M8 and M9
+were built over the bank row was not checked, and is the first thing to read.
