@@ -252,7 +252,7 @@ written is marked *planned*.
      - A lockup latch behind the last flop of each bank chain segment,
        which gives half of the shift period as hold margin, if flat timing
        of the shift mode shows the miss.
-     - open
+     - no change: hold passes in the shift mode of the top's whole run on run 39
      - ``make flat-timing`` in shift mode at SS and FF,
        ``make gate-scan-top``
    * - 22
@@ -330,7 +330,7 @@ written is marked *planned*.
      - The bands get M1 and M2 rails tied by M3 straps and carried to M8
        over the whole strip, V6 and V8 arrays at the deck's cut pitch, and
        M9 feed points on a 50 um grid for each rail.
-     - fixed in the flow
+     - open: the whole run on run 39 read 10.0% (VDD) and 10.4% (VSS)
      - the ir and drc checks of the top's sign-off run
    * - 29
      - The interface description fixes the scan ports at 132 and the MBIST
