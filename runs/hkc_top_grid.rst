@@ -1,0 +1,239 @@
+Power grid of the top
+=====================
+
+The top's power grid failed the whole sign-off run on the layout of commit
+98c3f1f (run record Whole sign-off of the top), on static drop and on DRC. It
+was replaced by the grid that the specification describes (Floorplan, Layers
+and power), and the grid's own run took the new grid from the floorplan to GDS.
+
+Cause
+-----
+
+The old grid had rails on M1 and M2 in the bands, each joined to every M9
+strap that it crossed by a stack of two cuts a layer, every 20 um for each
+net. The north and south ports are M5 pins 0.5 um deep, 0.24 um apart. pdngen
+leaves out every stack whose M5 landing would touch a pin, so the two rails
+nearest each edge had no stack under the ports. At the north edge the ``VDD``
+rail at y = 356.13 um had none from x = 655 to 875 um, and the ``VSS`` rail at
+y = 355.86 um none from 645 to 865 um. These rails were fed only from their
+ends, through 220 um of 18 nm M1 and M2, to the input buffers that stand at
+the ports. The drop map of the sign-off run shows it: the worst pins of both
+rails lie on these two rails, while 99% of the pins in the north band dropped
+less than 6 mV.
+
+``VSS`` dropped nearly twice as far because of the rails' offsets. The rail at
+the die edge (``VDD``) serves only the top row, while the next rail (``VSS``)
+is shared by the two top rows and carries twice the current over the same
+unfed length: 116 mV against 65 mV. At the south edge the shared rail is
+``VDD`` (y = 0.27 um), and there ``VDD`` read 20.0 mV against 11.3 mV for
+``VSS`` over an unfed length of 140 um.
+
+The DRC faults came from the same grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Faults
+     - Cause
+   * - ``V6.S.1-2-3``
+     - 20,212
+     - the band stacks' V6 pairs at a 66 nm pitch, and the bar cuts of the
+       bank stacks 34 nm apart, where V6 needs 45 nm
+   * - ``M7.W.2``
+     - 472
+     - the bank stacks' M7 landings, as wide as the 1.6 um M9 strap
+   * - ``M5.S.2``
+     - 8
+     - the stacks on the third rail from each edge, whose M5 landing ends
+       13 nm from the port pins, under the 40 nm rule
+
+Fix
+---
+
+The bands now have M3 straps 0.09 um wide, 5.4 um apart for each net, which
+tie every rail of a net together, so the rails under the ports are fed from
+the rails beside them. Each M3 strap climbs to every M8 strap of its net in
+one stack of four rows of cuts at the 78 nm pitch. M8 straps (0.288 um, 5 um
+apart for each net) and M9 straps (1.6 um, 10 um apart) cover the whole strip,
+joined by V8 arrays at the 114 nm pitch. A blockage during pdngen keeps M3
+out of the bank row, where a first try (below) put straps into the channels.
+The banks' M6 pins join M9 through single cuts 128 nm apart, so no M7 piece
+is wider than one cut, and the bar-cut via rules are left out. Each rail is
+fed at 1.6 um M9 points on its own 50 um grid, and these points are now the
+block's supply pins, as the specification asks. The old grid made its whole
+M9 straps the pins, which the sign-off check feeds as ideal sources.
+
+The grid stage was judged at placement first. Static drop was computed with
+``analyze_power_grid`` in a script outside the repository, with the sign-off
+deck's layer resistances and the cell powers of the sign-off run of 98c3f1f,
+matched by instance name (cells that the run lacks take their master's mean).
+That power totals 29 mW against the 38.2 mW of the sign-off run, so these
+figures only rank the grids.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid at placement
+     - Fed at
+     - ``VDD`` (mV)
+     - ``VSS`` (mV)
+   * - old grid, placement of 98c3f1f
+     - whole M9 straps
+     - 170.6
+     - 240.7
+   * - M3 at 5.4 um, M8 at 10 um, M9 at 25 um
+     - 50 um points
+     - 10.1
+     - 9.2
+   * - same, fed along the whole M9 straps
+     - whole M9 straps
+     - 7.2
+     - 6.7
+   * - M9 at 10 um
+     - 50 um points
+     - 9.0
+     - not run
+   * - M9 at 10 um, M8 at 5 um (kept)
+     - 50 um points
+     - 6.2
+     - 6.9
+   * - M9 at 10 um, M3 at 2.7 um
+     - 50 um points
+     - 6.7
+     - not run
+   * - M9 at 10 um, M8 0.544 um wide
+     - 50 um points
+     - 11.3
+     - not run
+
+In the kept grid the worst cells at placement are the spine repeaters
+(``BUFx12f``) in the lowest row of the north band, at x = 928 and 1184 um.
+
+The grid's own run
+------
+
+The grid's own run took the grid of commit 3bec86e from the floorplan to GDS
+(``make top-final TOP_THREADS=4``, build folder
+``/var/cache/rokycany-hkc/wt-grid``), on the design of commit 1734b89, and
+``signoff run signoff/hkc_top.toml --only ir,drc,grid --out
+build/signoff/grid_route -j 4`` judged its final layout. A first try of the
+grid (commit 9b21ea9) also had M3 straps in the channels between banks and in
+the banks' halos, where they fed no rail. Its global route had 3,215 gcell
+edges over the adjusted capacity after repair, 115 of them vertical in the
+channels, and it was stopped during detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Old grid
+     - New grid
+   * - static drop ``VDD``, routed
+     - 9.34%, 65.4 mV (whole sign-off run, layout of 98c3f1f)
+     - 1.45%, 10.2 mV (the grid's own run, ``grid_route``)
+   * - static drop ``VSS``, routed
+     - 16.5%, 116 mV (same)
+     - 1.24%, 8.7 mV (same)
+   * - feed
+     - every M9 strap along its length
+     - 217 M9 points a rail, 50 um apart
+   * - ``V6.S.1-2-3``
+     - 20,212 (same)
+     - 0 (the grid's own run)
+   * - ``M7.W.2``
+     - 472 (same)
+     - 0 (the grid's own run)
+   * - ``M5.S.2``
+     - 8 (same)
+     - 0 (the grid's own run)
+   * - other judged DRC rules
+     - none (same)
+     - none (the grid's own run)
+   * - global route, gcell edges over the adjusted capacity
+     - 7,350 (run 32, run record Routing the top)
+     - 710 before repair, 1,468 after (the grid's own run)
+   * - router violations, routed and after the ECO
+     - 48 and 48 (run 32)
+     - 0 and 0 (the grid's own run)
+   * - setup WNS, TNS at SS after the ECO (ps)
+     - -126.2, -33,169 (run 32)
+     - -177.5, -66,180 (the grid's own run)
+   * - hold WNS at SS, FF after the ECO (ps)
+     - -28.4, -39.6 (run 32)
+     - 0, -7.1 (the grid's own run)
+   * - cells after the ECO
+     - 79,555 (run 32)
+     - 82,329 (the grid's own run)
+
+Lines of the reports::
+
+   grid_route/ir/VDD.log  Total power      : 3.90e-02 W
+   grid_route/ir/VDD.log  Worstcase IR drop: 1.02e-02 V
+   grid_route/ir/VDD.log  Percentage drop  : 1.45 %
+   grid_route/ir/VSS.log  Worstcase IR drop: 8.70e-03 V
+   grid_route/ir/VSS.log  Percentage drop  : 1.24 %
+   groute/log   [INFO GRT-9010] 1468 gcell edges exceed the adjusted capacity by 1469 tracks; all have free tracks.
+   route/log    [INFO DRT-0199]   Number of violations = 0.
+   eco/log      [INFO DRT-0199]   Number of violations = 0.
+
+The ``--only ir,drc,grid`` run on that layout reported::
+
+   PASS  grid         7 of 7 items passed, 654 s
+   FAIL  ir           2 of 3 items passed, 1758 s
+           fail pending/drop/*: nothing fails under the pending row hkc_top:ir:drop/*: remove the row
+   FAIL  drc          3 of 6 items passed, 8078 s
+           fail pending/rule/V6.S.1-2-3: nothing fails under the pending row hkc_top:drc:rule/V6.S.1-2-3: remove the row
+           fail pending/rule/M7.W.2: nothing fails under the pending row hkc_top:drc:rule/M7.W.2: remove the row
+           fail pending/rule/M5.S.2: nothing fails under the pending row hkc_top:drc:rule/M5.S.2: remove the row
+           note: the deck ran on 1102 of the die's 5508 windows; --seed draws others
+   SIGNOFF FAIL hkc_top (not signed off): 1 passed; failed: ir, drc; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structur
+
+Its ir and drc checks failed only on the pending rows of the old grid, which
+covered nothing there.
+
+The worst ``VDD`` pin is spine repeater ``spine_rep34427`` at (584.4, 261.6),
+and the worst ``VSS`` pin spine repeater ``spine_rep35304`` at (772.0, 268.9),
+both among the clusters of ``BUFx12f`` repeaters in the lowest rows of the
+north band. In the two rows at the north edge, where the old grid dropped 65
+and 116 mV, the new grid drops at most 8.5 mV (``VDD``) and 7.5 mV (``VSS``). The maps (``make top-ir-maps
+TOP_IR_RUN=build/signoff/grid_route``) are drawn from blue (no drop) to red
+(14 mV, the top's share), grey where no cell stands, with the worst pin
+crossed:
+
+The maps committed in ``doc/images`` were drawn again from the top's whole
+run on run 39 (record "Closing the top"), in which each bank draws the 95.9 mW
+of its own run at its supply terminal. There the drop reads 70.2 mV on ``VDD``
+(10.0%) and 72.8 mV on ``VSS`` (10.4%), at the banks' terminals and in the
+north band just above each bank, against 1.45% and 1.24% here with banks that
+draw no power. The grid therefore does not yet carry the banks' current from
+their M6 pins up to M9 well enough, and the stacks over the bank row are the
+first thing to read.
+
+The grid's own run differs from run 32 in the grid and also in its thread count (four
+against eight), which changes the router's results, so the worse setup slack
+after the ECO cannot be put down to the grid from these runs alone. The
+figures rest on the abstract SRAM models and on a bank that draws no power in
+the top's analysis, and are estimates.
+
+The old grid crossed every M4 and M6 track that lies over a rail: each rail
+stack had an M4 landing 0.09 um long and an M6 landing 1.6 um long every
+10 um, which takes about a third of the M4 tracks and half the M6 tracks in
+the bands. In the new grid the M3 to M8 stacks, one every 5.4 um along each
+M8 strap, cross about seven M4 tracks and six M6 tracks each, so about 13% of
+the M4 tracks and 15% of the M6 tracks in the bands meet the grid, and the
+rest are free of it. These shares are counted from the vias' shapes, not from
+a run.
+
+Not run
+-------
+
+- a whole sign-off run on the new grid: only ir, drc and grid were judged;
+  timing, LVS with the new supply pins and the other checks were not run;
+- DRC of the whole die: the check runs the deck on a fifth of the die's 10 um
+  windows;
+- ``signoff --only ir`` at placement: the placement figures above come from
+  the script outside the repository, on the placement of the first try with
+  each grid put in its place, and the kept grid there lacks the M3 blockage
+  over the bank row, which only removes straps outside the bands;
+- a check of the current density: ASAP7 gives no limits.
