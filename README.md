@@ -53,7 +53,7 @@ sign-off run on that layout.
 | coverage at least 90% of lines and branches | bank 100% and 98.0%, top 99.7% and 98.4% | bench and coverage checks |
 | cells: bank 36,000 planned (locked 72,000) | 28,613 synthesized | bank sign-off run |
 | cells: top 32,000 planned (locked 64,000) | 36,491 synthesized, 85,123 after the ECO (13,628 spine repeaters, 17,171 hold buffers, 1,309 port hold pads) | top synthesis, `runs/hkc_top_closure.rst` |
-| DRC and LVS | bank: 0 router violations, DRC and LVS clean; top: 0 router violations, LVS clean, the deck's DRC not finished | bank and top sign-off runs |
+| DRC and LVS | bank: 0 router violations, DRC and LVS clean; top: 0 router violations, LVS clean, the deck's DRC on run 39 not finished (the grid's own routed run had no fault in the rules that the old grid broke) | bank and top sign-off runs |
 | slew at most 320 ps | bank clean; top 29 pins over at SS in the run's timing reports | sign-off electrical check |
 
 Figures that rest on the abstract SRAM models (the macros' timing, power and
