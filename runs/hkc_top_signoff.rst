@@ -134,7 +134,8 @@ model now tries both names. The gatesim check run alone on the same layout
 (``signoff run signoff/hkc_top.toml --only gatesim -j 4``, out folder
 ``build/signoff/top_gatesim``) passed 22 of 22 items.
 
-The groups ir, electrical, drc and mutants had not reported. Their own tools'
+The mutants check passed after these lines. The groups ir, electrical and
+drc had not reported. Their own tools'
 outputs in the run folder read:
 
 .. list-table::

@@ -29,8 +29,8 @@ The **bank is signed off**: its whole sign-off run on the layout of commit
 `2f63dfe` gave `SIGNOFF PASS` with 28 checks (`runs/hkc_bank_signoff.rst`).
 
 The **top is not signed off**. Its whole sign-off run on the routed strip of
-run 39 (commit `fce480e`, `runs/hkc_top_signoff.rst`) passes lock, size, structure, design, equivalence, RTL comparison, crossings, placement, benches, grid, coverage, macros, power, parasitics, corners, exceptions, clocks, constraints, SDC, LVS and routing, and fails
-on setup (-24.7 ps at SS) and on the gate-level fault run (a name that the SRAM model did not match, fixed since). The run had not finished its IR, electrical, DRC and mutants checks when the session ended; their tools' outputs read 10.0% (VDD) and 10.4% (VSS) of static drop and 29 pins over the slew limit. Every miss is listed in `signoff/pending` with its figure and cause.
+run 39 (commit `fce480e`, `runs/hkc_top_signoff.rst`) passes lock, size, structure, design, equivalence, RTL comparison, crossings, placement, benches, grid, coverage, macros, power, parasitics, corners, exceptions, clocks, constraints, SDC, LVS, routing and mutants, and fails
+on setup (-24.7 ps at SS) and on the gate-level fault run (a name that the SRAM model did not match, fixed since). The run had not finished its IR, electrical and DRC checks when the session ended; their tools' outputs read 10.0% (VDD) and 10.4% (VSS) of static drop and 29 pins over the slew limit. Every miss is listed in `signoff/pending` with its figure and cause.
 
 Bank figures come from the bank's whole sign-off run on the layout of commit
 `2f63dfe`. Top figures come from the layout of run 39: the flow's own report
@@ -70,8 +70,8 @@ Open at the time of these figures:
   inputs and at the scan ports, whose budgets were not split again;
 - static drop at the top of about 10% on both rails, with hot spots in the
   north band above each bank, and 29 pins over the slew limit; the top's DRC,
-  electrical, IR and mutants checks on run 39 had not reported when the
-  session ended;
+  electrical and IR checks on run 39 had not reported when the session
+  ended;
 - the gate-level fault run of the top failed in the whole run because the SRAM
   model did not match the routed top's bank names; the fixed model passes
   the gate-level check run alone (`build/signoff/top_gatesim`, 22 of 22);
