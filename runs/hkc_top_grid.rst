@@ -225,6 +225,56 @@ the M4 tracks and 15% of the M6 tracks in the bands meet the grid, and the
 rest are free of it. These shares are counted from the vias' shapes, not from
 a run.
 
+Bank current
+------------
+
+In the grid's own run the banks drew nothing: the sign-off command gave each
+bank 0 W (``u_bank_0`` ... ``"0.0"`` in ``grid_route/ir/VDD.tcl``). In the whole
+run of run 39 each bank draws 95.9 mW, 0.805 W in all, which the grid must
+carry from the feed points down to the banks' M6 pins. Why the two runs gave
+the banks different power was not looked into. The script outside the repository, given 95.6 mW a bank,
+reproduces that run's figure on the placement of the grid's own run: 10.0% on
+``VDD`` (0.794 W in all).
+
+With the solver's wire currents written out (``-enable_em``), the bank's
+current enters over its whole pins: the node at which the bank's drop is
+reported passes only 3.3 mA of the bank's 137 mA, the 6,660 V6 cuts over
+bank 2 carry at most 0.3 mA each, and the bank's M6 pins, which the solver
+takes as wires of M6, carry up to 4.6 mA between the stacks. The largest
+currents, 12 to 16 mA, run along the M9 straps that hold the feed points (at
+x = 857.5 um, y = 176 um, for one). The same script, 95.6 mW a bank, ``VDD``,
+on the same placement with each grid put in its place, ranks changes of the
+feed and the top layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Drop
+   * - as built (M9 1.6 um at 10 um, M8 0.288 um at 5 um, points of 1.6 um)
+     - 10.0%
+   * - pins on the M9 straps under a 16 um pad at each point
+     - 9.0%
+   * - M9 at 5 um, points of 1.6 um
+     - 9.4%
+   * - M9 at 5 um, 16 um pads
+     - 7.0%
+   * - M9 1.5 um at 5 um (1 um apart), 16 um pads
+     - 7.0%
+   * - as built, M8 1.4 um wide
+     - 9.7%
+   * - M9 1.5 um at 5 um, M8 1.4 um wide, 16 um pads
+     - 6.7%
+
+Pads and denser M9 straps take the drop from 10.0% to 7.0%, and wide M8 adds
+little, so the spreading from the feed points is only part of it. Where the
+rest lies was not found: the next step is to read the solver's node voltages
+along one path from a feed point down to a bank's pins. M8 straps 1.4 um wide
+would in any case give the band stacks landings 1.4 um tall, which block most
+of the M4 and M6 tracks under every M8 strap, and two tries to add wide M8
+over the bank row alone, as straps of the banks' macro grid, failed pdngen's
+connectivity check (PSM-0069). None of these changes was committed.
+
 Not run
 -------
 
@@ -236,4 +286,6 @@ Not run
   the script outside the repository, on the placement of the first try with
   each grid put in its place, and the kept grid there lacks the M3 blockage
   over the bank row, which only removes straps outside the bands;
-- a check of the current density: ASAP7 gives no limits.
+- a check of the current density: ASAP7 gives no limits;
+- a grid that carries the banks' current within 2%: the changes above were
+  judged at placement with the script outside the repository only.
