@@ -265,11 +265,15 @@ feed and the top layers:
      - 9.7%
    * - M9 1.5 um at 5 um, M8 1.4 um wide, 16 um pads
      - 6.7%
+   * - as built, fed along every M9 strap instead of at the points
+     - 2.2%
 
-Pads and denser M9 straps take the drop from 10.0% to 7.0%, and wide M8 adds
-little, so the spreading from the feed points is only part of it. Where the
-rest lies was not found: the next step is to read the solver's node voltages
-along one path from a feed point down to a bank's pins. M8 straps 1.4 um wide
+Fed along every M9 strap, as the old grid's pins were, the built grid reads
+2.2%: the banks' terminals drop 6.6 to 15.5 mV and no cell more than 8.7 mV.
+So about 2.2 points lie below M9, in the stacks and the banks' M6 pins, and
+the other 7.8 in the spread from the 50 um points through M9 and M8. Pads and
+denser M9 straps take the whole from 10.0% to 7.0%, and wide M8 adds little,
+so neither part is met by these changes alone. M8 straps 1.4 um wide
 would in any case give the band stacks landings 1.4 um tall, which block most
 of the M4 and M6 tracks under every M8 strap, and two tries to add wide M8
 over the bank row alone, as straps of the banks' macro grid, failed pdngen's
