@@ -12,7 +12,7 @@ hkc_bank,exceptions,10
 hkc_bank,hold_slack_ns,0.001863
 hkc_bank,max_delays_ns,5.833
 hkc_bank,period_ns,0.833
-hkc_bank,power_mw,95.8939
+hkc_bank,power_mw,95.8783
 hkc_bank,setup_slack_ns,0.017169
 hkc_bank,synth_cells,28613
 hkc_bank,timed_endpoints,64905
