@@ -133,7 +133,7 @@ $(BANK)/final/hkc_bank.gds: $(BANK)/final/gds.sha
 	@tail -1 $(BANK)/final/gds.log
 
 # bank views for the top from the routed block, one corner a session
-$(BANK)/views/inputs.sha: $(BANK)/final/hkc_bank.odb $(BANK_SETUP) flow/lib/abstract.tcl FORCE
+$(BANK)/views/inputs.sha: $(BANK)/final/hkc_bank.odb $(BANK_SETUP) flow/lib/abstract.tcl scripts/split_supply_pins.py FORCE
 	$(stamp)
 
 $(BANK)/views/hkc_bank.lef: $(BANK)/views/inputs.sha
@@ -141,6 +141,7 @@ $(BANK)/views/hkc_bank.lef: $(BANK)/views/inputs.sha
 	  echo "views: $$corner"; \
 	  BLOCK=hkc_bank CORNER=$$corner VIEW_STAGE=final $(PNR_RUN) flow/lib/abstract.tcl > $(@D)/$$corner.log 2>&1 || { tail -20 $(@D)/$$corner.log; exit 1; }; \
 	done
+	$(PYTHON_EXE) scripts/split_supply_pins.py $@ $(BANK)/final/hkc_bank.def
 
 # equivalence of the routed bank with its RTL, scan_en held low
 $(BANK)/equiv/pass: $(BANK)/final/hkc_bank.odb $(BANK_RTL) $(BANK_EQUIV_JOB) $(EQUIV_LAYOUT) scripts/remove_port.py

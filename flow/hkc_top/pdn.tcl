@@ -26,13 +26,19 @@ add_pdn_stripe -grid top -layer M3 -width $rail_strap_width -pitch $rail_strap_p
   -offset [expr {$rail_strap_pitch / 4}] -snap_to_grid
 
 # lay M8 and M9 straps over the whole strip
-set strap_width 1.6
+# The M9 straps are as wide as M9's 1 um spacing rule leaves room for, and their pitch is a 31st of the
+# bank pitch, so every bank has the same straps over it and its VDD and VSS straps lie either side of
+# its centre line.
 set m8_width 0.288
 set m8_pitch 5.0
-set m9_pitch 10.0
+set strap_width 1.8
+set strap_spacing 1.231
+set m9_pitch 6.062
+set bank_centre_x [expr {[[[$block_db findInst u_bank_0] getBBox] xCenter] / double([$block_db getDefUnits])}]
+set m9_offset [expr {fmod($bank_centre_x + ($strap_width + $strap_spacing) / 2, $m9_pitch)}]
 add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
-add_pdn_stripe -grid top -layer M9 -width $strap_width -pitch $m9_pitch -offset [expr {$m9_pitch / 4}] \
-  -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_spacing -pitch $m9_pitch \
+  -offset $m9_offset -extend_to_boundary
 
 # connect rails and straps
 # Keep the M3 to M8 stacks to a few rows of cuts, so that their landings block few M4 and M6 tracks.
@@ -43,11 +49,11 @@ add_pdn_connect -grid top -layers {M3 M8} -cut_pitch {0.078 0.078} -max_rows $st
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # join the banks' M6 supply pins to M9
-# Keep the stacks to a few columns, because M7 may be no wider than 640 nm, and leave out the
-# bar-cut via rules, whose cuts stand closer than the V6 spacing rule allows.
-set bank_stack_columns 5
+# Each cut of the stacks stands alone, 128 nm from the next, so no M7 piece is wider than one cut and
+# the stacks can span the whole strap. The bar-cut via rules are left out, because their cuts stand
+# closer than the V6 spacing rule allows.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid banks -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns $bank_stack_columns \
+add_pdn_connect -grid banks -layers {M6 M9} -cut_pitch {0.114 0.114} \
   -dont_use_vias {widePWR} -split_cuts {M7 0.128 M8 0.128}
 
 # fence the bank row off M3
@@ -74,6 +80,7 @@ odb::dbObstruction_destroy $fence
 # Each rail is fed on its own 50 um grid of M9 points, and the ground grid sits half a pitch above the
 # power grid.
 set feed_pitch 50.0
+set feed_x 7.5
 set pin_layer [[ord::get_db_tech] findLayer M9]
 set half_width [expr {round($strap_width / 2 * $dbu)}]
 foreach name {VDD VSS} first_y [list [expr {$feed_pitch / 2}] $feed_pitch] {
@@ -98,14 +105,19 @@ foreach name {VDD VSS} first_y [list [expr {$feed_pitch / 2}] $feed_pitch] {
   }
   set straps [lsort -integer $straps]
 
-  # place a square of strap width every feed pitch along every strap one feed pitch from the last
+  # place a square of strap width on the strap nearest each point of the net's feed grid
   set feeds 0
-  for {set k 0} {$k < [llength $straps]} {incr k [expr {round($feed_pitch / $m9_pitch)}]} {
-    set x [lindex $straps $k]
+  for {set x [expr {round($feed_x * $dbu)}]} {$x < [$die_box xMax]} {incr x [expr {round($feed_pitch * $dbu)}]} {
+    set strap [lindex $straps 0]
+    foreach each $straps {
+      if {abs($each - $x) < abs($strap - $x)} {
+        set strap $each
+      }
+    }
     for {set y [expr {round($first_y * $dbu)}]} {$y + $half_width <= [$die_box yMax]} {incr y [expr {round($feed_pitch * $dbu)}]} {
       set pin [odb::dbBPin_create $port]
-      odb::dbBox_create $pin $pin_layer [expr {$x - $half_width}] [expr {$y - $half_width}] \
-        [expr {$x + $half_width}] [expr {$y + $half_width}]
+      odb::dbBox_create $pin $pin_layer [expr {$strap - $half_width}] [expr {$y - $half_width}] \
+        [expr {$strap + $half_width}] [expr {$y + $half_width}]
       $pin setPlacementStatus FIRM
       incr feeds
     }
