@@ -27,6 +27,74 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# clock the spine registers early by hanging each spine gate higher on the tree
+# The spine paths to the end banks are the longest on the strip, and they missed setup by 25 ps at SS
+# (run 39), while the paths into the spine registers had 157 ps to spare. Each spine gate moves up the
+# tree by the delay of the gate and its own branch, to the highest clock net whose arrival is no earlier
+# than its own less that delay. Hold behind the gate is repaired on the routed wires.
+proc register_clock_arrival {pin} {
+  set latest 0.0
+  foreach end [get_fanout -from $pin -flat -endpoints_only] {
+    if {[get_property $end is_register_clock]} {
+      set latest [expr {max($latest, [get_property $end arrival_max_rise])}]
+    }
+  }
+  return $latest
+}
+
+foreach gate [get_cells -hierarchical *.u_spine_gate.u_cell] {
+  set name [get_full_name $gate]
+  set gate_arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+  set branch [expr {[register_clock_arrival [get_pins $name/GCLK]] - $gate_arrival}]
+  set target [expr {$gate_arrival - $branch}]
+  set clock_pin [[ord::get_db_block] findITerm $name/CLK]
+  set old_net [$clock_pin getNet]
+  set net $old_net
+  set chosen $net
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set buffer [$driver getInst]
+    set input NULL
+    foreach term [$buffer getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        set input $term
+      }
+    }
+    if {$input eq "NULL" || [[$input getNet] getSigType] ne "CLOCK" && ![string match clk* [[$input getNet] getName]]} break
+    set arrival [get_property [get_pins [$buffer getName]/[[$input getMTerm] getName]] arrival_max_rise]
+    if {$arrival < $target} break
+    set net [$input getNet]
+    set chosen $net
+  }
+  if {$chosen ne $old_net} {
+    $clock_pin disconnect
+    $clock_pin connect $chosen
+
+    # take off the buffers left without a load
+    set net $old_net
+    while {[llength [$net getITerms]] == 1 && [$net getFirstOutput] ne "NULL"} {
+      set buffer [[$net getFirstOutput] getInst]
+      set input_net NULL
+      foreach term [$buffer getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+          set input_net [$term getNet]
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      if {$input_net eq "NULL"} break
+      set net $input_net
+    }
+  }
+  puts [format "clock: %s branch %.1f ps, clock pin from %.1f ps to net %s" $name $branch $gate_arrival [$chosen getName]]
+}
+estimate_parasitics -placement
+foreach gate [get_cells -hierarchical *.u_spine_gate.u_cell] {
+  puts [format "clock: %s spine registers at %.1f ps" [get_full_name $gate] \
+    [register_clock_arrival [get_pins [get_full_name $gate]/GCLK]]]
+}
+
 # repair setup at SS
 # Hold is repaired on the routed strip's extracted wires. Hold chains added here
 # sat on the reset and BIST paths that the routes then made setup-critical.

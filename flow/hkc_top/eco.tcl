@@ -146,40 +146,64 @@ foreach name [dict keys $upsized] {
 }
 puts "eco: [dict size $upsized] spine repeaters upsized"
 
-# legalize only new and resized cells
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Legalize new and resized cells, and route every net whose pins changed or moved
+proc route_changes {before masters} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set after [net_pins]
+  set changed 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+  puts "eco: $changed nets to route again"
+  global_route -end_incremental
+
+  detailed_route -output_drc $::build_dir/eco/drc.rpt \
+    -bottom_routing_layer $::min_layer -top_routing_layer $::max_layer -verbose 1
 }
 
-# take the wires off every net whose pins changed or moved
-set after [net_pins]
-set changed 0
-foreach net [[ord::get_db_block] getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
-    continue
+# Return each instance's master
+proc inst_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr changed
+  return $masters
 }
-puts "eco: $changed nets to route again"
-global_route -end_incremental
 
-# route what changed
-detailed_route -output_drc $build_dir/eco/drc.rpt \
-  -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+route_changes $before $masters
+
+# repair the slew that the routes left, on the extracted wires
+# Nets that the router takes round a crowded row come out longer than their global route, and 29 pins
+# ended over the slew limit at SS in run 39. One more round repairs them on the extracted wires.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco/routed.spef
+read_spef $build_dir/eco/routed.spef
+report_check_types -max_slew -max_capacitance -violators > $build_dir/eco/routed_slew.txt
+set before [net_pins]
+set masters [inst_masters]
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+route_changes $before $masters
 check_antennas -report_file $build_dir/eco/antenna.rpt
 check_placement
 

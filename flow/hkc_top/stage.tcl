@@ -11,6 +11,25 @@ proc open_top_stage {stage} {
   set ::scan_free 1
   read_sdc $::sdc_file
   source $::platform_dir/setRC.tcl
+  set_cut_resistances
+}
+
+# Give the cut layers the platform's via resistances, which extraction reads from the database
+# The technology LEF gives the cuts none, so the router's extraction took every via as a short. The
+# sign-off extraction counts them, and the spine paths into bank 0 read 29 ps worse there (run 39).
+proc set_cut_resistances {} {
+  set file [open $::platform_dir/setRC.tcl]
+  set cuts 0
+  while {[gets $file line] >= 0} {
+    if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer kohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohms * 1000.0}]
+      incr cuts
+    }
+  }
+  close $file
+  if {$cuts == 0} {
+    error "no via resistance in $::platform_dir/setRC.tcl"
+  }
 }
 
 # Return the signal nets whose pins span more than length um, clocks left out
