@@ -181,29 +181,8 @@ proc route_changes {before masters} {
     -bottom_routing_layer $::min_layer -top_routing_layer $::max_layer -verbose 1
 }
 
-# Return each instance's master
-proc inst_masters {} {
-  set masters {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
-
 route_changes $before $masters
 
-# repair the slew that the routes left, on the extracted wires
-# Nets that the router takes round a crowded row come out longer than their global route, and 29 pins
-# ended over the slew limit at SS in run 39. One more round repairs them on the extracted wires.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco/routed.spef
-read_spef $build_dir/eco/routed.spef
-report_check_types -max_slew -max_capacitance -violators > $build_dir/eco/routed_slew.txt
-set before [net_pins]
-set masters [inst_masters]
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-route_changes $before $masters
 check_antennas -report_file $build_dir/eco/antenna.rpt
 check_placement
 
