@@ -16,6 +16,35 @@ file mkdir $build_dir/groute
 
 # keep the long nets on the spine layers, those that repair added since placement too
 set spine_nets [long_nets $spine_length]
+
+# find the nets that cross the bank row
+# No repeater can stand over the banks or in the channels, so each of these nets runs about 210 um
+# between the bands unbuffered. On the spine layers they took M5 through the channels, and 13 of
+# them ended over the slew limit (run 40). They get M6 and M7, which cross over the banks, at twice the
+# width and spacing.
+set row_bottom {}
+set row_top {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {$row_bottom eq "" || [$box yMin] < $row_bottom} { set row_bottom [$box yMin] }
+    if {$row_top eq "" || [$box yMax] > $row_top} { set row_top [$box yMax] }
+  }
+}
+set crossing_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set box [$net getTermBBox]
+  if {[$box yMin] < $row_bottom && [$box yMax] > $row_top} {
+    lappend crossing_nets [$net getName]
+  }
+}
+set crossing_layers M6:M7
+create_ndr -name crossing -width [list $crossing_layers *2] -spacing [list $crossing_layers *2]
+foreach name $crossing_nets {
+  assign_ndr -ndr crossing -net $name
+}
+puts "groute: [llength $crossing_nets] nets cross the bank row"
 if {[info exists ::env(TOP_LAYER_HOOK)] && $::env(TOP_LAYER_HOOK) ne ""} {
   source $::env(TOP_LAYER_HOOK)
 }
