@@ -1053,6 +1053,60 @@ module hkc_bank_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // ecc_cell: a stuck slab cell under a key, planted by +fault_macro
+
+  task automatic test_ecc_cell();
+    string macro;
+    int slab;
+    int set_index;
+    int macro_bit;
+    int stuck;
+    int way;
+    int value_bit;
+    logic [63:0] id;
+    lease_op_t op;
+    int seq;
+    response_t response;
+    longint latency;
+    if (!$value$plusargs("fault_macro=%s", macro) || $sscanf(macro, "u_slab_%d", slab) != 1 || slab > 7 ||
+        !$value$plusargs("fault_address=%d", set_index) || !$value$plusargs("fault_bit=%d", macro_bit) ||
+        !$value$plusargs("fault_value=%d", stuck)) begin
+      fail("ecc_cell needs +fault_macro=u_slab_0 to u_slab_7, +fault_address, +fault_bit and +fault_value");
+      return;
+    end
+    way = slab / 2;
+    value_bit = 128 * (slab % 2) + macro_bit;
+    model.plant_cell(0, set_index, way, value_bit, stuck[0]);
+    note($sformatf("value bit %0d of way %0d in set %0d stuck at %0d (lane %0d)", value_bit, way, set_index, stuck,
+                   value_bit / 64));
+    bring_up();
+
+    // fill the ways below the stuck one
+    for (int other = 0; other < way; other++) begin
+      grant(make_id(0, set_index, 1, random64()), 32, far_deadline(), seq);
+    end
+
+    // store the opposite of the stuck value, read it corrected
+    id = make_id(0, set_index, 1, random64());
+    for (int round = 0; round < 2; round++) begin
+      seq = new_seq();
+      op = make_op(LOP_GRANT, id, seq, far_deadline(), 32);
+      op.value[value_bit] = (round == 0) ? ~stuck[0] : stuck[0];
+      op_queue.push_back(op);
+      expect_ack(seq, ACK_GRANTED, "grant over the stuck cell");
+      lookup_once(round, id, LKP_READ, response, latency);
+      if (response.result != RES_HIT || response.corrected != (round == 0)) begin
+        fail($sformatf("read over the stuck cell, value bit %0d written as %0d: %s", value_bit, op.value[value_bit],
+                       response_text(response)));
+      end
+      lookup_once(1 - round, id, LKP_PROBE, response, latency);
+      if (response.result != RES_HIT || response.corrected != 0) fail("probe over the stuck cell");
+    end
+    wait_quiet(2000);
+    check_counts(BANK_ID, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // wrap: leases lapse without a revoke and the time base runs past 2^31
 
   task automatic test_wrap();
@@ -1403,6 +1457,7 @@ module hkc_bank_tb;
       "mbist_fault": test_mbist_fault();
       "lease_races": test_lease_races();
       "ecc": test_ecc();
+      "ecc_cell": test_ecc_cell();
       "wrap": test_wrap();
       "resets": test_resets();
       "sweep_overlap": test_sweep_overlap();

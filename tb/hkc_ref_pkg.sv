@@ -503,6 +503,12 @@ package hkc_ref_pkg;
 
     int settled;
 
+    // stuck value bit of one way's slab cell, kept through resets
+    int cell_set = -1;
+    int cell_way;
+    int cell_bit;
+    bit cell_value;
+
     function new(input longint cycle);
       restart(cycle, GUARD_RESET, GUARD_RESET);
     endfunction
@@ -588,6 +594,13 @@ package hkc_ref_pkg;
         low = spans[spans.size() - 1].low;
         high = spans[spans.size() - 1].high;
       end
+    endfunction
+
+    function void plant_cell(input int b, input int set, input int way, input int bit_index, input bit value);
+      bank[b].cell_set = set;
+      bank[b].cell_way = way;
+      bank[b].cell_bit = bit_index;
+      bank[b].cell_value = value;
     endfunction
 
     function void arm_injection(input int b, input logic [15:0] inject);
@@ -1013,10 +1026,23 @@ package hkc_ref_pkg;
         end else begin
           logic [71:0] codeword;
           logic [63:0] lane;
+          logic [255:0] stored;
           bit single;
           bit double;
-          codeword = {secded_check(way.value[63:0]), way.value[63:0]} ^ way.flips;
+          bit lane_single;
+          bit lane_double;
+          stored = way.value;
+          if (bank[b].cell_set == int'(set_of(id)) && bank[b].cell_way == hit) begin
+            stored[bank[b].cell_bit] = bank[b].cell_value;
+          end
+          codeword = {secded_check(way.value[63:0]), stored[63:0]} ^ way.flips;
           secded_decode(codeword, lane, single, double);
+          for (int index = 1; index < 4; index++) begin
+            codeword = {secded_check(way.value[64*index +: 64]), stored[64*index +: 64]};
+            secded_decode(codeword, lane, lane_single, lane_double);
+            single = single | lane_single;
+            double = double | lane_double;
+          end
           if (double) begin
             outcome.result = RES_ERROR;
           end else begin
