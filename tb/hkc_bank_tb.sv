@@ -1328,6 +1328,20 @@ module hkc_bank_tb;
     // write back the ways of its own set, never those of a later read.
     begin
       logic [63:0] lapsed_keys[$];
+
+      // Put a live key beside three lapsed ones in some sets. Their sweep
+      // write waits behind the lookups, and it must keep the mask of its own
+      // read while lookups of lapsed sets pass E6.
+      for (int group = 0; group < 16; group++) begin
+        logic [63:0] live;
+        s = free_set();
+        live = make_id(0, s, 1, random64());
+        grant(live, 8, far_deadline(), seq);
+        pool.push_back(live);
+        for (int way = 1; way < WAYS; way++) begin
+          grant(make_id(0, s, 1, random64()), 4, 32'(time_now) - 32'(GUARD * 4), seq);
+        end
+      end
       for (int group = 0; group < 8; group++) begin
         s = free_set();
         for (int way = 0; way < WAYS; way++) begin
