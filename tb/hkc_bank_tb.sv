@@ -1160,6 +1160,62 @@ module hkc_bank_tb;
     time_step = 4;
     send_permille = 125;
     wait_quiet(1000);
+
+    // Read one key on both ports in every cycle while its lease runs out, so
+    // the lookups take the issue slot back to back. Each must be checked
+    // against its own time sample, never that of the lookup behind it.
+    begin
+      logic [63:0] edge_id;
+      int keys[$];
+      int hits;
+      int expired;
+      edge_id = make_id(0, 201, 1, random64());
+      grant(edge_id, 4, 32'(time_now) + 32'(WRAP_GUARD) + 32'(4 * 150), seq);
+      expect_ack(seq, ACK_GRANTED, "grant that lapses under reads");
+
+      // Watch for empty response slots while the request queues stay full.
+      // Only a due sweep step takes them, once 224 cycles have passed since
+      // the last step completed.
+      fork
+        begin
+          longint last_gap;
+          longint last_step;
+          last_gap = -1000;
+          last_step = -1000;
+          core_cycles(24);
+          while (lookup_queue[0].size() + lookup_queue[1].size() > 8) begin
+            @(posedge core_clk);
+            if (rsp_valid !== 1'b1) begin
+              if (cycle - last_gap > 8) begin
+                if (cycle - last_step < 224) begin
+                  fail($sformatf("due sweep steps %0d cycles apart under saturating lookups", cycle - last_step));
+                end
+                note($sformatf("sweep step took the issue slot at %0d", cycle));
+                last_step = cycle;
+              end
+              last_gap = cycle;
+            end
+          end
+        end
+      join_none
+      for (int i = 0; i < 240; i++) begin
+        int key;
+        for (int p = 0; p < 2; p++) begin
+          post_lookup(p, edge_id, LKP_READ, key);
+          keys.push_back(key);
+        end
+        @(posedge core_clk);
+      end
+      wait_quiet(1000);
+      hits = 0;
+      expired = 0;
+      foreach (keys[i]) begin
+        if (answers.exists(keys[i]) && answers[keys[i]].result == RES_HIT) hits++;
+        if (answers.exists(keys[i]) && answers[keys[i]].result == RES_EXPIRED) expired++;
+      end
+      note($sformatf("lapse under back-to-back reads: %0d HIT, %0d EXPIRED", hits, expired));
+      if (hits == 0 || expired == 0) fail("back-to-back reads did not cross the lapse");
+    end
     check_counts(BANK_ID, 0);
   endtask
 
