@@ -1318,6 +1318,26 @@ module hkc_bank_tb;
     configure_guard(GUARD);
     check_served("guard written after both resets");
 
+    // Let port 1 take the last lookup before a core reset, then offer one
+    // lookup on each port in the same cycle. The arbiter starts again from
+    // its reset state, so port 1 goes first and port 0 one cycle later.
+    begin
+      int keys[2];
+      longint latencies[2];
+      wait_quiet(2000);
+      lookup_once(1, make_id(0, random_below(SETS), 1, random64()), LKP_READ, response, latency);
+      core_reset(RESET_CYCLES);
+      wait_ready(600);
+      core_cycles(40);
+      for (int p = 0; p < 2; p++) post_lookup(p, make_id(0, random_below(SETS), 1, random64()), LKP_READ, keys[p]);
+      for (int p = 0; p < 2; p++) wait_answer(keys[p], response, latencies[p]);
+      note($sformatf("first tie after a core reset: port 0 after %0d cycles, port 1 after %0d", latencies[0],
+                     latencies[1]));
+      if (latencies[1] != LOOKUP_LATENCY || latencies[0] != LOOKUP_LATENCY + 1) begin
+        fail("the first tie after a core reset did not go to port 1");
+      end
+    end
+
     // reset the core during BIST
     wait_quiet(2000);
     @(posedge core_clk);
