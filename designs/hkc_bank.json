@@ -68,7 +68,7 @@
       "+test=mbist",
       "+test=lease_races",
       "+test=ecc",
-      "+test=ecc_cell +fault_macro=u_slab_1 +fault_address=37 +fault_bit=70 +fault_value=0",
+      "+test=ecc_cell +fault_macro=u_slab_1 +fault_address=37 +fault_bit=64 +fault_bit2=98 +fault_value=0",
       "+test=wrap",
       "+test=resets",
       "+test=sweep_overlap",

@@ -1053,32 +1053,37 @@ module hkc_bank_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // ecc_cell: a stuck slab cell under a key, planted by +fault_macro
+  // ecc_cell: one or two stuck slab cells under a key, planted by +fault_macro
 
   task automatic test_ecc_cell();
     string macro;
     int slab;
     int set_index;
-    int macro_bit;
+    int macro_bits[$];
+    int bit_number;
     int stuck;
     int way;
-    int value_bit;
+    int value_bits[$];
     logic [63:0] id;
     lease_op_t op;
     int seq;
     response_t response;
     longint latency;
     if (!$value$plusargs("fault_macro=%s", macro) || $sscanf(macro, "u_slab_%d", slab) != 1 || slab > 7 ||
-        !$value$plusargs("fault_address=%d", set_index) || !$value$plusargs("fault_bit=%d", macro_bit) ||
+        !$value$plusargs("fault_address=%d", set_index) || !$value$plusargs("fault_bit=%d", bit_number) ||
         !$value$plusargs("fault_value=%d", stuck)) begin
       fail("ecc_cell needs +fault_macro=u_slab_0 to u_slab_7, +fault_address, +fault_bit and +fault_value");
       return;
     end
+    macro_bits.push_back(bit_number);
+    if ($value$plusargs("fault_bit2=%d", bit_number)) macro_bits.push_back(bit_number);
     way = slab / 2;
-    value_bit = 128 * (slab % 2) + macro_bit;
-    model.plant_cell(0, set_index, way, value_bit, stuck[0]);
-    note($sformatf("value bit %0d of way %0d in set %0d stuck at %0d (lane %0d)", value_bit, way, set_index, stuck,
-                   value_bit / 64));
+    foreach (macro_bits[i]) begin
+      value_bits.push_back(128 * (slab % 2) + macro_bits[i]);
+      model.plant_cell(0, set_index, way, value_bits[i], stuck[0]);
+      note($sformatf("value bit %0d of way %0d in set %0d stuck at %0d (lane %0d)", value_bits[i], way, set_index,
+                     stuck, value_bits[i] / 64));
+    end
     bring_up();
 
     // fill the ways below the stuck one
@@ -1086,21 +1091,26 @@ module hkc_bank_tb;
       grant(make_id(0, set_index, 1, random64()), 32, far_deadline(), seq);
     end
 
-    // store the opposite of the stuck value, read it corrected
+    // Write the opposite of the stuck value into the first cell, then into
+    // every cell, then into none. One error is corrected, two give ERROR.
     id = make_id(0, set_index, 1, random64());
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
+      int flipped;
+      logic [1:0] result;
       seq = new_seq();
       op = make_op(LOP_GRANT, id, seq, far_deadline(), 32);
-      op.value[value_bit] = (round == 0) ? ~stuck[0] : stuck[0];
+      flipped = (round == 0) ? 1 : (round == 1) ? value_bits.size() : 0;
+      foreach (value_bits[i]) op.value[value_bits[i]] = (i < flipped) ? ~stuck[0] : stuck[0];
       op_queue.push_back(op);
-      expect_ack(seq, ACK_GRANTED, "grant over the stuck cell");
-      lookup_once(round, id, LKP_READ, response, latency);
-      if (response.result != RES_HIT || response.corrected != (round == 0)) begin
-        fail($sformatf("read over the stuck cell, value bit %0d written as %0d: %s", value_bit, op.value[value_bit],
+      expect_ack(seq, ACK_GRANTED, "grant over the stuck cells");
+      lookup_once(round % 2, id, LKP_READ, response, latency);
+      result = (flipped > 1) ? RES_ERROR : RES_HIT;
+      if (response.result != result || response.corrected != (flipped == 1)) begin
+        fail($sformatf("read over the stuck cells with %0d of %0d written opposite: %s", flipped, value_bits.size(),
                        response_text(response)));
       end
-      lookup_once(1 - round, id, LKP_PROBE, response, latency);
-      if (response.result != RES_HIT || response.corrected != 0) fail("probe over the stuck cell");
+      lookup_once(1 - round % 2, id, LKP_PROBE, response, latency);
+      if (response.result != RES_HIT || response.corrected != 0) fail("probe over the stuck cells");
     end
     wait_quiet(2000);
     check_counts(BANK_ID, 0);

@@ -503,11 +503,11 @@ package hkc_ref_pkg;
 
     int settled;
 
-    // stuck value bit of one way's slab cell, kept through resets
+    // stuck value bits of one way's slab cells, kept through resets
     int cell_set = -1;
     int cell_way;
-    int cell_bit;
-    bit cell_value;
+    logic [255:0] cell_mask = '0;
+    logic [255:0] cell_value = '0;
 
     function new(input longint cycle);
       restart(cycle, GUARD_RESET, GUARD_RESET);
@@ -599,8 +599,8 @@ package hkc_ref_pkg;
     function void plant_cell(input int b, input int set, input int way, input int bit_index, input bit value);
       bank[b].cell_set = set;
       bank[b].cell_way = way;
-      bank[b].cell_bit = bit_index;
-      bank[b].cell_value = value;
+      bank[b].cell_mask[bit_index] = 1'b1;
+      bank[b].cell_value[bit_index] = value;
     endfunction
 
     function void arm_injection(input int b, input logic [15:0] inject);
@@ -1033,7 +1033,7 @@ package hkc_ref_pkg;
           bit lane_double;
           stored = way.value;
           if (bank[b].cell_set == int'(set_of(id)) && bank[b].cell_way == hit) begin
-            stored[bank[b].cell_bit] = bank[b].cell_value;
+            stored = (stored & ~bank[b].cell_mask) | (bank[b].cell_value & bank[b].cell_mask);
           end
           codeword = {secded_check(way.value[63:0]), stored[63:0]} ^ way.flips;
           secded_decode(codeword, lane, single, double);

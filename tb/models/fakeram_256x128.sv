@@ -14,6 +14,7 @@ module fakeram_256x128 (
   bit           fault_here = 0;
   int           fault_address = 0;
   int           fault_bit = 0;
+  int           fault_bit2 = -1;
   int           fault_value = 0;
 
   // Keep letters and digits only, so a path matches whether the netlist writes g_bank[3].u_bank or
@@ -54,8 +55,12 @@ module fakeram_256x128 (
       if (fault_here) begin
         void'($value$plusargs("fault_address=%d", fault_address));
         void'($value$plusargs("fault_bit=%d", fault_bit));
+        void'($value$plusargs("fault_bit2=%d", fault_bit2));
         void'($value$plusargs("fault_value=%d", fault_value));
         $display("FAULT %s: address %0d bit %0d stuck at %0d", $sformatf("%m"), fault_address, fault_bit, fault_value);
+        if (fault_bit2 >= 0) begin
+          $display("FAULT %s: address %0d bit %0d stuck at %0d", $sformatf("%m"), fault_address, fault_bit2, fault_value);
+        end
       end
     end
   end
@@ -66,6 +71,9 @@ module fakeram_256x128 (
       rd_out <= memory[addr_in];
       if (fault_here && int'(addr_in) == fault_address) begin
         rd_out[fault_bit] <= fault_value[0];
+        if (fault_bit2 >= 0) begin
+          rd_out[fault_bit2] <= fault_value[0];
+        end
       end
       if (we_in) begin
         memory[addr_in] <= wd_in;
