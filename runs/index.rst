@@ -170,4 +170,6 @@ TNS in ps. Each run's record gives the cause and the fix.
      - `hkc_top_closure.rst`, `hkc_top_signoff.rst`
 
 Simulation runs are recorded on their own: `hkc_top_bist.rst` gives MBIST over
-the 96 macros, with good macros and with one stuck-at cell planted.
+the 96 macros, with good macros and with one stuck-at cell planted, and
+`mutants.rst` gives the surviving mutants of both levels with the bench cases
+that now kill them.
