@@ -22,8 +22,10 @@ unchanged ``rtl/`` ran the same test. The test was run as::
 
 The mutants of survivors 13, 96 and 108 were run on the bench as it stood
 when each case was added, and those of 1 and 106 on the final bench. The
-later edits only added cases and changed a printed note, and the last
-sign-off run below caught all five on the final bench.
+later edits only added cases and changed a printed note. All five copies were
+then run again on the final bench in the four-state simulator, with the same
+files and plusargs (``--top hkc_bank_tb --seed 1 --timescale 1ns/1ps``), and
+each ended in ``BENCH FAIL``. The last sign-off run below also caught all five.
 
 The mutant of the SEC-DED decoder touches one compare of one instance, so its
 copy gave ``hkc_secded_correct`` a parameter that only lane 3 sets, and the
@@ -237,6 +239,13 @@ Runs
    * - ``tb/run.sh top --no-build`` on a Verilator build of this branch (the
        reference model is shared)
      - 11 passed, 0 failed
+   * - ``tb/run.sh bank -s four-state`` (the four-state simulator)
+     - 10 passed, 0 failed
+   * - Copies of survivors 1, 13, 96, 106 and 108 in the four-state simulator
+     - ``BENCH FAIL`` with 2, 1, 16, 2 and 2 errors. The copy of 106 also
+       fails early there, because ``last_port`` stays unknown from power-up
+       until the first grant and a tie then gives a response with unknown
+       fields.
    * - Survivor 1, ``ecc_cell`` with two cells
      - Mutant: ``BENCH FAIL 2 errors`` (HIT with the corrected flag where
        ERROR is due). Real: ``BENCH PASS``, one corrected and one
@@ -297,9 +306,10 @@ are those of arguments A to D.
 What was not run
 ----------------
 
-Every run above was in Verilator. The four-state simulator was not used for
-the mutants or for the benches (``make bench-four-state`` was not run). The
-top's bench got no new case, its survivors were not applied by hand, and the
-top's mutants check was not run again. Survivors 15 and 98 of the top
-therefore remain. Survivor 98 changes the ports and waits for its test, and
-survivor 15 changes only a delivery time that the specification leaves open.
+The top's bench was run in Verilator only, and the top's half of ``make
+bench-four-state`` was not run. The top's bench got no new case, its
+survivors were not applied by hand, and the top's mutants check was not run
+again. All five survivors of the top therefore remain. Survivors 14, 27 and
+91 change nothing (arguments E and G), 15 changes only a delivery time that
+the specification leaves open (argument F), and 98 changes the ports and
+waits for its test.
