@@ -1053,6 +1053,70 @@ module hkc_bank_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // ecc_cell: one or two stuck slab cells under a key, planted by +fault_macro
+
+  task automatic test_ecc_cell();
+    string macro;
+    int slab;
+    int set_index;
+    int macro_bits[$];
+    int bit_number;
+    int stuck;
+    int way;
+    int value_bits[$];
+    logic [63:0] id;
+    lease_op_t op;
+    int seq;
+    response_t response;
+    longint latency;
+    if (!$value$plusargs("fault_macro=%s", macro) || $sscanf(macro, "u_slab_%d", slab) != 1 || slab > 7 ||
+        !$value$plusargs("fault_address=%d", set_index) || !$value$plusargs("fault_bit=%d", bit_number) ||
+        !$value$plusargs("fault_value=%d", stuck)) begin
+      fail("ecc_cell needs +fault_macro=u_slab_0 to u_slab_7, +fault_address, +fault_bit and +fault_value");
+      return;
+    end
+    macro_bits.push_back(bit_number);
+    if ($value$plusargs("fault_bit2=%d", bit_number)) macro_bits.push_back(bit_number);
+    way = slab / 2;
+    foreach (macro_bits[i]) begin
+      value_bits.push_back(128 * (slab % 2) + macro_bits[i]);
+      model.plant_cell(0, set_index, way, value_bits[i], stuck[0]);
+      note($sformatf("value bit %0d of way %0d in set %0d stuck at %0d (lane %0d)", value_bits[i], way, set_index,
+                     stuck, value_bits[i] / 64));
+    end
+    bring_up();
+
+    // fill the ways below the stuck one
+    for (int other = 0; other < way; other++) begin
+      grant(make_id(0, set_index, 1, random64()), 32, far_deadline(), seq);
+    end
+
+    // Write the opposite of the stuck value into the first cell, then into
+    // every cell, then into none. One error is corrected, two give ERROR.
+    id = make_id(0, set_index, 1, random64());
+    for (int round = 0; round < 3; round++) begin
+      int flipped;
+      logic [1:0] result;
+      seq = new_seq();
+      op = make_op(LOP_GRANT, id, seq, far_deadline(), 32);
+      flipped = (round == 0) ? 1 : (round == 1) ? value_bits.size() : 0;
+      foreach (value_bits[i]) op.value[value_bits[i]] = (i < flipped) ? ~stuck[0] : stuck[0];
+      op_queue.push_back(op);
+      expect_ack(seq, ACK_GRANTED, "grant over the stuck cells");
+      lookup_once(round % 2, id, LKP_READ, response, latency);
+      result = (flipped > 1) ? RES_ERROR : RES_HIT;
+      if (response.result != result || response.corrected != (flipped == 1)) begin
+        fail($sformatf("read over the stuck cells with %0d of %0d written opposite: %s", flipped, value_bits.size(),
+                       response_text(response)));
+      end
+      lookup_once(1 - round % 2, id, LKP_PROBE, response, latency);
+      if (response.result != RES_HIT || response.corrected != 0) fail("probe over the stuck cells");
+    end
+    wait_quiet(2000);
+    check_counts(BANK_ID, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // wrap: leases lapse without a revoke and the time base runs past 2^31
 
   task automatic test_wrap();
@@ -1106,6 +1170,62 @@ module hkc_bank_tb;
     time_step = 4;
     send_permille = 125;
     wait_quiet(1000);
+
+    // Read one key on both ports in every cycle while its lease runs out, so
+    // the lookups take the issue slot back to back. Each must be checked
+    // against its own time sample, never that of the lookup behind it.
+    begin
+      logic [63:0] edge_id;
+      int keys[$];
+      int hits;
+      int expired;
+      edge_id = make_id(0, 201, 1, random64());
+      grant(edge_id, 4, 32'(time_now) + 32'(WRAP_GUARD) + 32'(4 * 150), seq);
+      expect_ack(seq, ACK_GRANTED, "grant that lapses under reads");
+
+      // Watch for empty response slots while the request queues stay full.
+      // Only a due sweep step takes them, once 224 cycles have passed since
+      // the last step completed.
+      fork
+        begin
+          longint last_gap;
+          longint last_step;
+          last_gap = -1000;
+          last_step = -1000;
+          core_cycles(24);
+          while (lookup_queue[0].size() + lookup_queue[1].size() > 8) begin
+            @(posedge core_clk);
+            if (rsp_valid !== 1'b1) begin
+              if (cycle - last_gap > 8) begin
+                if (cycle - last_step < 224) begin
+                  fail($sformatf("due sweep steps %0d cycles apart under saturating lookups", cycle - last_step));
+                end
+                note($sformatf("sweep step took the issue slot at %0d", cycle));
+                last_step = cycle;
+              end
+              last_gap = cycle;
+            end
+          end
+        end
+      join_none
+      for (int i = 0; i < 240; i++) begin
+        int key;
+        for (int p = 0; p < 2; p++) begin
+          post_lookup(p, edge_id, LKP_READ, key);
+          keys.push_back(key);
+        end
+        @(posedge core_clk);
+      end
+      wait_quiet(1000);
+      hits = 0;
+      expired = 0;
+      foreach (keys[i]) begin
+        if (answers.exists(keys[i]) && answers[keys[i]].result == RES_HIT) hits++;
+        if (answers.exists(keys[i]) && answers[keys[i]].result == RES_EXPIRED) expired++;
+      end
+      note($sformatf("lapse under back-to-back reads: %0d HIT, %0d EXPIRED", hits, expired));
+      if (hits == 0 || expired == 0) fail("back-to-back reads did not cross the lapse");
+    end
     check_counts(BANK_ID, 0);
   endtask
 
@@ -1208,6 +1328,26 @@ module hkc_bank_tb;
     configure_guard(GUARD);
     check_served("guard written after both resets");
 
+    // Let port 1 take the last lookup before a core reset, then offer one
+    // lookup on each port in the same cycle. The arbiter starts again from
+    // its reset state, so port 1 goes first and port 0 one cycle later.
+    begin
+      int keys[2];
+      longint latencies[2];
+      wait_quiet(2000);
+      lookup_once(1, make_id(0, random_below(SETS), 1, random64()), LKP_READ, response, latency);
+      core_reset(RESET_CYCLES);
+      wait_ready(600);
+      core_cycles(40);
+      for (int p = 0; p < 2; p++) post_lookup(p, make_id(0, random_below(SETS), 1, random64()), LKP_READ, keys[p]);
+      for (int p = 0; p < 2; p++) wait_answer(keys[p], response, latencies[p]);
+      note($sformatf("first tie after a core reset: port 0 after %0d cycles, port 1 after %0d", latencies[0],
+                     latencies[1]));
+      if (latencies[1] != LOOKUP_LATENCY || latencies[0] != LOOKUP_LATENCY + 1) begin
+        fail("the first tie after a core reset did not go to port 1");
+      end
+    end
+
     // reset the core during BIST
     wait_quiet(2000);
     @(posedge core_clk);
@@ -1274,6 +1414,20 @@ module hkc_bank_tb;
     // write back the ways of its own set, never those of a later read.
     begin
       logic [63:0] lapsed_keys[$];
+
+      // Put a live key beside three lapsed ones in some sets. Their sweep
+      // write waits behind the lookups, and it must keep the mask of its own
+      // read while lookups of lapsed sets pass E6.
+      for (int group = 0; group < 16; group++) begin
+        logic [63:0] live;
+        s = free_set();
+        live = make_id(0, s, 1, random64());
+        grant(live, 8, far_deadline(), seq);
+        pool.push_back(live);
+        for (int way = 1; way < WAYS; way++) begin
+          grant(make_id(0, s, 1, random64()), 4, 32'(time_now) - 32'(GUARD * 4), seq);
+        end
+      end
       for (int group = 0; group < 8; group++) begin
         s = free_set();
         for (int way = 0; way < WAYS; way++) begin
@@ -1403,6 +1557,7 @@ module hkc_bank_tb;
       "mbist_fault": test_mbist_fault();
       "lease_races": test_lease_races();
       "ecc": test_ecc();
+      "ecc_cell": test_ecc_cell();
       "wrap": test_wrap();
       "resets": test_resets();
       "sweep_overlap": test_sweep_overlap();
