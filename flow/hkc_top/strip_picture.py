@@ -21,7 +21,8 @@ MACRO = ((96, 116, 138), 1.0)
 MACRO_EDGE = ((52, 64, 78), 1.0)
 BLOCK_EDGE = ((30, 30, 30), 1.0)
 DIE_EDGE = ((0, 0, 0), 1.0)
-STRAPS = [((192, 57, 43), 1.0), ((31, 95, 168), 1.0)]
+# The M9 straps cover two thirds of the die, so they are drawn see-through over the bands
+STRAPS = [((192, 57, 43), 0.35), ((31, 95, 168), 0.35)]
 
 
 def report(message):
