@@ -139,19 +139,27 @@ shape of yours on M1 to M9. The west and east edges have no overhang.
 Supply pins and feed points
 ===========================
 
-``VDD`` and ``VSS`` are on M9 only, as 76 vertical straps each, 1.6 um wide and
+``VDD`` and ``VSS`` are on M9 as 251 vertical straps each, 1.8 um wide and
 running the full height of the block. ``VDD`` straps are centred at
-x = 15 + 20k um and ``VSS`` straps at x = 5 + 20k um, for k = 0 to 75, so the
-two nets alternate every 10 um. Connect the chip's grid to these straps, and
-feed each rail at points on a 50 um grid along them (specification, section
-Layers and power).
+x = 5.388 + 6.062k um and ``VSS`` straps at x = 2.357 + 6.062k um, for k = 0 to
+250, so the two nets alternate every 3.031 um and each bank has the same
+straps over it. The block's supply pins are 1.8 um squares on these straps,
+one for each point of a 50 um feed grid a rail: ``VDD`` at y = 25 + 50j um and
+``VSS`` at y = 50 + 50j um, for j = 0 to 6, each on the strap nearest
+x = 7.5 + 50i um, for i = 0 to 30 (217 pins a rail). Feed each rail at its pins
+(specification, section Layers and power). M8 carries 0.288 um straps every
+5 um a net, under the M9 straps, and no signal.
 
 Static IR drop is limited to 3% a rail, 1% in each bank and 2% in the top's
 grid, with every macro taken as drawing 4 mW. The bank meets its share
-(0.47%, run record Whole sign-off of the bank). The top's grid does not yet
-(9.3% on ``VDD`` and 16.5% on ``VSS`` with the rails fed along every strap, run
-record Whole sign-off of the top), which is why it is being redesigned, and
-the strap places above will change with it. These figures are estimates.
+(0.47%, run record Whole sign-off of the bank). The top's figures on run 40
+are in the run record Power grid of the top. These figures rest on the
+abstract SRAM models and are estimates.
+
+The bank's LEF gives each M6 supply strap as pieces centred on the bank's own
+M5 straps, 5.4 um apart. Static drop tools attach a block's current at the
+centre of each pin shape, so the pieces spread it along the straps as the bank
+draws it. Keep the pieces if you rewrite the LEF.
 
 Clocks and latency
 ==================

@@ -85,6 +85,22 @@ unless noted, from the router's own extraction.
      - +22.7, -3.3
      - 0
      - 85,123
+   * - 40
+     - as 39, the new M9 straps and split bank pins, via resistance in the
+       extraction, the spine gates hung higher on the tree
+     - ECO and GDS
+     - -8.8, -258
+     - +22.2, +4.0
+     - 0
+     - 84,721
+   * - 41
+     - as 40, the nets that cross the bank row on M6 and M7 at twice the
+       width and spacing
+     - ECO and GDS, whole sign-off
+     - -3.4, -15
+     - +19.6, +5.5
+     - 0
+     - 84,072
 
 Run 33 fenced every cell of the acknowledgment landings and merge into the
 south band. The detailed placer then kept every other cell out of the band,
@@ -135,6 +151,65 @@ port to -3.3 ps in the router's timer and -19.3 ps in flat timing
 4 to 6 ps short after the repeaters on them were upsized. Eleven pins stay
 over the slew limit in the router's timer, where run 32 had 382.
 
+Runs 40 and 41
+--------------
+
+The sign-off run of run 39 read -24.7 ps into bank 0 where the router's timer
+read +4.2 ps on the same path. Timed with each extraction in one session at
+SS, the layout gave -24.8 ps with the sign-off run's SPEF and +4.2 ps with the
+flow's, so the difference lay in the extraction alone. The technology LEF
+gives the cuts no resistance, and the sign-off extraction takes the
+platform's via resistances (17.2 ohm a cut on V1 to V3 down to 6.3 ohm on V8).
+The top's stages now set those resistances before each extraction, so the
+ECO repairs the paths that sign-off sees.
+
+The spine registers sit behind three clock gates (``u_lookup0``, ``u_lookup1``
+and ``u_lease``), whose own branches added 108 to 126 ps after the gate's
+clock pin, and the paths into those registers had 157 ps to spare. The clock
+stage now moves each gate up the tree by its branch delay, which clocked the
+spine registers at 770 to 777 ps after the tree, from 851 to 860 ps. No spine
+path is short in run 40 or 41.
+
+Run 40 first tried a second round of slew repair on the ECO's own routed
+wires. It fixed none of the 13 pins over the limit and took one MBIST path to
+-101.2 ps, so it was dropped. Each of those pins ends a net that runs 210 um
+from band to band, and the spine layers sent them through the channels on M5
+(about 19 ohm/um), where no repeater can stand:
+
+::
+
+   net51039   load_slew51199/Y (BUFx16f) -> load_slew51132/A    57.1 fF   487.6 ps
+
+Of the 120 nets that cross the bank row, 35 cross near bank 0 and 85 near
+the centre. Run 41 keeps them on M6 and M7, which run over the banks, with a
+rule of twice the width and spacing. Its router timer then shows no pin over
+the slew limit after the ECO, and global route read a TNS of -3,422 ps where
+run 40 had -11,103 ps.
+
+Run 41 leaves setup 3.4 ps short at the ``lease_data`` ports into the lease
+queue, behind their hold pads, and flat timing across both levels reads
+-5.8 ps there and -1.4 ps of hold at FF from ``time_base`` into the top's port
+registers (``make flat-timing``). Both are port paths whose window the top's
+clock latency (741 ps mean at SS) narrows, as item 1 of the closure list
+says. The project's own checks on run 41:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on run 41
+   * - ``make top-routed-check``
+     - 21 passed, setup open at -3.4 ps (pending)
+   * - ``make flat-timing``
+     - fails: setup -5.8 ps (15 ends), hold -1.4 ps at FF (12 ends)
+   * - ``make budget-check``
+     - fails: 88 lines over budget, the scan ports' budgets and the hold
+       side of the spine ports, as in run 39
+   * - ``make gate-scan-top``
+     - 160 of 160 chains shift
+   * - ``make four-state-reset``
+     - no control output unknown at either level
+
 Cells by purpose
 ----------------
 
@@ -146,33 +221,43 @@ Cells by purpose
    * - Purpose
      - Run 32
      - Run 36
+     - Run 41
    * - synthesized logic and registers
      - 34,504
      - 36,236
+     - 36,215
    * - spine repeaters
      - 9,585
      - 13,628
+     - 13,635
    * - hold buffers (repair)
      - 16,451
      - 17,171
+     - 17,398
    * - port hold pads
      - 0
      - 1,309
+     - 1,202
    * - slew, load and length
      - 10,233
      - 10,725
+     - 9,156
    * - setup repair
      - 5,737
      - 2,178
+     - 3,188
    * - clock tree
      - 1,417
      - 1,448
+     - 1,594
    * - port buffers
      - 1,628
+     - 1,684
      - 1,684
    * - total
      - 79,555
      - 84,379
+     - 84,072
 
 Most hold buffers sit on scan shift paths. The flow times ``scan_en`` free,
 so each hop of the top's own chains is held to the core clock's hold check,

@@ -293,3 +293,54 @@ Not run
 - a check of the current density: ASAP7 gives no limits;
 - a grid that carries the banks' current within 2%: the changes above were
   judged at placement with the script outside the repository only.
+
+Bank current at its pin centres
+-------------------------------
+
+The drop check attaches a partition's current at the centre of each of its
+supply pin shapes. The bank's LEF gave each net 37 M6 pins, each a strap
+across the whole bank, so the bank's 137 mA entered the top's grid along one
+line at the bank's centre and flowed along the 0.288 um M6 pins to the nearest
+stacks. The bank terminals then read 32 to 70 mV on ``VDD``, lowest at banks 0
+and 4, where a column of feed points lies within 4 um of the centre line.
+
+The same script as above, now given the sign-off run's powers of run 39
+(0.805 W, each bank 95.9 mW), reproduces that run's figures exactly on the
+placement of run 39 and ranks the changes. Worst drop in mV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid and bank LEF
+     - ``VDD``
+     - ``VSS``
+   * - as built in run 39, whole pins
+     - 70.2
+     - 72.8
+   * - M9 straps 2.0 um, 3.031 um apart, full-width bank stacks, 16 um pads,
+       whole pins
+     - 38.1
+     - 47.3
+   * - same, the straps straddling each bank's centre line
+     - 43.6
+     - 41.4
+   * - as built in run 39, pins cut into 10 um pieces
+     - 13.8
+     - 14.4
+   * - M9 straps 2.0 um, 16 um pads, pins cut into 10 um pieces
+     - 3.5
+     - not run
+   * - M9 straps 2.0 um straddling the centre lines, 1.6 um points, pins
+       cut at the bank's M5 straps
+     - 6.5
+     - 9.9
+
+The bank draws its current from the M6 straps through its own M5 straps,
+5.4 um apart, so ``make bank-views`` now writes each M6 pin as pieces centred
+on those straps (``scripts/split_supply_pins.py``, 1,221 pieces a net). The
+pieces cover exactly the old pins, and no metal changed. The top's M9 straps
+are now 1.8 um wide, 1.231 um apart, with a pitch of 6.062 um a net (a 31st of
+the bank pitch), and the bank stacks span the whole strap width with single
+cuts 128 nm apart. The feed points stay on a 50 um grid a rail, now as 1.8 um squares on the
+straps.
+
