@@ -296,6 +296,78 @@ their arcs, so it shows the inputs 625 ps better and the outputs 788 ps worse
 than they are at SS. Time those pins against the bounds above, from the
 block's SDC.
 
+Bank port budgets
+-----------------
+
+Every bank copy is signed off with one set of port budgets
+(``signoff/hkc_bank.toml``), counted from the mean clock arrival at the copy's
+own registers. A set holds when the top's flat timing uses no more than the
+late budget and no less than the early one at every copy. The worst use over
+the eight copies in flat timing of run 41 (``make budget-check``, mode func,
+in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Late budget
+     - Late use at SS
+     - Early budget
+     - Early use at SS
+     - Early use at FF
+   * - north inputs (``req*``, ``core_rst_n``)
+     - 550
+     - 605.3 (bank 0)
+     - 0
+     - 26.8
+     - 16.9
+   * - north outputs (``rsp*``, ``mbist_*``, ``bank_ready``, ``bank_idle``)
+     - 550
+     - 554.8 (bank 6)
+     - 0
+     - 0.5
+     - -16.4 (bank 2)
+   * - south inputs (``lop_*``, ``time_base``)
+     - 550
+     - 582.1 (bank 7)
+     - 0
+     - -14.5 (bank 4)
+     - -7.5 (bank 4)
+   * - south outputs (``ack_*``)
+     - 550
+     - 484.4
+     - 0
+     - 5.7
+     - -19.2 (bank 4)
+   * - ring ports
+     - 2,000
+     - 1,755.8
+     - 0
+     - 46.5
+     - 16.0
+   * - scan inputs
+     - 333
+     - 1,769.4 (bank 0, a ring chain)
+     - 0
+     - -29.7 (bank 0)
+     - -22.7 (bank 0)
+   * - scan outputs
+     - 333
+     - 1,756.2 (bank 7, a ring chain)
+     - 0
+     - 57.8
+     - 24.4
+
+The set does not hold yet. The end banks' spine inputs take up to 605 ps of
+their 550, the scan ports of the six ring chains (``scan_in[131:126]``,
+``scan_out[131:126]``) are budgeted as core ports although the top gives them
+the ring budget, and the early use falls up to 30 ps below zero at the
+centre banks' spine ports and bank 0's scan inputs. A set that holds needs
+late budgets of about 620 ps on the spine inputs, the ring budget on the ring
+chains' scan ports, and early budgets of about -35 ps, which the bank must
+then meet with hold margin at its pins. That split, and the bank run that
+signs it off, were not done.
+
 Connecting the ports
 ====================
 
