@@ -183,19 +183,19 @@ the clock reaches the block's pin:
      - TT
      - FF
    * - ``core_clk``
-     - 724.8 ps
-     - 589.9 ps
-     - 520.0 ps
+     - 733.2 ps
+     - 598.2 ps
+     - 527.4 ps
    * - ``ring_clk``
-     - 506.6 ps
-     - 411.7 ps
-     - 362.3 ps
+     - 632.7 ps
+     - 509.1 ps
+     - 445.1 ps
 
-These come from ``make handoff`` on the layout of run 39 (run record Closing
-the top), with the pin driven by an ideal edge. Flat timing of the same
-layout across both levels puts the top's registers at 712.9 to 762.1 ps at SS
-(mean 732.6 ps) and 507.6 to 547.4 ps at FF, and the banks' registers at
-696.3 to 781.5 ps at SS. On run 32 the views gave 734.2 ps at SS for
+These come from ``make handoff`` on the layout of run 41 (run record Views of
+the strip), with the pin driven by an ideal edge. Flat timing of the same
+layout across both levels puts the top's registers at 637.6 to 777.0 ps at SS
+(mean 740.5 ps) and 460.9 to 561.5 ps at FF, and the banks' registers at
+703.1 to 810.1 ps at SS. On run 39 the views gave 724.8 ps at SS for
 ``core_clk``.
 
 The block's sign-off counts each budget from one register near the mean, with
@@ -211,7 +211,7 @@ Port budgets
 The block is signed off with every input driven by a ``BUFx4_ASAP7_75t_L``
 and every output loading 5 fF. The delays below are what your side may use, counted
 from the mean latency above. The last two columns give the worst slack that the
-block leaves at its side in flat timing of both levels (run record Views of
+block leaves at its side in flat timing of both levels on run 41 (run record Views of
 the strip).
 
 .. list-table::
@@ -226,43 +226,43 @@ the strip).
    * - ``lkp0_*``, ``lkp1_*`` (north inputs)
      - core
      - 333 ps
-     - 93.8 ps
-     - 7.8 ps
+     - 40.7 ps
+     - 6.5 ps
    * - ``rsp0_*``, ``rsp1_*``, ``lkpN_ready`` (north outputs)
      - core
      - 333 ps
-     - 69.4 ps
-     - 34.3 ps
+     - 38.0 ps
+     - 17.9 ps
    * - ``lease_*``, ``lease_ack_ready``, ``time_base`` (south inputs)
      - core
      - 417 ps
-     - -51.8 ps
-     - -50.2 ps
+     - -5.8 ps
+     - -1.4 ps
    * - ``lease_ready``, ``lease_ack_*`` (south outputs)
      - core
      - 417 ps
-     - 118.3 ps
-     - 44.7 ps
+     - 88.4 ps
+     - 44.3 ps
    * - ``ring_in_*``, ``ring_out_*``
      - ring
      - 1.6 ns
-     - 1,403.8 ps
-     - 27.9 ps
+     - 1,371.8 ps
+     - 35.1 ps
    * - ``scan_in[125:0]`` in func and mbist
      - core
      - 333 ps
-     - 27.1 ps
-     - 8.6 ps
+     - 3.5 ps
+     - 12.7 ps
    * - ``scan_out[125:0]`` in func and mbist
      - core
      - 200 ps
-     - 126.8 ps
-     - 75.6 ps
+     - 66.7 ps
+     - 93.7 ps
    * - ``scan_in[131:126]``, ``scan_out[131:126]`` in func and mbist
      - ring
      - 1.6 ns
-     - 1,693.0 ps
-     - 28.9 ps
+     - 160.6 ps
+     - 28.6 ps
    * - every data and scan port in shift
      - shift
      - 2.0 ns, 40% of the 5 ns period
@@ -271,12 +271,12 @@ the strip).
    * - ``core_rst_n``, ``ring_rst_n``, ``mbist_start``
      - none
      - at most 833 ps from the pin to the synchronizer, no hold check
-     - 663.8 ps
+     - 435.6 ps
      - none
    * - ``mbist_done``, ``mbist_fail``
      - none
      - at most 833 ps from the register to the pin, no hold check
-     - 187.4 ps
+     - 89.7 ps
      - none
    * - ``mbist_mode``, ``scan_en``
      - static
@@ -284,15 +284,15 @@ the strip).
      - none
      - none
 
-The south inputs miss setup and hold inside the block today (hold at
-``lease_valid`` and ``lease_ack_ready``, as in the sign-off run), so give them
+In flat timing of run 41 the south inputs miss setup by 5.8 ps (``lease_data``
+into the lease queue) and hold by 1.4 ps at FF (``time_base``), so give them
 the most margin you can. A ``core_clk`` scan output leaves 200 ps outside in
 the functional modes, for a register of the chip's test logic beside the pin,
 because the core chains end in the east bank late in the cycle.
 
 The Liberty view is wrong for the resets, ``mbist_start``, ``mbist_done`` and
 ``mbist_fail``. Their bounds ignore clock latency, which the view folds into
-their arcs, so it shows the inputs 625 ps better and the outputs 788 ps worse
+their arcs, so it shows the inputs 683 ps better and the outputs 785 ps worse
 than they are at SS. Time those pins against the bounds above, from the
 block's SDC.
 

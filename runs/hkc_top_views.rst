@@ -141,3 +141,82 @@ mbist and shift modes were not compared, because the views are written in
 func mode. The abstract was not read by another router, nor checked against
 the GDS, and no sign-off check was run on the views. The port slack rests on
 the bank's views and the abstract SRAM models and is an estimate.
+
+Run 41
+------
+
+``make handoff`` and ``make handoff-compare`` were run again on the final
+layouts of run 41 (top database ``4f998ac0f62ffcf7``, bank database
+``61236c2053361cb9``). The views check passed (1,687 signal pins, supply pins on
+M9 only, obstructions on M1 to M7). The comparison, in func mode, in ps:
+
+::
+
+   group           corner  check      flat     model   at mean  difference
+   --------------  ------  -----  --------  --------  --------  ----------
+   north_in        SS      setup      40.7     834.2     101.0        60.3
+   north_in        SS      hold       77.0    -611.9     121.3        44.3
+   north_out       SS      setup      38.0    -684.7      48.5        10.5
+   north_out       SS      hold       52.6     812.5      79.3        26.7
+   south_in        SS      setup      -5.8     787.0      53.8        59.6
+   south_in        SS      hold       41.6    -647.3      85.9        44.3
+   south_out       SS      setup      88.4    -641.3      91.9         3.5
+   south_out       SS      hold       93.2     845.8     112.6        19.4
+   ring_in         SS      setup    1371.8    2063.3    1430.6        58.8
+   ring_in         SS      hold      113.5    -497.7     135.0        21.5
+   ring_out        SS      setup    1682.9    1003.9    1636.6       -46.3
+   ring_out        SS      hold      137.3     810.2     177.5        40.2
+   core_scan_in    SS      setup       3.5     796.1      62.9        59.4
+   core_scan_in    SS      hold       60.4    -626.4     106.8        46.4
+   core_scan_out   SS      setup      66.7    -656.3      76.9        10.2
+   core_scan_out   SS      hold      194.4     954.4     221.2        26.8
+   ring_scan_in    SS      setup    1945.2    2641.8    2009.1        63.9
+   ring_scan_in    SS      hold       71.8    -540.8      91.9        20.1
+   ring_scan_out   SS      setup     160.6    -478.2     154.5        -6.1
+   ring_scan_out   SS      hold      391.7    1026.4     393.7         2.0
+   async_in        SS      setup     435.6    1118.6    1118.6       683.0
+   async_in        SS      hold          -         -         -           -
+   bist_out        SS      setup      89.7    -695.1    -695.1      -784.8
+   bist_out        SS      hold          -         -         -           -
+   north_in        FF      setup     261.2     817.7     290.3        29.1
+   north_in        FF      hold        6.5    -481.1      46.3        39.8
+   north_out       FF      setup     236.1    -276.4     251.0        14.9
+   north_out       FF      hold       17.9     549.6      22.2         4.3
+   south_in        FF      setup     175.5     732.0     204.6        29.1
+   south_in        FF      hold       -1.4    -489.0      38.4        39.8
+   south_out       FF      setup     231.0    -287.1     240.3         9.3
+   south_out       FF      hold       44.3     569.9      42.5        -1.8
+   ring_in         FF      setup    1865.2    2349.3    1904.2        39.0
+   ring_in         FF      hold       35.1    -390.2      54.9        19.8
+   ring_out        FF      setup    2018.9    1564.6    2009.7        -9.2
+   ring_out        FF      hold       48.8     519.4      74.3        25.5
+   core_scan_in    FF      setup     206.3     761.6     234.2        27.9
+   core_scan_in    FF      hold       12.7    -473.3      54.1        41.4
+   core_scan_out   FF      setup     277.1    -241.1     286.3         9.2
+   core_scan_out   FF      hold       93.7     626.1      98.7         5.0
+   ring_scan_in    FF      setup    2147.8    2635.5    2190.4        42.6
+   ring_scan_in    FF      hold       28.6    -397.6      47.5        18.9
+   ring_scan_out   FF      setup    1322.4     876.7    1321.8        -0.6
+   ring_scan_out   FF      hold      178.4     642.0     196.9        18.5
+   async_in        FF      setup     634.4    1134.3    1134.3       499.9
+   async_in        FF      hold          -         -         -           -
+   bist_out        FF      setup     342.4    -234.2    -234.2      -576.6
+   bist_out        FF      hold          -         -         -           -
+
+The strip's mean register latency from the views, against the flat run's:
+
+::
+
+   corner  clock       views     flat    early     late
+   SS      core_clk    733.2    741.1    688.8    793.3
+   SS      ring_clk    632.7    655.3    614.4    696.9
+   FF      core_clk    527.4    522.0    487.5    556.5
+   FF      ring_clk    445.1    458.5    427.7    487.9
+
+The view at the mean latency again reads 44 to 60 ps better than flat timing
+at the inputs at SS, because the flat run counts each budget from one
+reference register with the 5% derate on its whole tree. The outputs agree
+within 27 ps. The south inputs' setup miss of 5.8 ps in flat timing (the
+``lease_data`` ports) shows as +53.8 ps in the view. The view's ``async_in``
+and ``bist_out`` rows are not comparable, as the integration guide says.
+
