@@ -199,16 +199,14 @@ north band. In the two rows at the north edge, where the old grid dropped 65
 and 116 mV, the new grid drops at most 8.5 mV (``VDD``) and 7.5 mV (``VSS``). The maps (``make top-ir-maps
 TOP_IR_RUN=build/signoff/grid_route``) are drawn from blue (no drop) to red
 (14 mV, the top's share), grey where no cell stands, with the worst pin
-crossed:
+crossed.
 
-The maps committed in ``doc/images`` were drawn again from the top's whole
-run on run 39 (record "Closing the top"), in which each bank draws the 95.9 mW
-of its own run at its supply terminal. There the drop reads 70.2 mV on ``VDD``
-(10.0%) and 72.8 mV on ``VSS`` (10.4%), at the banks' terminals and in the
-north band just above each bank, against 1.45% and 1.24% here with banks that
-draw no power. The grid therefore does not yet carry the banks' current from
-their M6 pins up to M9 well enough, and the stacks over the bank row are the
-first thing to read.
+The top's whole run on run 39 (record "Closing the top"), in which each bank
+draws the 95.9 mW of its own run, read 70.2 mV on ``VDD`` (10.0%) and 72.8 mV
+on ``VSS`` (10.4%), at the banks' terminals and in the north band just above
+each bank, against 1.45% and 1.24% here with banks that draw no power. The
+section Bank current at its pin centres below gives the cause. The maps now
+in ``doc/images`` are those of run 41.
 
 The grid's own run differs from run 32 in the grid and also in its thread count (four
 against eight), which changes the router's results, so the worse setup slack
@@ -343,4 +341,44 @@ are now 1.8 um wide, 1.231 um apart, with a pitch of 6.062 um a net (a 31st of
 the bank pitch), and the bank stacks span the whole strap width with single
 cuts 128 nm apart. The feed points stay on a 50 um grid a rail, now as 1.8 um squares on the
 straps.
+
+The whole sign-off run on run 41 (commit ``8434eec``, run record Whole
+sign-off of the top) judged the routed strip with each bank drawing its own
+run's power, 0.806 W in all:
+
+::
+
+   ir/VDD.log  Total power      : 8.06e-01 W
+   ir/VDD.log  Worstcase IR drop: 1.20e-02 V
+   ir/VDD.log  Percentage drop  : 1.71 %
+   ir/VSS.log  Worstcase IR drop: 1.20e-02 V
+   ir/VSS.log  Percentage drop  : 1.71 %
+   PASS  ir           2 of 2 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 39
+     - Run 41
+   * - static drop ``VDD``
+     - 10.03%, 70.2 mV at ``u_bank_6``
+     - 1.71%, 12.0 mV at ``spine_rep36074`` (827.8, 261.6)
+   * - static drop ``VSS``
+     - 10.40%, 72.8 mV at ``u_bank_2``
+     - 1.71%, 12.0 mV at ``clkbuf_6_0_0_core_clk`` (690.8, 261.9)
+   * - drop at the banks' terminals, ``VDD``
+     - 31.9 to 70.2 mV
+     - 6.4 to 7.8 mV
+   * - drop at the banks' terminals, ``VSS``
+     - 32.8 to 72.8 mV
+     - 4.8 to 9.2 mV
+
+The worst cells are now the spine repeaters and clock buffers in the lowest
+rows of the north band near the centre, where the cells draw most. The drop
+maps in ``doc/images`` (``make top-ir-maps TOP_IR_RUN=build/signoff/hkc_top``)
+are drawn from this run, blue (no drop) to red (14 mV, the top's share). With
+the bank's own 0.47% the worst path from a feed point to a bank cell stays
+under the 3% of the specification. These figures rest on the abstract SRAM
+models and are estimates.
 

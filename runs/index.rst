@@ -168,6 +168,26 @@ TNS in ps. Each run's record gives the cause and the fix.
      - 0
      - 542,469 die
      - `hkc_top_closure.rst`, `hkc_top_signoff.rst`
+   * - New M9 grid, split bank pins, via resistance, spine gates (run 40)
+     - hkc_top
+     - ECO and GDS, own checks
+     - -8.8
+     - -258
+     - +22.2 (SS), +4.0 (FF)
+     - 0
+     - 0
+     - 542,469 die
+     - `hkc_top_closure.rst`, `hkc_top_grid.rst`
+   * - Crossing nets on M6 and M7 (run 41)
+     - hkc_top
+     - ECO and GDS, whole sign-off
+     - -3.4 (router)
+     - -15
+     - +19.6 (SS), +5.5 (FF)
+     - 0
+     - 0
+     - 542,469 die
+     - `hkc_top_closure.rst`, `hkc_top_signoff.rst`
 
 Simulation runs are recorded on their own: `hkc_top_bist.rst` gives MBIST over
 the 96 macros, with good macros and with one stuck-at cell planted, and
