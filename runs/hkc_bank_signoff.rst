@@ -109,3 +109,30 @@ failed once before, on the bench's own race at ``mbist_start`` (run record
 Hold at FF keeps 1.9 ps inside the bank. Flat timing across both levels read
 hold inside a bank 4 to 6 ps worse than the bank alone on earlier layouts, so
 the bank's own margin is thin there.
+
+Runs of 2026-12-25
+------------------
+
+The bank's whole run was made again twice on the same layout. At commit
+``97e6548``, after the SRAM model's fault-name fix, it gave ``SIGNOFF PASS``
+with 28 checks and was recorded (``--record``). At commit ``04ab58f``, with
+the bench cases of the mutants record (run record Surviving mutants), it gave
+``SIGNOFF PASS`` with 28 checks again (out folder
+``build/signoff/hkc_bank_final``), the same recorded figures, and:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the new cases
+     - With them
+   * - Lines and branches covered
+     - 100%, 98.0%
+     - 100%, 98.0%
+   * - Mutants caught, control mutants caught
+     - 86.7%, 75.0%
+     - 93.3%, 90.0%
+   * - Survivors
+     - 1, 9, 12, 13, 91, 96, 105, 106, 108
+     - 9, 12, 91, 105, each argued in the mutants record
+

@@ -101,6 +101,21 @@ unless noted, from the router's own extraction.
      - +19.6, +5.5
      - 0
      - 84,072
+   * - 42
+     - as 41, 20 ps of port hold margin and 25 ps of spine setup margin in
+       the ECO (not committed)
+     - ECO and GDS, sign-off slack only
+     - -2.6, -11
+     - +28.9, +5.4
+     - 0
+     - 84,370
+   * - 43
+     - as 41, the spine registers kept within the skew limit (not committed)
+     - ECO and GDS
+     - -23.1, -148
+     - +28.6, +6.7
+     - 0
+     - 84,352
 
 Run 33 fenced every cell of the acknowledgment landings and merge into the
 south band. The detailed placer then kept every other cell out of the band,
@@ -209,6 +224,29 @@ says. The project's own checks on run 41:
      - 160 of 160 chains shift
    * - ``make four-state-reset``
      - no control output unknown at either level
+
+Runs 42 and 43
+--------------
+
+The sign-off run of run 41 missed setup by 9.7 ps into bank 7 and hold by
+3.4 ps at FF at the ``time_base`` port registers (run record Whole sign-off of
+the top), where the router's timer read +2.1 and +5.5 ps. Run 42 kept 20 ps of
+hold margin at the ports and 25 ps of setup margin for the spine repeaters in
+the ECO. ``signoff run --only slack,electrical`` on it gave the same two misses
+(-9.95 ps and -3.4 ps), so it was not committed.
+
+Moving the spine gates up the tree took the earliest spine registers to
+754.6 ps at SS while the banks' latest registers sit at 897.2 ps, so the skew
+between the centre and the banks' registers reads 142.6 ps at the clock tree
+of runs 40 and 41, over the 120 ps of the specification (``skew.txt`` of the
+clock stage, ``flow/hkc_top/clock_skew.py``). Run 43 kept every spine register
+no earlier than 110 ps before the banks' latest register. The skew then read
+108.2 ps, but the lease spine registers sat at 811 to 830 ps and the lease
+spine into the end banks missed setup by 23.1 ps after the ECO, against
+-3.4 ps in run 41. It was not committed. With the bank's own insertion of
+about 315 ps and no shared trunk, the skew limit and the spine's setup cannot
+both be met by moving the spine gates alone; a shared trunk (item 1 of the
+closure list) or a faster spine (item 3) is needed.
 
 Cells by purpose
 ----------------

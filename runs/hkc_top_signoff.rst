@@ -158,3 +158,65 @@ The drop maps (``make top-ir-maps``, ``doc/images/hkc_top_ir_vdd.png`` and
 is where the banks would be fed if their M6 supply pins reached M9 only
 through the bands. Whether the stacks from the banks' M6 pins to M8 and M9
 were built over the bank row was not checked, and is the first thing to read.
+
+Whole run on the layout of run 41
+---------------------------------
+
+The routed strip of run 41 (flow of commit ``92d147f``, record "Closing the
+top") went through ``signoff run signoff/hkc_top.toml -j 4`` at commit
+``8434eec``, on the bank signed off earlier the same day with the SRAM model's
+fault-name fix. The run started at 06:10 and its DRC, the last check, was
+still running when this record was written. The groups that had reported::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  structure    6 of 6 items passed, 52 s
+   PASS  design       14 of 14 items passed, 69 s
+   PASS  crossings    8 of 8 items passed, 242 s
+   PASS  equiv        6 of 6 items passed, 274 s
+   PASS  rtl          6 of 6 items passed, 274 s
+   PASS  bench        15 of 15 items passed, 426 s
+   PASS  placement    4 of 4 items passed, 456 s
+   PASS  coverage     3 of 3 items passed, 570 s
+   PASS  grid         7 of 7 items passed, 1371 s
+   PASS  gatesim      22 of 22 items passed, 1642 s
+   PASS  macros       7 of 7 items passed, 1899 s
+   PASS  power        4 of 4 items passed, 2117 s
+   PASS  parasitics   3 of 3 items passed, 2364 s
+   PASS  electrical   19 of 19 items passed, 2365 s
+   FAIL  slack        49 of 54 items passed, 2368 s
+   PASS  corners      14 of 14 items passed, 2368 s
+   PASS  ir           2 of 2 items passed, 4156 s
+   PASS  mutants      2 of 2 items passed, 5170 s
+   PASS  exceptions   3 of 3 items passed, 5302 s
+   PASS  clocks       24 of 24 items passed, 5302 s
+   PASS  constrained  26 of 26 items passed, 5306 s
+   PASS  sdc          30 of 30 items passed, 5310 s
+   PASS  lvs          7 of 7 items passed, 5850 s
+
+Against run 39, the static drop (1.71% on both rails, record "Power grid of
+the top"), the slew limit (no pin over, where run 39 had 29) and the
+gate-level fault run now pass. The slack check fails on two small misses::
+
+   setup/func/SS: -0.009671 ns, u_time_base.bank_time_base[4]$_DFF_P_/QN to u_bank_7/time_base[4];
+   1 of 43059 endpoints miss
+   hold/func/FF: -0.00326 ns, time_base[22] to u_time_base.port_time_base[22]$_DFF_P_/D;
+   19 of 43052 endpoints miss, by 0.02481 ns in all
+
+Setup misses in mbist too, and hold in mbist and shift, on the same paths.
+The router's timer read +2.1 ps and +5.5 ps on these paths. Timed in one
+session at SS with each extraction, the same layout gives the spine register
+``u_time_base.bank_time_base[4]`` a clock arrival of 804.0 ps with the
+sign-off run's SPEF and 774.6 ps with the flow's, and the setup slack into
+bank 7 is -9.8 ps against +2.1 ps. The clock trunk nets carry the tree's
+non-default rule (double spacing), and their extracted capacitance differs
+between the two (10.9 fF against 12.1 fF on ``clknet_0_core_clk``). Why the
+two extractions of the same rules differ on these nets was not found. An ECO
+with 20 ps of hold margin at the ports and 25 ps of setup margin for the
+spine repeaters (run 42, not committed) left both misses as they were in a
+``--only slack,electrical`` run.
+
+The pending list named only the setup miss, so the run fails on the hold
+items. Not run on this layout: a second whole run after fixes. The own
+scripts' results on this layout are in the record "Closing the top".
+

@@ -11,11 +11,12 @@ merges their answers.
 
 ![Routed strip](doc/images/hkc_top_routed.png)
 
-The routed strip of run 39, 1,523.2 x 356.1 um, drawn by `make strip-picture`
-from the layout of commit `fce480e`: the eight banks with their twelve SRAMs
-each, the north band (lookup and response ports, landings and merges) and the
-south band (lease ingress and acknowledgment merge), the power straps on M8
-and M9 in red (VDD) and blue (VSS), and the signal routing drawn faint.
+The routed strip of run 41, 1,523.2 x 356.1 um, drawn by `make strip-picture`
+from the layout made by the flow of commit `92d147f`: the eight banks with
+their twelve SRAMs each, the north band (lookup and response ports, landings
+and merges) and the south band (lease ingress and acknowledgment merge), the
+M8 and M9 power straps see-through in red (VDD) and blue (VSS), and the
+signal routing drawn faint.
 
 ## Status
 
@@ -25,24 +26,37 @@ the lease port registers, the top's reset copies and the top's own scan
 ports. The outlines are frozen (`doc/plan.rst`, Floorplan, Outline at RTL
 freeze) and are locked as die-area goals.
 
-The **bank is signed off**: its whole sign-off run on the layout of commit
-`2f63dfe` gave `SIGNOFF PASS` with 28 checks (`runs/hkc_bank_signoff.rst`).
+The **bank is signed off**: its whole sign-off run at commit `97e6548` gave
+`SIGNOFF PASS` with 28 checks and is recorded in `runs/signoff.csv`, and the
+run at commit `04ab58f`, with the bench cases of `runs/mutants.rst`, gave
+`SIGNOFF PASS` again with the same figures (`runs/hkc_bank_signoff.rst`).
 
 The **top is not signed off**. Its whole sign-off run on the routed strip of
-run 39 (commit `fce480e`, `runs/hkc_top_signoff.rst`) passes lock, size, structure, design, equivalence, RTL comparison, crossings, placement, benches, grid, coverage, macros, power, parasitics, corners, exceptions, clocks, constraints, SDC, LVS, routing and mutants, and fails
-on setup (-24.7 ps at SS) and on the gate-level fault run (a name that the SRAM model did not match, fixed since). The run had not finished its IR, electrical and DRC checks when the session ended; their tools' outputs read 10.0% (VDD) and 10.4% (VSS) of static drop and 29 pins over the slew limit. Every miss is listed in `signoff/pending` with its figure and cause.
+run 41 (run at commit `8434eec`, `runs/hkc_top_signoff.rst`) passes lock,
+size, structure, design, crossings, equivalence, RTL comparison, benches,
+placement, coverage, grid, gate-level simulation, macros, power, parasitics,
+electrical, corners, IR drop, mutants, exceptions, clocks, constraints, SDC
+and LVS. It fails on slack: setup by 9.7 ps at SS on one spine end into bank
+7 (`time_base[4]`), and hold by 3.4 ps at FF at 19 of the top's `time_base`
+port registers. The router's own timer reads +2.1 ps and +5.5 ps there,
+because the sign-off extraction reads the top's clock trunks about 29 ps
+slower at SS than the flow's extraction of the same layout, for a reason not
+yet found. The run's DRC, the last and slowest check, had judged about a
+third of its 1,102 windows when these figures were written; its verdict is not
+part of this README. Every miss is in `signoff/pending` with its figure and
+cause.
 
-Bank figures come from the bank's whole sign-off run on the layout of commit
-`2f63dfe`. Top figures come from the layout of run 39: the flow's own report
-after the ECO, the project's flat timing and scan checks, and the top's whole
-sign-off run on that layout.
+Bank figures come from the bank's whole sign-off runs at commits `97e6548` and `04ab58f`. Top
+figures come from the layout of run 41: its whole sign-off run, the flow's own
+report after the ECO, and the project's flat timing, budget, scan and reset
+checks on that layout (`runs/hkc_top_closure.rst`).
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 1.2 GHz at SS, 5% OCV, 25 ps setup uncertainty | bank: +17.2 ps; top: -24.7 ps in func and mbist (24 ends, the spine into bank 0), -6.3 ps in flat timing across both levels | bank and top sign-off runs, `make flat-timing` |
-| hold at every corner, 8 ps uncertainty | bank: +1.9 ps at FF; top: met in the sign-off run; -19.3 ps at FF in flat timing (`lease_ack_ready` into `lease_ack_data`) | same |
-| skew between centre and bank registers at most 120 ps at SS | 45.8 ps at the clock tree; registers at 696 to 782 ps at SS in flat timing | `make top-clock`, `make flat-timing` |
-| static IR drop at most 3% a rail (bank 1%, top 2%) | bank 0.47% and 0.45%; top 10.0% (VDD) and 10.4% (VSS) in the run's ir output, not yet judged | bank and top sign-off runs |
+| core clock 1.2 GHz at SS, 5% OCV, 25 ps setup uncertainty | bank: +17.2 ps; top: -9.7 ps in func and mbist (one end, `time_base[4]` into bank 7), -5.8 ps in flat timing across both levels (`lease_data` ports) | bank and top sign-off runs, `make flat-timing` |
+| hold at every corner, 8 ps uncertainty | bank: +1.9 ps at FF; top: -3.4 ps at FF at 19 `time_base` port registers; -1.4 ps at FF in flat timing | same |
+| skew between centre and bank registers at most 120 ps at SS | 142.6 ps at the clock tree of run 41, from the spine registers clocked early (108.2 ps in run 43, which kept them within the limit but missed setup on the lease spine by 23.1 ps) | `make top-clock` (`skew.txt`) |
+| static IR drop at most 3% a rail (bank 1%, top 2%) | bank 0.47% and 0.45%; top 1.71% (VDD) and 1.71% (VSS), 0.806 W | bank and top sign-off runs |
 | utilization 63% in each partition | bank 63.0% at the floorplan, 67.5% routed | bank sign-off run |
 | scan chains at most 800 flops | 132 chains through the banks (576 to 680 flops) and 28 of the top's own flops (27 to 713), all 160 shifted through at gate level | `make gate-scan-top` |
 | no control output unknown after reset | every control output 0 or 1 at both levels | `make four-state-reset` |
@@ -52,32 +66,38 @@ sign-off run on that layout.
 | lookup 14 cycles, revoke to acknowledgment 18 | 14 and 18 on every bank | `hkc_top_tb` latency checks |
 | coverage at least 90% of lines and branches | bank 100% and 98.0%, top 99.7% and 98.4% | bench and coverage checks |
 | cells: bank 36,000 planned (locked 72,000) | 28,613 synthesized | bank sign-off run |
-| cells: top 32,000 planned (locked 64,000) | 36,491 synthesized, 85,123 after the ECO (13,628 spine repeaters, 17,171 hold buffers, 1,309 port hold pads) | top synthesis, `runs/hkc_top_closure.rst` |
-| DRC and LVS | bank: 0 router violations, DRC and LVS clean; top: 0 router violations, LVS clean, the deck's DRC on run 39 not finished (the grid's own routed run had no fault in the rules that the old grid broke) | bank and top sign-off runs |
-| slew at most 320 ps | bank clean; top 29 pins over at SS in the run's timing reports | sign-off electrical check |
+| cells: top 32,000 planned (locked 64,000) | 36,491 synthesized, 84,072 after the ECO (13,635 spine repeaters, 17,398 hold buffers, 1,202 port hold pads) | top synthesis, `runs/hkc_top_closure.rst` |
+| DRC and LVS | bank: 0 router violations, DRC and LVS clean; top: 0 router violations, LVS clean, DRC of run 41 not finished when written | bank and top sign-off runs |
+| slew at most 320 ps | bank clean; top clean (electrical check passes) | sign-off electrical check |
 
 Figures that rest on the abstract SRAM models (the macros' timing, power and
 IR drop) are estimates.
 
+The flow at the head of `main` is the flow of run 41. Runs 42 and 43 tried
+ECO margins and a skew floor for the spine registers, and were not committed
+(`runs/hkc_top_closure.rst`).
+
 Open at the time of these figures:
 
-- setup at the top: 24 spine ends into bank 0 miss by up to 24.7 ps at SS in
-  sign-off (the router's own timer reads -6.3 ps, into bank 7); the spine
-  follows its repeaters' plan only in spacing, and no tracks are reserved;
-- hold at `lease_ack_ready` into `lease_ack_data`: met in the sign-off run,
-  -19.3 ps at FF in flat timing with each bank's parasitics;
+- setup and hold at the top in sign-off, above, where sign-off's extraction
+  and the flow's disagree on the clock trunks;
+- the skew between the centre and the banks' registers, 142.6 ps against
+  120 ps at SS: the spine registers are clocked early to meet the spine's
+  setup, and both cannot be met without a shared trunk or a faster spine;
+- flat timing across both levels: setup -5.8 ps at the `lease_data` ports
+  and hold -1.4 ps at FF at the `time_base` ports, both port paths that the
+  top's clock latency (741 ps mean at SS) narrows;
 - the banks' port budgets: `make budget-check` fails at the end banks' spine
-  inputs and at the scan ports, whose budgets were not split again;
-- static drop at the top of about 10% on both rails, with hot spots in the
-  north band above each bank, and 29 pins over the slew limit; the top's DRC,
-  electrical and IR checks on run 39 had not reported when the session
-  ended;
-- the gate-level fault run of the top failed in the whole run because the SRAM
-  model did not match the routed top's bank names; the fixed model passes
-  the gate-level check run alone (`build/signoff/top_gatesim`, 22 of 22);
-- a shared clock trunk is not built, and the bank's own insertion delay
-  (about 315 ps at SS) was not lowered;
+  inputs, at the ring chains' scan ports and on the early side of the centre
+  banks' spine ports (table and needed split in `doc/integration.rst`);
+- the top's DRC verdict on run 41, not yet given when these figures were
+  written;
+- a shared clock trunk is not built, no tracks are reserved for the spine,
+  and the bank's own insertion delay (about 315 ps at SS) was not lowered;
 - the top's record row waits on a whole run that passes;
+- two of the top's surviving mutants have no test (`runs/mutants.rst`): a
+  torn ring read when a counter carries into bit 15, and a configuration
+  word that reaches the core earlier than the interface bounds;
 - lookups on uniformly random keys are accepted at 99.8% to 99.9% over
   100,000 cycles, a limit of the design described in the specification;
 - a failing MBIST run names the bank but not the macro, because each bank
