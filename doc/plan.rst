@@ -664,10 +664,12 @@ from its timing view (about 315 ps at SS), so it clocks the bank pins that
 much ahead of the top's registers: the bank pins at 553 to 580 ps and the
 top's registers at 854 to 900 ps at SS in the clock tree stage of run 36, whose
 tree the final layout of run 39 keeps. The skew between the centre registers
-and the banks' registers must stay within 120 ps at SS (45.8 ps in that stage,
-``flow/hkc_top/clock_skew.py``). Flat timing of run 39 across both levels puts
-the top's registers at 712.9 to 762.1 ps and the banks' at 696.3 to 781.5 ps
-at SS. No shared trunk is built. Every sink shares the first nine levels of the
+and the banks' registers must stay within 120 ps at SS (45.8 ps at the clock
+tree of run 39, ``flow/hkc_top/clock_skew.py``). From run 40 the clock stage
+hangs the three spine gates higher on the tree, so that the spine registers
+are clocked about 80 ps earlier. That read 142.6 ps of skew in run 41, which is
+open. Flat timing of run 41 across both levels puts the top's registers at
+637.6 to 777.0 ps and the banks' at 703.1 to 810.1 ps at SS. No shared trunk is built. Every sink shares the first nine levels of the
 tree from the west pin, about 440 ps, and the 5% derates act on the rest, so
 a path between the centre and a bank loses about a tenth of its unshared
 latency at setup and at hold. Hold at FF into the
@@ -847,23 +849,25 @@ The top's grid is built as follows (``flow/hkc_top/pdn.tcl``).
      - 0.288
      - 5.0
    * - M9
-     - straps, north to south
+     - straps, north to south, VDD and VSS 3.031 um apart
      - whole strip
-     - 1.6
-     - 10.0
+     - 1.8
+     - 6.062
    * - M9 pins
-     - feed points of 1.6 x 1.6 um
+     - feed points of 1.8 x 1.8 um
      - whole strip
-     - 1.6
+     - 1.8
      - 50 x 50
 
 The rails join the M3 straps at every crossing, and each M3 strap climbs to
 every M8 strap of its net in one stack of four rows of cuts. The M8 straps
 join the M9 straps in arrays at the 114 nm cut pitch. The banks' M6 pins join
 each M9 strap that crosses them through single cuts 128 nm apart on V6, V7
-and V8, so that every M7 and M8 piece is one cut wide, and the bar-cut via
-rules are not used, because their cuts stand 34 nm apart where V6 needs
-45 nm.
+and V8, across the whole strap width, so that every M7 and M8 piece is one cut
+wide, and the bar-cut via rules are not used, because their cuts stand 34 nm
+apart where V6 needs 45 nm. The M9 pitch is a 31st of the bank pitch, so every
+bank has the same straps over it, with its VDD and VSS straps either side of
+its centre line, and M9 is as wide as its 1 um spacing rule leaves room for.
 
 The M3 straps are there because the north and south ports are M5 pins 0.5 um
 deep, which cover the two rails nearest each edge, so no stack can reach those
@@ -874,10 +878,12 @@ about seven M4 tracks and six M6 tracks over 0.09 um. The bank row and its
 halos are kept free of M3, where the straps would feed nothing and block the
 channel wires.
 
-The feed points of each rail stand on every fifth M9 strap of the net, every
-50 um along it. ``VDD`` is fed at x = 7.5 + 50i um and y = 25 + 50j um,
-``VSS`` at x = 2.5 + 50i um and y = 50 + 50j um, and these points are the
-block's supply pins.
+The feed points of each rail stand on the strap of the net nearest
+x = 7.5 + 50i um, every 50 um along it: ``VDD`` at y = 25 + 50j um and ``VSS``
+at y = 50 + 50j um. These points are the block's supply pins. The bank's LEF
+gives each M6 supply strap as pieces centred on the bank's own M5 straps,
+because static drop analysis attaches a block's current at the centre of each
+pin shape, and the bank draws it along the whole strap.
 
 Static IR drop is limited to 3% per rail, shared as 1% in the bank and 2% at
 the top, because the drops of the two levels add. Each macro is taken as
