@@ -165,8 +165,7 @@ Whole run on the layout of run 41
 The routed strip of run 41 (flow of commit ``92d147f``, record "Closing the
 top") went through ``signoff run signoff/hkc_top.toml -j 4`` at commit
 ``8434eec``, on the bank signed off earlier the same day with the SRAM model's
-fault-name fix. The run started at 06:10 and its DRC, the last check, was
-still running when this record was written. The groups that had reported::
+fault-name fix. The run took 10,746 s. Lines of the report::
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  size         2 of 2 items passed, 50 s
@@ -193,8 +192,16 @@ still running when this record was written. The groups that had reported::
    PASS  constrained  26 of 26 items passed, 5306 s
    PASS  sdc          30 of 30 items passed, 5310 s
    PASS  lvs          7 of 7 items passed, 5850 s
+   PASS  routing      6 of 6 items passed, 8005 s
+   PASS  drc          3 of 3 items passed, 10746 s
+           note: the deck ran on 1102 of the die's 5508 windows; --seed draws others
+           note: 519285 markers lie in 19 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL hkc_top (not signed off): 28 passed; failed: slack; open: record; not applicable: frozen, antenna, rebuilt, faults
 
-Against run 39, the static drop (1.71% on both rails, record "Power grid of
+This is the first whole run of the top that reached its verdict. Against run 39, the static drop (1.71% on both rails, record "Power grid of
 the top"), the slew limit (no pin over, where run 39 had 29) and the
 gate-level fault run now pass. The slack check fails on two small misses::
 
@@ -217,6 +224,8 @@ spine repeaters (run 42, not committed) left both misses as they were in a
 ``--only slack,electrical`` run.
 
 The pending list named only the setup miss, so the run fails on the hold
-items. Not run on this layout: a second whole run after fixes. The own
+items; they are now listed. DRC ran on a fifth of the die's 10 um windows, as
+the check does on a die of this size. Not run on this layout: a second whole
+run after fixes. The own
 scripts' results on this layout are in the record "Closing the top".
 

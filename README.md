@@ -32,19 +32,18 @@ run at commit `04ab58f`, with the bench cases of `runs/mutants.rst`, gave
 `SIGNOFF PASS` again with the same figures (`runs/hkc_bank_signoff.rst`).
 
 The **top is not signed off**. Its whole sign-off run on the routed strip of
-run 41 (run at commit `8434eec`, `runs/hkc_top_signoff.rst`) passes lock,
-size, structure, design, crossings, equivalence, RTL comparison, benches,
-placement, coverage, grid, gate-level simulation, macros, power, parasitics,
-electrical, corners, IR drop, mutants, exceptions, clocks, constraints, SDC
-and LVS. It fails on slack: setup by 9.7 ps at SS on one spine end into bank
-7 (`time_base[4]`), and hold by 3.4 ps at FF at 19 of the top's `time_base`
+run 41 (run at commit `8434eec`, `runs/hkc_top_signoff.rst`) ends in
+`SIGNOFF FAIL` with 28 checks passed, slack failed and the record open. It
+passes lock, size, structure, design, crossings, equivalence, RTL
+comparison, benches, placement, coverage, grid, gate-level simulation,
+macros, power, parasitics, electrical, corners, IR drop, mutants,
+exceptions, clocks, constraints, SDC, LVS, routing, DRC, levels and goals.
+Slack misses setup by 9.7 ps at SS on one spine end into bank 7
+(`time_base[4]`), and hold by 3.4 ps at FF at 19 of the top's `time_base`
 port registers. The router's own timer reads +2.1 ps and +5.5 ps there,
 because the sign-off extraction reads the top's clock trunks about 29 ps
 slower at SS than the flow's extraction of the same layout, for a reason not
-yet found. The run's DRC, the last and slowest check, had judged about a
-third of its 1,102 windows when these figures were written; its verdict is not
-part of this README. Every miss is in `signoff/pending` with its figure and
-cause.
+yet found. Every miss is in `signoff/pending` with its figure and cause.
 
 Bank figures come from the bank's whole sign-off runs at commits `97e6548` and `04ab58f`. Top
 figures come from the layout of run 41: its whole sign-off run, the flow's own
@@ -67,7 +66,7 @@ checks on that layout (`runs/hkc_top_closure.rst`).
 | coverage at least 90% of lines and branches | bank 100% and 98.0%, top 99.7% and 98.4% | bench and coverage checks |
 | cells: bank 36,000 planned (locked 72,000) | 28,613 synthesized | bank sign-off run |
 | cells: top 32,000 planned (locked 64,000) | 36,491 synthesized, 84,072 after the ECO (13,635 spine repeaters, 17,398 hold buffers, 1,202 port hold pads) | top synthesis, `runs/hkc_top_closure.rst` |
-| DRC and LVS | bank: 0 router violations, DRC and LVS clean; top: 0 router violations, LVS clean, DRC of run 41 not finished when written | bank and top sign-off runs |
+| DRC and LVS | bank: 0 router violations, DRC and LVS clean; top: 0 router violations, DRC and LVS clean (DRC on 1,102 of 5,508 windows, as the check draws them) | bank and top sign-off runs |
 | slew at most 320 ps | bank clean; top clean (electrical check passes) | sign-off electrical check |
 
 Figures that rest on the abstract SRAM models (the macros' timing, power and
@@ -90,8 +89,6 @@ Open at the time of these figures:
 - the banks' port budgets: `make budget-check` fails at the end banks' spine
   inputs, at the ring chains' scan ports and on the early side of the centre
   banks' spine ports (table and needed split in `doc/integration.rst`);
-- the top's DRC verdict on run 41, not yet given when these figures were
-  written;
 - a shared clock trunk is not built, no tracks are reserved for the spine,
   and the bank's own insertion delay (about 315 ps at SS) was not lowered;
 - the top's record row waits on a whole run that passes;
