@@ -217,8 +217,12 @@ session at SS with each extraction, the same layout gives the spine register
 sign-off run's SPEF and 774.6 ps with the flow's, and the setup slack into
 bank 7 is -9.8 ps against +2.1 ps. The clock trunk nets carry the tree's
 non-default rule (double spacing), and their extracted capacitance differs
-between the two (10.9 fF against 12.1 fF on ``clknet_0_core_clk``). Why the
-two extractions of the same rules differ on these nets was not found. An ECO
+between the two (10.9 fF against 12.1 fF on ``clknet_0_core_clk``). The final
+DEF, extracted again in a fresh session with the same rules and cut
+resistances, gives 12.1 fF in the router and 10.9 fF in OpenROAD, the tool
+that the sign-off command runs, so the difference lies in the two extractors
+(tools README, section Extraction). The ECO can close these paths once it
+times them on OpenROAD's extraction. An ECO
 with 20 ps of hold margin at the ports and 25 ps of setup margin for the
 spine repeaters (run 42, not committed) left both misses as they were in a
 ``--only slack,electrical`` run.

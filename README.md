@@ -41,9 +41,10 @@ exceptions, clocks, constraints, SDC, LVS, routing, DRC, levels and goals.
 Slack misses setup by 9.7 ps at SS on one spine end into bank 7
 (`time_base[4]`), and hold by 3.4 ps at FF at 19 of the top's `time_base`
 port registers. The router's own timer reads +2.1 ps and +5.5 ps there,
-because the sign-off extraction reads the top's clock trunks about 29 ps
-slower at SS than the flow's extraction of the same layout, for a reason not
-yet found. Every miss is in `signoff/pending` with its figure and cause.
+because OpenROAD's extraction, which sign-off runs, reads the top's clock
+trunks about 29 ps slower at SS than the router's own extraction of the same
+DEF (`tools/README.rst`, Extraction); the ECO does not yet time on the
+former. Every miss is in `signoff/pending` with its figure and cause.
 
 Bank figures come from the bank's whole sign-off runs at commits `97e6548` and `04ab58f`. Top
 figures come from the layout of run 41: its whole sign-off run, the flow's own
@@ -78,8 +79,8 @@ ECO margins and a skew floor for the spine registers, and were not committed
 
 Open at the time of these figures:
 
-- setup and hold at the top in sign-off, above, where sign-off's extraction
-  and the flow's disagree on the clock trunks;
+- setup and hold at the top in sign-off, above, where OpenROAD's extraction
+  and the router's disagree on the clock trunks;
 - the skew between the centre and the banks' registers, 142.6 ps against
   120 ps at SS: the spine registers are clocked early to meet the spine's
   setup, and both cannot be met without a shared trunk or a faster spine;
