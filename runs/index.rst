@@ -181,13 +181,33 @@ TNS in ps. Each run's record gives the cause and the fix.
    * - Crossing nets on M6 and M7 (run 41)
      - hkc_top
      - ECO and GDS, whole sign-off
-     - -3.4 (router)
+     - -3.4 (router), -9.7 (sign-off)
      - -15
-     - +19.6 (SS), +5.5 (FF)
+     - +19.6 (SS), +5.5 (FF); -3.4 at FF in sign-off
      - 0
      - 0
      - 542,469 die
      - `hkc_top_closure.rst`, `hkc_top_signoff.rst`
+   * - ECO margins (run 42, not committed)
+     - hkc_top
+     - ECO and GDS, sign-off slack
+     - -2.6 (router), -9.95 (sign-off)
+     - -11
+     - +28.9 (SS), +5.4 (FF); -3.4 at FF in sign-off
+     - 0
+     - not run
+     - 542,469 die
+     - `hkc_top_closure.rst`
+   * - Skew floor for the spine registers (run 43, not committed)
+     - hkc_top
+     - ECO and GDS
+     - -23.1
+     - -148
+     - +28.6 (SS), +6.7 (FF)
+     - 0
+     - not run
+     - 542,469 die
+     - `hkc_top_closure.rst`
 
 Simulation runs are recorded on their own: `hkc_top_bist.rst` gives MBIST over
 the 96 macros, with good macros and with one stuck-at cell planted, and
