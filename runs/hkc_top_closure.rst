@@ -116,6 +116,14 @@ unless noted, from the router's own extraction.
      - +28.6, +6.7
      - 0
      - 84,352
+   * - 44
+     - as 41, the ECO timed on OpenROAD's extraction of the routed strip
+       (not committed)
+     - ECO and GDS, sign-off slack only
+     - -15.5, -1,727 in the router's timer
+     - +7.8, -9.9
+     - 0
+     - 85,794
 
 Run 33 fenced every cell of the acknowledgment landings and merge into the
 south band. The detailed placer then kept every other cell out of the band,
@@ -225,8 +233,8 @@ says. The project's own checks on run 41:
    * - ``make four-state-reset``
      - no control output unknown at either level
 
-Runs 42 and 43
---------------
+Runs 42 to 44
+-------------
 
 The sign-off run of run 41 missed setup by 9.7 ps into bank 7 and hold by
 3.4 ps at FF at the ``time_base`` port registers (run record Whole sign-off of
@@ -247,6 +255,15 @@ spine into the end banks missed setup by 23.1 ps after the ECO, against
 about 315 ps and no shared trunk, the skew limit and the spine's setup cannot
 both be met by moving the spine gates alone; a shared trunk (item 1 of the
 closure list) or a faster spine (item 3) is needed.
+
+Run 44 fed the ECO with OpenROAD's extraction of the routed strip, the one
+that sign-off runs (tools README, section Extraction), in place of the
+router's own. The ECO then upsized 196 spine repeaters and rerouted 32,967
+nets, and ``signoff run --only slack,electrical`` read setup -10.5 ps at SS
+(35 ends, ``time_base[4]`` into bank 7 the worst) and hold -11.2 ps at FF
+(34 ends, ``lease_ack_ready`` into ``lease_ack_data``), worse than run 41, so
+it was not committed. The repairs are judged on the new nets' estimated
+wires, and the reroute of a third of the nets moved many paths at once.
 
 Cells by purpose
 ----------------

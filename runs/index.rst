@@ -208,6 +208,16 @@ TNS in ps. Each run's record gives the cause and the fix.
      - not run
      - 542,469 die
      - `hkc_top_closure.rst`
+   * - ECO on OpenROAD's extraction (run 44, not committed)
+     - hkc_top
+     - ECO and GDS, sign-off slack
+     - -15.5 (router), -10.5 (sign-off)
+     - -1,727
+     - +7.8 (SS), -9.9 (FF); -11.2 at FF in sign-off
+     - 0
+     - not run
+     - 542,469 die
+     - `hkc_top_closure.rst`
 
 Simulation runs are recorded on their own: `hkc_top_bist.rst` gives MBIST over
 the 96 macros, with good macros and with one stuck-at cell planted, and

@@ -73,9 +73,10 @@ checks on that layout (`runs/hkc_top_closure.rst`).
 Figures that rest on the abstract SRAM models (the macros' timing, power and
 IR drop) are estimates.
 
-The flow at the head of `main` is the flow of run 41. Runs 42 and 43 tried
-ECO margins and a skew floor for the spine registers, and were not committed
-(`runs/hkc_top_closure.rst`).
+The flow at the head of `main` is the flow of run 41. Runs 42 to 44 tried
+ECO margins, a skew floor for the spine registers and an ECO timed on
+OpenROAD's extraction. Each left the sign-off slack as it was or worse, and
+none was committed (`runs/hkc_top_closure.rst`).
 
 Open at the time of these figures:
 
