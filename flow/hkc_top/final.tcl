@@ -19,8 +19,4 @@ check_placement
 save_stage final
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/final/$block.v
 
-# extract and time both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final/$block.spef
-read_spef $build_dir/final/$block.spef
-report_stage final
+# The make step extracts the written DEF in OpenROAD, as sign-off does, and final_report.tcl times it.

@@ -10,7 +10,7 @@ TOP_BANK_LIB := $(TOP_BANK_VIEWS)/hkc_bank_slow.lib
 TOP_SETUP := flow/lib/common.tcl flow/hkc_top/setup.tcl rtl/hkc_pkg.sv $(TOP_SDC) constraints/hkc_top/mbist.sdc constraints/hkc_top/shift.sdc
 export TOP_BANK_VIEWS
 
-.PHONY: top-bank-views top-synth top-floorplan top-place top-clock top-groute top-route top-eco top-final top-picture strip-picture top-ir-maps top-clean top-checks top-check-fails
+.PHONY: top-bank-views top-synth top-floorplan top-place top-clock top-groute top-route top-eco top-trim top-final top-picture strip-picture top-ir-maps top-clean top-checks top-check-fails
 
 # Run one top stage of the flow's own scripts in the router and keep its log
 # The thread count is pinned, because the router's results follow it.
@@ -129,15 +129,42 @@ $(TOP)/eco/hkc_top.odb: $(TOP)/eco/inputs.sha
 	$(call top_stage,flow/hkc_top/eco.tcl)
 	@head -5 $(@D)/report.txt
 
-# top final layout: fill, DEF and database, netlist and parasitics
-# TOP_FINAL_FROM=route takes the routed strip without the ECO.
-TOP_FINAL_FROM ?= eco
+# OpenROAD's extraction of a saved stage's DEF, the one that sign-off runs: STAGE SPEF
+# The router's own extraction reads the top's clock trunks about 29 ps faster at SS (tools/README.rst,
+# Extraction), which left run 41 short of setup and hold in sign-off where the flow read them met.
+OPENROAD_EXE ?= openroad
+define top_extract
+	BLOCK=hkc_top EXTRACT_STAGE=$(1) EXTRACT_SPEF=$(2) $(OPENROAD_EXE) -exit -no_init flow/hkc_top/extract.tcl \
+	  > $(basename $(2)).extract.log 2>&1 || { tail -20 $(basename $(2)).extract.log; exit 1; }
+endef
+
+# top trim: the last ECO, timed on OpenROAD's extraction of the ECO's layout one corner a session, on
+# the few ends within its margins (hold at FF in trim_hold.tcl, then setup at SS and the edits)
+$(TOP)/trim/inputs.sha: $(TOP)/eco/hkc_top.odb $(TOP_SETUP) flow/hkc_top/trim.tcl flow/hkc_top/trim_hold.tcl flow/hkc_top/extract.tcl flow/hkc_top/stage.tcl $(PNR_OPTIONS) $(PNR_REPAIR_HOOK) FORCE
+	$(stamp)
+
+$(TOP)/trim/hkc_top.odb: $(TOP)/trim/inputs.sha
+	@mkdir -p $(@D)
+	$(call top_extract,eco,$(@D)/eco.spef)
+	$(call top_stage,flow/hkc_top/trim_hold.tcl)
+	@mv $(@D)/log $(@D)/hold.log
+	$(call top_stage,flow/hkc_top/trim.tcl)
+	@grep '^trim:' $(@D)/log
+
+top-trim: $(TOP)/trim/hkc_top.odb
+
+# top final layout: fill, DEF and database, netlist, and OpenROAD's extraction timed at both corners
+# TOP_FINAL_FROM=route takes the routed strip without the ECO, and eco without the trim.
+TOP_FINAL_FROM ?= trim
 export TOP_FINAL_FROM
-$(TOP)/final/inputs.sha: $(TOP)/$(TOP_FINAL_FROM)/hkc_top.odb $(TOP_SETUP) flow/hkc_top/final.tcl flow/hkc_top/stage.tcl FORCE
+$(TOP)/final/inputs.sha: $(TOP)/$(TOP_FINAL_FROM)/hkc_top.odb $(TOP_SETUP) flow/hkc_top/final.tcl flow/hkc_top/final_report.tcl flow/hkc_top/extract.tcl flow/hkc_top/stage.tcl FORCE
 	$(stamp)
 
 $(TOP)/final/hkc_top.odb: $(TOP)/final/inputs.sha
 	$(call top_stage,flow/hkc_top/final.tcl)
+	$(call top_extract,final,$(@D)/hkc_top.spef)
+	@mv $(@D)/log $(@D)/final.log
+	$(call top_stage,flow/hkc_top/final_report.tcl)
 	@head -5 $(@D)/report.txt
 
 # top GDS, with the bank's own layout in each bank
@@ -179,4 +206,4 @@ doc/images/hkc_top_ir_vss.png: $(TOP_IR_RUN)/ir/VSS.voltage.csv scripts/ir_map.p
 top-ir-maps: doc/images/hkc_top_ir_vdd.png doc/images/hkc_top_ir_vss.png
 
 top-clean:
-	rm -rf $(TOP)/floorplan $(TOP)/scan $(TOP)/grid $(TOP)/place $(TOP)/clock $(TOP)/groute $(TOP)/route $(TOP)/eco $(TOP)/final
+	rm -rf $(TOP)/floorplan $(TOP)/scan $(TOP)/grid $(TOP)/place $(TOP)/clock $(TOP)/groute $(TOP)/route $(TOP)/eco $(TOP)/trim $(TOP)/final

@@ -1,0 +1,202 @@
+# hkc_top trim: the last ECO on the routed strip, timed on the extraction that sign-off runs
+#
+# The ECO times the strip on the router's own extraction, which reads the top's clock trunks about
+# 29 ps faster at SS than OpenROAD's extraction of the same DEF (tools/README.rst, Extraction). Run 41
+# therefore met setup and hold in the flow and missed them in sign-off by 9.7 and 3.4 ps. Run 44 fed
+# the whole ECO with OpenROAD's extraction and rerouted a third of the nets, which moved many paths at
+# once. This stage leaves the ECO's layout as it is and changes only the few ends that OpenROAD's
+# extraction (make step, trim/eco.spef) shows within the margins below: the launch registers of spine
+# paths clocked one level up the tree, and one hold pad on the short branch of each hold miss. Only the
+# nets whose pins changed or moved are routed again.
+
+source flow/lib/common.tcl
+source flow/hkc_top/stage.tcl
+
+# Time setup at SS alone, as sign-off does; trim_hold.tcl timed hold at FF alone before this session.
+set ::macro_libraries [list $::bank_view_dir/hkc_bank_slow.lib]
+read_libraries SS
+read_db $build_dir/eco/$block.odb
+set_cut_resistances
+source $platform_dir/setRC.tcl
+set trim_dir $build_dir/trim
+file mkdir $trim_dir
+# the wires before the constraints, as in trim_hold.tcl
+read_spef $trim_dir/eco.spef
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+apply_tool_settings
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+# Keep 6 ps of setup, since the last routing moves a few wires. A hold pad costs its path about 27 ps
+# at SS (first trim run, time_base[21]) and gives about 11 ps at FF; a path without that setup slack
+# gets its cells swapped to the regular threshold voltage instead, which keeps their footprints and
+# wires.
+set trim_setup_margin 6
+set trim_pad_setup_slack 35
+set trim_swap_setup_slack 15
+set trim_clock_move_hold 30
+
+# Read the FF session's hold ends and the data pins' hold slack
+proc read_tsv {file} {
+  set rows {}
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    lappend rows [split $line \t]
+  }
+  close $in
+  return $rows
+}
+set hold_ends [read_tsv $trim_dir/hold.tsv]
+set d_hold {}
+foreach row [read_tsv $trim_dir/d_hold.tsv] {
+  dict set d_hold [lindex $row 0] [lindex $row 1]
+}
+
+# Write the worst setup ends
+proc report_ends {file} {
+  set out [open $file w]
+  foreach path [find_timing_paths -path_delay max -group_path_count 60 -endpoint_path_count 1] {
+    puts $out [format "SS setup %8.2f %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+  close $out
+}
+
+# Return the setup paths under a margin (ps, the constraints' unit)
+proc setup_paths_under {margin} {
+  return [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin]
+}
+
+# Return each net's pins with the place of their cells
+# A swap of threshold voltage keeps the cell's footprint and pins, so the master is left out.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set entries {}
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      lappend entries "[$inst getName]/[[$pin getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+report_ends $trim_dir/before.txt
+puts "trim: [llength [setup_paths_under $trim_setup_margin]] setup ends under $trim_setup_margin ps at SS and [llength $hold_ends] hold ends from the FF session"
+
+set before [net_pins]
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# Setup: clock the launch register of each spine path under the margin one level up the tree
+# The spine paths into the banks start at the time base's and the lookups' registers, which the tree
+# clocks 60 ps after the strip's mean at SS (run 41: 804 ps against 741), and their repeaters' stages
+# are wire delay: sizing them up made the path into bank 7 23 ps slower in the first trim run. The
+# register moves from its leaf net to the net that drives its leaf buffer, about 40 ps earlier at SS,
+# where its own input keeps the hold slack for that.
+set moved {}
+foreach path [setup_paths_under $trim_setup_margin] {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  if {[get_property $start is_port] || ![get_property $end is_port] && ![string match u_bank_* [get_full_name $end]]} continue
+  set reg [get_property $start instance]
+  set name [get_full_name $reg]
+  if {[dict exists $moved $name]} continue
+  set clock_pin [get_pins $name/CLK]
+  set leaf_net [get_nets -of_objects $clock_pin]
+  set leaf_driver [get_pins -of_objects $leaf_net -filter direction==output]
+  set leaf_buffer [get_property $leaf_driver instance]
+  set upper_net [get_nets -of_objects [get_pins [get_full_name $leaf_buffer]/A]]
+  set input_hold [expr {[dict exists $d_hold $name] ? [dict get $d_hold $name] : -1e9}]
+  if {$input_hold < $trim_clock_move_hold} {
+    puts "trim: $name stays on its leaf, its input has $input_hold ps of hold at FF"
+    continue
+  }
+  set iterm [[ord::get_db_block] findITerm $name/CLK]
+  $iterm disconnect
+  $iterm connect [[ord::get_db_block] findNet [get_full_name $upper_net]]
+  dict set moved $name [get_full_name $upper_net]
+  puts "trim: $name clocked from [get_full_name $upper_net] in place of [get_full_name $leaf_net] (input hold $input_hold ps at FF)"
+}
+puts "trim: [dict size $moved] launch registers clocked one level up"
+
+# Hold: one pad on the short branch of each end that the FF session found, or else regular-Vt cells
+# The pad goes on the first pin back from the end that has the setup slack for it, as the ECO's own
+# padding does, so that it delays the short branch alone.
+set pads 0
+set swaps 0
+set padded {}
+foreach row $hold_ends {
+  set end [lindex $row 0]
+  set pin_names [lrange $row 2 end]
+  set chosen ""
+  foreach name $pin_names {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    if {[get_property $pin slack_max] >= $trim_pad_setup_slack} {
+      set chosen $name
+      break
+    }
+  }
+  if {$chosen ne ""} {
+    if {[dict exists $padded $chosen]} continue
+    insert_buffer -buffer_cell $hold_pad_cell -load_pins [get_pins $chosen] -buffer_name trim_hold_pad -net_name trim_hold_pad
+    dict set padded $chosen 1
+    incr pads
+    continue
+  }
+  foreach name $pin_names {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin slack_max] < $trim_swap_setup_slack} continue
+    set inst [get_property $pin instance]
+    set master [get_name [get_property $inst liberty_cell]]
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || ![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base vt]} continue
+    replace_cell $inst ${base}_ASAP7_75t_R
+    incr swaps
+  }
+}
+puts "trim: $pads hold pads, $swaps cells swapped to regular Vt"
+
+report_ends $trim_dir/edited.txt
+puts "trim: [llength [setup_paths_under 0]] setup ends under zero at SS after the edits, new nets unextracted"
+
+# Legalize the new cells, and route every net whose pins changed or moved
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set after [net_pins]
+set changed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+puts "trim: $changed nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $trim_dir/drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+
+check_antennas -report_file $trim_dir/antenna.rpt
+check_placement
+save_stage trim
