@@ -29,13 +29,10 @@ set_dont_use $dont_use
 apply_tool_settings
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
-# Keep 6 ps of setup, since the last routing moves a few wires. A hold pad costs its path about 27 ps
-# at SS (first trim run, time_base[21]) and gives about 11 ps at FF; a path without that setup slack
-# gets its cells swapped to the regular threshold voltage instead, which keeps their footprints and
-# wires.
+# Keep 6 ps of setup and aim 3 ps past zero at hold (trim_hold.tcl), since the last routing moves a
+# few wires.
 set trim_setup_margin 6
-set trim_pad_setup_slack 35
-set trim_swap_setup_slack 15
+set trim_hold_target 3
 set trim_clock_move_hold 30
 
 # Read the FF session's hold ends and the data pins' hold slack
@@ -128,42 +125,54 @@ foreach path [setup_paths_under $trim_setup_margin] {
 }
 puts "trim: [dict size $moved] launch registers clocked one level up"
 
-# Hold: one pad on the short branch of each end that the FF session found, or else regular-Vt cells
+# Hold: one pad on the short branch of each end that the FF session found
 # The pad goes on the first pin back from the end that has the setup slack for it, as the ECO's own
-# padding does, so that it delays the short branch alone.
+# padding does, so that it delays the short branch alone. An end that needs at most 7 ps gets the
+# smallest delay cell, which adds about 8 ps at FF for 15 at SS; a larger need gets the hold buffer,
+# about 12 ps at FF for 27 at SS (first trim run). The time_base port registers of run 41 had 11 to
+# 28 ps of setup and missed hold by up to 1.3 ps after the first pads, too little room for the hold
+# buffer: where no pin has the room, the end's register is swapped to low Vt, whose setup time at SS is
+# about 10 ps shorter and whose hold time at FF is within 0.5 ps of regular Vt's (the cell library's
+# tables), and the pad goes on its data pin.
+set small_pad_cell HB1xp67_ASAP7_75t_SL
+set small_pad_gain 7
+set pad_cost [dict create $small_pad_cell 15 $hold_pad_cell 27]
+set trim_setup_keep 4
 set pads 0
 set swaps 0
 set padded {}
 foreach row $hold_ends {
   set end [lindex $row 0]
-  set pin_names [lrange $row 2 end]
+  set need [expr {$trim_hold_target - [lindex $row 1]}]
+  set cell [expr {$need <= $small_pad_gain ? $small_pad_cell : $hold_pad_cell}]
+  set room [expr {[dict get $pad_cost $cell] + $trim_setup_keep}]
   set chosen ""
-  foreach name $pin_names {
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} continue
-    if {[get_property $pin slack_max] >= $trim_pad_setup_slack} {
-      set chosen $name
-      break
+  foreach try {1 2} {
+    foreach name [lrange $row 2 end] {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} continue
+      if {[get_property $pin slack_max] >= $room} {
+        set chosen $name
+        break
+      }
     }
-  }
-  if {$chosen ne ""} {
-    if {[dict exists $padded $chosen]} continue
-    insert_buffer -buffer_cell $hold_pad_cell -load_pins [get_pins $chosen] -buffer_name trim_hold_pad -net_name trim_hold_pad
-    dict set padded $chosen 1
-    incr pads
-    continue
-  }
-  foreach name $pin_names {
-    set pin [get_pins -quiet $name]
-    if {![llength $pin] || [get_property $pin slack_max] < $trim_swap_setup_slack} continue
-    set inst [get_property $pin instance]
-    set master [get_name [get_property $inst liberty_cell]]
-    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || ![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base vt]} continue
-    replace_cell $inst ${base}_ASAP7_75t_R
+    if {$chosen ne "" || $try == 2} break
+    set reg [get_property [get_pins $end] instance]
+    set master [get_name [get_property $reg liberty_cell]]
+    if {![regexp {^(SDF\w+)_ASAP7_75t_R$} $master -> base]} break
+    replace_cell $reg ${base}_ASAP7_75t_L
     incr swaps
   }
+  if {$chosen eq ""} {
+    puts "trim: $end keeps [lindex $row 1] ps of hold, no pin has $room ps of setup"
+    continue
+  }
+  if {[dict exists $padded $chosen]} continue
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $chosen] -buffer_name trim_hold_pad -net_name trim_hold_pad
+  dict set padded $chosen 1
+  incr pads
 }
-puts "trim: $pads hold pads, $swaps cells swapped to regular Vt"
+puts "trim: $pads hold pads, $swaps registers swapped to low Vt"
 
 report_ends $trim_dir/edited.txt
 puts "trim: [llength [setup_paths_under 0]] setup ends under zero at SS after the edits, new nets unextracted"
