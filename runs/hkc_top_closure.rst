@@ -265,6 +265,81 @@ nets, and ``signoff run --only slack,electrical`` read setup -10.5 ps at SS
 it was not committed. The repairs are judged on the new nets' estimated
 wires, and the reroute of a third of the nets moved many paths at once.
 
+Runs 45 to 49: the trim stage
+-----------------------------
+
+Run 41's ECO stays as it is, and a new stage after it, the trim
+(``flow/hkc_top/trim.tcl``, ``flow/hkc_top/trim_hold.tcl``), changes only
+the few ends that OpenROAD's extraction of the ECO's layout shows within a
+margin of sign-off's bars. The final layout is extracted in OpenROAD as well
+(``flow/hkc_top/extract.tcl``), so the flow's own final report, the flat
+timing and the hand-off views read the parasitics that sign-off reads. Each
+run below rebuilt the trim and the final layout from the ECO of run 41 with
+eight threads; "flow" is the router's timer on OpenROAD's SPEF of the final
+layout, one corner a session, and "sign-off" is ``signoff run --only
+slack,electrical`` on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - 45
+     - 40 spine repeaters one or two sizes up on the paths within 6 ps,
+       cells resized in place, one hold buffer on each end within 3 ps
+     - -32.7 (flow, into bank 7)
+     - not read
+   * - 46
+     - the launch registers of the three spine paths within 6 ps clocked
+       one level up the tree in place of the repeaters, 81 hold buffers
+     - -7.2 (flow, at the padded ``time_base`` port registers)
+     - +6.8 (flow)
+   * - 47
+     - one corner a session, the SPEF read before the constraints; 25 hold
+       buffers, 2 cells to regular Vt
+     - +2.8 flow, +1.8 sign-off
+     - -2.0 flow, -1.3 sign-off (11 ends, ``time_base`` and ``lease_valid``)
+   * - 48
+     - the smallest delay cell where an end needs at most 7 ps, its
+       register to low Vt where no pin has the setup for a pad; 43 pads
+     - +1.2 flow, +0.18 sign-off (``time_base[21]``)
+     - +2.3 flow, +5.8 sign-off
+   * - 49
+     - as 48, a pad only where 8 ps of setup remain after it (4 in run 48)
+     - the same layout as run 48: every pin had the room
+     - the same
+
+Run 45 sized the spine repeaters up, as the ECO does. The path into bank 7
+then took 21 ps longer: its stages are wire delay, and the larger repeater
+adds input load and intrinsic delay (a 98 ps stage stayed 98 ps at BUFx24).
+Run 46 left the repeaters and moved the launch registers instead:
+``u_time_base.bank_time_base[4]``, ``[6]`` and ``[23]`` were clocked at
+804 ps at SS, 63 ps after the strip's mean, on leaves of the branch that
+also clocks the time base's port registers. Each now hangs on the net that
+drives its leaf buffer, about 40 ps earlier, where its own input keeps
+35 ps or more of hold at FF. The path into bank 7 met setup from then on.
+
+The port budgets of the constraints (``at_mean_arrival``) take the
+register nearest the mean clock arrival as the timer finds it when the SDC
+is read. The stages read the SDC before the SPEF, so the budgets kept a
+register that the placed wires had put near the mean, clocked at 807 ps at
+SS on the routed strip, and the router's timer read the ``time_base``
+ports' setup and hold some ps away from sign-off, which picks its register
+on the extracted wires. Run 47 reads the SPEF first, one corner a session
+as sign-off does, and its flow figures came within 1 ps of sign-off's. The
+ECO of run 41 still reads the constraints before its own extraction; that
+was not changed, since it would change the whole layout.
+
+Run 47 left 11 port registers 0.1 to 1.3 ps short of hold at FF with 12 to
+28 ps of setup, too little for the hold buffer, which costs about 27 ps at
+SS for 12 at FF. Run 48 pads those with HB1xp67 at super-low Vt, about 8 ps
+at FF for 15 at SS, and swaps a port register to low Vt where even that does
+not fit: the low-Vt scan flop's setup time at SS is about 10 ps shorter and
+its hold time at FF within 0.5 ps of the regular one's (the cell library's
+tables).
+
 Cells by purpose
 ----------------
 
