@@ -57,9 +57,40 @@ foreach bank $banks {
 }
 progress "parasitics read"
 
+# Count the top's port budgets from the top's own registers
+# The constraints take the register nearest the mean clock arrival of the sinks that they find. In the
+# top's sign-off the banks are macros and no sinks, so the mean is the top's own. Here the banks' 73,600
+# registers would join it and move the reference register, and the top's port paths read up to 6 ps of
+# setup and 7 ps of hold from sign-off on run 48. After each reading of the budget procedures, their
+# sink list is cut to the registers outside the banks.
+proc top_sinks_only {command args} {
+  if {![string match *sdc.tcl* $command] || [info commands ::clock_arrival::sinks] eq ""} {
+    return
+  }
+  if {[info commands ::clock_arrival::all_sinks] ne ""} {
+    rename ::clock_arrival::all_sinks ""
+  }
+  rename ::clock_arrival::sinks ::clock_arrival::all_sinks
+  proc ::clock_arrival::sinks {clock} {
+    set found {}
+    dict for {corner pins} [::clock_arrival::all_sinks $clock] {
+      dict for {pin time} $pins {
+        if {![string match u_bank_* [get_full_name $pin]]} {
+          dict set found $corner $pin $time
+        }
+      }
+    }
+    return $found
+  }
+}
+trace add execution source leave top_sinks_only
+
 # Read the top's constraints
 set ::clock_tree_built 1
 read_sdc constraints/hkc_top/$mode.sdc
+if {[info commands ::clock_arrival::all_sinks] eq ""} {
+  error "the top's constraints read no budget procedures, so their sinks were not cut to the top's registers"
+}
 set_propagated_clock [all_clocks]
 
 # Apply the bank's exceptions
