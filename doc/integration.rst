@@ -183,24 +183,26 @@ the clock reaches the block's pin:
      - TT
      - FF
    * - ``core_clk``
-     - 733.2 ps
-     - 598.2 ps
-     - 527.4 ps
+     - 751.4 ps
+     - 616.5 ps
+     - 545.8 ps
    * - ``ring_clk``
-     - 632.7 ps
-     - 509.1 ps
-     - 445.1 ps
+     - 652.1 ps
+     - 527.8 ps
+     - 463.3 ps
 
-These come from ``make handoff`` on the layout of run 41 (run record Views of
-the strip), with the pin driven by an ideal edge. Flat timing of the same
-layout across both levels puts the top's registers at 637.6 to 777.0 ps at SS
-(mean 740.5 ps) and 460.9 to 561.5 ps at FF, and the banks' registers at
-703.1 to 810.1 ps at SS. On run 39 the views gave 724.8 ps at SS for
-``core_clk``.
+These come from ``make handoff`` on the layout of run 48, the signed-off
+layout (run record Views of the strip), with the pin driven by an ideal edge
+and the wires of OpenROAD's extraction, which sign-off runs. Flat timing of the
+same layout across both levels puts the top's registers at 661.2 to 790.8 ps
+at SS (mean 758.6 ps) and 483.0 to 576.6 ps at FF, and the banks' registers
+at 719.5 to 838.0 ps at SS. Run 41's views gave 733.2 ps at SS for
+``core_clk`` on the router's own extraction, which reads the clock trunks
+faster.
 
 The block's sign-off counts each budget from one register near the mean, with
 the 5% derate on that register's whole tree. Timed at the mean latency above,
-the Liberty view therefore gives up to 54 ps more setup slack and 49 ps more
+the Liberty view therefore gives up to 58 ps more setup slack and 46 ps more
 hold slack at SS at the inputs than the block's own sign-off (run record Views
 of the strip). The sign-off frame is the one to meet unless your timing
 credits the clock path that your registers share with the block's.
@@ -211,8 +213,8 @@ Port budgets
 The block is signed off with every input driven by a ``BUFx4_ASAP7_75t_L``
 and every output loading 5 fF. The delays below are what your side may use, counted
 from the mean latency above. The last two columns give the worst slack that the
-block leaves at its side in flat timing of both levels on run 41 (run record Views of
-the strip).
+block leaves at its side in flat timing of both levels on run 48, the signed-off
+layout (run record Views of the strip).
 
 .. list-table::
    :header-rows: 1
@@ -226,43 +228,43 @@ the strip).
    * - ``lkp0_*``, ``lkp1_*`` (north inputs)
      - core
      - 333 ps
-     - 40.7 ps
-     - 6.5 ps
+     - 43.6 ps
+     - 13.2 ps
    * - ``rsp0_*``, ``rsp1_*``, ``lkpN_ready`` (north outputs)
      - core
      - 333 ps
-     - 38.0 ps
-     - 17.9 ps
+     - 43.1 ps
+     - 30.0 ps
    * - ``lease_*``, ``lease_ack_ready``, ``time_base`` (south inputs)
      - core
      - 417 ps
-     - -5.8 ps
-     - -1.4 ps
+     - 1.2 ps
+     - 2.3 ps
    * - ``lease_ready``, ``lease_ack_*`` (south outputs)
      - core
      - 417 ps
-     - 88.4 ps
-     - 44.3 ps
+     - 116.9 ps
+     - 29.7 ps
    * - ``ring_in_*``, ``ring_out_*``
      - ring
      - 1.6 ns
-     - 1,371.8 ps
-     - 35.1 ps
+     - 1,384.4 ps
+     - 24.7 ps
    * - ``scan_in[125:0]`` in func and mbist
      - core
      - 333 ps
-     - 3.5 ps
-     - 12.7 ps
+     - 7.5 ps
+     - 13.6 ps
    * - ``scan_out[125:0]`` in func and mbist
      - core
      - 200 ps
-     - 66.7 ps
-     - 93.7 ps
+     - 52.7 ps
+     - 100.9 ps
    * - ``scan_in[131:126]``, ``scan_out[131:126]`` in func and mbist
      - ring
      - 1.6 ns
-     - 160.6 ps
-     - 28.6 ps
+     - 105.4 ps
+     - 18.6 ps
    * - every data and scan port in shift
      - shift
      - 2.0 ns, 40% of the 5 ns period
@@ -271,12 +273,12 @@ the strip).
    * - ``core_rst_n``, ``ring_rst_n``, ``mbist_start``
      - none
      - at most 833 ps from the pin to the synchronizer, no hold check
-     - 435.6 ps
+     - 465.0 ps
      - none
    * - ``mbist_done``, ``mbist_fail``
      - none
      - at most 833 ps from the register to the pin, no hold check
-     - 89.7 ps
+     - 89.6 ps
      - none
    * - ``mbist_mode``, ``scan_en``
      - static
@@ -284,9 +286,10 @@ the strip).
      - none
      - none
 
-In flat timing of run 41 the south inputs miss setup by 5.8 ps (``lease_data``
-into the lease queue) and hold by 1.4 ps at FF (``time_base``), so give them
-the most margin you can. A ``core_clk`` scan output leaves 200 ps outside in
+In flat timing of run 48 the south inputs keep only 1.2 ps of setup
+(``time_base[21]`` into its port register; sign-off reads +0.18 ps there) and
+2.3 ps of hold at FF (``lease_ack_ready`` into ``lease_ack_data``), so give
+them the most margin you can. A ``core_clk`` scan output leaves 200 ps outside in
 the functional modes, for a register of the chip's test logic beside the pin,
 because the core chains end in the east bank late in the cycle.
 
@@ -303,7 +306,7 @@ Every bank copy is signed off with one set of port budgets
 (``signoff/hkc_bank.toml``), counted from the mean clock arrival at the copy's
 own registers. A set holds when the top's flat timing uses no more than the
 late budget and no less than the early one at every copy. The worst use over
-the eight copies in flat timing of run 41 (``make budget-check``, mode func,
+the eight copies in flat timing of run 48 (``make budget-check``, mode func,
 in ps):
 
 .. list-table::
@@ -317,56 +320,66 @@ in ps):
      - Early use at FF
    * - north inputs (``req*``, ``core_rst_n``)
      - 550
-     - 605.3 (bank 0)
+     - 578.4 (bank 0)
      - 0
-     - 26.8
-     - 16.9
+     - 24.7
+     - 17.1
    * - north outputs (``rsp*``, ``mbist_*``, ``bank_ready``, ``bank_idle``)
      - 550
-     - 554.8 (bank 6)
+     - 553.7 (bank 6)
      - 0
-     - 0.5
-     - -16.4 (bank 2)
+     - -9.3 (bank 4)
+     - -26.4 (bank 4)
    * - south inputs (``lop_*``, ``time_base``)
      - 550
-     - 582.1 (bank 7)
+     - 580.9 (bank 7)
      - 0
-     - -14.5 (bank 4)
-     - -7.5 (bank 4)
+     - -7.9 (bank 4)
+     - -0.4 (bank 4)
    * - south outputs (``ack_*``)
      - 550
-     - 484.4
+     - 511.6
      - 0
-     - 5.7
-     - -19.2 (bank 4)
-   * - ring ports
+     - -1.8 (bank 4)
+     - -26.3 (bank 4)
+   * - ring inputs
      - 2,000
-     - 1,755.8
+     - 1,728.2
      - 0
-     - 46.5
-     - 16.0
+     - 29.4
+     - 8.6
+   * - ring outputs
+     - 2,000
+     - 1,824.2
+     - 0
+     - 60.1
+     - 20.5
    * - scan inputs
      - 333
-     - 1,769.4 (bank 0, a ring chain)
+     - 1,756.0 (bank 0, a ring chain)
      - 0
-     - -29.7 (bank 0)
-     - -22.7 (bank 0)
+     - -37.5 (bank 0)
+     - -21.1 (bank 0)
    * - scan outputs
      - 333
-     - 1,756.2 (bank 7, a ring chain)
+     - 1,821.9 (bank 7, a ring chain)
      - 0
-     - 57.8
-     - 24.4
+     - 55.5
+     - 18.5
 
-The set does not hold yet. The end banks' spine inputs take up to 605 ps of
+The set does not hold. The end banks' spine inputs take up to 581 ps of
 their 550, the scan ports of the six ring chains (``scan_in[131:126]``,
 ``scan_out[131:126]``) are budgeted as core ports although the top gives them
-the ring budget, and the early use falls up to 30 ps below zero at the
-centre banks' spine ports and bank 0's scan inputs. A set that holds needs
-late budgets of about 620 ps on the spine inputs, the ring budget on the ring
-chains' scan ports, and early budgets of about -35 ps, which the bank must
-then meet with hold margin at its pins. That split, and the bank run that
-signs it off, were not done.
+the ring budget, the core chains' hops between banks take 380 to 680 ps of
+the 333 that each side is given in the functional modes, and the early use
+falls up to 38 ps below zero at the centre banks' spine ports and bank 0's
+scan inputs. A set that holds needs late budgets of about 600 ps on the
+spine inputs and 560 ps on the north outputs, the ring budget on the ring
+chains' scan ports and a budget for a whole hop on the core chains' scan
+ports, and early budgets of about -40 ps, which the bank must then meet with
+hold margin at its pins. That split, and the bank run that signs it off,
+were not done: a new budget changes the bank's sign-off, and with it the
+views and the top's run, which did not fit after the top's closure.
 
 Connecting the ports
 ====================

@@ -340,6 +340,42 @@ not fit: the low-Vt scan flop's setup time at SS is about 10 ps shorter and
 its hold time at FF within 0.5 ps of the regular one's (the cell library's
 tables).
 
+The project's own checks on the layout of run 48 (commits ``2ea0b96`` for the
+layout and ``14440e2`` for flat timing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on run 48
+   * - ``make top-routed-check``
+     - 22 passed: setup and hold at SS and FF met on OpenROAD's extraction,
+       no router violation in the route, ECO or trim reports
+   * - ``make flat-timing``
+     - passes in every mode at SS and FF: setup +1.2 ps (``time_base[21]``),
+       hold +2.3 ps at FF (``lease_ack_ready`` into ``lease_ack_data``), no
+       net of either level without parasitics
+   * - ``make budget-check``
+     - fails: 98 lines over budget at the end banks' spine inputs (up to
+       581 ps of 550), the scan ports in the functional modes and the early
+       side of the centre banks' spine ports (down to -38 ps); the split that
+       would hold is in the integration guide, Bank port budgets
+   * - ``make top-equiv``
+     - equivalent with ``scan_en`` held at 0, the eight banks compared at
+       their pins
+   * - ``make gate-scan-top``
+     - 160 of 160 chains shift (28 to 713 flops)
+   * - ``make four-state-reset``
+     - no control output unknown at either level
+   * - ``make handoff``, ``make handoff-compare``
+     - views check passes; the comparison is in the run record Views of
+       the strip, Run 48
+
+Before commit ``14440e2``, flat timing took its port budgets' reference
+register from the mean over both levels' registers, and read the top's port
+paths at -6.0 ps of setup and -4.0 ps of hold at FF on this layout, where
+sign-off reads +0.18 and about +2 ps.
+
 Cells by purpose
 ----------------
 

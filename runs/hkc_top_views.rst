@@ -220,3 +220,81 @@ within 27 ps. The south inputs' setup miss of 5.8 ps in flat timing (the
 ``lease_data`` ports) shows as +53.8 ps in the view. The view's ``async_in``
 and ``bist_out`` rows are not comparable, as the integration guide says.
 
+Run 48
+------
+
+``make handoff`` and ``make handoff-compare`` were run on the final layouts
+of run 48, the layout that the top's whole sign-off run judged (top database
+``846b8c465f9ffcb6``, bank database ``61236c2053361cb9``). The final layout is now extracted in OpenROAD,
+as sign-off does, and flat timing counts the top's port budgets from the
+top's own registers. The views check passed (1,687 signal pins, supply pins on
+M9 only, obstructions on M1 to M7). The comparison, in func mode, in ps:
+
+::
+
+   group           corner  check      flat     model   at mean  difference
+   --------------  ------  -----  --------  --------  --------  ----------
+   north_in        SS      setup      43.6     853.3     101.9        58.3
+   north_in        SS      hold       76.2    -631.5     119.9        43.7
+   north_out       SS      setup      43.1    -698.7      52.7         9.6
+   north_out       SS      hold       51.6     827.5      76.1        24.5
+   south_in        SS      setup       1.2     810.9      59.5        58.3
+   south_in        SS      hold       36.5    -671.3      80.1        43.6
+   south_out       SS      setup     116.9    -661.0      90.4       -26.5
+   south_out       SS      hold      126.6     866.1     114.7       -11.9
+   ring_in         SS      setup    1384.4    2078.1    1426.0        41.6
+   ring_in         SS      hold       95.2    -520.7     131.4        36.2
+   ring_out        SS      setup    1619.5     974.3    1626.4         6.9
+   ring_out        SS      hold      197.1     822.0     169.9       -27.2
+   core_scan_in    SS      setup       7.5     815.9      64.5        57.0
+   core_scan_in    SS      hold       50.5    -654.8      96.6        46.1
+   core_scan_out   SS      setup      52.7    -690.3      61.1         8.4
+   core_scan_out   SS      hold      204.5     981.0     229.6        25.1
+   ring_scan_in    SS      setup    1961.6    2664.8    2012.7        51.1
+   ring_scan_in    SS      hold       52.6    -563.3      88.8        36.2
+   ring_scan_out   SS      setup     105.4    -557.4      94.7       -10.7
+   ring_scan_out   SS      hold      373.8    1054.2     402.1        28.3
+   async_in        SS      setup     465.0    1173.2    1173.2       708.2
+   async_in        SS      hold          -         -         -           -
+   bist_out        SS      setup      89.6    -724.2    -724.2      -813.8
+   bist_out        SS      hold          -         -         -           -
+   north_in        FF      setup     249.4     834.7     288.9        39.5
+   north_in        FF      hold       13.2    -500.3      45.5        32.3
+   north_out       FF      setup     269.7    -295.8     250.0       -19.7
+   north_out       FF      hold       30.0     565.4      19.6       -10.4
+   south_in        FF      setup     166.6     752.0     206.2        39.6
+   south_in        FF      hold        2.3    -511.2      34.6        32.3
+   south_out       FF      setup     230.2    -308.4     237.4         7.2
+   south_out       FF      hold       29.7     589.8      44.0        14.3
+   ring_in         FF      setup    1870.8    2361.6    1898.3        27.5
+   ring_in         FF      hold       24.7    -411.3      52.0        27.3
+   ring_out        FF      setup    1988.7    1532.8    1996.1         7.4
+   ring_out        FF      hold       93.7     535.6      72.3       -21.4
+   core_scan_in    FF      setup     192.1     776.5     230.7        38.6
+   core_scan_in    FF      hold       13.6    -499.6      46.2        32.6
+   core_scan_out   FF      setup     255.8    -282.8     263.0         7.2
+   core_scan_out   FF      hold      100.9     653.5     107.7         6.8
+   ring_scan_in    FF      setup    2159.3    2652.9    2189.6        30.3
+   ring_scan_in    FF      hold       18.6    -417.3      46.0        27.4
+   ring_scan_out   FF      setup    1281.2     810.8    1274.1        -7.1
+   ring_scan_out   FF      hold      189.7     668.7     205.4        15.7
+   async_in        FF      setup     646.6    1170.0    1170.0       523.4
+   async_in        FF      hold          -         -         -           -
+   bist_out        FF      setup     336.8    -266.7    -266.7      -603.5
+   bist_out        FF      hold          -         -         -           -
+
+The strip's mean register latency from the views, against the flat run's:
+
+::
+
+   corner  clock       views     flat    early     late
+   SS      core_clk    751.4    758.6    707.7    809.6
+   SS      ring_clk    652.1    660.1    618.2    703.6
+   FF      core_clk    545.8    549.4    513.5    585.3
+   FF      ring_clk    463.3    467.2    437.8    496.7
+
+The view at the mean latency reads 41 to 58 ps better than flat timing at
+the inputs at SS, for the reason given under run 41. The south inputs keep
+1.2 ps of setup in flat timing (``time_base[21]``), where the view reads
+59.5 ps. The outputs agree within 27 ps at SS. The port slack rests on the
+bank's views and the abstract SRAM models and is an estimate.
