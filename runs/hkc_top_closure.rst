@@ -388,42 +388,57 @@ Cells by purpose
      - Run 32
      - Run 36
      - Run 41
+     - Run 48
    * - synthesized logic and registers
      - 34,504
      - 36,236
+     - 36,215
      - 36,215
    * - spine repeaters
      - 9,585
      - 13,628
      - 13,635
+     - 13,635
    * - hold buffers (repair)
      - 16,451
      - 17,171
+     - 17,398
      - 17,398
    * - port hold pads
      - 0
      - 1,309
      - 1,202
+     - 1,202
+   * - hold pads of the trim
+     - 0
+     - 0
+     - 0
+     - 43
    * - slew, load and length
      - 10,233
      - 10,725
+     - 9,156
      - 9,156
    * - setup repair
      - 5,737
      - 2,178
      - 3,188
+     - 3,188
    * - clock tree
      - 1,417
      - 1,448
      - 1,594
+     - 1,594
    * - port buffers
      - 1,628
+     - 1,684
      - 1,684
      - 1,684
    * - total
      - 79,555
      - 84,379
      - 84,072
+     - 84,115
 
 Most hold buffers sit on scan shift paths. The flow times ``scan_en`` free,
 so each hop of the top's own chains is held to the core clock's hold check,
