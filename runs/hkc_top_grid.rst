@@ -111,7 +111,7 @@ In the kept grid the worst cells at placement are the spine repeaters
 (``BUFx12f``) in the lowest row of the north band, at x = 928 and 1184 um.
 
 The grid's own run
-------
+------------------
 
 The grid's own run took the grid of commit 3bec86e from the floorplan to GDS
 (``make top-final TOP_THREADS=4``, build folder
@@ -206,7 +206,7 @@ draws the 95.9 mW of its own run, read 70.2 mV on ``VDD`` (10.0%) and 72.8 mV
 on ``VSS`` (10.4%), at the banks' terminals and in the north band just above
 each bank, against 1.45% and 1.24% here with banks that draw no power. The
 section Bank current at its pin centres below gives the cause. The maps now
-in ``doc/images`` are those of run 41.
+in ``doc/images`` are those of run 48 (section on run 48 below).
 
 The grid's own run differs from run 32 in the grid and also in its thread count (four
 against eight), which changes the router's results, so the worse setup slack
@@ -382,3 +382,24 @@ the bank's own 0.47% the worst path from a feed point to a bank cell stays
 under the 3% of the specification. These figures rest on the abstract SRAM
 models and are estimates.
 
+
+The whole sign-off run on run 48 (layout of commit ``2ea0b96``, run at commit
+``b22df65``, run record Whole sign-off of the top), whose trim added 43 hold
+pads and changed no strap, read the same drop:
+
+::
+
+   ir/VDD.log  Total power      : 8.06e-01 W
+   ir/VDD.log  Worstcase IR drop: 1.20e-02 V
+   ir/VDD.log  Percentage drop  : 1.71 %
+   ir/VSS.log  Worstcase IR drop: 1.20e-02 V
+   ir/VSS.log  Percentage drop  : 1.71 %
+   PASS  ir           2 of 2 items passed, 4777 s
+
+The maps in ``doc/images`` are now drawn from this run (``make top-ir-maps``):
+the worst ``VDD`` drop is 12.0 mV at (827.8, 261.6) and the worst ``VSS``
+drop 12.0 mV at (690.8, 261.9), as in run 41. The share of the specification's
+3% at each level: the bank's 0.47% on ``VDD`` (0.45% on ``VSS``) within its
+1%, the top's 1.71% within its 2%, 2.18% along the worst path from a feed
+point to a bank cell. These figures rest on the abstract SRAM models and are
+estimates.

@@ -233,3 +233,65 @@ the check does on a die of this size. Not run on this layout: a second whole
 run after fixes. The own
 scripts' results on this layout are in the record "Closing the top".
 
+
+Whole run on the layout of run 48
+---------------------------------
+
+The routed strip of run 48 (flow of commit ``2ea0b96``, record "Closing the
+top", Runs 45 to 49) went through ``signoff run signoff/hkc_top.toml --record
+-j 8`` at commit ``b22df65``, with the pending list empty of the top's items.
+The run took 8,507 s. Lines of the report::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 51 s
+   PASS  structure    6 of 6 items passed, 56 s
+   PASS  design       14 of 14 items passed, 96 s
+   PASS  bench        15 of 15 items passed, 236 s
+   PASS  equiv        6 of 6 items passed, 236 s
+   PASS  coverage     3 of 3 items passed, 266 s
+   PASS  rtl          6 of 6 items passed, 287 s
+   PASS  placement    4 of 4 items passed, 330 s
+   PASS  gatesim      22 of 22 items passed, 694 s
+   PASS  crossings    8 of 8 items passed, 1010 s
+   PASS  mutants      2 of 2 items passed, 1202 s
+   PASS  grid         7 of 7 items passed, 1715 s
+   PASS  macros       7 of 7 items passed, 2134 s
+   PASS  power        4 of 4 items passed, 2418 s
+   PASS  parasitics   3 of 3 items passed, 2662 s
+   PASS  electrical   19 of 19 items passed, 2662 s
+   PASS  slack        54 of 54 items passed, 2667 s
+           note: timed by the project's Liberty views as given, not flat: hkc_bank
+   PASS  corners      14 of 14 items passed, 2667 s
+   PASS  ir           2 of 2 items passed, 4777 s
+   PASS  drc          3 of 3 items passed, 5603 s
+           note: the deck ran on 1102 of the die's 5508 windows; --seed draws others
+   PASS  exceptions   3 of 3 items passed, 5851 s
+   PASS  constrained  26 of 26 items passed, 5852 s
+   PASS  clocks       24 of 24 items passed, 5852 s
+   PASS  sdc          30 of 30 items passed, 5854 s
+   PASS  lvs          7 of 7 items passed, 6529 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  routing      6 of 6 items passed, 8507 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hkc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The recorded figures (``runs/signoff.csv``): setup slack +0.18 ps at SS
+(``time_base[21]`` into its port register), hold slack +5.8 ps at FF
+(``time_base[22]``), 131,751 timed endpoints, 0.806 W with each bank at the
+95.88 mW of its own run, 3.00 m of wire, and 5,414 MBIST cycles. The slack
+check times the banks by their Liberty views; flat timing across both levels
+on the same layout (``make flat-timing``) reads +1.2 ps and +2.3 ps. The
+setup margin is thin: the ``time_base`` port registers are clocked about
+45 ps after the strip's mean, so their input window is narrow, and their
+trim pads took setup for hold.
+
+The survivors 14, 15, 27, 91 and 98 noted by the mutants check are argued or
+listed in ``runs/mutants.rst``. DRC ran on a fifth of the die's 10 um windows,
+as the check does on a die of this size; other draws (``--seed``) were not
+run. CI's clean clone of commit ``d4c0a17`` rebuilt both final DEFs byte for
+byte (top ``26cf014aaedbc86c``, bank ``82e62ebf99930b31``, sha256 prefixes).
+Not run: ``signoff run --release``, since items outside the sign-off command
+are open (README, Status).

@@ -218,6 +218,46 @@ TNS in ps. Each run's record gives the cause and the fix.
      - not run
      - 542,469 die
      - `hkc_top_closure.rst`
+   * - Trim: spine repeaters sized up (run 45)
+     - hkc_top
+     - trim and GDS
+     - -32.7 (flow, OpenROAD's extraction)
+     - -55
+     - +24.1 (SS), -7.5 (FF) in a two-corner session
+     - 0
+     - not run
+     - 542,469 die
+     - `hkc_top_closure.rst`
+   * - Trim: launch registers one level up the tree (run 46)
+     - hkc_top
+     - trim and GDS
+     - -7.2 (flow)
+     - -47
+     - +6.8 (FF, flow)
+     - 0
+     - not run
+     - 542,469 die
+     - `hkc_top_closure.rst`
+   * - Trim one corner a session, wires before constraints (run 47)
+     - hkc_top
+     - trim and GDS, sign-off slack
+     - +2.8 (flow), +1.8 (sign-off)
+     - 0
+     - -2.0 (FF, flow), -1.3 (FF, sign-off)
+     - 0
+     - not run
+     - 542,469 die
+     - `hkc_top_closure.rst`
+   * - Trim with the smallest delay cell (run 48)
+     - hkc_top
+     - trim and GDS, whole sign-off, own checks
+     - +1.2 (flow), +0.18 (sign-off)
+     - 0
+     - +2.3 (FF, flow), +5.8 (FF, sign-off)
+     - 0
+     - 0 (DRC passed)
+     - 542,469 die
+     - `hkc_top_closure.rst`, `hkc_top_signoff.rst`
 
 Simulation runs are recorded on their own: `hkc_top_bist.rst` gives MBIST over
 the 96 macros, with good macros and with one stuck-at cell planted, and
