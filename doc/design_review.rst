@@ -330,8 +330,9 @@ written is marked *planned*.
      - The bands get M1 and M2 rails tied by M3 straps and carried to M8
        over the whole strip, V6 and V8 arrays at the deck's cut pitch, and
        M9 feed points on a 50 um grid for each rail.
-     - open: the whole run on run 39 read 10.0% (VDD) and 10.4% (VSS)
-     - the ir and drc checks of the top's sign-off run
+     - fixed: the whole runs on runs 41 and 48 read 1.71% on both rails,
+       and DRC passes (run 39 had read 10.0% and 10.4%)
+     - the ir and drc checks of the top's sign-off run on run 48
    * - 29
      - The interface description fixes the scan ports at 132 and the MBIST
        edges at today's depth, and states 18 cycles only for the farthest
@@ -351,3 +352,23 @@ written is marked *planned*.
        tree gives, and drops the trunk.
      - fixed in the specification
      - ``flow/hkc_top/clock_skew.py``, the clocks check of the top sign-off
+   * - 31
+     - The flow timed the routed strip on the router's own extraction, which
+       reads the top's clock trunks about 29 ps faster at SS than OpenROAD's,
+       the one sign-off runs, so run 41 met setup and hold in the flow and
+       missed them in sign-off by 9.7 and 3.4 ps.
+     - high
+     - A trim stage after the ECO times the strip on OpenROAD's extraction,
+       one corner a session, with the wires read before the constraints, and
+       the final layout is extracted in OpenROAD too.
+     - fixed
+     - the slack check of the top's whole run on run 48 (+0.18 ps setup,
+       +5.8 ps hold), ``make top-routed-check``
+   * - 32
+     - Flat timing took the top's port budgets from the mean over both
+       levels' registers, where the top's sign-off counts them from the
+       top's own, and read the top's port paths up to 6 ps from sign-off.
+     - medium
+     - Flat timing cuts the budgets' sinks to the top's registers.
+     - fixed
+     - ``make flat-timing`` on run 48 against the top's slack check
