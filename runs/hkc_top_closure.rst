@@ -376,6 +376,73 @@ register from the mean over both levels' registers, and read the top's port
 paths at -6.0 ps of setup and -4.0 ps of hold at FF on this layout, where
 sign-off reads +0.18 and about +2 ps.
 
+Flat timing of run 48
+---------------------
+
+``make flat-timing`` times the top's final netlist with each bank copy's own
+netlist and SPEF (``read_spef -path`` for each of the eight copies), one mode
+and corner a session, with the top's port budgets counted from the top's own
+registers. Slack in ps, setup at SS and hold at SS and FF; every net of both
+levels has parasitics:
+
+::
+
+   mode   corner  setup WNS  setup TNS  failing  hold WNS  hold TNS  failing  unannotated  run (s)
+   -----  ------  ---------  ---------  -------  --------  --------  -------  -----------  -------
+   func   SS            1.2        0.0        0      24.1       0.0        0            0       23
+   func   FF              -          -        -       2.3       0.0        0            0       23
+   mbist  SS            1.2        0.0        0      24.1       0.0        0            0       22
+   mbist  FF              -          -        -       2.3       0.0        0            0       20
+   shift  SS          705.4        0.0        0      24.1       0.0        0            0       22
+   shift  FF              -          -        -       2.3       0.0        0            0       22
+
+The three worst paths of each check in func (mbist reads the same paths; in
+shift the worst setup is 705.4 ps, at ``scan_out_top[26]``, and the hold
+paths are those of func):
+
+::
+
+   mode   corner  check  slack   startpoint                                  endpoint
+   -----  ------  -----  ------  ------------------------------------------  -----------------------------------------------------
+   func   SS      setup     1.2  time_base[21]                               u_time_base.port_time_base[21]$_DFF_P_/D
+   func   SS      setup     2.9  time_base[24]                               u_time_base.port_time_base[24]$_DFF_P_/D
+   func   SS      setup     3.1  time_base[14]                               u_time_base.port_time_base[14]$_DFF_P_/D
+   func   SS      hold     24.1  g_landing[4].u_ack.read_pointer$_DFF_P_/QN  g_landing[0].u_ack.g_entry[0].word[46]$_DFF_P_/SI
+   func   SS      hold     29.9  g_landing[6].u_ack.read_pointer$_DFF_P_/QN  g_landing[6].u_ack.g_entry[0].word[63]$_DFF_P_/SI
+   func   SS      hold     30.5  u_lease.read_pointer$_DFF_P_/QN             u_lease.g_queue[0].beat[181]$_DFF_P_/SI
+   func   FF      hold      2.3  lease_ack_ready                             u_ack_merge.lease_ack_data[43]$_DFFE_PP_/D
+   func   FF      hold      2.5  lease_ack_ready                             u_ack_merge.lease_ack_data[82]$_DFFE_PP_/D
+   func   FF      hold      2.5  lease_ack_ready                             u_ack_merge.lease_ack_data[62]$_DFFE_PP_/D
+
+The worst slack on each bank copy's paths through its pins (``in``: paths
+into the copy, ``out``: paths out of it):
+
+::
+
+   bank      path  func_ss setup  func_ss hold  func_ff hold  mbist_ss setup  mbist_ss hold  mbist_ff hold  shift_ss setup  shift_ss hold  shift_ff hold
+   --------  ----  -------------  ------------  ------------  --------------  -------------  -------------  --------------  -------------  -------------
+   u_bank_0  in              7.5          50.5          13.6             7.5           50.5           13.6          2507.6           50.5           13.6
+   u_bank_0  out           100.3         188.6          92.4           100.3          188.6           92.4          3905.2          188.6           92.4
+   u_bank_1  in             83.2         195.0         107.2            83.2          195.0          107.2          3817.3          195.0          107.2
+   u_bank_1  out            79.0         143.9          37.2            79.0          143.9           37.2          3836.0          143.9           37.2
+   u_bank_2  in             69.4         153.4          54.8            69.4          153.4           54.8          3840.7          153.4           54.8
+   u_bank_2  out            94.9          92.1          30.6            94.9           92.1           30.6          3817.3           92.1           30.6
+   u_bank_3  in             94.9          81.7          37.8            94.9           81.7           37.8          3856.7           81.7           37.8
+   u_bank_3  out           118.5         108.8          27.7           118.5          108.8           27.7          3840.7          108.8           27.7
+   u_bank_4  in            118.5          98.2          36.9           118.5           98.2           36.9          3819.6           98.2           36.9
+   u_bank_4  out            88.5          93.1          23.1            88.5           93.1           23.1          3856.7           93.1           23.1
+   u_bank_5  in             60.3         193.2          86.1            60.3          193.2           86.1          3871.8          193.2           86.1
+   u_bank_5  out            85.6          89.3          20.9            85.6           89.3           20.9          3819.6           89.3           20.9
+   u_bank_6  in             45.2         154.5          43.0            45.2          154.5           43.0          3838.2          154.5           43.0
+   u_bank_6  out            27.0         183.8          61.2            27.0          183.8           61.2          3871.8          183.8           61.2
+   u_bank_7  in              9.0         183.8          61.2             9.0          183.8           61.2          1984.4          183.8           61.2
+   u_bank_7  out            52.7         204.6         100.9            52.7          204.6          100.9          2219.5          204.6          100.9
+
+The worst setup and hold are the top's own port paths, as in sign-off. Of the
+paths that cross a bank's pins, the inputs of bank 0 (7.5 ps) and bank 7
+(9.0 ps) are the closest at SS, the spine's two ends. These figures rest on
+the abstract SRAM models and are estimates.
+
 Cells by purpose
 ----------------
 
