@@ -302,8 +302,11 @@ signoff:
 	done
 	@echo "signoff: all $(words $(SIGNOFF_STEPS)) steps passed"
 
+# options for both sign-off runs, such as SIGNOFF_ARGS="-j 8 --record"
+SIGNOFF_ARGS ?=
+
 signoff-bank:
-	signoff run signoff/hkc_bank.toml
+	signoff run signoff/hkc_bank.toml $(SIGNOFF_ARGS)
 
 signoff-top:
-	signoff run signoff/hkc_top.toml
+	signoff run signoff/hkc_top.toml $(SIGNOFF_ARGS)
