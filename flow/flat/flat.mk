@@ -33,7 +33,7 @@ FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BANK_NETLIST) $(FLAT_B
   flow/flat/flat_timing.tcl flow/flat/budgets.tcl flow/lib/common.tcl flow/hkc_top/setup.tcl rtl/hkc_pkg.sv \
   $(wildcard constraints/hkc_top/*.sdc) $(wildcard constraints/hkc_bank/*.sdc)
 
-.PHONY: flat-timing flat-timing-fails budget-check budget-check-fails
+.PHONY: flat-timing flat-timing-fails budget-check budget-check-fails budget-windows
 
 # top netlist and estimated wires from a saved stage of the top
 $(FLAT)/top/hkc_top.v: flow/flat/top_netlist.tcl FORCE
@@ -73,6 +73,24 @@ flat-timing: $(FLAT_SESSIONS)
 budget-check: $(FLAT_SESSIONS)
 	$(PYTHON_EXE) scripts/check_budgets.py --dir $(FLAT) --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" \
 	  --budgets $(FLAT_BUDGETS)
+
+# the window that each bus leaves for one set of bank budgets, from the final
+# bank's own slack at its ports (one mode and corner a session) and the flat use
+FLAT_WINDOWS := $(FLAT)/windows
+FLAT_WINDOW_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT_WINDOWS)/$(mode)_$(corner).tsv))
+
+$(FLAT_WINDOWS)/%.tsv: FORCE
+	@test -f build/hkc_bank/final/hkc_bank.odb || { echo "windows: the final bank is missing"; exit 1; }
+	@if [ -f $@ ] && [ -z "$$(find build/hkc_bank/final/hkc_bank.odb build/hkc_bank/final/hkc_bank.spef \
+	    constraints/hkc_bank flow/flat/bank_ports.tcl -newer $@)" ]; then echo "windows $*: up to date"; \
+	else mkdir -p $(@D) && echo "windows $*: running" && \
+	  BLOCK=hkc_bank PORT_MODE=$(word 1,$(subst _, ,$*)) PORT_CORNER=$(word 2,$(subst _, ,$*)) PORT_OUT=$@.new \
+	    THREADS=$(FLAT_THREADS) $(PNR_RUN) flow/flat/bank_ports.tcl > $(@D)/$*.log 2>&1 \
+	    || { tail -5 $(@D)/$*.log; exit 1; }; mv $@.new $@; fi
+
+budget-windows: $(FLAT_SESSIONS) $(FLAT_WINDOW_SESSIONS)
+	$(PYTHON_EXE) scripts/budget_windows.py --flat $(FLAT) --bank $(FLAT_WINDOWS) --budgets $(FLAT_BUDGETS) \
+	  --out $(FLAT)/windows.txt
 
 # show that the summary fails on banks with all but 100 nets cut from their
 # parasitics, and on a session that never ran
