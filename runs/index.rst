@@ -258,6 +258,36 @@ TNS in ps. Each run's record gives the cause and the fix.
      - 0 (DRC passed)
      - 542,469 die
      - `hkc_top_closure.rst`, `hkc_top_signoff.rst`
+   * - Bank budgets by bus, spine 600 ps (run 50)
+     - hkc_bank
+     - final
+     - -35.2 (flow)
+     - not read
+     - -21.8 (FF, flow)
+     - not read
+     - not run
+     - 35,475 die
+     - `hkc_bank_budgets.rst`
+   * - Bank budgets by bus, no setup at SI in func (run 51)
+     - hkc_bank
+     - final
+     - -30.4 (flow)
+     - not read
+     - -5.8 (FF, flow)
+     - not read
+     - not run
+     - 35,475 die
+     - `hkc_bank_budgets.rst`
+   * - As run 51, lease data as in run 48 (run 52)
+     - hkc_bank, hkc_top
+     - bank final, sign-off slack; top ECO
+     - bank -6.4 (sign-off), top -90.7 (flow)
+     - bank -39.5 (sign-off)
+     - bank +8.3 (FF, sign-off)
+     - not read
+     - not run
+     - 35,475 and 542,469 die
+     - `hkc_bank_budgets.rst`
 
 Simulation runs are recorded on their own: `hkc_top_bist.rst` gives MBIST over
 the 96 macros, with good macros and with one stuck-at cell planted, and

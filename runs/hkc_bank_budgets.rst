@@ -1,0 +1,152 @@
+Bank port budgets, split again
+==============================
+
+Every copy of the bank is signed off against one set of port budgets, and
+``make budget-check`` compares that set with the time that the flat timing of
+the strip uses at each copy's pins. On the layouts of run 48 the check fails
+with 98 lines. Three new splits were built on 2026-12-25 (runs 50 to 52
+below). None is committed, because none gave a bank and a top that close
+together, and the budgets of ``constraints/hkc_bank`` are still those of run
+48.
+
+Windows of run 48
+-----------------
+
+``make budget-windows`` (added for this work) reads the final bank's own
+slack at each port with its sign-off constraints, one mode and corner a
+session, and turns it into the latest input (or output requirement) and the
+earliest input that the bank can take. It sets these against the flat
+timing's use at each copy's pins, by bus. One set of budgets can only hold
+where the bank offers more than the strip uses. The table gives the buses
+where it does not, from the flat timing and the bank of run 48.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus, mode
+     - Late use, offer (ps)
+     - Early at SS, use and offer (ps)
+     - Early at FF, use and offer (ps)
+     - Cause
+   * - ``time_base`` in, func
+     - 580.9, 571.9
+     - fits
+     - fits
+     - bank 7 lies 700 um from the time base
+   * - ``req1_data`` in, func
+     - 577.0, 571.3
+     - fits
+     - fits
+     - bank 0 lies 700 um from the lookup landing
+   * - ``lop_data`` in, func and shift
+     - fits
+     - -7.9, -35.2
+     - -0.4, -5.0
+     - one number must serve both corners: the centre banks take the lease
+       data early at SS, and the bank holds it least at FF
+   * - ``ack_data`` out, func and shift
+     - fits
+     - fits
+     - -26.3, -25.9
+     - the centre banks need the data held 0.4 ps longer than the bank does
+   * - ``scan_in[125:0]``, func
+     - 568.2, 473.0
+     - -37.5, -42.5
+     - -21.1, -10.9
+     - a chain hop runs from a flop deep in one bank to a flop deep in the next
+   * - ``scan_out[125:0]``, func
+     - 418.4, 417.2
+     - fits
+     - fits
+     - as above
+   * - ``scan_in[125:0]``, shift
+     - fits
+     - -37.5, -42.5
+     - -21.1, -10.9
+     - the strip's ``scan_in`` reaches bank 0 before its mean clock arrival
+
+The scan buses are the hard part. The stitch runs each chain west to east
+through a band of the bank, so its first and last flops can lie up to about
+100 um from its pins. A hop between two banks then takes up to about 860 ps
+at SS, more than a core cycle, and passes in flat timing only because no
+single chain has both ends far inside. No split of 833 ps fits such a hop.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Budgets changed
+     - Bank result
+     - Top result
+   * - 50
+     - Spine inputs 600 ps late, 20 ps early. Spine outputs 580 and 40.
+       Core chains' scan ports 600 and 450, inputs 50 early. Shift at 2.5 ns.
+     - Flow timer at the final stage: setup -35.2 ps at SS (690 endpoints:
+       343 ``lop_data``, 126 ``scan_in``, 176 ``req0_data`` and
+       ``req1_data``), hold -21.8 ps at FF
+     - not built
+   * - 51
+     - By bus: spine inputs 590 ps late and 0 early, ``lop_data`` 550 and
+       10, spine outputs 570 and 30, scan inputs 600 and 45, scan outputs
+       450. No setup check at any ``SI`` pin in func and mbist.
+     - Setup -30.4 ps in the flow's timer. A one-corner session on the final
+       layout found 38 endpoints (-37.4 ps worst), 34 of them ``lop_data``,
+       whose hold repair chained eight buffers, 250 ps at SS
+     - not built
+   * - 52
+     - As 51, with ``lop_data`` at 550 and 0 as in run 48
+     - Flow timer -3.8 ps setup, +0.6 ps hold. Sign-off slack check: setup
+       -6.4 ps at ``req1_data[88]`` (17 endpoints, -39.5 ps in all), hold
+       +8.3 ps. The ``constrained``, ``exceptions`` and ``sdc`` checks
+       passed with the ``SI`` exception.
+     - Setup -91.8 ps at global routing and -90.7 ps after the ECO (run 48:
+       -41.1 and -3.4), on ``lop_data`` from the lease register to bank 7.
+       Stopped before the trim.
+
+In run 52 no scan port is among the bank's failing endpoints, and the top's
+worst paths at routing no longer run from ``scan_in`` into bank 0, as they
+did in run 48. The exception drops the setup check at ``SI`` in the
+functional modes because scan_en is held low there, so no flop captures
+``SI``, and every hop is timed in the shift mode. It still needs its proof, a
+bench assertion that ``scan_en`` stays low outside scan shift, which the
+sign-off's exceptions check asks for. The lease data to bank 7 then became
+the top's worst path. Its repeater stages took up to 130 ps for 100 um,
+against 55 to 72 ps a stage when the spine's repeaters were set 100 um apart
+(run 36, Closing the top), so the spine's routing, not the budget, is the
+next thing to read there. The flat timing and the budget check were not run
+on run 52, because its top was stopped.
+
+The sign-off slack lines of run 52's bank were::
+
+   FAIL  slack        52 of 54 items passed, 250 s
+           fail setup/func/SS: -0.006415 ns (at least 0), req1_data[88] to u_request1.input_data[88]$_DFF_P_/D; 17 of 11394 endpoints miss, by 0.03953 ns in all
+   PASS  constrained  26 of 26 items passed, 1000 s
+   PASS  exceptions   3 of 3 items passed, 1000 s
+           note: not proved here, and so in need of the project's proof or assertion: the multicycle paths, or false paths inside one clock, at constraints/hkc_bank/func.sdc:128
+
+What is left
+------------
+
+One set of budgets needs three changes together, each with its own bank
+build and top build:
+
+- the ``SI`` setup exception at both levels, with a bench assertion that
+  holds ``scan_en`` low in the functional and MBIST modes,
+- late spine input budgets between the top's use and the bank's offer
+  (``req0_data``, ``req1_data`` and ``time_base`` take 590 ps in run 52 and
+  the bank misses by 6.4 ps, so about 585 ps), and
+- an early budget for ``lop_data`` and ``ack_data`` that serves both
+  corners, which run 52 leaves at 0 ps and -30 ps.
+
+A check of the bank against its budgets at SS and at FF alone, one number
+for each corner, would remove the lease data's conflict. The sign-off
+command reads one SDC for both corners, so that needs budgets that the SDC
+takes from the corner it is read for.
+
+The runs were made in a clone of commit ``2dccc1a`` with its own build
+folder. Their constraints are not committed, and the figures above are from
+the flow's timer and a ``signoff run --only slack,sdc,constrained,exceptions``
+on run 52's bank.
