@@ -373,13 +373,17 @@ their 550, the scan ports of the six ring chains (``scan_in[131:126]``,
 the ring budget, the core chains' hops between banks take 380 to 680 ps of
 the 333 that each side is given in the functional modes, and the early use
 falls up to 38 ps below zero at the centre banks' spine ports and bank 0's
-scan inputs. A set that holds needs late budgets of about 600 ps on the
-spine inputs and 560 ps on the north outputs, the ring budget on the ring
-chains' scan ports and a budget for a whole hop on the core chains' scan
-ports, and early budgets of about -40 ps, which the bank must then meet with
-hold margin at its pins. That split, and the bank run that signs it off,
-were not done: a new budget changes the bank's sign-off, and with it the
-views and the top's run, which did not fit after the top's closure.
+scan inputs.
+
+``make budget-windows`` sets the final bank's own slack at each port against
+that use, bus by bus. Three new splits were built from it and are recorded in
+the run record Bank port budgets, split again. A chain hop between two banks
+can take more than a core cycle, because a chain's first and last flops can
+lie far inside the banks, so the scan ports need their setup check dropped in
+the functional modes, where scan_en is low. The lease data's early budget must
+serve SS, where the centre banks take it early, and FF, where the bank holds it
+least, with one number. None of the splits gave a bank and a top that close
+together yet, so the budgets above are still the signed-off ones.
 
 Connecting the ports
 ====================

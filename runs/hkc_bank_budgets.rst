@@ -4,7 +4,7 @@ Bank port budgets, split again
 Every copy of the bank is signed off against one set of port budgets, and
 ``make budget-check`` compares that set with the time that the flat timing of
 the strip uses at each copy's pins. On the layouts of run 48 the check fails
-with 98 lines. Three new splits were built on 2026-12-25 (runs 50 to 52
+with 98 lines. Four new splits were built on 2026-12-25 (runs 50 to 53
 below). None is committed, because none gave a bank and a top that close
 together, and the budgets of ``constraints/hkc_bank`` are still those of run
 48.
@@ -105,6 +105,15 @@ Runs
      - Setup -91.8 ps at global routing and -90.7 ps after the ECO (run 48:
        -41.1 and -3.4), on ``lop_data`` from the lease register to bank 7.
        Stopped before the trim.
+   * - 53
+     - As 52, with spine inputs at 585 ps late. The top's spine repeaters
+       are legalized once after planning and then fixed in place.
+     - Flow timer -9.7 ps setup. Sign-off slack check: setup +3.1 ps, hold
+       -2.8 ps at FF on one endpoint (``time_base[26]``)
+     - Setup -61.1 ps at routing and -38.8 ps after the ECO: ``lop_data``
+       and ``time_base`` to bank 7 (-38.8 and -30.5 ps) and
+       ``lease_ack_ready`` into the acknowledgment merge (-25.5 ps). Stopped
+       before the trim.
 
 In run 52 no scan port is among the bank's failing endpoints, and the top's
 worst paths at routing no longer run from ``scan_in`` into bank 0, as they
@@ -119,6 +128,14 @@ against 55 to 72 ps a stage when the spine's repeaters were set 100 um apart
 next thing to read there. The flat timing and the budget check were not run
 on run 52, because its top was stopped.
 
+Run 53 fixed the spine repeaters on their plan. The lease data to bank 7
+then took 73 to 82 ps a stage and 53 ps on its last wire, which reaches the
+pin at 161 ps of slew (18 ps in run 48), and the top still missed by 38.8 ps
+after the ECO. Its bank passed setup at sign-off for the first time with the
+new budgets and missed hold on one endpoint by 2.8 ps. The flow's own timer
+read that bank 12.8 ps worse in setup than the sign-off did, so the bank's
+last repairs, like the top's, need a stage timed on OpenROAD's extraction.
+
 The sign-off slack lines of run 52's bank were::
 
    FAIL  slack        52 of 54 items passed, 250 s
@@ -130,16 +147,18 @@ The sign-off slack lines of run 52's bank were::
 What is left
 ------------
 
-One set of budgets needs three changes together, each with its own bank
-build and top build:
+One set of budgets needs four changes together, each with its own bank build
+and top build:
 
 - the ``SI`` setup exception at both levels, with a bench assertion that
   holds ``scan_en`` low in the functional and MBIST modes,
 - late spine input budgets between the top's use and the bank's offer
-  (``req0_data``, ``req1_data`` and ``time_base`` take 590 ps in run 52 and
-  the bank misses by 6.4 ps, so about 585 ps), and
+  (``req0_data``, ``req1_data`` and ``time_base`` took 590 ps in run 52,
+  where the bank missed by 6.4 ps, and 585 ps in run 53, where it met them),
 - an early budget for ``lop_data`` and ``ack_data`` that serves both
-  corners, which run 52 leaves at 0 ps and -30 ps.
+  corners, which runs 52 and 53 leave at 0 ps and -30 ps, and
+- a top that closes the spine to bank 7 against the new bank views, whose
+  arcs moved the worst paths from the scan ports to the lease spine.
 
 A check of the bank against its budgets at SS and at FF alone, one number
 for each corner, would remove the lease data's conflict. The sign-off
@@ -147,6 +166,7 @@ command reads one SDC for both corners, so that needs budgets that the SDC
 takes from the corner it is read for.
 
 The runs were made in a clone of commit ``2dccc1a`` with its own build
-folder. Their constraints are not committed, and the figures above are from
-the flow's timer and a ``signoff run --only slack,sdc,constrained,exceptions``
-on run 52's bank.
+folder. Their constraints and the fixed repeaters are not committed. The
+figures above are from the flow's timer, ``signoff run --only
+slack,sdc,constrained,exceptions`` on run 52's bank and ``signoff run --only
+slack`` on run 53's bank.

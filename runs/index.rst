@@ -288,6 +288,16 @@ TNS in ps. Each run's record gives the cause and the fix.
      - not run
      - 35,475 and 542,469 die
      - `hkc_bank_budgets.rst`
+   * - Spine inputs 585 ps, spine repeaters fixed (run 53)
+     - hkc_bank, hkc_top
+     - bank final, sign-off slack; top ECO
+     - bank +3.1 (sign-off), top -38.8 (flow)
+     - not read
+     - bank -2.8 (FF, sign-off, one endpoint)
+     - not read
+     - not run
+     - 35,475 and 542,469 die
+     - `hkc_bank_budgets.rst`
 
 Simulation runs are recorded on their own: `hkc_top_bist.rst` gives MBIST over
 the 96 macros, with good macros and with one stuck-at cell planted, and
