@@ -240,8 +240,8 @@ written is marked *planned*.
        tracks, or a budget of its own for the spine data inputs that land in
        a register at the bank pin. A pipeline stage is ruled out by the 14
        and 18 cycles.
-     - open
-     - ``make budget-check``, ``make flat-timing``
+     - open: four new splits built (runs 50 to 53), none closes both levels
+     - ``make budget-check``, ``make budget-windows``, ``make flat-timing``
    * - 21
      - In shift, every bank-to-bank hop of the 132 straight chains runs from
        a bank's last chain flop to the next bank's first one with a hold
@@ -320,8 +320,9 @@ written is marked *planned*.
      - The bank's output hold budget set to what it delivers, and the
        centre banks' landing inputs padded at the top, where the paths
        have setup slack.
-     - open
-     - ``make budget-check``, ``make flat-timing`` hold at FF
+     - open: runs 50 to 53 hold the bank's outputs 30 to 40 ps
+     - ``make budget-check``, ``make budget-windows``, ``make flat-timing``
+       hold at FF
    * - 28
      - The top's grid drops 9.3% on VDD and 16.5% on VSS against its 2%
        share, and its V6 arrays and M7 straps break the deck (20,212 and
@@ -372,3 +373,24 @@ written is marked *planned*.
      - Flat timing cuts the budgets' sinks to the top's registers.
      - fixed
      - ``make flat-timing`` on run 48 against the top's slack check
+   * - 33
+     - A scan chain hop between two banks runs from a flop up to about
+       100 um inside one bank to a flop as far inside the next, and takes
+       up to about 860 ps at SS in the functional modes, so no split of the
+       core cycle between the two banks' scan ports holds.
+     - medium
+     - No setup check at ``SI`` in the functional and MBIST modes, where
+       scan_en is held low and no flop captures ``SI``, with a bench
+       assertion that ``scan_en`` stays low there. Every hop keeps its
+       setup check in the shift mode and its hold check in every mode.
+     - open: built in runs 51 to 53, not committed
+     - ``make budget-windows``, the exceptions check of the bank's sign-off
+       on run 52
+   * - 34
+     - Legalizations after the spine plan moved some spine repeaters up to
+       49 um along their line, which stretched stages to 150 um and cost
+       the lease spine to bank 7 about 50 ps at SS (run 52).
+     - medium
+     - Legalize the repeaters once after planning and fix them in place.
+     - open: built in run 53, not committed
+     - the top's route and ECO timing of runs 52 and 53
