@@ -7,7 +7,8 @@ made for it and the runs that cover it. Rows 1 to 10 come from the first
 review of the architecture, rows 11 to 15 from the second review of the
 specification, rows 16 to 19 were found later on the RTL, and rows 20 to 30
 come from the review of the revised clock, scan chain, MBIST, reset and budget
-structure that followed the first routed top. Bench tests are
+structure that followed the first routed top. Rows 31 to 34 were found
+while closing the top and splitting the bank's budgets. Bench tests are
 named by the bench and the ``+test`` argument that selects them, and unit
 tests by their name in ``tests/units``. A test that is needed but not yet
 written is marked *planned*.
