@@ -87,6 +87,7 @@
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2 +core_reset_cycles=8",
       "+test=sweep_revoke_race",
+      "+test=ring_stall",
       "+test=mbist_fault +fault_macro=g_bank[6].u_bank.u_slab_8 +fault_address=201 +fault_bit=77 +fault_value=1"
     ]
   },

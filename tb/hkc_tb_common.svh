@@ -164,6 +164,7 @@
   localparam int RING_IDLE_LIMIT = 60;
   bit ring_out_waiting = 0;
   logic [15:0] ring_out_held = '0;
+  int ring_out_pass = 0;
 
   function automatic logic [15:0] ring_head(input logic [1:0] kind, input int node,
                                             input logic [7:0] address);
@@ -221,8 +222,11 @@
     ring_out_held = ring_out_data;
     if (ring_out_valid === 1'b1 && ring_out_ready && ring_rst_n === 1'b1) begin
       ring_collect(ring_out_data);
+      if (ring_out_pass > 0) ring_out_pass--;
     end
-    ring_out_ready <= (random_below(100) >= ring_stall_pct);
+
+    // let ring_out_pass flits through a full stall
+    ring_out_ready <= (random_below(100) >= ring_stall_pct) || ring_out_pass > 0;
   end
 
   // wait for an answer, skipping passing messages

@@ -125,6 +125,7 @@ module hkc_top_tb;
   bit spread = 0;
   int spread_order[2][BANKS];
   int spread_next[2] = '{0, 0};
+  int lookup_banks[$];
 
   // last revoke acknowledgment and last fill of each key
   longint revoked_at[logic [63:0]];
@@ -151,7 +152,9 @@ module hkc_top_tb;
     logic [3:0] opcode;
     logic [35:0] reserved;
     draw = random_below(100);
-    if (spread) begin
+    if (lookup_banks.size() != 0) begin
+      id = make_id(lookup_banks[next_tag[port] % lookup_banks.size()], random_below(SETS), BANKS, random64());
+    end else if (spread) begin
       int b;
       b = spread_order[port][spread_next[port]];
       spread_next[port] = (spread_next[port] + 1) % BANKS;
@@ -2162,6 +2165,98 @@ module hkc_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // ring_stall: a counter read held in its node while the count carries into bit 15
+
+  localparam int CARRY_MARGIN = 1000;
+
+  // send lookups to the banks in turn on both ports until each has counted the target
+  task automatic count_lookups(input int banks[$], input longint target);
+    bit short;
+    lookup_banks = banks;
+    start_traffic(0);
+    do begin
+      core_cycles(100);
+      short = 0;
+      foreach (banks[i]) if (model.bank[banks[i]].counts.lookups < target) short = 1;
+    end while (short);
+    stop_traffic();
+    wait_quiet(2000);
+    lookup_banks.delete();
+  endtask
+
+  // Each node holds three flits, so one READ of node 15 for each node after
+  // the bank fills the ring behind a stalled ring_out. One flit let out then
+  // leaves the bank's answer with its header in the next node and bits 14:0
+  // in its own output register, and the count carries into bit 15 before
+  // bits 29:15 leave.
+  task automatic stalled_count_read(input int bank);
+    logic [29:0] sampled;
+    logic [29:0] reached;
+    longint target;
+    longint limit;
+    ring_message_t reply;
+    bit found;
+
+    // let the ring copy settle with the block idle
+    core_cycles(int'(1000.0 / core_period_ns) + 20);
+    sampled = 30'(model.bank[bank].counts.lookups);
+
+    // queue the fill and the read behind a stalled ring_out
+    ring_stall_pct = 100;
+    for (int node = bank + 1; node < BANKS; node++) begin
+      ring_push(RING_READ, 15, REG_LOOKUPS, '0);
+    end
+    ring_push(RING_READ, bank, REG_LOOKUPS, '0);
+    limit = ring_cycle + ring_timeout;
+    while (ring_flits.size() != 0 && ring_cycle < limit) @(posedge ring_clk);
+    if (ring_flits.size() != 0) begin
+      fail($sformatf("ring: read of bank %0d not taken at ring_in behind a stalled ring_out", bank));
+    end
+    ring_cycles(40);
+
+    // move the header on by one place
+    ring_out_pass = 1;
+    limit = ring_cycle + 40;
+    while (ring_out_pass != 0 && ring_cycle < limit) @(posedge ring_clk);
+    if (ring_out_pass != 0) fail("ring: no flit at ring_out after the read was queued");
+    ring_cycles(40);
+    note($sformatf("bank %0d: LOOKUPS read held on the ring at %0d", bank, sampled));
+
+    // carry into bit 15, then let the ring copy settle again
+    target = ((longint'(sampled) >> 15) + 1) * 32768 + CARRY_MARGIN;
+    count_lookups('{bank}, target);
+    core_cycles(int'(1000.0 / core_period_ns) + 20);
+    reached = 30'(model.bank[bank].counts.lookups);
+    if (reached[29:15] == sampled[29:15]) begin
+      fail($sformatf("bank %0d: LOOKUPS reached %0d without a carry into bit 15", bank, reached));
+    end
+
+    // release the ring and take the answer
+    ring_stall_pct = 0;
+    ring_reply(bank, REG_LOOKUPS, reply, found);
+    if (!found || reply.kind != RING_RESPONSE) begin
+      fail($sformatf("ring: held read of bank %0d LOOKUPS not answered", bank));
+    end else if (reply.data !== sampled) begin
+      fail($sformatf("bank %0d: held LOOKUPS read %0d (bits 29:15 %0d, 14:0 %0d), torn: count %0d when read, %0d at release",
+                     bank, reply.data, reply.data[29:15], reply.data[14:0], sampled, reached));
+    end else begin
+      note($sformatf("bank %0d: held read returned %0d, the count reached %0d while it was held", bank,
+                     reply.data, reached));
+    end
+  endtask
+
+  task automatic test_ring_stall();
+    int banks[$] = '{2, 7};
+
+    bring_up();
+    count_lookups(banks, 32768 - CARRY_MARGIN);
+    note($sformatf("LOOKUPS of banks %0d and %0d at %0d and %0d", banks[0], banks[1],
+                   model.bank[banks[0]].counts.lookups, model.bank[banks[1]].counts.lookups));
+    foreach (banks[i]) stalled_count_read(banks[i]);
+    check_all_counts();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
 
   initial begin
@@ -2189,6 +2284,7 @@ module hkc_top_tb;
       "resets": test_resets();
       "reset_random": test_reset_random();
       "sweep_revoke_race": test_sweep_revoke_race();
+      "ring_stall": test_ring_stall();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(4);

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 bench=${1:-}
 shift || true
 case "$bench" in
-  top) tests=(workload mbist lease_races malformed ecc wrap resets "reset_random +seed=1" "reset_random +seed=2 +core_reset_cycles=8" sweep_revoke_race
+  top) tests=(workload mbist lease_races malformed ecc wrap resets "reset_random +seed=1" "reset_random +seed=2 +core_reset_cycles=8" sweep_revoke_race ring_stall
        "mbist_fault +fault_macro=g_bank[6].u_bank.u_slab_8 +fault_address=201 +fault_bit=77 +fault_value=1") ;;
   bank) tests=(workload mbist lease_races ecc "ecc_cell +fault_macro=u_slab_1 +fault_address=37 +fault_bit=64 +fault_bit2=98 +fault_value=0"
         wrap resets sweep_overlap revoke_inflight_reads
