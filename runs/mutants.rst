@@ -33,6 +33,11 @@ parameter masks syndrome bit 2 in the compare of bit 19 alone. A mutant that
 inverts a clock pin was applied as ``.clk(~clk)`` on that clock gate, and a
 lost reset by loading the register's normal next value in the reset branch.
 
+Top survivor 98 was tried the same way on a copy of ``rtl/``
+(``build/mut/top98/rtl``) with the top's bench. All nine ring nodes share
+``hkc_ring_node``, so the copy guarded the load with ``state == SAMPLE ||
+node_id == 4'd2``, which changes bank 2's node alone.
+
 Results
 -------
 
@@ -149,11 +154,19 @@ Results
      - The read value is loaded again in ``SEND_LOW``, so the upper 15 bits of
        a ring read come from a later cycle than the lower 15. A counter that
        carries into bit 15 between the two returns a torn value.
-     - Not added. It needs a top-bench read of a counter held in ``SEND_LOW``
-       by ``ring_out_ready`` while the count passes a multiple of 32,768.
+     - ``ring_stall``: one READ of node 15 for each node after the bank fills
+       the ring behind a stalled ``ring_out``, and one flit let out leaves
+       a ``LOOKUPS`` read of bank 2 (then bank 7) with bits 14:0 sent and
+       the node in ``SEND_HIGH``. The count then goes from 31,856 to 33,877,
+       and the read must return the count it had when read. Mutant:
+       ``BENCH FAIL 1 errors`` (``held LOOKUPS read 64624 (bits 29:15 1,
+       14:0 31856), torn``). Real: ``BENCH PASS``.
 
 The bank's ten runs take about 1.6 s together in Verilator, as the nine did
-before (``wrap`` 0.53 s, ``sweep_overlap`` 0.43 s, ``ecc_cell`` 0.02 s).
+before (``wrap`` 0.53 s, ``sweep_overlap`` 0.43 s, ``ecc_cell`` 0.02 s). The
+top's twelve runs take about 15 s, ``ring_stall`` 1.9 s of it, because each
+bank it reads must count about 33,000 lookups. Twelve runs are the most that
+the sign-off's bench check takes, so a further top case must join a run.
 
 Arguments for the survivors that change nothing
 -----------------------------------------------
@@ -238,7 +251,11 @@ Runs
      - 10 passed, 0 failed
    * - ``tb/run.sh top --no-build`` on a Verilator build of this branch (the
        reference model is shared)
-     - 11 passed, 0 failed
+     - 11 passed, 0 failed, and 12 with ``ring_stall``, with the same figures
+       for the other runs
+   * - ``tb/run.sh top -s four-state`` (the top's half of ``make
+       bench-four-state``) with ``ring_stall``
+     - 12 passed, 0 failed
    * - ``tb/run.sh bank -s four-state`` (the four-state simulator)
      - 10 passed, 0 failed
    * - Copies of survivors 1, 13, 96, 106 and 108 in the four-state simulator
@@ -246,6 +263,9 @@ Runs
        fails early there, because ``last_port`` stays unknown from power-up
        until the first grant and a tie then gives a response with unknown
        fields.
+   * - Copy of top survivor 98, ``ring_stall`` in Verilator and in the
+       four-state simulator
+     - ``BENCH FAIL 1 errors`` in both, with the same torn value.
    * - Survivor 1, ``ecc_cell`` with two cells
      - Mutant: ``BENCH FAIL 2 errors`` (HIT with the corrected flag where
        ERROR is due). Real: ``BENCH PASS``, one corrected and one
@@ -303,13 +323,47 @@ In that run survivors 1, 13, 96, 106 and 108 were caught by ``ecc_cell``,
 ``wrap``, ``sweep_overlap``, ``resets`` and ``wrap``. The four survivors left
 are those of arguments A to D.
 
+After ``ring_stall`` was added, ``signoff run signoff/hkc_top.toml --only
+mutants -j 3 --out build/signoff/top_mutants`` drew the top's mutants as in
+its whole run on run 39 and caught 98 with ``ring_stall``. A run with
+``--only lock,design,bench,coverage`` (``top_bench``) passed the bench, 16 of
+16 items, with 99.8% of lines and 98.9% of branches covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Mutants caught, all (of 30)
+     - Control mutants caught (of 20)
+     - Survivors
+   * - Whole run of the top on run 39, counted from its five survivors
+     - 27 (90%)
+     - 18 (90%)
+     - 14, 15, 27 and 91, 98
+   * - ``top_mutants``, with ``ring_stall``
+     - 27 (90%)
+     - 19 (95%)
+     - 14, 15, 27 and 91
+
+Lines of the last run::
+
+   PASS  mutants      2 of 2 items passed, 897 s
+           note: survivor 14 (all): rtl/top/hkc_ack_landing.sv:126: the value after 'hold[i][p] <= '0;' stuck at 1, in the logic of g_landing[7].u_ack.hold
+           note: survivor 15 (all): rtl/common/hkc_cdc_reg.sv:59: g_bank[4].u_bank.u_regs.u_config_cdc.settle[3] stuck at 1 in 'settle == 5'd31', in the logic of g_bank[4].u_bank.u_regs.u_config_cdc.settled (Yosys's $eq, pin A, bit 3 of 5)
+           note: survivor 27 (all): rtl/common/hkc_icg.sv:9: g_bank[4].u_bank.u_engine.u_check_gate.enable inverted at pin ENA of g_bank[4].u_bank.u_engine.u_check_gate.u_cell
+           note: survivor 91 (control): rtl/bank/hkc_bank_engine.sv:264: g_bank[7].u_bank.u_engine.u_check_gate.enable stuck at 1
+   SIGNOFF PARTIAL hkc_top (not signed off): 1 passed; not run: lock, design, bench, coverage, gatesim, ...
+
+Its ``mutants.csv`` gives mutant 98 as ``caught`` by ``test=ring_stall``, and
+the run's log ends in the same torn value as the copy made by hand.
+
 What was not run
 ----------------
 
-The top's bench was run in Verilator only, and the top's half of ``make
-bench-four-state`` was not run. The top's bench got no new case, its
-survivors were not applied by hand, and the top's mutants check was not run
-again. All five survivors of the top therefore remain. Survivors 14, 27 and
-91 change nothing (arguments E and G), 15 changes only a delivery time that
-the specification leaves open (argument F), and 98 changes the ports and
-waits for its test.
+The top's survivors other than 98 were not applied by hand. Survivors 14,
+27 and 91 change nothing (arguments E and G), and 15 changes only a delivery
+time that the specification leaves open (argument F), so the four remain.
+``ring_stall`` reads banks 2 and 7 only, since every bank read this way
+costs about 33,000 lookups, and the other nodes run the same module. The
+top's whole sign-off and its gate-level runs (``gatesim``) were not run with
+``ring_stall``.

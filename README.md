@@ -96,9 +96,10 @@ Open at the time of these figures:
 - the ECO stage still reads the constraints before its own extraction, so its
   port budgets take a reference register from the placed wires; the trim
   corrects what that leaves (`runs/hkc_top_closure.rst`, Runs 45 to 49);
-- two of the top's surviving mutants have no test (`runs/mutants.rst`): a
-  torn ring read when a counter carries into bit 15, and a configuration
-  word that reaches the core earlier than the interface bounds;
+- one of the top's surviving mutants has no test (`runs/mutants.rst`): a
+  configuration word that reaches the core earlier than the interface
+  bounds. The torn ring read of survivor 98 is caught by
+  `hkc_top_tb +test=ring_stall` in the top's mutants check;
 - lookups on uniformly random keys are accepted at 99.8% to 99.9% over
   100,000 cycles, a limit of the design described in the specification;
 - a failing MBIST run names the bank but not the macro, because each bank
