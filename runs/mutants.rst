@@ -367,3 +367,13 @@ time that the specification leaves open (argument F), so the four remain.
 costs about 33,000 lookups, and the other nodes run the same module. The
 top's whole sign-off and its gate-level runs (``gatesim``) were not run with
 ``ring_stall``.
+
+``ring_stall`` sets up the held read by filling the ring behind a low
+``ring_out_ready``, and it relies on each node holding exactly three flits.
+If the nodes' buffering changed, the read would no longer wait in
+``SEND_HIGH`` while the count passes 32,768, and the case would pass on a
+torn-read design without an error. The bench cannot see the node's state, so
+only the mutants check would show it. The top's bench now has twelve cases,
+the most that the sign-off bench check accepts, so a further top test must
+go inside an existing case. The four-state simulator exits 0 after ``BENCH
+FAIL``, so ``tb/run.sh`` judges its runs by the log text.
