@@ -112,8 +112,9 @@ Runs
        -2.8 ps at FF on one endpoint (``time_base[26]``)
      - Setup -61.1 ps at routing and -38.8 ps after the ECO: ``lop_data``
        and ``time_base`` to bank 7 (-38.8 and -30.5 ps) and
-       ``lease_ack_ready`` into the acknowledgment merge (-25.5 ps). Stopped
-       before the trim.
+       ``lease_ack_ready`` into the acknowledgment merge (-25.5 ps). After
+       the trim, -9.5 ps setup and -10.5 ps hold in the final report. Flat
+       timing: setup -9.6 ps (16 endpoints), hold -9.5 ps at FF (29).
 
 In run 52 no scan port is among the bank's failing endpoints, and the top's
 worst paths at routing no longer run from ``scan_in`` into bank 0, as they
@@ -127,6 +128,23 @@ against 55 to 72 ps a stage when the spine's repeaters were set 100 um apart
 (run 36, Closing the top), so the spine's routing, not the budget, is the
 next thing to read there. The flat timing and the budget check were not run
 on run 52, because its top was stopped.
+
+Run 53 went on through the trim and the final layout, and its flat timing
+and budget check were run. The budget check could not finish, because with
+the ``SI`` exception the scan outputs of the functional modes have no timed
+late path, which the check reads as a missing figure. Its over-budget lines
+were all on the lease spine and the time base::
+
+   func SS max: u_bank_7 south inputs over budget by 31.4 ps at time_base[28] (used 616.4 of 585)
+   func SS max: u_bank_0 south inputs over budget by 15.6 ps at lop_data[73] (used 565.6 of 550)
+   func SS min: u_bank_4 south inputs over budget by 37.6 ps at lop_data[70] (used -37.6 of 0)
+   func FF min: u_bank_4 south inputs over budget by 17.8 ps at lop_data[70] (used -17.8 of 0)
+
+The trim closes the top's setup by clocking spine launch registers one level
+earlier, 20 of them lease data registers in run 53. That moves the lease
+data earlier at the banks beside the centre too, where it already used the
+early budget, so the trim and the budgets pull against each other. The trim
+must take the early budget at the banks as a limit.
 
 Run 53 fixed the spine repeaters on their plan. The lease data to bank 7
 then took 73 to 82 ps a stage and 53 ps on its last wire, which reaches the
@@ -158,7 +176,10 @@ and top build:
 - an early budget for ``lop_data`` and ``ack_data`` that serves both
   corners, which runs 52 and 53 leave at 0 ps and -30 ps, and
 - a top that closes the spine to bank 7 against the new bank views, whose
-  arcs moved the worst paths from the scan ports to the lease spine.
+  arcs moved the worst paths from the scan ports to the lease spine, with a
+  trim that keeps each launch register's move within the early budget at
+  every bank it feeds, and a budget check that takes an untimed scan output
+  under the ``SI`` exception as met.
 
 A check of the bank against its budgets at SS and at FF alone, one number
 for each corner, would remove the lease data's conflict. The sign-off
@@ -168,5 +189,6 @@ takes from the corner it is read for.
 The runs were made in a clone of commit ``2dccc1a`` with its own build
 folder. Their constraints and the fixed repeaters are not committed. The
 figures above are from the flow's timer, ``signoff run --only
-slack,sdc,constrained,exceptions`` on run 52's bank and ``signoff run --only
-slack`` on run 53's bank.
+slack,sdc,constrained,exceptions`` on run 52's bank, ``signoff run --only
+slack`` on run 53's bank, and ``make flat-timing`` and ``make budget-check``
+on run 53's layouts.

@@ -290,10 +290,10 @@ TNS in ps. Each run's record gives the cause and the fix.
      - `hkc_bank_budgets.rst`
    * - Spine inputs 585 ps, spine repeaters fixed (run 53)
      - hkc_bank, hkc_top
-     - bank final, sign-off slack; top ECO
-     - bank +3.1 (sign-off), top -38.8 (flow)
+     - bank final, sign-off slack; top trim and GDS, flat timing
+     - bank +3.1 (sign-off), top -9.5 (flow), -9.6 (flat)
      - not read
-     - bank -2.8 (FF, sign-off, one endpoint)
+     - bank -2.8 (FF, sign-off, one endpoint), flat -9.5 (FF)
      - not read
      - not run
      - 35,475 and 542,469 die
