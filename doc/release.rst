@@ -4,9 +4,13 @@ Release 1.0
 
 Release 1.0 of rokycany-hkc is the strip ``hkc_top`` with its eight
 ``hkc_bank`` partitions as the committed flow builds them at commit
-``d4c0a17``; later commits add only the records and documents of its runs. This note lists what is closed, what is open with its figure
-and cause, and what was not run. Figures that rest on the abstract SRAM
-models (the macros' timing, power and drop) are estimates.
+``2dccc1a``. ``make signoff`` from a clean checkout of that commit rebuilt
+both levels to GDS, passed both whole sign-off runs and every project script
+but the budget check (run record Release 1.0 from a clean checkout). Later
+commits add a bench case, a budget report and records, and change no layout.
+This note lists what is closed, what is open with its figure and cause, and
+what was not run. Figures that rest on the abstract SRAM models (the macros'
+timing, power and drop) are estimates.
 
 The design is not signed off as a release. Both levels pass the sign-off
 command, but the banks' port budgets do not hold in all eight placements and
@@ -25,30 +29,35 @@ Closed
    * - ``hkc_bank`` sign-off
      - ``SIGNOFF PASS``, 28 checks; setup +17.2 ps at SS, hold +1.9 ps at FF,
        static drop 0.47% (VDD) and 0.45% (VSS)
-     - whole runs at commits ``97e6548`` (recorded) and ``04ab58f``
+     - ``make signoff`` at commit ``2dccc1a`` (``runs/release_1_0.rst``),
+       and the whole runs at commits ``97e6548`` (recorded) and ``04ab58f``
        (``runs/hkc_bank_signoff.rst``)
    * - ``hkc_top`` sign-off
      - ``SIGNOFF PASS``, 29 checks; setup +0.18 ps at SS, hold +5.8 ps at
        FF, static drop 1.71% on both rails, 0.806 W (estimate), DRC and LVS
        clean
-     - whole run on the layout of run 48 (flow of commit ``2ea0b96``), run
-       at commit ``b22df65`` and recorded (``runs/hkc_top_signoff.rst``)
+     - ``make signoff`` at commit ``2dccc1a`` (``runs/release_1_0.rst``),
+       and the whole run on the layout of run 48, run at commit ``b22df65``
+       and recorded (``runs/hkc_top_signoff.rst``)
    * - routed layout check, both levels
      - every check passed; the top's setup and hold met on OpenROAD's
        extraction
-     - ``make bank-routed-check``, ``make top-routed-check`` on run 48
+     - ``make bank-routed-check``, ``make top-routed-check`` in ``make
+       signoff`` at ``2dccc1a``
    * - flat timing across both levels, every mode at SS and FF
      - setup +1.2 ps, hold +2.3 ps at FF
-     - ``make flat-timing`` on run 48 (``runs/hkc_top_closure.rst``)
+     - ``make flat-timing`` in ``make signoff`` at ``2dccc1a``
+       (``runs/release_1_0.rst``, ``runs/hkc_top_closure.rst``)
    * - equivalence of both final netlists with the RTL
      - equivalent with ``scan_en`` held at 0
-     - ``make bank-equiv``, ``make top-equiv``
+     - ``make bank-equiv``, ``make top-equiv`` in ``make signoff`` at
+       ``2dccc1a``
    * - scan shift at gate level
      - 160 of 160 chains
-     - ``make gate-scan-top`` on run 48
+     - ``make gate-scan-top`` in ``make signoff`` at ``2dccc1a``
    * - no control output unknown after reset
      - both levels
-     - ``make four-state-reset`` on run 48
+     - ``make four-state-reset`` in ``make signoff`` at ``2dccc1a``
    * - hand-off views
      - GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of both
        levels; the strip's views against flat timing
@@ -72,9 +81,10 @@ Open
        550, the core chains' scan hops 380 to 680 ps of 333 in the functional
        modes, the ring chains' scan ports are budgeted as core ports, and the
        early use falls to -38 ps
-     - one set of budgets was fixed before the top's closure; the split that
-       holds (integration guide, Bank port budgets) needs a new bank
-       sign-off, new views and a new top run
+     - a chain hop between banks can take more than a core cycle, the lease
+       data's early budget must serve two corners with one number, and the
+       top's trim spends the early budget; four new splits were built and
+       none closes both levels yet (``runs/hkc_bank_budgets.rst``)
    * - skew between the centre and the banks' registers, at most 120 ps
      - 142.6 ps at SS
      - the spine registers are clocked early to meet the spine's setup; no
@@ -87,10 +97,12 @@ Open
    * - a failing MBIST run names the macro
      - names the bank only
      - each bank sends the OR of its twelve macro flags
-   * - two of the top's surviving mutants have no test
-     - a torn ring read when a counter carries into bit 15; a configuration
-       word that reaches the core earlier than the interface bounds
-     - ``runs/mutants.rst``
+   * - one of the top's surviving mutants has no test
+     - a configuration word that reaches the core earlier than the interface
+       bounds (survivor 15); the torn ring read of survivor 98 is now caught
+       by ``hkc_top_tb +test=ring_stall``
+     - a test would hold the design to a delivery time that the
+       specification does not give (``runs/mutants.rst``)
    * - lookups on uniformly random keys
      - 99.8% to 99.9% accepted over 100,000 cycles
      - a limit of the design described in the specification
@@ -98,13 +110,9 @@ Open
 What was not run
 ================
 
-- ``make signoff`` from a clean checkout of the release commit. It rebuilds
-  both levels and runs both whole sign-off runs and the project's scripts,
-  about five hours here, and did not fit in the session after the top's
-  closure. The figures above come from the whole runs and scripts named in
-  each row, on the layouts that the committed flow builds; CI rebuilt both
-  levels to GDS from a clean clone of commit ``d4c0a17``, and both final DEFs
-  came out byte for byte the same as those that were signed off.
 - ``signoff run --release``, since items are open.
+- The whole sign-off runs with the ``ring_stall`` bench case, which came
+  after the release commit. The top's bench, coverage and mutants checks were
+  run with it on their own (``runs/mutants.rst``).
 - The abstract was not read by another router, and no chip-level run used
   the views.

@@ -298,6 +298,16 @@ TNS in ps. Each run's record gives the cause and the fix.
      - not run
      - 35,475 and 542,469 die
      - `hkc_bank_budgets.rst`
+   * - Release 1.0, ``make signoff`` from a clean checkout of ``2dccc1a``
+     - hkc_bank, hkc_top
+     - both levels to GDS, both whole sign-off runs, own scripts
+     - bank +17.2, top +0.18 (sign-off), +1.2 (flat)
+     - 0
+     - bank +1.9, top +5.8 (FF, sign-off), +2.3 (FF, flat)
+     - 0
+     - 0 (DRC passed)
+     - 35,475 and 542,469 die
+     - `release_1_0.rst`
 
 Simulation runs are recorded on their own: `hkc_top_bist.rst` gives MBIST over
 the 96 macros, with good macros and with one stuck-at cell planted, and
