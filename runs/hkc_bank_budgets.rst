@@ -125,15 +125,18 @@ bench assertion that ``scan_en`` stays low outside scan shift, which the
 sign-off's exceptions check asks for. The lease data to bank 7 then became
 the top's worst path. Its repeater stages took up to 130 ps for 100 um,
 against 55 to 72 ps a stage when the spine's repeaters were set 100 um apart
-(run 36, Closing the top), so the spine's routing, not the budget, is the
-next thing to read there. The flat timing and the budget check were not run
-on run 52, because its top was stopped.
+(run 36, Closing the top). Its repeaters stood up to 49 um off their plan,
+moved by the legalizations after the spine was planned, which run 53 then
+prevents. The flat timing and the budget check were not run on run 52,
+because its top was stopped.
 
 Run 53 went on through the trim and the final layout, and its flat timing
 and budget check were run. The budget check could not finish, because with
 the ``SI`` exception the scan outputs of the functional modes have no timed
-late path, which the check reads as a missing figure. Its over-budget lines
-were all on the lease spine and the time base::
+late path, which the check reads as a missing figure. Its largest
+over-budget lines were on the lease spine and the time base (the others were
+``req1_data[1]`` at bank 0, 2.8 ps late, and ``ring_out_ready`` at bank 7,
+0.7 ps early)::
 
    func SS max: u_bank_7 south inputs over budget by 31.4 ps at time_base[28] (used 616.4 of 585)
    func SS max: u_bank_0 south inputs over budget by 15.6 ps at lop_data[73] (used 565.6 of 550)
