@@ -178,7 +178,8 @@ register. Every output of the block is a flop output except ``scan_out`` and
      - 1
      - core
      - Some macro failed in the last run, valid while ``mbist_done`` is 1
-       (flop). ``MBIST_STATUS`` names the bank.
+       (flop). ``MBIST_STATUS`` names the bank, and that bank's
+       ``BIST_FAIL`` register names the macro.
    * - ``scan_en``
      - in
      - 1
@@ -349,7 +350,8 @@ is registered once on the receiving side.
      - 1
      - core
      - A macro of this bank failed in the last run, valid while
-       ``mbist_done`` is 1 (flop). It does not say which of the twelve.
+       ``mbist_done`` is 1 (flop). The node register ``BIST_FAIL`` says
+       which of the twelve.
    * - ``bank_ready``
      - out
      - 1
@@ -928,6 +930,15 @@ write.
      - ``[6:0]`` codeword bit A, ``[7]`` enable A, ``[14:8]`` codeword bit B,
        ``[15]`` enable B. A ring WRITE arms it for the next grant. It reads
        the last value written, also after a grant has taken it.
+   * - 0x03
+     - ``BIST_FAIL``
+     - RO
+     - 0
+     - Macros that failed the last MBIST run, one bit each: ``[0]``
+       ``u_tag_0``, ``[1]`` ``u_tag_1``, ``[2]`` ``u_lease``, ``[11:3]``
+       ``u_slab_0`` to ``u_slab_8``. Zero from a start until the run finds
+       a fault, and after a core reset. Copied from the core like the
+       counters.
    * - 0x08
      - ``LOOKUPS``
      - RO
@@ -973,7 +984,8 @@ write.
 
 The counters wrap at 2^30. They count in the core, restart at zero on a core
 reset and are copied to the ring side continuously, so a read can be up to
-400 ns old. Once the block has been idle for 1 µs every counter reads exact.
+400 ns old. Once the block has been idle for 1 µs every counter reads exact,
+and so does ``BIST_FAIL`` 1 µs after ``mbist_done`` rises.
 
 Top node registers
 ------------------
@@ -1068,8 +1080,9 @@ RESPONSE leaves ``ring_out``.
 Every stuck-at cell of the 96 macros fails the run, because March C- reads
 every bit of every word both as 0 and as 1. A failing macro sets the fail
 flag of its own bank and of no other: bit 3 + *bank* of ``MBIST_STATUS``,
-the bank's ``mbist_fail`` and ``mbist_fail`` at the top. Which of the bank's
-twelve macros failed is not reported.
+the bank's ``mbist_fail`` and ``mbist_fail`` at the top. Its bit in the
+bank's ``BIST_FAIL`` register names the macro, and no other bit of any bank's
+``BIST_FAIL`` is set.
 
 Resets
 ======

@@ -99,6 +99,7 @@ package hkc_pkg;
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_GUARD = 8'h01;
   localparam logic [7:0] REG_ECC_INJECT = 8'h02;
+  localparam logic [7:0] REG_BIST_FAIL = 8'h03;
   localparam logic [7:0] REG_LOOKUPS = 8'h08;
   localparam logic [7:0] REG_HITS = 8'h09;
   localparam logic [7:0] REG_MISSES = 8'h0a;

@@ -182,6 +182,7 @@ module hkc_bank
   logic                     bist_running;
   logic                     bist_active;
   logic                     bist_fail;
+  logic [11:0]              bist_fail_by_macro;
   logic                     bist_enable;
   logic                     bist_write;
   logic [7:0]               bist_address;
@@ -612,7 +613,7 @@ module hkc_bank
     .active(bist_active),
     .done(),
     .fail(bist_fail),
-    .fail_by_macro(),
+    .fail_by_macro(bist_fail_by_macro),
     .mem_enable(bist_enable),
     .mem_write(bist_write),
     .mem_address(bist_address),
@@ -639,7 +640,8 @@ module hkc_bank
     .ecc_inject(ecc_inject),
     .ecc_inject_armed(ecc_inject_armed),
     .ecc_inject_taken(ecc_inject_taken),
-    .count_event(count_event)
+    .count_event(count_event),
+    .bist_fail_by_macro(bist_fail_by_macro)
   );
 
   // idle when nothing is queued, in flight or owed

@@ -23,11 +23,14 @@ module hkc_bank_regs
   input  logic                 ecc_inject_taken,
 
   // counter events, one bit per register 0x08 to 0x0f
-  input  logic [7:0]           count_event
+  input  logic [7:0]           count_event,
+
+  // failing macros of the last BIST run
+  input  logic [11:0]          bist_fail_by_macro
 );
 
   localparam int CONFIG_BITS = 1 + 8 + GUARD_BITS;
-  localparam int COUNT_BITS = 3 + GUARD_BITS;
+  localparam int COUNT_BITS = 12 + 3 + GUARD_BITS;
 
   // ring side
   logic                   reg_write;
@@ -43,6 +46,7 @@ module hkc_bank_regs
   logic [29:0]            ring_guard;
   logic [15:0]            ring_inject;
   logic [29:0]            shadow [8];
+  logic [11:0]            shadow_fail;
   logic                   send_guard;
   logic                   send_inject;
   logic                   send_arm;
@@ -96,6 +100,9 @@ module hkc_bank_regs
       end
       REG_ECC_INJECT: begin
         reg_read_data = {14'd0, ring_inject};
+      end
+      REG_BIST_FAIL: begin
+        reg_read_data = {18'd0, shadow_fail};
       end
       REG_LOOKUPS, REG_HITS, REG_MISSES, REG_EXPIRED,
       REG_ECC_CORRECTED, REG_ECC_UNCORRECTABLE, REG_GRANTS, REG_REVOKES: begin
@@ -156,14 +163,16 @@ module hkc_bank_regs
     end
   end
 
-  // counter shadows
+  // Counter shadows. Every copy also carries the BIST result.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       for (int index = 0; index < 8; index++) begin
         shadow[index] <= 30'd0;
       end
+      shadow_fail <= 12'd0;
     end else if (shadow_valid) begin
       shadow[shadow_word[32:30]] <= shadow_word[29:0];
+      shadow_fail <= shadow_word[44:33];
     end
   end
 
@@ -203,7 +212,7 @@ module hkc_bank_regs
     .src_rst_n(core_rst_n),
     .src_valid(1'b1),
     .src_ready(copy_ready),
-    .src_data({copy_index, counter[copy_index]}),
+    .src_data({bist_fail_by_macro, copy_index, counter[copy_index]}),
     .dst_clk(ring_clk),
     .dst_rst_n(ring_rst_n),
     .dst_valid(shadow_valid),
