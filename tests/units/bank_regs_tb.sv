@@ -20,6 +20,7 @@ module bank_regs_tb;
   logic        ecc_inject_armed;
   logic        ecc_inject_taken = 1'b0;
   logic [7:0]  count_event = '0;
+  logic [11:0] bist_fail_by_macro = '0;
 
   logic [15:0] send_queue [$];
   logic [15:0] received [$];
@@ -42,7 +43,8 @@ module bank_regs_tb;
     .ecc_inject(ecc_inject),
     .ecc_inject_armed(ecc_inject_armed),
     .ecc_inject_taken(ecc_inject_taken),
-    .count_event(count_event)
+    .count_event(count_event),
+    .bist_fail_by_macro(bist_fail_by_macro)
   );
 
   always #2 ring_clk = ~ring_clk;
@@ -163,7 +165,9 @@ module bank_regs_tb;
     read_expect(8'h00, 2'd2, {19'd0, 8'h5a, BANK}, "ID");
     read_expect(8'h01, 2'd2, GUARD_MAX, "GUARD");
     read_expect(8'h02, 2'd2, 30'd0, "ECC_INJECT");
-    read_expect(8'h03, 2'd3, 30'd0, "missing register");
+    read_expect(8'h03, 2'd2, 30'd0, "BIST_FAIL");
+    read_expect(8'h04, 2'd3, 30'd0, "missing register");
+    read_expect(8'h07, 2'd3, 30'd0, "missing register");
     read_expect(8'h10, 2'd3, 30'd0, "missing register");
     check(guard == GUARD_MAX && ecc_inject == 16'd0 && !ecc_inject_armed, "core copy after reset");
 
@@ -187,6 +191,26 @@ module bank_regs_tb;
     $display("test: counters");
     events(300);
     check_counters("counters");
+
+    $display("test: BIST failures");
+    for (int index = 0; index < 12; index++) begin
+      @(negedge core_clk);
+      bist_fail_by_macro = 12'(1 << index);
+      #600;
+      read_expect(8'h03, 2'd2, 30'(bist_fail_by_macro), $sformatf("BIST_FAIL macro %0d", index));
+    end
+    @(negedge core_clk);
+    bist_fail_by_macro = 12'ha53;
+    events(300);
+    check_counters("counters with BIST failures");
+    read_expect(8'h03, 2'd2, 30'h0a53, "BIST_FAIL while counting");
+    write_expect(8'h03, 30'h3fff_ffff, 30'h0a53, "BIST_FAIL is read-only");
+    @(negedge core_clk);
+    bist_fail_by_macro = 12'd0;
+    #600;
+    read_expect(8'h03, 2'd2, 30'd0, "BIST_FAIL cleared");
+    @(negedge core_clk);
+    bist_fail_by_macro = 12'h5ac;
 
     $display("test: other nodes pass");
     access(2'd0, 4'd2, 8'h01, 30'd5, reply_kind, reply_data);
@@ -230,6 +254,7 @@ module bank_regs_tb;
     check(ecc_inject == 16'h8385 && !ecc_inject_armed, "core injection changed by a ring reset");
     read_expect(8'h01, 2'd2, GUARD_MAX, "GUARD after ring reset");
     read_expect(8'h02, 2'd2, 30'd0, "ECC_INJECT after ring reset");
+    read_expect(8'h03, 2'd2, 30'h05ac, "BIST_FAIL after ring reset");
     events(100);
     check_counters("after ring reset");
     write_expect(8'h01, 30'd2345, 30'd2345, "GUARD after ring reset");
