@@ -832,9 +832,24 @@ module hkc_bank_tb;
     if (bank_ready !== 1'b1) fail("bank_ready low after BIST");
   endtask
 
+  // BIST_FAIL reads exact 1 us after mbist_done rises
+  task automatic wait_after_done();
+    while (real'(cycle - mbist_done_edge) * core_period_ns < 1000.0) @(posedge core_clk);
+  endtask
+
+  task automatic check_bist_fail(input logic [29:0] expected, input string what, output logic [29:0] value);
+    ring_read(BANK_ID, REG_BIST_FAIL, value);
+    note($sformatf("BIST_FAIL %s: %h (%s)", what, value, bist_fail_text(value)));
+    if (value !== expected) begin
+      fail($sformatf("BIST_FAIL reads %h (%s) %s, expected %h (%s)", value, bist_fail_text(value), what, expected,
+                     bist_fail_text(expected)));
+    end
+  endtask
+
   task automatic test_mbist();
     longint cycles;
     int seq;
+    logic [29:0] value;
     bring_up();
     fill_pool(32);
     start_traffic(30);
@@ -843,6 +858,8 @@ module hkc_bank_tb;
     run_bist(cycles);
     $display("FIGURE mbist_cycles %0d", cycles);
     if (cycles >= 40000) fail($sformatf("BIST took %0d cycles", cycles));
+    wait_after_done();
+    check_bist_fail(30'd0, "after a passing run", value);
     foreach (pool[i]) begin
       if (i < 8) expect_result(i % 2, pool[i], LKP_READ, RES_MISS, "after BIST");
     end
@@ -872,6 +889,7 @@ module hkc_bank_tb;
     #(DRIVE_DELAY) mbist_start = 1'b0;
     core_cycles(4);
     note("start held through a run");
+    check_bist_fail(30'd0, "after three passing runs", value);
     check_served("after a run with the start held");
     check_counts(BANK_ID, 0);
   endtask
@@ -882,8 +900,15 @@ module hkc_bank_tb;
   task automatic test_mbist_fault();
     string macro;
     longint cycles;
+    int fault_bit;
+    logic [29:0] value;
     if (!$value$plusargs("fault_macro=%s", macro)) begin
       fail("mbist_fault needs +fault_macro");
+      return;
+    end
+    fault_bit = bist_macro_bit(macro);
+    if (fault_bit < 0) begin
+      fail($sformatf("no macro of BIST_FAIL in +fault_macro=%s", macro));
       return;
     end
     fault_planted = 1;
@@ -892,12 +917,19 @@ module hkc_bank_tb;
     fill_pool(8);
     run_bist(cycles);
     note($sformatf("BIST took %0d cycles, mbist_fail %b", cycles, mbist_fail));
-    core_cycles(300);
+
+    // name the macro from BIST_FAIL
+    wait_after_done();
+    check_bist_fail(30'h1 << fault_bit, $sformatf("after a fault in %s", macro), value);
+    $display("MBIST fault: bank %0d macro %s", BANK_ID, bist_fail_text(value));
     if (mbist_done !== 1'b1 || mbist_fail !== 1'b1) fail("mbist_done and mbist_fail not held after the run");
+
     core_reset(RESET_CYCLES);
     core_cycles(2);
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) fail("BIST result kept through a core reset");
     wait_ready(600);
+    core_cycles(int'(1000.0 / core_period_ns) + 1);
+    check_bist_fail(30'd0, "after a core reset", value);
   endtask
 
   // ---------------------------------------------------------------------------

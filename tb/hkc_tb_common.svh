@@ -368,6 +368,38 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Macros of BIST_FAIL
+
+  function automatic string bist_macro_name(input int index);
+    if (index == 0) return "u_tag_0";
+    if (index == 1) return "u_tag_1";
+    if (index == 2) return "u_lease";
+    return $sformatf("u_slab_%0d", index - 3);
+  endfunction
+
+  // map the last name of a path, such as g_bank[6].u_bank.u_slab_8, to its bit
+  function automatic int bist_macro_bit(input string path);
+    string name;
+    int from;
+    from = 0;
+    for (int i = 0; i < path.len(); i++) if (path[i] == ".") from = i + 1;
+    name = path.substr(from, path.len() - 1);
+    for (int index = 0; index < 12; index++) if (name == bist_macro_name(index)) return index;
+    return -1;
+  endfunction
+
+  function automatic string bist_fail_text(input logic [29:0] value);
+    string text;
+    text = "";
+    if ($isunknown(value)) return "unknown";
+    for (int index = 0; index < 12; index++) begin
+      if (value[index]) text = (text == "") ? bist_macro_name(index) : {text, " ", bist_macro_name(index)};
+    end
+    if (value[29:12] != 0) text = {text, (text == "") ? "" : " ", $sformatf("bits 29:12 %h", value[29:12])};
+    return (text == "") ? "none" : text;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Flop outputs
 
   // check that an output moves only at clock edges
