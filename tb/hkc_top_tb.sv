@@ -859,6 +859,27 @@ module hkc_top_tb;
     end
   endtask
 
+  // BIST_FAIL reads exact 1 us after mbist_done rises
+  task automatic wait_after_done();
+    while (real'(cycle - mbist_done_edge) * core_period_ns < 1000.0) @(posedge core_clk);
+  endtask
+
+  // Read BIST_FAIL of every bank. A fault_bank of -1 expects every macro good.
+  task automatic check_bist_fail_all(input int fault_bank, input int fault_bit, input string what);
+    logic [29:0] value;
+    logic [29:0] expected;
+    for (int b = 0; b < BANKS; b++) begin
+      ring_read(b, REG_BIST_FAIL, value);
+      expected = (b == fault_bank) ? 30'h1 << fault_bit : 30'h0;
+      if (value !== 30'h0) $display("MBIST fault: bank %0d macro %s", b, bist_fail_text(value));
+      if (value !== expected) begin
+        fail($sformatf("BIST_FAIL of bank %0d reads %h (%s) %s, expected %h (%s)", b, value, bist_fail_text(value),
+                       what, expected, bist_fail_text(expected)));
+      end
+    end
+    note($sformatf("BIST_FAIL of %0d banks read %s", BANKS, what));
+  endtask
+
   task automatic expect_result(input int port, input logic [63:0] id, input logic [3:0] opcode,
                                input logic [1:0] result, input string what);
     response_t response;
@@ -1013,6 +1034,8 @@ module hkc_top_tb;
     core_cycles(int'(1000.0 / core_period_ns));
     ring_read(RING_TOP_NODE, REG_MBIST_STATUS, status);
     if (status !== 30'h1) fail($sformatf("MBIST_STATUS reads %h after a good run, expected 1", status));
+    wait_after_done();
+    check_bist_fail_all(-1, 0, "after a passing run with a ring reset");
     configure_guard(GUARD);
     begin
       logic [63:0] id;
@@ -1064,6 +1087,7 @@ module hkc_top_tb;
     stop_traffic();
     ack_stall_pct = 0;
     wait_quiet(4000);
+    check_bist_fail_all(-1, 0, "after a passing run under load");
 
     // check that service resumes
     grant(pool_by_bank[3][0], 17, far_deadline(), seq);
@@ -1092,6 +1116,7 @@ module hkc_top_tb;
   task automatic test_mbist_fault();
     string macro;
     int bank;
+    int fault_bit;
     int open_at;
     longint start_edge;
     longint cycles;
@@ -1108,6 +1133,11 @@ module hkc_top_tb;
     bank = (open_at >= 0) ? macro.substr(open_at + 1, open_at + 1).atoi() : -1;
     if (bank < 0 || bank >= BANKS) begin
       fail($sformatf("no bank number in +fault_macro=%s", macro));
+      return;
+    end
+    fault_bit = bist_macro_bit(macro);
+    if (fault_bit < 0) begin
+      fail($sformatf("no macro of BIST_FAIL in +fault_macro=%s", macro));
       return;
     end
     fault_planted = 1;
@@ -1136,6 +1166,8 @@ module hkc_top_tb;
     note($sformatf("run by pin: mbist_fail %b, MBIST_STATUS %h, failing banks %b", mbist_fail, status, status[10:3]));
     if (status !== expected) fail($sformatf("MBIST_STATUS reads %h, expected %h for bank %0d", status, expected, bank));
     if (mbist_done !== 1'b1 || mbist_fail !== 1'b1) fail("mbist_done and mbist_fail not held after the run");
+    wait_after_done();
+    check_bist_fail_all(bank, fault_bit, "after the run by pin");
 
     // run again from the ring
     ring_write(RING_TOP_NODE, REG_MBIST_CONTROL, 30'h1);
@@ -1147,6 +1179,8 @@ module hkc_top_tb;
     ring_read(RING_TOP_NODE, REG_MBIST_STATUS, status);
     note($sformatf("run by ring: mbist_fail %b, MBIST_STATUS %h, failing banks %b", mbist_fail, status, status[10:3]));
     if (mbist_fail !== 1'b1 || status !== expected) fail("second run did not name the same bank");
+    wait_after_done();
+    check_bist_fail_all(bank, fault_bit, "after the run by ring");
 
     // clear the result with a core reset
     reset_pins(1, 0, core_reset_cycles, 0, 0.37);
@@ -1157,6 +1191,7 @@ module hkc_top_tb;
       fail($sformatf("after a core reset: mbist_done %b mbist_fail %b MBIST_STATUS %h", mbist_done, mbist_fail,
                      status));
     end
+    check_bist_fail_all(-1, 0, "after a core reset");
   endtask
 
   // ---------------------------------------------------------------------------
