@@ -453,6 +453,11 @@ Register ring).
      - RW
      - Test injection of codeword bits into the next grant.
    * - 0 to 7
+     - 0x03
+     - ``BIST_FAIL``
+     - RO
+     - The macros of this bank that failed the last MBIST run.
+   * - 0 to 7
      - 0x08 to 0x0f
      - counters
      - RO
@@ -525,7 +530,10 @@ To run MBIST from the pins:
 #. Lower ``mbist_start`` and set ``mbist_mode`` back to 0.
 
 Writing 1 to bit 0 of ``MBIST_CONTROL`` in the top node starts the same run,
-and ``MBIST_STATUS`` then also gives the failing banks. Write it only after
+and ``MBIST_STATUS`` then also gives the failing banks. To find a failing
+macro, wait 1 µs after ``mbist_done`` rises and read ``BIST_FAIL`` in the node
+of each failing bank: bit 0 is ``u_tag_0``, bit 1 ``u_tag_1``, bit 2
+``u_lease`` and bits 3 to 11 ``u_slab_0`` to ``u_slab_8``. Write it only after
 the core reset has ended, because a write that reaches the core during the
 reset is lost and no run starts afterwards. After a run the cache is empty and
 every lease it held is gone, so the transport engine must grant again the keys

@@ -936,9 +936,10 @@ write.
      - 0
      - Macros that failed the last MBIST run, one bit each: ``[0]``
        ``u_tag_0``, ``[1]`` ``u_tag_1``, ``[2]`` ``u_lease``, ``[11:3]``
-       ``u_slab_0`` to ``u_slab_8``. Zero from a start until the run finds
-       a fault, and after a core reset. Copied from the core like the
-       counters.
+       ``u_slab_0`` to ``u_slab_8``. In the core the flags clear at a start
+       and at a core reset, and each is set when its macro first fails.
+       Copied to the ring side like the counters, so a read can show the
+       previous value for up to 400 ns.
    * - 0x08
      - ``LOOKUPS``
      - RO

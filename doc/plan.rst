@@ -606,10 +606,12 @@ cycles for the start and result stages. The requirement is under 40,000.
 The BIST compare taps the macro outputs with one small load per bit and adds
 no gate to the tag compare path.
 
-Each ``hkc_bist`` keeps a fail flag for each of its twelve macros, but the
-bank sends only their OR to the top as its ``mbist_fail``. The top shows the
-eight flags in ``MBIST_STATUS`` and their OR at the pin, so a failing run
-names the bank and not the macro.
+Each ``hkc_bist`` keeps a fail flag for each of its twelve macros. The bank
+sends their OR to the top as its ``mbist_fail``, and the top shows the eight
+flags in ``MBIST_STATUS`` and their OR at the pin. The twelve flags reach the
+bank's ring node with every counter copy, where ``BIST_FAIL`` names the
+failing macros, so a failing run names both the bank and the macro without
+twelve more wires a bank along the strip.
 A run with all 96 macros accessed every cycle is also the worst case for IR
 drop.
 
