@@ -183,26 +183,25 @@ the clock reaches the block's pin:
      - TT
      - FF
    * - ``core_clk``
-     - 751.4 ps
-     - 616.5 ps
-     - 545.8 ps
+     - 732.9 ps
+     - 589.4 ps
+     - 514.6 ps
    * - ``ring_clk``
-     - 652.1 ps
-     - 527.8 ps
-     - 463.3 ps
+     - 696.0 ps
+     - 558.9 ps
+     - 487.7 ps
 
-These come from ``make handoff`` on the layout of run 48, the signed-off
-layout (run record Views of the strip), with the pin driven by an ideal edge
-and the wires of OpenROAD's extraction, which sign-off runs. Flat timing of the
-same layout across both levels puts the top's registers at 661.2 to 790.8 ps
-at SS (mean 758.6 ps) and 483.0 to 576.6 ps at FF, and the banks' registers
-at 719.5 to 838.0 ps at SS. Run 41's views gave 733.2 ps at SS for
-``core_clk`` on the router's own extraction, which reads the clock trunks
-faster.
+These come from ``make handoff`` on the layout of run 54, the layout of
+release 1.1 (run record Views of the strip), with the pin driven by an ideal
+edge and the wires of OpenROAD's extraction, which sign-off runs. Flat timing
+of the same layout across both levels puts the top's registers at 614.2 to
+790.3 ps at SS (mean 740.2 ps) and 439.5 to 556.2 ps at FF, and the banks'
+registers at 722.6 to 827.7 ps at SS. Run 48, the layout of release 1.0, gave
+751.4 ps at SS for ``core_clk``.
 
 The block's sign-off counts each budget from one register near the mean, with
 the 5% derate on that register's whole tree. Timed at the mean latency above,
-the Liberty view therefore gives up to 58 ps more setup slack and 46 ps more
+the Liberty view therefore gives up to 59 ps more setup slack and 46 ps more
 hold slack at SS at the inputs than the block's own sign-off (run record Views
 of the strip). The sign-off frame is the one to meet unless your timing
 credits the clock path that your registers share with the block's.
@@ -213,8 +212,8 @@ Port budgets
 The block is signed off with every input driven by a ``BUFx4_ASAP7_75t_L``
 and every output loading 5 fF. The delays below are what your side may use, counted
 from the mean latency above. The last two columns give the worst slack that the
-block leaves at its side in flat timing of both levels on run 48, the signed-off
-layout (run record Views of the strip).
+block leaves at its side in flat timing of both levels on run 54, the layout
+of release 1.1 (run record Views of the strip).
 
 .. list-table::
    :header-rows: 1
@@ -228,43 +227,43 @@ layout (run record Views of the strip).
    * - ``lkp0_*``, ``lkp1_*`` (north inputs)
      - core
      - 333 ps
-     - 43.6 ps
-     - 13.2 ps
+     - 56.9 ps
+     - 17.9 ps
    * - ``rsp0_*``, ``rsp1_*``, ``lkpN_ready`` (north outputs)
      - core
      - 333 ps
-     - 43.1 ps
-     - 30.0 ps
+     - 81.7 ps
+     - 28.5 ps
    * - ``lease_*``, ``lease_ack_ready``, ``time_base`` (south inputs)
      - core
      - 417 ps
-     - 1.2 ps
-     - 2.3 ps
+     - 1.0 ps
+     - 3.6 ps
    * - ``lease_ready``, ``lease_ack_*`` (south outputs)
      - core
      - 417 ps
-     - 116.9 ps
-     - 29.7 ps
+     - 123.7 ps
+     - 26.9 ps
    * - ``ring_in_*``, ``ring_out_*``
      - ring
      - 1.6 ns
-     - 1,384.4 ps
-     - 24.7 ps
+     - 1,335.3 ps
+     - 28.0 ps
    * - ``scan_in[125:0]`` in func and mbist
      - core
      - 333 ps
-     - 7.5 ps
-     - 13.6 ps
+     - 38.5 ps
+     - 9.7 ps
    * - ``scan_out[125:0]`` in func and mbist
      - core
      - 200 ps
-     - 52.7 ps
-     - 100.9 ps
+     - 53.0 ps
+     - 103.3 ps
    * - ``scan_in[131:126]``, ``scan_out[131:126]`` in func and mbist
      - ring
      - 1.6 ns
-     - 105.4 ps
-     - 18.6 ps
+     - 556.4 ps
+     - 24.0 ps
    * - every data and scan port in shift
      - shift
      - 2.0 ns, 40% of the 5 ns period
@@ -273,12 +272,12 @@ layout (run record Views of the strip).
    * - ``core_rst_n``, ``ring_rst_n``, ``mbist_start``
      - none
      - at most 833 ps from the pin to the synchronizer, no hold check
-     - 465.0 ps
+     - 448.4 ps
      - none
    * - ``mbist_done``, ``mbist_fail``
      - none
      - at most 833 ps from the register to the pin, no hold check
-     - 89.6 ps
+     - 206.9 ps
      - none
    * - ``mbist_mode``, ``scan_en``
      - static
@@ -286,16 +285,16 @@ layout (run record Views of the strip).
      - none
      - none
 
-In flat timing of run 48 the south inputs keep only 1.2 ps of setup
-(``time_base[21]`` into its port register; sign-off reads +0.18 ps there) and
-2.3 ps of hold at FF (``lease_ack_ready`` into ``lease_ack_data``), so give
-them the most margin you can. A ``core_clk`` scan output leaves 200 ps outside in
+In flat timing of run 54 the south inputs keep only 1.0 ps of setup
+(``lease_data[216]`` into its port register; sign-off reads +3.7 ps there) and
+3.6 ps of hold at FF (``time_base[23]`` into its port register), so give them
+the most margin you can. A ``core_clk`` scan output leaves 200 ps outside in
 the functional modes, for a register of the chip's test logic beside the pin,
 because the core chains end in the east bank late in the cycle.
 
 The Liberty view is wrong for the resets, ``mbist_start``, ``mbist_done`` and
 ``mbist_fail``. Their bounds ignore clock latency, which the view folds into
-their arcs, so it shows the inputs 683 ps better and the outputs 785 ps worse
+their arcs, so it shows the inputs 703 ps better and the outputs 789 ps worse
 than they are at SS. Time those pins against the bounds above, from the
 block's SDC.
 
@@ -306,7 +305,7 @@ Every bank copy is signed off with one set of port budgets
 (``signoff/hkc_bank.toml``), counted from the mean clock arrival at the copy's
 own registers. A set holds when the top's flat timing uses no more than the
 late budget and no less than the early one at every copy. The worst use over
-the eight copies in flat timing of run 48 (``make budget-check``, mode func,
+the eight copies in flat timing of run 54 (``make budget-check``, mode func,
 in ps):
 
 .. list-table::
@@ -320,63 +319,63 @@ in ps):
      - Early use at FF
    * - north inputs (``req*``, ``core_rst_n``)
      - 550
-     - 578.4 (bank 0)
+     - 589.6 (bank 7)
      - 0
-     - 24.7
-     - 17.1
+     - -3.1 (bank 4)
+     - -7.0 (bank 4)
    * - north outputs (``rsp*``, ``mbist_*``, ``bank_ready``, ``bank_idle``)
      - 550
-     - 553.7 (bank 6)
+     - 508.5
      - 0
-     - -9.3 (bank 4)
-     - -26.4 (bank 4)
+     - -3.6 (bank 3)
+     - -15.7 (bank 3)
    * - south inputs (``lop_*``, ``time_base``)
      - 550
-     - 580.9 (bank 7)
+     - 566.0 (bank 7)
      - 0
-     - -7.9 (bank 4)
-     - -0.4 (bank 4)
+     - -49.8 (bank 4)
+     - -29.0 (bank 4)
    * - south outputs (``ack_*``)
      - 550
-     - 511.6
+     - 550.5 (bank 0)
      - 0
-     - -1.8 (bank 4)
-     - -26.3 (bank 4)
+     - 15.2
+     - -10.6 (bank 4)
    * - ring inputs
      - 2,000
-     - 1,728.2
+     - 1,704.0
      - 0
-     - 29.4
-     - 8.6
+     - 4.1
+     - -10.4 (bank 7)
    * - ring outputs
      - 2,000
-     - 1,824.2
+     - 1,812.5
      - 0
-     - 60.1
-     - 20.5
+     - 17.1
+     - -13.9 (bank 0)
    * - scan inputs
      - 333
-     - 1,756.0 (bank 0, a ring chain)
+     - 1,824.5 (bank 0, a ring chain)
      - 0
-     - -37.5 (bank 0)
-     - -21.1 (bank 0)
+     - -59.9 (bank 0)
+     - -35.0 (bank 0)
    * - scan outputs
      - 333
-     - 1,821.9 (bank 7, a ring chain)
+     - 1,816.3 (bank 7, a ring chain)
      - 0
-     - 55.5
-     - 18.5
+     - 10.5
+     - -10.6 (bank 0)
 
-The set does not hold. The end banks' spine inputs take up to 581 ps of
-their 550, the scan ports of the six ring chains (``scan_in[131:126]``,
-``scan_out[131:126]``) are budgeted as core ports although the top gives them
-the ring budget, the core chains' hops between banks take 380 to 680 ps of
-the 333 that each side is given in the functional modes, and the early use
-falls up to 38 ps below zero at the centre banks' spine ports and bank 0's
-scan inputs.
+The set does not hold (87 lines over budget in all modes). The end banks'
+spine inputs take up to 590 ps of their 550, the scan ports of the six ring
+chains (``scan_in[131:126]``, ``scan_out[131:126]``) are budgeted as core
+ports although the top gives them the ring budget, the core chains' hops
+between banks take more than the 333 ps that each side is given in the
+functional modes, and the early use falls up to 60 ps below zero at bank 0's
+scan inputs and 50 ps at the centre banks' lease inputs.
 
 ``make budget-windows`` sets the final bank's own slack at each port against
-that use, bus by bus. Three new splits were built from it and are recorded in
+that use, bus by bus. Four new splits were built from it and are recorded in
 the run record Bank port budgets, split again. A chain hop between two banks
 can take more than a core cycle, because a chain's first and last flops can
 lie far inside the banks, so the scan ports need their setup check dropped in

@@ -76,11 +76,68 @@ report lines were:
    [9856] run by pin: mbist_fail 1, MBIST_STATUS 00000203, failing banks 01000000
    [16637] run by ring: mbist_fail 1, MBIST_STATUS 00000203, failing banks 01000000
 
-The design names the bank but not the macro. Each bank's BIST keeps a fail
-flag for each of its twelve macros, but only their OR leaves the bank, so the
-macro in the report comes from the planted fault and not from the design.
-Meeting the requirement's "names that bank and macro" would need the per-macro
-flags brought out, which is an RTL change after freeze and was not made.
+The design named the bank but not the macro in those runs. Each bank's BIST
+kept a fail flag for each of its twelve macros, but only their OR left the
+bank, so the macro in the report came from the planted fault and not from the
+design.
+
+Naming the macro
+----------------
+
+Commit ``1a1cf0e`` brings the twelve flags to the bank's ring node, where the
+read-only register ``BIST_FAIL`` (address 0x03) gives one bit a macro. The
+flags ride with every counter copy across the existing core-to-ring crossing,
+so no wire was added along the strip. The benches of commit ``65cddfb`` read
+``BIST_FAIL`` of every bank node 1 µs after ``mbist_done`` rises and require
+exactly the planted macro's bit in the planted bank and zero elsewhere, zero
+after every passing run, and zero again after a core reset. The bit is taken
+from the name in ``+fault_macro``. ``tb/run.sh top`` and ``tb/run.sh bank``
+passed every test in Verilator (build folder of that branch's runs), with
+5,414 cycles at the top::
+
+   FIGURE mbist_fault_cycles 5414
+   [9861] run by pin: mbist_fail 1, MBIST_STATUS 00000203, failing banks 01000000
+   MBIST fault: bank 6 macro u_slab_8
+   [17683] run by ring: mbist_fail 1, MBIST_STATUS 00000203, failing banks 01000000
+   MBIST fault: bank 6 macro u_slab_8
+   [21376] BIST_FAIL of 8 banks read after a core reset
+
+and in the bank::
+
+   [7340] BIST_FAIL after a fault in u_tag_1: 00000002 (u_tag_1)
+   MBIST fault: bank 5 macro u_tag_1
+
+Faults planted by hand in ``u_lease``, ``u_slab_8`` and ``u_tag_0`` of the
+bank, and in ``g_bank[0].u_bank.u_tag_0`` and ``g_bank[7].u_bank.u_lease`` of
+the top, were each named correctly. ``tb/run.sh`` keeps one planted macro a
+level. The bank's ``mbist`` and ``mbist_fault`` tests also passed in the
+four-state simulator.
+
+Each new check was seen to fail on a broken copy of the RTL, made outside the
+repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Break
+     - Checks that failed
+   * - bits 1 and 11 of ``BIST_FAIL`` swapped
+     - unit test ``bank_regs``, bank and top ``mbist_fault``
+       (``BIST_FAIL of bank 6 reads 00000002 (u_tag_1) after the run by
+       pin, expected 00000800 (u_slab_8)``)
+   * - bit 2 (``u_lease``) stuck at 1
+     - unit test, bank and top ``mbist`` and ``mbist_fault``
+   * - flags not cleared by a core reset
+     - the after-reset checks of both benches (``BIST_FAIL reads 00000002
+       (u_tag_1) after a core reset, expected 00000000 (none)``)
+   * - address 0x04 answering as ``BIST_FAIL``
+     - unit test (``missing register: read 04 gave kind 2``)
+
+Not shown to fail: the unit test's refill of ``BIST_FAIL`` after a ring reset,
+its read-only write check against an RTL that lets 0x03 be written, and the
+1 µs bound (no break slowed the copy). The top bench reads ``BIST_FAIL`` more
+than 1 µs after ``mbist_done``, so only the bank bench holds the bound closely.
+No bench reads ``BIST_FAIL`` while a run is going on.
 
 The cycle counts rest on the abstract SRAM model (one cycle of read latency
 and no timing) and are estimates for the real macros.
@@ -119,6 +176,6 @@ with the model of ``main``, built by hand in Verilator.
 Not run
 -------
 
-The fault runs were not repeated at gate level or in the four-state
-simulator. Only ``NUM_BANKS`` = 8 was simulated, and one macro of each level
-was faulted, not all 96.
+The fault runs were not repeated at gate level, and at the top not in the
+four-state simulator. Only ``NUM_BANKS`` = 8 was simulated, and six macros
+were faulted, not all 96.

@@ -298,3 +298,83 @@ the inputs at SS, for the reason given under run 41. The south inputs keep
 1.2 ps of setup in flat timing (``time_base[21]``), where the view reads
 59.5 ps. The outputs agree within 27 ps at SS. The port slack rests on the
 bank's views and the abstract SRAM models and is an estimate.
+
+Run 54
+------
+
+``make handoff`` and ``make handoff-compare`` were run on the final layouts
+of run 54, the layout of release 1.1, with the bank that holds the
+``BIST_FAIL`` register (top database ``4db4afb80c2b3737``, bank database
+``a574b5b6e290c762``). The views check passed (1,687 signal pins, 180 on the
+east edge, 838 north, 484 south and 185 west, supply pins on M9 only,
+obstructions on M1 to M7). The comparison, in func mode, in ps:
+
+::
+
+   group           corner  check      flat     model   at mean  difference
+   --------------  ------  -----  --------  --------  --------  ----------
+   north_in        SS      setup      56.9     849.0     116.1        59.2
+   north_in        SS      hold       72.9    -615.4     117.5        44.6
+   north_out       SS      setup      81.7    -689.7      43.2       -38.5
+   north_out       SS      hold       85.6     818.4      85.5        -0.1
+   south_in        SS      setup       1.0     792.5      59.6        58.6
+   south_in        SS      hold       50.2    -638.1      94.8        44.6
+   south_out       SS      setup     123.7    -607.5     125.4         1.7
+   south_out       SS      hold       68.6     817.8      84.9        16.3
+   ring_in         SS      setup    1449.4    2194.1    1498.1        48.7
+   ring_in         SS      hold       88.8    -561.7     134.3        45.5
+   ring_out        SS      setup    1335.3     651.2    1347.2        11.9
+   ring_out        SS      hold      201.3     863.2     167.2       -34.1
+   core_scan_in    SS      setup      38.5     827.7      94.8        56.3
+   core_scan_in    SS      hold       21.1    -666.9      66.0        44.9
+   core_scan_out   SS      setup      53.0    -676.6      56.3         3.3
+   core_scan_out   SS      hold      182.7     931.3     198.4        15.7
+   ring_scan_in    SS      setup    1962.4    2710.6    2014.6        52.2
+   ring_scan_in    SS      hold       60.8    -593.8     102.2        41.4
+   ring_scan_out   SS      setup     556.4    -142.4     553.6        -2.8
+   ring_scan_out   SS      hold      361.3    1087.6     391.6        30.3
+   async_in        SS      setup     448.4    1151.0    1151.0       702.6
+   async_in        SS      hold          -         -         -           -
+   bist_out        SS      setup     206.9    -581.7    -581.7      -788.6
+   bist_out        SS      hold          -         -         -           -
+   north_in        FF      setup     246.1     798.7     284.1        38.0
+   north_in        FF      hold       17.9    -466.1      48.5        30.6
+   north_out       FF      setup     258.6    -247.2     267.4         8.8
+   north_out       FF      hold       28.5     537.4      22.8        -5.7
+   south_in        FF      setup     168.0     720.5     205.9        37.9
+   south_in        FF      hold        3.6    -480.4      34.2        30.6
+   south_out       FF      setup     253.3    -262.3     252.3        -1.0
+   south_out       FF      hold       26.9     548.1      33.5         6.6
+   ring_in         FF      setup    1888.6    2407.2    1919.5        30.9
+   ring_in         FF      hold       28.0    -429.7      58.0        30.0
+   ring_out        FF      setup    1844.8    1369.1    1856.8        12.0
+   ring_out        FF      hold       92.4     560.8      73.1       -19.3
+   core_scan_in    FF      setup     194.9     746.5     231.9        37.0
+   core_scan_in    FF      hold        9.7    -474.3      40.3        30.6
+   core_scan_out   FF      setup     275.9    -239.5     275.1        -0.8
+   core_scan_out   FF      hold      103.3     627.9     113.3        10.0
+   ring_scan_in    FF      setup    2158.7    2679.7    2192.0        33.3
+   ring_scan_in    FF      hold       24.0    -433.8      53.9        29.9
+   ring_scan_out   FF      setup    1256.1     766.2    1253.9        -2.2
+   ring_scan_out   FF      hold      187.0     693.4     205.7        18.7
+   async_in        FF      setup     635.3    1137.6    1137.6       502.3
+   async_in        FF      hold          -         -         -           -
+   bist_out        FF      setup     407.8    -158.8    -158.8      -566.6
+   bist_out        FF      hold          -         -         -           -
+
+The strip's mean register latency from the views, against the flat run's:
+
+::
+
+   corner  clock       views     flat    early     late
+   SS      core_clk    732.9    740.2    688.3    792.1
+   SS      ring_clk    696.0    703.2    658.3    748.1
+   FF      core_clk    514.6    518.2    483.9    552.5
+   FF      ring_clk    487.7    491.3    460.8    521.8
+
+The view at the mean latency reads 49 to 59 ps better than flat timing at
+the inputs at SS, for the reason given under run 41. The south inputs keep
+1.0 ps of setup in flat timing (``lease_data[216]``), where the view reads
+59.6 ps. The north outputs read 38.5 ps worse in the view at SS, and the other
+outputs agree within 34 ps. The port slack rests on the bank's views and the
+abstract SRAM models and is an estimate.

@@ -25,14 +25,10 @@ foreach inst [$block_db getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the core at the target utilization
+# Fix the die at the frozen outline
 # The core stops one row short of the north and south edges, so that the
 # outer rails and their vias stay inside the die.
-set core_area [expr {($macro_area + $cell_area) / $utilization}]
-set core_height [expr {sqrt($core_area * $aspect_ratio)}]
-set die_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
-set core_height [expr {2 * $row_height * round($core_height / $row_height / 2)}]
-set die_height [expr {$core_height + 2 * $row_height}]
+set core_height [expr {$die_height - 2 * $row_height}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl

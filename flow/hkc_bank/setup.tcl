@@ -5,8 +5,11 @@ set macro_libraries [list $platform_dir/lib/NLDM/fakeram_256x128.lib]
 set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef]
 
 # floorplan
+# The outline was sized at RTL freeze, at 63% utilization of the frozen RTL's
+# cells, and it never grows.
 set utilization 0.63
-set aspect_ratio [expr {202.0 / 180.0}]
+set die_width 177.552
+set die_height 199.8
 set edge_margin 2.16
 set least_band 2.16
 set macro_halo 1.08
