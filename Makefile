@@ -235,7 +235,7 @@ $(BANK)/final/routed_check.txt: $(BANK)/final/hkc_bank.odb $(BANK_SETUP) constra
 	  > $(@D)/routed_check.log 2>&1 || { tail -20 $(@D)/routed_check.log; exit 1; }
 
 $(TOP)/final/routed_check.txt: $(TOP)/final/hkc_top.odb $(TOP_SETUP) flow/lib/check_routed.tcl
-	BLOCK=hkc_top CHECK_DRC_REPORTS="$(TOP)/route/drc.rpt $(TOP)/eco/drc.rpt $(TOP)/trim/drc.rpt" $(PNR_RUN) flow/lib/check_routed.tcl \
+	BLOCK=hkc_top CHECK_DRC_REPORTS="$(TOP)/route/drc.rpt $(TOP)/eco/drc.rpt $(TOP)/trim/drc.rpt $(TOP)/trim2/drc.rpt" $(PNR_RUN) flow/lib/check_routed.tcl \
 	  > $(@D)/routed_check.log 2>&1 || { tail -20 $(@D)/routed_check.log; exit 1; }
 
 bank-routed-check: $(BANK)/final/routed_check.txt

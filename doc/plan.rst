@@ -815,6 +815,11 @@ M6 together, so the bands use about 45% and 39% of their tracks. The first
 cut of 70 and 36 um used 65% and 60%, and its detailed route did not close
 (``runs/hkc_top_route.rst``). After the clock tree and repair, the routed bank is 67.5% full.
 
+The bank's floorplan takes the frozen outline as fixed numbers
+(``flow/hkc_bank/setup.tcl``) rather than sizing it from the cell area, so an
+RTL change after freeze raises the utilization and never the outline. The
+``BIST_FAIL`` register raised it to 63.1% at the floorplan.
+
 Layers and power
 ----------------
 

@@ -12,7 +12,7 @@ PURPOSES = [
     ("spine repeaters", re.compile(r"^spine_rep")),
     ("port hold pads", re.compile(r"^port_hold_pad")),
     ("hold buffers", re.compile(r"^(hold|hold_pad)\d")),
-    ("trim hold pads", re.compile(r"^trim_hold_pad")),
+    ("trim hold pads", re.compile(r"^trim_(hold|scan)_pad")),
     ("slew, load and length", re.compile(r"^(load_slew|max_length|max_cap|wire)\d")),
     ("setup repair", re.compile(r"^(rebuffer|remap|split|clone|gate_clone)\d")),
     ("port buffers", re.compile(r"^(input|output)\d")),

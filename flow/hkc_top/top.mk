@@ -17,7 +17,7 @@ export TOP_BANK_VIEWS
 TOP_THREADS := 8
 define top_stage
 	@mkdir -p $(@D)
-	BLOCK=hkc_top THREADS=$(TOP_THREADS) TOP_LAYER_HOOK=$(PNR_LAYER_HOOK) TOP_REPAIR_HOOK=$(PNR_REPAIR_HOOK) $(PNR_RUN) $(1) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	$(2) BLOCK=hkc_top THREADS=$(TOP_THREADS) TOP_LAYER_HOOK=$(PNR_LAYER_HOOK) TOP_REPAIR_HOOK=$(PNR_REPAIR_HOOK) $(PNR_RUN) $(1) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 endef
 
 # the bank's routed views, each corner written in a session of its own
@@ -151,11 +151,24 @@ $(TOP)/trim/hkc_top.odb: $(TOP)/trim/inputs.sha
 	$(call top_stage,flow/hkc_top/trim.tcl)
 	@grep '^trim:' $(@D)/log
 
-top-trim: $(TOP)/trim/hkc_top.odb
+# A second round times the first round's routed layout, so that its moves and reroutes are seen.
+$(TOP)/trim2/inputs.sha: $(TOP)/trim/hkc_top.odb $(TOP_SETUP) flow/hkc_top/trim.tcl flow/hkc_top/trim_hold.tcl flow/hkc_top/extract.tcl flow/hkc_top/stage.tcl $(PNR_OPTIONS) $(PNR_REPAIR_HOOK) FORCE
+	$(stamp)
+
+$(TOP)/trim2/hkc_top.odb: $(TOP)/trim2/inputs.sha
+	@mkdir -p $(@D)
+	$(call top_extract,trim,$(@D)/trim.spef)
+	$(call top_stage,flow/hkc_top/trim_hold.tcl,TRIM_FROM=trim TRIM_STAGE=trim2)
+	@mv $(@D)/log $(@D)/hold.log
+	$(call top_stage,flow/hkc_top/trim.tcl,TRIM_FROM=trim TRIM_STAGE=trim2)
+	@grep '^trim:' $(@D)/log
+
+top-trim: $(TOP)/trim2/hkc_top.odb
 
 # top final layout: fill, DEF and database, netlist, and OpenROAD's extraction timed at both corners
-# TOP_FINAL_FROM=route takes the routed strip without the ECO, and eco without the trim.
-TOP_FINAL_FROM ?= trim
+# TOP_FINAL_FROM=route takes the routed strip without the ECO, eco without the trim, and trim
+# without its second round.
+TOP_FINAL_FROM ?= trim2
 export TOP_FINAL_FROM
 $(TOP)/final/inputs.sha: $(TOP)/$(TOP_FINAL_FROM)/hkc_top.odb $(TOP_SETUP) flow/hkc_top/final.tcl flow/hkc_top/final_report.tcl flow/hkc_top/extract.tcl flow/hkc_top/stage.tcl FORCE
 	$(stamp)
@@ -206,4 +219,4 @@ doc/images/hkc_top_ir_vss.png: $(TOP_IR_RUN)/ir/VSS.voltage.csv scripts/ir_map.p
 top-ir-maps: doc/images/hkc_top_ir_vdd.png doc/images/hkc_top_ir_vss.png
 
 top-clean:
-	rm -rf $(TOP)/floorplan $(TOP)/scan $(TOP)/grid $(TOP)/place $(TOP)/clock $(TOP)/groute $(TOP)/route $(TOP)/eco $(TOP)/trim $(TOP)/final
+	rm -rf $(TOP)/floorplan $(TOP)/scan $(TOP)/grid $(TOP)/place $(TOP)/clock $(TOP)/groute $(TOP)/route $(TOP)/eco $(TOP)/trim $(TOP)/trim2 $(TOP)/final

@@ -13,15 +13,18 @@ source flow/lib/common.tcl
 source flow/hkc_top/stage.tcl
 
 # Time setup at SS alone, as sign-off does; trim_hold.tcl timed hold at FF alone before this session.
+set trim_from [expr {[info exists ::env(TRIM_FROM)] ? $::env(TRIM_FROM) : "eco"}]
+set trim_stage [expr {[info exists ::env(TRIM_STAGE)] ? $::env(TRIM_STAGE) : "trim"}]
+
 set ::macro_libraries [list $::bank_view_dir/hkc_bank_slow.lib]
 read_libraries SS
-read_db $build_dir/eco/$block.odb
+read_db $build_dir/$trim_from/$block.odb
 set_cut_resistances
 source $platform_dir/setRC.tcl
-set trim_dir $build_dir/trim
+set trim_dir $build_dir/$trim_stage
 file mkdir $trim_dir
 # the wires before the constraints, as in trim_hold.tcl
-read_spef $trim_dir/eco.spef
+read_spef $trim_dir/$trim_from.spef
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -97,8 +100,9 @@ global_route -start_incremental
 # The spine paths into the banks start at the time base's and the lookups' registers, which the tree
 # clocks 60 ps after the strip's mean at SS (run 41: 804 ps against 741), and their repeaters' stages
 # are wire delay: sizing them up made the path into bank 7 23 ps slower in the first trim run. The
-# register moves from its leaf net to the net that drives its leaf buffer, about 40 ps earlier at SS,
-# where its own input keeps the hold slack for that.
+# register moves from its leaf net to the net that drives its leaf buffer, about 40 ps earlier at SS.
+# The earlier launch takes hold from the paths out of the register, not into it: its own input hold
+# (kept as a guard since run 46) only shows that the register is not a port register of the strip.
 set moved {}
 foreach path [setup_paths_under $trim_setup_margin] {
   set start [get_property $path startpoint]
@@ -124,6 +128,23 @@ foreach path [setup_paths_under $trim_setup_margin] {
   puts "trim: $name clocked from [get_full_name $upper_net] in place of [get_full_name $leaf_net] (input hold $input_hold ps at FF)"
 }
 puts "trim: [dict size $moved] launch registers clocked one level up"
+
+# Pad the scan input that each moved register drives
+# The earlier launch takes about 26 ps of hold at FF from every path out of the register, and its
+# shortest is the scan hop to the next flop of its chain (run 55: three such hops missed by up to
+# 3.9 ps). That hop has most of a cycle of setup in every mode, so one hold buffer on it costs nothing.
+set scan_pads 0
+foreach name [dict keys $moved] {
+  foreach output [get_pins -quiet $name/Q*] {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"]
+    foreach load $loads {
+      if {![string match */SI [get_full_name $load]]} continue
+      insert_buffer -buffer_cell $hold_pad_cell -load_pins $load -buffer_name trim_scan_pad -net_name trim_scan_pad
+      incr scan_pads
+    }
+  }
+}
+puts "trim: $scan_pads scan inputs padded behind the moved registers"
 
 # Hold: one pad on the short branch of each end that the FF session found
 # The pad goes on the first pin back from the end that has the setup slack for it, as the ECO's own
@@ -208,4 +229,4 @@ detailed_route -output_drc $trim_dir/drc.rpt -bottom_routing_layer $min_layer -t
 
 check_antennas -report_file $trim_dir/antenna.rpt
 check_placement
-save_stage trim
+save_stage $trim_stage

@@ -8,15 +8,19 @@
 source flow/lib/common.tcl
 source flow/hkc_top/stage.tcl
 
+# A second round (TRIM_FROM=trim, TRIM_STAGE=trim2) times the first round's routed layout.
+set trim_from [expr {[info exists ::env(TRIM_FROM)] ? $::env(TRIM_FROM) : "eco"}]
+set trim_stage [expr {[info exists ::env(TRIM_STAGE)] ? $::env(TRIM_STAGE) : "trim"}]
+
 set ::macro_libraries [list $::bank_view_dir/hkc_bank_fast.lib]
 read_libraries FF
-read_db $build_dir/eco/$block.odb
+read_db $build_dir/$trim_from/$block.odb
 set_cut_resistances
-set trim_dir $build_dir/trim
+set trim_dir $build_dir/$trim_stage
 # Read the wires before the constraints, whose port budgets take the register nearest the mean clock
 # arrival as they find it: read after, the budgets kept a register that the placed wires put near the
 # mean, 807 ps at SS against sign-off's, and the time_base ports read 185 ps less setup than sign-off.
-read_spef $trim_dir/eco.spef
+read_spef $trim_dir/$trim_from.spef
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
