@@ -8,7 +8,8 @@ review of the architecture, rows 11 to 15 from the second review of the
 specification, rows 16 to 19 were found later on the RTL, and rows 20 to 30
 come from the review of the revised clock, scan chain, MBIST, reset and budget
 structure that followed the first routed top. Rows 31 to 34 were found
-while closing the top and splitting the bank's budgets. Bench tests are
+while closing the top and splitting the bank's budgets, and rows 35 to 38
+while building release 1.1 (run record Release 1.1). Bench tests are
 named by the bench and the ``+test`` argument that selects them, and unit
 tests by their name in ``tests/units``. A test that is needed but not yet
 written is marked *planned*.
@@ -395,3 +396,42 @@ written is marked *planned*.
      - Legalize the repeaters once after planning and fix them in place.
      - open: built in run 53, not committed
      - the top's route and ECO timing of runs 52 and 53
+   * - 35
+     - A failing MBIST run names the bank but not the macro, because each
+       bank sends only the OR of its twelve macro flags to the top.
+     - medium
+     - The bank node register ``BIST_FAIL`` gives the twelve flags, copied
+       to the ring side with the counters, so no wire is added along the
+       strip.
+     - fixed
+     - ``hkc_top_tb +test=mbist_fault``, ``hkc_bank_tb +test=mbist_fault``
+       and ``+test=mbist``, unit test ``bank_regs``
+   * - 36
+     - The bank's floorplan sized the die from the cell area, so the 338
+       cells of ``BIST_FAIL`` grew the frozen outline by two sites and the
+       strip by 0.108 um, and the die-area goal failed at 35,496 um2.
+     - high
+     - The floorplan takes the frozen outline as fixed numbers.
+     - fixed
+     - the ``goals`` check of both sign-off runs
+   * - 37
+     - The trim clocks a launch register one level up the tree and guarded
+       the move by the register's own input hold, but an earlier launch
+       takes hold from the paths out of it. Three scan hops behind moved
+       lease registers missed hold at FF by up to 3.9 ps (run 55).
+     - medium
+     - Pad the scan input behind each moved register, and time the first
+       round's routed layout in a second round.
+     - fixed
+     - the top's final report and slack check of run 57
+   * - 38
+     - Every stage of the top's flow read the functional constraints, which
+       hold ``mbist_mode`` at 0 and so block the MBIST start paths. No
+       repair saw them, and flat timing of run 56 missed setup in the MBIST
+       mode by 123.8 ps at SS.
+     - high
+     - The flow leaves ``mbist_mode`` free, as it does ``scan_en``, and the
+       sign-off modes hold it by case analysis.
+     - fixed
+     - ``make flat-timing`` in every mode, the slack check of the top's
+       sign-off in the MBIST mode

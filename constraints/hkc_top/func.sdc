@@ -20,7 +20,11 @@ if {![info exists mbist_mode_value]} {
   set mbist_mode_value 0
 }
 # Hold mbist_mode at its strap value, because the tester sets it before a run and never changes it during one.
-set_case_analysis $mbist_mode_value [get_ports mbist_mode]
+# The ECO sets mbist_free and leaves it switching, so that its repair serves both modes: held at 0, it
+# hid the MBIST start paths from every repair, and they missed setup at SS by 124 ps (run 56).
+if {![info exists mbist_free]} {
+  set_case_analysis $mbist_mode_value [get_ports mbist_mode]
+}
 
 # scan enable
 if {[info exists scan_free]} {

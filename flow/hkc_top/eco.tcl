@@ -3,6 +3,10 @@
 source flow/lib/common.tcl
 source flow/hkc_top/stage.tcl
 
+# Leave mbist_mode free, so that the repairs below also see the MBIST start paths, which the
+# functional mode blocks. Left free from placement on, it moved the tree and cost the lease
+# acknowledgment ports 43 ps at SS (run 57).
+set ::mbist_free 1
 open_top_stage route
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -1,0 +1,78 @@
+Release 1.1: the bank names its failing macro
+=============================================
+
+Release 1.0 named the failing bank of an MBIST run but not the macro. Commit
+``1a1cf0e`` adds the bank node register ``BIST_FAIL`` (run record MBIST of
+the top, good and faulty macros), which changes the bank's netlist and
+therefore both layouts. Runs 54 to 57 took the new bank and the strip back to
+the state of release 1.0. Each ran the committed flow with eight threads from
+the stage that changed, in the project's build folder. "Flow" is the router's
+timer on OpenROAD's extraction of the final layout, one corner a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Bank
+     - Strip
+   * - 54
+     - ``BIST_FAIL`` in the bank, flow of release 1.0
+     - whole sign-off: 27 checks passed, ``goals`` failed at a die of
+       35,496 um2 against 35,475 (177.66 um wide, two sites more), setup
+       +2.4 ps, hold +12.0 ps
+     - sign-off slack +3.7 ps setup, +3.2 ps hold at FF; flat timing +1.0
+       and +3.6 ps; 87 lines over budget
+   * - 55
+     - the bank's die fixed at the frozen outline
+     - sign-off slack +18.4 ps setup, +1.3 ps hold at FF, 63.1% at the
+       floorplan
+     - flow -4.2 ps setup at SS (``lop_data[51]`` into bank 0), -3.9 ps
+       hold at FF (three scan hops)
+   * - 56
+     - the trim pads the scan input behind each moved register, and a
+       second trim round times the first one's routed layout
+     - as 55
+     - flow +4.3 and +2.4 ps; flat timing func +4.2 and +2.1 ps, mbist
+       -123.8 ps setup at SS (17 ends)
+   * - 57
+     - the flow leaves ``mbist_mode`` free
+     - as 55
+     - RUN57
+
+Run 54 found that the bank's floorplan sized the die from the cell area, so
+the register's 338 cells grew it by two sites, and the strip, whose width
+follows the bank's, by 0.108 um. The sign-off command's ``goals`` check
+failed on the bank's locked die area, while the project's own checks passed:
+the top's outline check derives the outline from the bank's size, and the
+bank's floorplan check holds only the utilization. The bank's floorplan now
+takes the frozen outline as fixed numbers (``flow/hkc_bank/setup.tcl``).
+
+With that bank, the top's hold repair at global routing put 667 hold buffers
+where run 48 had 215, several on the shared trunk of the lease spine ahead
+of its fanout, and the route stage read -116.1 ps at SS (run 48: -41.1). The
+ECO brought it to -9.5 ps, and the trim left run 55 at -4.2 ps. The trim
+clocks a launch register one level up the tree and guarded the move by the
+register's own input hold. An earlier launch takes hold from the paths out
+of the register, and the shortest is the scan hop to the next flop of its
+chain, so the three hops behind moved lease registers missed hold at FF::
+
+   QHOLD u_lease.lop_data[76]$_DFF_P_ -3.9
+      -3.9 u_lease.lop_data[87]$_DFF_P_/SI
+      52.2 u_bank_4/lop_data[76]
+
+Run 56 pads that scan input with one hold buffer, which costs nothing since
+the hop has most of a cycle of setup in every mode, and adds a second trim
+round (``trim2``) that extracts and times the first round's routed layout.
+The second round moved five more lease registers, padded 12 hold ends and
+rerouted 34 nets.
+
+Flat timing of run 56 then failed in the MBIST mode: the path from the
+sequencer's start level to its fail flags took 813 ps of logic and missed by
+123.8 ps at SS. The functional constraints hold ``mbist_mode`` at 0, which
+blocks that path, and every stage of the flow read only them, so no repair
+ever saw it. It had met by chance in runs 48 and 54. Run 57 leaves
+``mbist_mode`` switching in the flow's own reading of the constraints, as
+it already did for ``scan_en``, so that one repair serves both modes.
+
+RUN57TEXT
