@@ -430,8 +430,10 @@ written is marked *planned*.
        repair saw them, and flat timing of run 56 missed setup in the MBIST
        mode by 123.8 ps at SS.
      - high
-     - The flow leaves ``mbist_mode`` free, as it does ``scan_en``, and the
-       sign-off modes hold it by case analysis.
+     - The ECO leaves ``mbist_mode`` free, so that its repair sees both
+       modes, and the sign-off modes hold it by case analysis. Left free
+       from placement on, it moved the tree and cost the lease
+       acknowledgment ports 43 ps (run 57).
      - fixed
      - ``make flat-timing`` in every mode, the slack check of the top's
        sign-off in the MBIST mode

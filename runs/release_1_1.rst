@@ -36,9 +36,14 @@ timer on OpenROAD's extraction of the final layout, one corner a session.
      - flow +4.3 and +2.4 ps; flat timing func +4.2 and +2.1 ps, mbist
        -123.8 ps setup at SS (17 ends)
    * - 57
-     - the flow leaves ``mbist_mode`` free
+     - every stage of the flow from placement on leaves ``mbist_mode`` free
      - as 55
-     - RUN57
+     - flow -43.1 ps setup at SS (``lease_ack_ready`` into
+       ``lease_ack_data``, 187 ends after both trim rounds), +2.8 ps hold
+   * - 58
+     - only the ECO leaves ``mbist_mode`` free
+     - as 55
+     - RUN58
 
 Run 54 found that the bank's floorplan sized the die from the cell area, so
 the register's 338 cells grew it by two sites, and the strip, whose width
@@ -71,8 +76,14 @@ Flat timing of run 56 then failed in the MBIST mode: the path from the
 sequencer's start level to its fail flags took 813 ps of logic and missed by
 123.8 ps at SS. The functional constraints hold ``mbist_mode`` at 0, which
 blocks that path, and every stage of the flow read only them, so no repair
-ever saw it. It had met by chance in runs 48 and 54. Run 57 leaves
-``mbist_mode`` switching in the flow's own reading of the constraints, as
-it already did for ``scan_en``, so that one repair serves both modes.
+ever saw it. It had met by chance in runs 48 and 54. Run 57 left
+``mbist_mode`` switching in the flow's own reading of the constraints from
+placement on, as it already did for ``scan_en``. That moved the placement
+and the tree: the lease acknowledgment data registers were clocked 108 ps
+ahead of the strip's mean at SS, and the path from the ``lease_ack_ready``
+port into them, which carries the port's hold pads, missed setup by 43.1 ps
+after both trim rounds. Run 58 keeps placement, tree and routing as in run 56
+and leaves ``mbist_mode`` free in the ECO alone, whose repair then also sees
+the MBIST start paths.
 
-RUN57TEXT
+RUN58TEXT

@@ -32,10 +32,10 @@ set_dont_use $dont_use
 apply_tool_settings
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
-# Keep 6 ps of setup and aim 3 ps past zero at hold (trim_hold.tcl), since the last routing moves a
+# Keep 6 ps of setup and aim past zero at hold as trim_hold.tcl does, since the last routing moves a
 # few wires.
 set trim_setup_margin 6
-set trim_hold_target 3
+set trim_hold_target [expr {$trim_stage eq "trim" ? 3 : 1}]
 set trim_clock_move_hold 30
 
 # Read the FF session's hold ends and the data pins' hold slack

@@ -25,8 +25,10 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# Aim 3 ps past zero, since the last routing moves a few wires.
-set hold_target 3
+# Aim 3 ps past zero, since the last routing moves a few wires. The second round routes a few dozen
+# nets again, so it aims 1 ps past zero: at 3 ps it padded a time_base port register that kept 2.98 ps
+# of hold, and the pad cost that register 17 ps of setup (run 58).
+set hold_target [expr {$trim_stage eq "trim" ? 3 : 1}]
 
 set out [open $trim_dir/hold.tsv.new w]
 set ends 0
