@@ -183,25 +183,25 @@ the clock reaches the block's pin:
      - TT
      - FF
    * - ``core_clk``
-     - 732.9 ps
-     - 589.4 ps
-     - 514.6 ps
+     - 811.9 ps
+     - 658.9 ps
+     - 579.6 ps
    * - ``ring_clk``
-     - 696.0 ps
-     - 558.9 ps
-     - 487.7 ps
+     - 625.6 ps
+     - 511.4 ps
+     - 452.2 ps
 
-These come from ``make handoff`` on the layout of run 54, the layout of
+These come from ``make handoff`` on the layout of run 59, the layout of
 release 1.1 (run record Views of the strip), with the pin driven by an ideal
 edge and the wires of OpenROAD's extraction, which sign-off runs. Flat timing
-of the same layout across both levels puts the top's registers at 614.2 to
-790.3 ps at SS (mean 740.2 ps) and 439.5 to 556.2 ps at FF, and the banks'
-registers at 722.6 to 827.7 ps at SS. Run 48, the layout of release 1.0, gave
+of the same layout across both levels puts the top's registers at 710.7 to
+865.9 ps at SS (mean 819.1 ps) and 501.4 to 613.6 ps at FF, and the banks'
+registers at 756.5 to 863.2 ps at SS. Run 48, the layout of release 1.0, gave
 751.4 ps at SS for ``core_clk``.
 
 The block's sign-off counts each budget from one register near the mean, with
 the 5% derate on that register's whole tree. Timed at the mean latency above,
-the Liberty view therefore gives up to 59 ps more setup slack and 46 ps more
+the Liberty view therefore gives up to 62 ps more setup slack and 49 ps more
 hold slack at SS at the inputs than the block's own sign-off (run record Views
 of the strip). The sign-off frame is the one to meet unless your timing
 credits the clock path that your registers share with the block's.
@@ -212,7 +212,7 @@ Port budgets
 The block is signed off with every input driven by a ``BUFx4_ASAP7_75t_L``
 and every output loading 5 fF. The delays below are what your side may use, counted
 from the mean latency above. The last two columns give the worst slack that the
-block leaves at its side in flat timing of both levels on run 54, the layout
+block leaves at its side in flat timing of both levels on run 59, the layout
 of release 1.1 (run record Views of the strip).
 
 .. list-table::
@@ -227,43 +227,43 @@ of release 1.1 (run record Views of the strip).
    * - ``lkp0_*``, ``lkp1_*`` (north inputs)
      - core
      - 333 ps
-     - 56.9 ps
-     - 17.9 ps
+     - 53.6 ps
+     - 2.9 ps
    * - ``rsp0_*``, ``rsp1_*``, ``lkpN_ready`` (north outputs)
      - core
      - 333 ps
-     - 81.7 ps
-     - 28.5 ps
+     - 14.8 ps
+     - 39.9 ps
    * - ``lease_*``, ``lease_ack_ready``, ``time_base`` (south inputs)
      - core
      - 417 ps
-     - 1.0 ps
-     - 3.6 ps
+     - 8.6 ps
+     - 2.8 ps
    * - ``lease_ready``, ``lease_ack_*`` (south outputs)
      - core
      - 417 ps
-     - 123.7 ps
-     - 26.9 ps
+     - 97.5 ps
+     - 25.4 ps
    * - ``ring_in_*``, ``ring_out_*``
      - ring
      - 1.6 ns
-     - 1,335.3 ps
-     - 28.0 ps
+     - 1,548.7 ps
+     - 17.7 ps
    * - ``scan_in[125:0]`` in func and mbist
      - core
      - 333 ps
-     - 38.5 ps
-     - 9.7 ps
+     - 22.1 ps
+     - 2.4 ps
    * - ``scan_out[125:0]`` in func and mbist
      - core
      - 200 ps
-     - 53.0 ps
-     - 103.3 ps
+     - 63.0 ps
+     - 57.5 ps
    * - ``scan_in[131:126]``, ``scan_out[131:126]`` in func and mbist
      - ring
      - 1.6 ns
-     - 556.4 ps
-     - 24.0 ps
+     - 489.2 ps
+     - 11.9 ps
    * - every data and scan port in shift
      - shift
      - 2.0 ns, 40% of the 5 ns period
@@ -272,12 +272,12 @@ of release 1.1 (run record Views of the strip).
    * - ``core_rst_n``, ``ring_rst_n``, ``mbist_start``
      - none
      - at most 833 ps from the pin to the synchronizer, no hold check
-     - 448.4 ps
+     - 410.7 ps
      - none
    * - ``mbist_done``, ``mbist_fail``
      - none
      - at most 833 ps from the register to the pin, no hold check
-     - 206.9 ps
+     - 166.9 ps
      - none
    * - ``mbist_mode``, ``scan_en``
      - static
@@ -285,16 +285,16 @@ of release 1.1 (run record Views of the strip).
      - none
      - none
 
-In flat timing of run 54 the south inputs keep only 1.0 ps of setup
-(``lease_data[216]`` into its port register; sign-off reads +3.7 ps there) and
-3.6 ps of hold at FF (``time_base[23]`` into its port register), so give them
-the most margin you can. A ``core_clk`` scan output leaves 200 ps outside in
+In flat timing of run 59 the inputs keep little hold at FF: 2.4 ps at the
+core chains' scan inputs (``scan_in[102]``), 2.8 ps at the south inputs
+(``lease_data[115]``) and 2.9 ps at the north inputs, and the south inputs keep
+8.6 ps of setup (``lease_data[320]``), so give them the most margin you can. A ``core_clk`` scan output leaves 200 ps outside in
 the functional modes, for a register of the chip's test logic beside the pin,
 because the core chains end in the east bank late in the cycle.
 
 The Liberty view is wrong for the resets, ``mbist_start``, ``mbist_done`` and
 ``mbist_fail``. Their bounds ignore clock latency, which the view folds into
-their arcs, so it shows the inputs 703 ps better and the outputs 789 ps worse
+their arcs, so it shows the inputs 768 ps better and the outputs 870 ps worse
 than they are at SS. Time those pins against the bounds above, from the
 block's SDC.
 
@@ -305,7 +305,7 @@ Every bank copy is signed off with one set of port budgets
 (``signoff/hkc_bank.toml``), counted from the mean clock arrival at the copy's
 own registers. A set holds when the top's flat timing uses no more than the
 late budget and no less than the early one at every copy. The worst use over
-the eight copies in flat timing of run 54 (``make budget-check``, mode func,
+the eight copies in flat timing of run 59 (``make budget-check``, mode func,
 in ps):
 
 .. list-table::
@@ -319,60 +319,61 @@ in ps):
      - Early use at FF
    * - north inputs (``req*``, ``core_rst_n``)
      - 550
-     - 589.6 (bank 7)
+     - 575.6 (bank 0)
      - 0
-     - -3.1 (bank 4)
-     - -7.0 (bank 4)
+     - 27.2
+     - 24.0
    * - north outputs (``rsp*``, ``mbist_*``, ``bank_ready``, ``bank_idle``)
      - 550
-     - 508.5
+     - 510.5
      - 0
-     - -3.6 (bank 3)
-     - -15.7 (bank 3)
+     - -28.3 (bank 2)
+     - -40.6 (bank 2)
    * - south inputs (``lop_*``, ``time_base``)
      - 550
-     - 566.0 (bank 7)
+     - 619.1 (bank 7)
      - 0
-     - -49.8 (bank 4)
-     - -29.0 (bank 4)
+     - -3.3 (bank 3)
+     - -9.4 (bank 3)
    * - south outputs (``ack_*``)
      - 550
-     - 550.5 (bank 0)
+     - 457.1
      - 0
-     - 15.2
-     - -10.6 (bank 4)
+     - -33.0 (bank 3)
+     - -32.7 (bank 3)
    * - ring inputs
      - 2,000
-     - 1,704.0
+     - 1,719.4
      - 0
-     - 4.1
-     - -10.4 (bank 7)
+     - 24.9
+     - 8.2
    * - ring outputs
      - 2,000
-     - 1,812.5
+     - 1,758.3
      - 0
-     - 17.1
-     - -13.9 (bank 0)
+     - 71.3
+     - 31.6
    * - scan inputs
      - 333
-     - 1,824.5 (bank 0, a ring chain)
+     - 1,786.0 (bank 0, a ring chain)
      - 0
-     - -59.9 (bank 0)
-     - -35.0 (bank 0)
+     - -22.0 (bank 0)
+     - -12.0 (bank 0)
    * - scan outputs
      - 333
-     - 1,816.3 (bank 7, a ring chain)
+     - 1,764.2 (bank 7, a ring chain)
      - 0
-     - 10.5
-     - -10.6 (bank 0)
+     - 42.9
+     - 14.9
 
-The set does not hold (87 lines over budget in all modes). The end banks'
-spine inputs take up to 590 ps of their 550, the scan ports of the six ring
+The set does not hold (83 lines over budget in all modes). The end banks'
+spine inputs take up to 619 ps of their 550, the scan ports of the six ring
 chains (``scan_in[131:126]``, ``scan_out[131:126]``) are budgeted as core
 ports although the top gives them the ring budget, the core chains' hops
 between banks take more than the 333 ps that each side is given in the
-functional modes, and the early use falls up to 60 ps below zero at bank 0's
-scan inputs and 50 ps at the centre banks' lease inputs.
+functional modes, and the early use falls up to 41 ps below zero at the
+centre banks' outputs (``bank_idle`` at bank 2) and 33 ps at their
+acknowledgment outputs.
 
 ``make budget-windows`` sets the final bank's own slack at each port against
 that use, bus by bus. Four new splits were built from it and are recorded in

@@ -299,13 +299,13 @@ the inputs at SS, for the reason given under run 41. The south inputs keep
 59.5 ps. The outputs agree within 27 ps at SS. The port slack rests on the
 bank's views and the abstract SRAM models and is an estimate.
 
-Run 54
+Run 59
 ------
 
 ``make handoff`` and ``make handoff-compare`` were run on the final layouts
-of run 54, the layout of release 1.1, with the bank that holds the
-``BIST_FAIL`` register (top database ``4db4afb80c2b3737``, bank database
-``a574b5b6e290c762``). The views check passed (1,687 signal pins, 180 on the
+of run 59, the layout of release 1.1, with the bank that holds the
+``BIST_FAIL`` register (top database ``42ed2b1c0801a0df``, bank database
+``311046bda6bf4ce3``). The views check passed (1,687 signal pins, 180 on the
 east edge, 838 north, 484 south and 185 west, supply pins on M9 only,
 obstructions on M1 to M7). The comparison, in func mode, in ps:
 
@@ -313,53 +313,53 @@ obstructions on M1 to M7). The comparison, in func mode, in ps:
 
    group           corner  check      flat     model   at mean  difference
    --------------  ------  -----  --------  --------  --------  ----------
-   north_in        SS      setup      56.9     849.0     116.1        59.2
-   north_in        SS      hold       72.9    -615.4     117.5        44.6
-   north_out       SS      setup      81.7    -689.7      43.2       -38.5
-   north_out       SS      hold       85.6     818.4      85.5        -0.1
-   south_in        SS      setup       1.0     792.5      59.6        58.6
-   south_in        SS      hold       50.2    -638.1      94.8        44.6
-   south_out       SS      setup     123.7    -607.5     125.4         1.7
-   south_out       SS      hold       68.6     817.8      84.9        16.3
-   ring_in         SS      setup    1449.4    2194.1    1498.1        48.7
-   ring_in         SS      hold       88.8    -561.7     134.3        45.5
-   ring_out        SS      setup    1335.3     651.2    1347.2        11.9
-   ring_out        SS      hold      201.3     863.2     167.2       -34.1
-   core_scan_in    SS      setup      38.5     827.7      94.8        56.3
-   core_scan_in    SS      hold       21.1    -666.9      66.0        44.9
-   core_scan_out   SS      setup      53.0    -676.6      56.3         3.3
-   core_scan_out   SS      hold      182.7     931.3     198.4        15.7
-   ring_scan_in    SS      setup    1962.4    2710.6    2014.6        52.2
-   ring_scan_in    SS      hold       60.8    -593.8     102.2        41.4
-   ring_scan_out   SS      setup     556.4    -142.4     553.6        -2.8
-   ring_scan_out   SS      hold      361.3    1087.6     391.6        30.3
-   async_in        SS      setup     448.4    1151.0    1151.0       702.6
+   north_in        SS      setup      53.6     927.9     116.0        62.4
+   north_in        SS      hold       61.0    -703.2     108.7        47.7
+   north_out       SS      setup      14.8    -784.1      27.8        13.0
+   north_out       SS      hold       50.3     890.2      78.3        28.0
+   south_in        SS      setup       8.6     882.9      71.0        62.4
+   south_in        SS      hold       21.4    -742.5      69.4        48.0
+   south_out       SS      setup      97.5    -756.0      55.9       -41.6
+   south_out       SS      hold      151.2     935.5     123.6       -27.6
+   ring_in         SS      setup    1548.7    2232.5    1606.9        58.2
+   ring_in         SS      hold       84.7    -516.1     109.5        24.8
+   ring_out        SS      setup    1673.9    1030.8    1656.4       -17.5
+   ring_out        SS      hold      192.3     809.6     184.0        -8.3
+   core_scan_in    SS      setup      22.1     892.0      80.1        58.0
+   core_scan_in    SS      hold       30.4    -732.9      79.0        48.6
+   core_scan_out   SS      setup      63.0    -736.7      75.2        12.2
+   core_scan_out   SS      hold      154.7     994.2     182.3        27.6
+   ring_scan_in    SS      setup    1944.1    2631.3    2005.7        61.6
+   ring_scan_in    SS      hold       45.3    -559.4      66.2        20.9
+   ring_scan_out   SS      setup     489.2    -123.9     501.7        12.5
+   ring_scan_out   SS      hold      344.9     999.0     373.4        28.5
+   async_in        SS      setup     410.7    1178.2    1178.2       767.5
    async_in        SS      hold          -         -         -           -
-   bist_out        SS      setup     206.9    -581.7    -581.7      -788.6
+   bist_out        SS      setup     166.9    -703.1    -703.1      -870.0
    bist_out        SS      hold          -         -         -           -
-   north_in        FF      setup     246.1     798.7     284.1        38.0
-   north_in        FF      hold       17.9    -466.1      48.5        30.6
-   north_out       FF      setup     258.6    -247.2     267.4         8.8
-   north_out       FF      hold       28.5     537.4      22.8        -5.7
-   south_in        FF      setup     168.0     720.5     205.9        37.9
-   south_in        FF      hold        3.6    -480.4      34.2        30.6
-   south_out       FF      setup     253.3    -262.3     252.3        -1.0
-   south_out       FF      hold       26.9     548.1      33.5         6.6
-   ring_in         FF      setup    1888.6    2407.2    1919.5        30.9
-   ring_in         FF      hold       28.0    -429.7      58.0        30.0
-   ring_out        FF      setup    1844.8    1369.1    1856.8        12.0
-   ring_out        FF      hold       92.4     560.8      73.1       -19.3
-   core_scan_in    FF      setup     194.9     746.5     231.9        37.0
-   core_scan_in    FF      hold        9.7    -474.3      40.3        30.6
-   core_scan_out   FF      setup     275.9    -239.5     275.1        -0.8
-   core_scan_out   FF      hold      103.3     627.9     113.3        10.0
-   ring_scan_in    FF      setup    2158.7    2679.7    2192.0        33.3
-   ring_scan_in    FF      hold       24.0    -433.8      53.9        29.9
-   ring_scan_out   FF      setup    1256.1     766.2    1253.9        -2.2
-   ring_scan_out   FF      hold      187.0     693.4     205.7        18.7
-   async_in        FF      setup     635.3    1137.6    1137.6       502.3
+   north_in        FF      setup     243.1     865.1     285.5        42.4
+   north_in        FF      hold        2.9    -541.6      38.0        35.1
+   north_out       FF      setup     265.4    -337.6     242.0       -23.4
+   north_out       FF      hold       39.9     603.3      23.7       -16.2
+   south_in        FF      setup     159.0     781.0     201.4        42.4
+   south_in        FF      hold        2.8    -541.6      38.0        35.2
+   south_out       FF      setup     217.0    -352.8     226.8         9.8
+   south_out       FF      hold       25.4     621.5      41.9        16.5
+   ring_in         FF      setup    1945.6    2439.2    1987.0        41.4
+   ring_in         FF      hold       17.7    -419.2      33.0        15.3
+   ring_out        FF      setup    2030.4    1566.4    2018.6       -11.8
+   ring_out        FF      hold       91.5     537.1      84.9        -6.6
+   core_scan_in    FF      setup     182.0     799.5     219.9        37.9
+   core_scan_in    FF      hold        2.4    -541.9      37.7        35.3
+   core_scan_out   FF      setup     256.4    -313.4     266.2         9.8
+   core_scan_out   FF      hold       57.5     653.0      73.4        15.9
+   ring_scan_in    FF      setup    2154.3    2650.7    2198.5        44.2
+   ring_scan_in    FF      hold       11.9    -425.7      26.5        14.6
+   ring_scan_out   FF      setup    1488.1    1045.2    1497.4         9.3
+   ring_scan_out   FF      hold      171.0     643.6     191.4        20.4
+   async_in        FF      setup     613.7    1165.1    1165.1       551.4
    async_in        FF      hold          -         -         -           -
-   bist_out        FF      setup     407.8    -158.8    -158.8      -566.6
+   bist_out        FF      setup     388.2    -241.0    -241.0      -629.2
    bist_out        FF      hold          -         -         -           -
 
 The strip's mean register latency from the views, against the flat run's:
@@ -367,14 +367,14 @@ The strip's mean register latency from the views, against the flat run's:
 ::
 
    corner  clock       views     flat    early     late
-   SS      core_clk    732.9    740.2    688.3    792.1
-   SS      ring_clk    696.0    703.2    658.3    748.1
-   FF      core_clk    514.6    518.2    483.9    552.5
-   FF      ring_clk    487.7    491.3    460.8    521.8
+   SS      core_clk    811.9    819.1    764.1    874.2
+   SS      ring_clk    625.6    644.7    605.8    687.0
+   FF      core_clk    579.6    583.2    544.4    622.0
+   FF      ring_clk    452.2    460.1    437.7    495.7
 
-The view at the mean latency reads 49 to 59 ps better than flat timing at
+The view at the mean latency reads 58 to 62 ps better than flat timing at
 the inputs at SS, for the reason given under run 41. The south inputs keep
-1.0 ps of setup in flat timing (``lease_data[216]``), where the view reads
-59.6 ps. The north outputs read 38.5 ps worse in the view at SS, and the other
-outputs agree within 34 ps. The port slack rests on the bank's views and the
-abstract SRAM models and is an estimate.
+8.6 ps of setup in flat timing (``lease_data[320]``), where the view reads
+71.0 ps. The outputs agree within 42 ps at SS (the south outputs read 41.6 ps
+worse in the view). The port slack rests on the bank's views and the abstract
+SRAM models and is an estimate.

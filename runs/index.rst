@@ -308,6 +308,67 @@ TNS in ps. Each run's record gives the cause and the fix.
      - 0 (DRC passed)
      - 35,475 and 542,469 die
      - `release_1_0.rst`
+   * - Bank with ``BIST_FAIL`` (run 54)
+     - hkc_bank, hkc_top
+     - both levels to GDS, bank whole sign-off, top sign-off slack, flat timing
+     - bank +2.4, top +3.7 (sign-off), +1.0 (flat)
+     - 0
+     - bank +12.0, top +3.2 (FF, sign-off), +3.6 (FF, flat)
+     - 0
+     - 0 (bank DRC passed)
+     - bank die 35,496 (goal failed)
+     - `release_1_1.rst`
+   * - Bank at its frozen outline (run 55)
+     - hkc_bank, hkc_top
+     - bank sign-off slack; top to GDS
+     - bank +18.4 (sign-off), top -4.2 (flow)
+     - not read
+     - bank +1.3 (FF, sign-off), top -3.9 (FF, flow)
+     - 0
+     - not run
+     - 35,475 and 542,469 die
+     - `release_1_1.rst`
+   * - Scan pads behind moved registers, second trim round (run 56)
+     - hkc_top
+     - GDS, flat timing
+     - +4.3 (flow), -123.8 (flat, mbist)
+     - not read
+     - +2.4 (FF, flow)
+     - 0
+     - not run
+     - 35,475 and 542,469 die
+     - `release_1_1.rst`
+   * - ``mbist_mode`` free from placement on (run 57)
+     - hkc_top
+     - GDS
+     - -43.1 (flow)
+     - -2,631 (flow)
+     - +2.8 (FF, flow)
+     - 0
+     - not run
+     - 35,475 and 542,469 die
+     - `release_1_1.rst`
+   * - ``mbist_mode`` free in the ECO alone (run 58)
+     - hkc_top
+     - GDS
+     - -1.5 (flow)
+     - not read
+     - +3.4 (FF, flow)
+     - 0
+     - not run
+     - 35,475 and 542,469 die
+     - `release_1_1.rst`
+   * - Second trim round aims 1 ps at hold (run 59)
+     - hkc_top
+     - GDS, flat timing, own scripts
+     - +5.8 (flow), +5.7 (flat)
+     - 0
+     - +2.6 (FF, flow), +2.4 (FF, flat)
+     - 0
+     - 0 (router)
+     - 35,475 and 542,469 die
+     - `release_1_1.rst`
+RELEASEROW
 
 Simulation runs are recorded on their own: `hkc_top_bist.rst` gives MBIST over
 the 96 macros, with good macros and with one stuck-at cell planted, and

@@ -43,7 +43,13 @@ timer on OpenROAD's extraction of the final layout, one corner a session.
    * - 58
      - only the ECO leaves ``mbist_mode`` free
      - as 55
-     - RUN58
+     - ECO -9.5 ps as in run 56; flow -1.5 ps setup at SS at the
+       ``time_base[7]`` port register, +3.4 ps hold
+   * - 59
+     - the second trim round aims 1 ps past zero at hold, not 3
+     - as 55
+     - flow +5.8 ps setup, +2.6 ps hold; flat timing +5.7 ps setup and
+       +2.4 ps hold at FF in every mode; 83 lines over budget
 
 Run 54 found that the bank's floorplan sized the die from the cell area, so
 the register's 338 cells grew it by two sites, and the strip, whose width
@@ -86,4 +92,37 @@ after both trim rounds. Run 58 keeps placement, tree and routing as in run 56
 and leaves ``mbist_mode`` free in the ECO alone, whose repair then also sees
 the MBIST start paths.
 
-RUN58TEXT
+Run 58's ECO left -9.5 ps, as run 56's did, and the MBIST start paths were no
+longer among the worst. Its second trim round then padded the ``time_base[7]``
+port register, which kept 2.98 ps of hold at FF against the round's aim of
+3 ps, and the pad took 17 ps of its setup, leaving -1.5 ps. The second round
+routes only a few dozen nets again, so run 59 aims it 1 ps past zero. It
+moved four lease registers and padded nothing, and the flow read +5.8 ps of
+setup at SS and +2.6 ps of hold at FF on OpenROAD's extraction.
+
+Run 59 is the layout of release 1.1. The clock stage reads 112.5 ps of skew
+between the centre registers and the banks' registers (``make top-clock``,
+limit 120), but the trim clocks 15 launch registers one level up the tree
+afterwards, and flat timing of the final layouts puts the registers of both
+levels at 710.7 to 865.9 ps at SS, 155.2 ps apart (run 48: 176.8 ps).
+
+The project's own scripts on run 59, in the project's build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make flat-timing``
+     - passes in every mode at SS and FF: setup +5.7 ps
+       (``lop_data[67]`` into bank 0), hold +2.4 ps at FF
+       (``scan_in[102]`` into bank 0)
+   * - ``make budget-check``
+     - fails: 83 lines over budget, the end banks' spine inputs up to
+       619.1 ps of 550 (``time_base[21]`` at bank 7), the ring chains'
+       scan ports, and early use down to -40.6 ps (``bank_idle`` at bank 2)
+   * - ``make handoff``, ``make handoff-compare``
+     - views check passes; the comparison is in the run record Views of
+       the strip, Run 59
+
+RELEASETEXT
