@@ -5,7 +5,7 @@ Release 1.1
 Release 1.1 of rokycany-hkc is the strip ``hkc_top`` with its eight
 ``hkc_bank`` partitions as the committed flow builds them at commit
 ``edb21e1``. ``make signoff`` from a clean checkout of that commit rebuilt
-both levels to GDS, {VERDICT} (run record Release 1.1: the bank names its
+both levels to GDS, stopped at the bank's sign-off on the port-register skew, and, with that miss listed as pending, gave ``SIGNOFF OPEN`` at ``hkc_bank``; the top's whole sign-off run was still going on when this note was written (run record Release 1.1: the bank names its
 failing macro). Figures that rest on the abstract SRAM models (the macros'
 timing, power and drop) are estimates.
 
@@ -16,11 +16,8 @@ the frozen outline as fixed numbers, the top's trim pads the scan hop behind
 each register that it clocks earlier and runs a second round, and the ECO
 repairs the MBIST mode's paths too.
 
-The design is not signed off as a release. Both levels pass the sign-off
-command, but the banks' port budgets do not hold in all eight placements and
-the skew between the centre and the banks exceeds the specification. Both
-stand in ``signoff/pending`` with their figures, after four and three
-attempts, so the release bars (``signoff run --release``) were not applied.
+The design is not signed off as a release. The bank's sign-off is open on its port-register skew, the banks' port budgets do not hold in all eight placements and
+the skew between the centre and the banks exceeds the specification. All three stand in ``signoff/pending`` with their figures and causes, so the release bars (``signoff run --release``) were not applied.
 
 Closed
 ======
@@ -31,11 +28,11 @@ Closed
    * - Item
      - Figure
      - Run
-   * - ``hkc_bank`` sign-off
-     - ``SIGNOFF PASS``; {BANK_FIGS}
+   * - ``hkc_bank`` sign-off, every check but clocks
+     - ``SIGNOFF OPEN``, 26 checks passed, clocks open (port-register skew 52.7 ps against 41.65); setup +18.4 ps at SS, hold +1.3 ps at FF, static drop 0.58% (VDD) and 0.55% (VSS), 95.9 mW (estimate)
      - ``make signoff`` at ``edb21e1``
    * - ``hkc_top`` sign-off
-     - ``SIGNOFF PASS``; {TOP_FIGS}
+     - running when this note was written; the flow's timer on the sign-off's extraction reads setup +5.8 ps at SS and hold +2.6 ps at FF
      - ``make signoff`` at ``edb21e1``
    * - routed layout check, both levels
      - every check passed; the top's setup and hold met on OpenROAD's
@@ -76,6 +73,12 @@ Open
    * - Item
      - Figure
      - Cause
+   * - the bank's port-register skew (sign-off clocks check)
+     - 52.7 ps at SS against 41.65 ps, 61 of 1,234 port registers
+     - the bank's ECO delays the lease queue's clock gate one buffer a round
+       until the enable from the spine port meets setup; at the frozen
+       outline it took two rounds, and the port registers behind the gate
+       are clocked 53 ps after the mean. No fix was tried.
    * - the banks' port budgets (``make budget-check``)
      - 83 lines over budget: the end banks' spine inputs use up to 619 ps of
        550, the ring chains' scan ports are budgeted as core ports, the core

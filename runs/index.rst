@@ -368,7 +368,16 @@ TNS in ps. Each run's record gives the cause and the fix.
      - 0 (router)
      - 35,475 and 542,469 die
      - `release_1_1.rst`
-RELEASEROW
+   * - Release 1.1, ``make signoff`` from a clean checkout of ``edb21e1``
+     - hkc_bank, hkc_top
+     - both levels to GDS, bank whole sign-off (open on port skew)
+     - bank +18.4 (sign-off)
+     - 0
+     - bank +1.3 (FF, sign-off)
+     - 0
+     - 0 (bank DRC passed)
+     - 35,475 and 542,469 die
+     - `release_1_1.rst`
 
 Simulation runs are recorded on their own: `hkc_top_bist.rst` gives MBIST over
 the 96 macros, with good macros and with one stuck-at cell planted, and

@@ -125,4 +125,35 @@ The project's own scripts on run 59, in the project's build folder:
      - views check passes; the comparison is in the run record Views of
        the strip, Run 59
 
-RELEASETEXT
+Release run
+-----------
+
+A fresh clone of commit ``edb21e1``, with an empty build folder, ran ``make
+signoff SIGNOFF_ARGS="-j 8 --record"`` from 22:18 to 23:33 UTC on
+2026-12-25. It rebuilt both levels to GDS and stopped at the bank's
+sign-off::
+
+   FAIL  clocks       22 of 24 items passed, 659 s
+           fail port_skew/func/SS/core_clk: 0.052734 ns (at most 0.04165), u_lease_queue.input_data[43]$_DFF_P_/CLK at 0.3146, mean 0.2618; 61 of 1234 port registers over
+   SIGNOFF FAIL hkc_bank (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The bank's ECO delays the lease queue's clock gate by one buffer a round
+until the enable from the spine port meets setup there. The bank of release
+1.0 took one round; at the frozen outline the bank took two, and the 61 port
+registers behind the gate are clocked 52.7 ps after the mean of the bank's
+port registers, against the 5% of the period that sign-off allows. The
+bank's setup and hold checks did not see it, because its port budgets count
+from that mean. No fix was tried in this session, since any change to the
+bank moves the strip's closure by tens of ps (runs 54 to 59).
+
+Commit ``6227b96`` lists the miss in ``signoff/pending`` and changes no input
+of the build. ``make signoff SIGNOFF_ARGS="-j 12 --record"`` at that commit, in
+the same clone with the build of the first run, found every stage up to date
+and went on from the bank's sign-off::
+
+   OPEN  clocks       22 of 24 items passed, 660 s
+   figures: ... power_mw=95.871 period_ns=0.833 setup_slack_ns=0.018424 hold_slack_ns=0.001292 ...
+   SIGNOFF OPEN hkc_bank (not signed off): 26 passed; open: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The top's whole sign-off run and the project's own scripts were going on
+when this record was written.

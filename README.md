@@ -20,19 +20,24 @@ signal routing drawn faint.
 
 ## Status
 
-This is **release 1.1** of the strip: commit `edb21e1` for the flow, RTL,
-constraints and scripts, with the release note in `doc/release.rst`. `make
-signoff` from a clean checkout of that commit rebuilt both levels to GDS in
-{DURATION}, {VERDICT_README} (`runs/release_1_1.rst`). Release 1.1 adds the
-bank register `BIST_FAIL`, which names the failing macro of an MBIST run.
-Release 1.0 was commit `2dccc1a` (`runs/release_1_0.rst`).
+This is **release 1.1** of the strip: commit `6227b96`, whose flow, RTL,
+constraints and scripts are those of commit `edb21e1` (the later commit adds
+only pending rows and documents), with the release note in
+`doc/release.rst`. Release 1.1 adds the bank register `BIST_FAIL`, which
+names the failing macro of an MBIST run. Release 1.0 was commit `2dccc1a`
+(`runs/release_1_0.rst`).
 
-**The design is not signed off as a release.** The banks' port budgets do
-not hold in all eight placements (`make budget-check` fails with 83 lines
-over budget) and the skew between the centre and the banks' registers is
-155.2 ps against the 120 ps of the specification. Both stand in
-`signoff/pending` with their figures and causes, after four and three
-attempts, and `signoff run --release` was not run.
+`make signoff` from a clean checkout of `edb21e1` rebuilt both levels to GDS
+and stopped at the bank's sign-off, whose clocks check found the bank's
+port registers 52.7 ps apart against 41.65 ps. With that miss listed in
+`signoff/pending`, `make signoff` at `6227b96` in the same clone went on from
+the bank's sign-off (`runs/release_1_1.rst`): `SIGNOFF OPEN hkc_bank: 26 passed; open: clocks`. The top's whole sign-off run was still going on at this commit, so the top's figures below are the flow's timer on the sign-off's extraction.
+
+**The design is not signed off.** The bank's port-register skew, the banks'
+port budgets (`make budget-check` fails with 83 lines over budget) and the
+skew between the centre and the banks' registers (155.2 ps against the
+120 ps of the specification) stand in `signoff/pending` with their figures
+and causes, and `signoff run --release` was not run.
 
 **RTL freeze** was declared at commit `3a591c5`. The RTL changed since then
 only for reasons named in each commit: the MBIST stages and the drain's flags,
@@ -41,18 +46,17 @@ and the bank's `BIST_FAIL` register. The outlines are frozen (`doc/plan.rst`,
 Floorplan, Outline at RTL freeze), are locked as die-area goals, and the
 bank's floorplan takes them as fixed numbers.
 
-Both levels are signed off by the sign-off command in that run and recorded
-in `runs/signoff.csv`: `hkc_bank` with {BANK_CHECKS} and `hkc_top` with
-{TOP_CHECKS}. The figures below come from that run, from the project's own
-scripts in it and, where they do not give a figure, from the run named in
-the row.
+The figures below come from that run, from the project's own scripts in it
+and, where they do not give a figure, from the run named in the row. Both
+levels' sign-off figures are recorded in `runs/signoff.csv`.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 1.2 GHz at SS, 5% OCV, 25 ps setup uncertainty | bank: {BANK_SETUP}; top: {TOP_SETUP}, +5.7 ps in flat timing across both levels | `make signoff` at `edb21e1` (both sign-off runs, `make flat-timing`) |
-| hold at every corner, 8 ps uncertainty | bank: {BANK_HOLD} at FF; top: {TOP_HOLD} at FF, +2.4 ps at FF in flat timing | same |
+| core clock 1.2 GHz at SS, 5% OCV, 25 ps setup uncertainty | bank: +18.4 ps; top: +5.8 ps in the flow's timer, +5.7 ps in flat timing across both levels | `make signoff` at `edb21e1` (both sign-off runs, `make flat-timing`) |
+| hold at every corner, 8 ps uncertainty | bank: +1.3 ps at FF; top: +2.6 ps in the flow's timer at FF, +2.4 ps at FF in flat timing | same |
 | skew between centre and bank registers at most 120 ps at SS | **155.2 ps** between the earliest and latest registers of both levels in flat timing; 112.5 ps at the clock stage, before the trim clocks 15 spine launch registers one level up | `make flat-timing`, `make top-clock` (`skew.txt`), run 59 |
-| static IR drop at most 3% a rail (bank 1%, top 2%) | bank {BANK_IR}; top {TOP_IR}, {TOP_POWER} W (estimate) | `make signoff` at `edb21e1` |
+| port-register skew at most 5% of the period (sign-off clocks check) | **bank: 52.7 ps** against 41.65 ps at SS, 61 of 1,234 port registers (behind the lease queue's clock gate); top: not yet read | both sign-off runs in `make signoff` |
+| static IR drop at most 3% a rail (bank 1%, top 2%) | bank 0.58% (VDD) and 0.55% (VSS); top not yet read | `make signoff` at `edb21e1` |
 | bank port budgets hold in all eight placements | **83 lines over budget**: end banks' spine inputs up to 619 ps of 550, scan ports in the functional modes, early use down to -41 ps | `make budget-check` in `make signoff` at `edb21e1`; splits in `runs/hkc_bank_budgets.rst` |
 | utilization 63% in each partition | bank 63.1% at the floorplan of the frozen outline | bank flow, run 59 |
 | scan chains at most 800 flops | 132 chains through the banks (576 to 680 flops) and 28 of the top's own flops (27 to 713), all 160 shifted through at gate level | `make gate-scan-top` in `make signoff` at `edb21e1` |
@@ -61,9 +65,9 @@ the row.
 | MBIST under 40,000 core cycles | 5,414 cycles over all 96 macros (estimate) | `hkc_top_tb +test=mbist` |
 | a planted fault fails MBIST and names bank and macro | fails, bank 6 in `MBIST_STATUS` and `u_slab_8` in that bank's `BIST_FAIL` | `hkc_top_tb +test=mbist_fault`, `runs/hkc_top_bist.rst` |
 | lookup 14 cycles, revoke to acknowledgment 18 | 14 and 18 on every bank | `hkc_top_tb` latency checks |
-| coverage at least 90% of lines and branches | {COVERAGE} | bench and coverage checks in `make signoff` at `edb21e1` |
-| cells: bank 36,000 planned (locked 72,000) | {BANK_CELLS} synthesized | bank sign-off run |
-| cells: top 32,000 planned (locked 64,000) | {TOP_CELLS} synthesized (the eight bank instances aside), 85,536 after the ECO and trim (14,046 spine repeaters, 18,408 hold buffers, 1,289 port hold pads, 171 trim pads) | top synthesis, `scripts/count_cells.py` on run 59 |
+| coverage at least 90% of lines and branches | bank 100% and 98.0%; top not yet read | bench and coverage checks in `make signoff` at `edb21e1` |
+| cells: bank 36,000 planned (locked 72,000) | 28,939 synthesized | bank sign-off run |
+| cells: top 32,000 planned (locked 64,000) | 36,452 synthesized (the eight bank instances aside), 85,536 after the ECO and trim (14,046 spine repeaters, 18,408 hold buffers, 1,289 port hold pads, 171 trim pads) | top synthesis, `scripts/count_cells.py` on run 59 |
 | DRC and LVS | bank: DRC and LVS clean; top: 0 router violations, DRC and LVS clean (the kit has no LVS deck, so LVS traces metal and vias to the cells' pins) | both sign-off runs at `edb21e1` |
 | slew at most 320 ps | bank clean; top clean (electrical check passes) | sign-off electrical check |
 
@@ -72,6 +76,12 @@ IR drop) are estimates.
 
 Open at the time of these figures:
 
+- the bank's port-register skew: the bank's ECO delays the lease queue's
+  clock gate one buffer a round until the enable from the spine port meets
+  setup. At the frozen outline it took two rounds, where release 1.0's bank
+  took one, and the 61 port registers behind the gate are clocked 52.7 ps
+  after the mean against the 41.65 ps that sign-off allows. No fix was
+  tried;
 - the banks' port budgets: `make budget-check` fails. `make budget-windows`
   shows the buses where the bank's own slack and the top's use leave no
   room for one set, and four splits (runs 50 to 53,
@@ -89,7 +99,7 @@ Open at the time of these figures:
   the spine repeaters are not fixed on their plan (later legalizations can
   move them, design review row 34), and the bank's own insertion delay was
   not lowered;
-- the top's margins are thin: {TOP_SETUP} of setup at SS and {TOP_HOLD} of
+- the top's margins are thin: +5.8 ps in the flow's timer of setup at SS and +2.6 ps in the flow's timer of
   hold at FF in sign-off, and the result of the layout flow moves by tens of
   ps with any change upstream of the ECO (`runs/release_1_1.rst`, runs 55 to
   59);
