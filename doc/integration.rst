@@ -151,10 +151,10 @@ x = 7.5 + 50i um, for i = 0 to 30 (217 pins a rail). Feed each rail at its pins
 5 um a net, under the M9 straps, and no signal.
 
 Static IR drop is limited to 3% a rail, 1% in each bank and 2% in the top's
-grid, with every macro taken as drawing 4 mW. The bank meets its share
-(0.47%, run record Whole sign-off of the bank). The top's figures on run 40
-are in the run record Power grid of the top. These figures rest on the
-abstract SRAM models and are estimates.
+grid, with every macro taken as drawing 4 mW. On the layout of release 1.1 (run 59) the bank reads 0.58% (VDD) and 0.55%
+(VSS) and the top 2.06% (VDD) and 1.76% (VSS), the top's VDD drop over its
+share (run record Release 1.1). These figures rest on the abstract SRAM
+models and are estimates.
 
 The bank's LEF gives each M6 supply strap as pieces centred on the bank's own
 M5 straps, 5.4 um apart. Static drop tools attach a block's current at the

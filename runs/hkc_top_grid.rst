@@ -403,3 +403,19 @@ drop 12.0 mV at (690.8, 261.9), as in run 41. The share of the specification's
 1%, the top's 1.71% within its 2%, 2.18% along the worst path from a feed
 point to a bank cell. These figures rest on the abstract SRAM models and are
 estimates.
+
+The whole sign-off run of release 1.1 (layout of run 59, ``make signoff`` at
+commit ``6227b96``, run record Release 1.1) read a larger drop on the same
+grid at the same power::
+
+   fail drop/VDD: 2.0639 % (at most 2), 14.4 mV at clkbuf_10_0_0_core_clk (778.41, 262.17)
+   pass drop/VSS: 1.7609 %, 12.3 mV at clkbuf_14_0_0_core_clk (777.546, 261.9)
+   figures: ... power_mw=805.61 ...
+
+The maps in ``doc/images`` are now drawn from this run (``make top-ir-maps``).
+The worst point on both rails lies at a ``core_clk`` trunk buffer in the north
+band at the strip's centre, near where run 48's worst points were. The VDD
+drop is over the top's 2% share and stands in ``signoff/pending``; its cause
+was not analysed. With the bank's 0.58% the worst path from a feed point to a
+bank cell reads 2.64%, within the 3% of the specification. These figures
+rest on the abstract SRAM models and are estimates.

@@ -370,12 +370,12 @@ TNS in ps. Each run's record gives the cause and the fix.
      - `release_1_1.rst`
    * - Release 1.1, ``make signoff`` from a clean checkout of ``edb21e1``
      - hkc_bank, hkc_top
-     - both levels to GDS, bank whole sign-off (open on port skew)
-     - bank +18.4 (sign-off)
+     - both levels to GDS, both whole sign-off runs (bank open on port skew, top failed on clock slew and VDD drop), own scripts on the same layouts
+     - bank +18.4, top +5.8 (sign-off), +5.7 (flat)
      - 0
-     - bank +1.3 (FF, sign-off)
+     - bank +1.3, top +3.3 (FF, sign-off), +2.4 (FF, flat)
      - 0
-     - 0 (bank DRC passed)
+     - 0 (DRC passed)
      - 35,475 and 542,469 die
      - `release_1_1.rst`
 

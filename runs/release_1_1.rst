@@ -155,5 +155,54 @@ and went on from the bank's sign-off::
    figures: ... power_mw=95.871 period_ns=0.833 setup_slack_ns=0.018424 hold_slack_ns=0.001292 ...
    SIGNOFF OPEN hkc_bank (not signed off): 26 passed; open: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The top's whole sign-off run and the project's own scripts were going on
-when this record was written.
+The top's sign-off followed::
+
+   PASS  slack        54 of 54 items passed, 1737 s
+   PASS  drc          3 of 3 items passed, 3094 s
+   FAIL  ir           1 of 2 items passed, 4026 s
+           fail drop/VDD: 2.0639 % (at most 2), 14.4 mV at clkbuf_10_0_0_core_clk (778.41, 262.17)
+   FAIL  clocks       21 of 24 items passed, 4274 s
+           fail slew/func/TT: 72.452 ps (at most 60), u_lease.lop_data[76]$_DFF_P_/CLK; 5 of 18466 pins over
+   PASS  lvs          7 of 7 items passed, 4726 s
+   PASS  routing      6 of 6 items passed, 6643 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   figures: ... synth_cells=36444 ... power_mw=805.61 period_ns=0.833 setup_slack_ns=0.005841 hold_slack_ns=0.003272 ...
+   SIGNOFF FAIL hkc_top (not signed off): 25 passed; failed: ir, clocks; open: levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The VDD drop of 2.06% lies at a ``core_clk`` trunk buffer in the north band
+at the strip's centre (VSS 1.76%). Release 1.0's layout read 1.71% on both
+rails with the same grid and the same power, 0.806 W, so the new clock
+tree's placement there is the likely cause; it was not analysed. The drop
+maps in ``doc/images`` are drawn from this run (``make top-ir-maps``). The
+check also fails on the clock slew of five spine launch registers that the trim had
+clocked one level up the tree: each now hangs on the net that drives its old
+leaf buffer, whose slew the trim does not check, and the two rounds moved 15
+registers where release 1.0's trim moved 3. A move that checks the upper
+net's slew, or a clock buffer ahead of each moved register, was not tried.
+Since ``make signoff`` stops at the first failing step, the project's own
+scripts were run on the layouts of the project's build folder, whose DEFs of
+both levels have the same SHA-256 as the clone's (``e30330b10c17c2c0...`` for
+the bank, ``885c70f3406b9d3f...`` for the strip):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``bank-routed-check``, ``top-routed-check``
+     - 21 and 23 passed, 0 failed
+   * - ``bank-equiv``, ``top-equiv``
+     - both netlists equivalent to the RTL with ``scan_en`` held at 0
+   * - ``gate-scan-top``
+     - 160 of 160 chains shifted through at gate level (32 to 713 flops)
+   * - ``four-state-reset``
+     - every control output 0 or 1 after reset at both levels
+   * - ``flat-timing``
+     - setup +5.7 ps at SS, hold +2.4 ps at FF, every mode
+   * - ``budget-check``
+     - failed with 83 lines over budget
+
+The mutants checks of both sign-off runs named the same survivors as before
+(bank 9, 12, 91 and 105, top 14, 15, 27 and 91; ``runs/mutants.rst``).
+``signoff/pending`` now lists the top's clock slew and VDD drop as well. The design is not
+signed off, and ``signoff run --release`` was not run.

@@ -23,16 +23,16 @@ hkc_top,bench_mbist_cycles,5414
 hkc_top,bench_mbist_fault_cycles,5414
 hkc_top,bench_workload_end_ns,21183.6
 hkc_top,bench_workload_start_ns,4523.6
-hkc_top,cell_area_um2,15321.6
+hkc_top,cell_area_um2,15429.5
 hkc_top,core_area_um2,542469
 hkc_top,die_area_um2,542469
 hkc_top,excepted_endpoints,126
 hkc_top,exceptions,20
-hkc_top,hold_slack_ns,0.005773
+hkc_top,hold_slack_ns,0.003272
 hkc_top,max_delays_ns,5.833
 hkc_top,period_ns,0.833
-hkc_top,power_mw,805.943
-hkc_top,setup_slack_ns,0.00018
-hkc_top,synth_cells,36483
+hkc_top,power_mw,805.605
+hkc_top,setup_slack_ns,0.005841
+hkc_top,synth_cells,36444
 hkc_top,timed_endpoints,131751
-hkc_top,wire_length_um,3.00299e+06
+hkc_top,wire_length_um,2.98879e+06

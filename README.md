@@ -31,10 +31,17 @@ names the failing macro of an MBIST run. Release 1.0 was commit `2dccc1a`
 and stopped at the bank's sign-off, whose clocks check found the bank's
 port registers 52.7 ps apart against 41.65 ps. With that miss listed in
 `signoff/pending`, `make signoff` at `6227b96` in the same clone went on from
-the bank's sign-off (`runs/release_1_1.rst`): `SIGNOFF OPEN hkc_bank: 26 passed; open: clocks`. The top's whole sign-off run was still going on at this commit, so the top's figures below are the flow's timer on the sign-off's extraction.
+the bank's sign-off (`runs/release_1_1.rst`): `SIGNOFF OPEN hkc_bank: 26
+passed; open: clocks` and `SIGNOFF FAIL hkc_top: 25 passed; failed: ir, clocks; open: levels`. The top's clocks check found
+5 of 18,466 clock pins at 72.5 ps of slew at TT against 60 ps, at spine
+launch registers that the trim had clocked one level up the tree, and its
+ir check a static drop of 2.06% on VDD against its 2% share. The
+project's own scripts were then run on the same layouts (the DEFs of both
+levels have the same SHA-256 in the project's build folder) and all passed
+but the budget check.
 
-**The design is not signed off.** The bank's port-register skew, the banks'
-port budgets (`make budget-check` fails with 83 lines over budget) and the
+**The design is not signed off.** The top's clock slew and VDD drop, the
+bank's port-register skew, the banks' port budgets (`make budget-check` fails with 83 lines over budget) and the
 skew between the centre and the banks' registers (155.2 ps against the
 120 ps of the specification) stand in `signoff/pending` with their figures
 and causes, and `signoff run --release` was not run.
@@ -52,30 +59,37 @@ levels' sign-off figures are recorded in `runs/signoff.csv`.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 1.2 GHz at SS, 5% OCV, 25 ps setup uncertainty | bank: +18.4 ps; top: +5.8 ps in the flow's timer, +5.7 ps in flat timing across both levels | `make signoff` at `edb21e1` (both sign-off runs, `make flat-timing`) |
-| hold at every corner, 8 ps uncertainty | bank: +1.3 ps at FF; top: +2.6 ps in the flow's timer at FF, +2.4 ps at FF in flat timing | same |
+| core clock 1.2 GHz at SS, 5% OCV, 25 ps setup uncertainty | bank: +18.4 ps; top: +5.8 ps, +5.7 ps in flat timing across both levels | both sign-off runs of `make signoff` at `6227b96`; `make flat-timing` on the same layouts (run 59) |
+| hold at every corner, 8 ps uncertainty | bank: +1.3 ps at FF; top: +3.3 ps at FF, +2.4 ps at FF in flat timing | same |
 | skew between centre and bank registers at most 120 ps at SS | **155.2 ps** between the earliest and latest registers of both levels in flat timing; 112.5 ps at the clock stage, before the trim clocks 15 spine launch registers one level up | `make flat-timing`, `make top-clock` (`skew.txt`), run 59 |
-| port-register skew at most 5% of the period (sign-off clocks check) | **bank: 52.7 ps** against 41.65 ps at SS, 61 of 1,234 port registers (behind the lease queue's clock gate); top: not yet read | both sign-off runs in `make signoff` |
-| static IR drop at most 3% a rail (bank 1%, top 2%) | bank 0.58% (VDD) and 0.55% (VSS); top not yet read | `make signoff` at `edb21e1` |
-| bank port budgets hold in all eight placements | **83 lines over budget**: end banks' spine inputs up to 619 ps of 550, scan ports in the functional modes, early use down to -41 ps | `make budget-check` in `make signoff` at `edb21e1`; splits in `runs/hkc_bank_budgets.rst` |
+| port-register skew at most 5% of the period (sign-off clocks check) | **bank: 52.7 ps** against 41.65 ps at SS, 61 of 1,234 port registers (behind the lease queue's clock gate); top: within the limit | both sign-off runs in `make signoff` |
+| static IR drop at most 3% a rail (bank 1%, top 2%) | bank 0.58% (VDD) and 0.55% (VSS); top **2.06%** (VDD) against 2% and 1.76% (VSS), 0.806 W (estimate); release 1.0 read 1.71% on both | both sign-off runs of `make signoff` at `6227b96` |
+| bank port budgets hold in all eight placements | **83 lines over budget**: end banks' spine inputs up to 619 ps of 550, scan ports in the functional modes, early use down to -41 ps | `make budget-check` on run 59; splits in `runs/hkc_bank_budgets.rst` |
 | utilization 63% in each partition | bank 63.1% at the floorplan of the frozen outline | bank flow, run 59 |
-| scan chains at most 800 flops | 132 chains through the banks (576 to 680 flops) and 28 of the top's own flops (27 to 713), all 160 shifted through at gate level | `make gate-scan-top` in `make signoff` at `edb21e1` |
-| no control output unknown after reset | every control output 0 or 1 at both levels | `make four-state-reset` in `make signoff` at `edb21e1` |
+| scan chains at most 800 flops | 132 chains through the banks and 28 of the top's own flops (32 to 713 flops), all 160 shifted through at gate level | `make gate-scan-top` on run 59 |
+| no control output unknown after reset | every control output 0 or 1 at both levels | `make four-state-reset` on run 59 |
 | lookup rate 100% per port on evenly spread keys | 100.0% (`bench_lookup_rate_pct`) | `hkc_top_tb +test=workload` |
 | MBIST under 40,000 core cycles | 5,414 cycles over all 96 macros (estimate) | `hkc_top_tb +test=mbist` |
 | a planted fault fails MBIST and names bank and macro | fails, bank 6 in `MBIST_STATUS` and `u_slab_8` in that bank's `BIST_FAIL` | `hkc_top_tb +test=mbist_fault`, `runs/hkc_top_bist.rst` |
 | lookup 14 cycles, revoke to acknowledgment 18 | 14 and 18 on every bank | `hkc_top_tb` latency checks |
-| coverage at least 90% of lines and branches | bank 100% and 98.0%; top not yet read | bench and coverage checks in `make signoff` at `edb21e1` |
+| coverage at least 90% of lines and branches | bank 100% and 98.0%, top 99.8% and 98.9% | bench and coverage checks of both sign-off runs |
 | cells: bank 36,000 planned (locked 72,000) | 28,939 synthesized | bank sign-off run |
 | cells: top 32,000 planned (locked 64,000) | 36,452 synthesized (the eight bank instances aside), 85,536 after the ECO and trim (14,046 spine repeaters, 18,408 hold buffers, 1,289 port hold pads, 171 trim pads) | top synthesis, `scripts/count_cells.py` on run 59 |
-| DRC and LVS | bank: DRC and LVS clean; top: 0 router violations, DRC and LVS clean (the kit has no LVS deck, so LVS traces metal and vias to the cells' pins) | both sign-off runs at `edb21e1` |
-| slew at most 320 ps | bank clean; top clean (electrical check passes) | sign-off electrical check |
+| DRC and LVS | bank: DRC and LVS clean; top: 0 router violations, DRC and LVS clean (the kit has no LVS deck, so LVS traces metal and vias to the cells' pins) | both sign-off runs of `make signoff` at `6227b96` |
+| slew at most 320 ps; clock slew at most 60 ps at TT | data: bank and top clean (electrical check passes); clock: bank clean, **top 72.5 ps** at 5 of 18,466 clock pins | sign-off electrical and clocks checks |
 
 Figures that rest on the abstract SRAM models (the macros' timing, power and
 IR drop) are estimates.
 
 Open at the time of these figures:
 
+- the top's clock slew: the trim clocks a spine launch register one level
+  up the tree, onto the net that drives its leaf buffer, and does not check
+  that net's slew. Its two rounds moved 15 registers, and 5 clock pins reach
+  72.5 ps at TT against 60 ps. No fix was tried;
+- the top's VDD drop, 2.06% against its 2% share, worst at a core_clk
+  trunk buffer in the north band at the strip's centre, where release 1.0's
+  layout read 1.71% on the same grid and power. Its cause was not analysed;
 - the bank's port-register skew: the bank's ECO delays the lease queue's
   clock gate one buffer a round until the enable from the spine port meets
   setup. At the frozen outline it took two rounds, where release 1.0's bank
