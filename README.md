@@ -25,7 +25,10 @@ constraints and scripts are those of commit `edb21e1` (the later commit adds
 only pending rows and documents), with the release note in
 `doc/release.rst`. Release 1.1 adds the bank register `BIST_FAIL`, which
 names the failing macro of an MBIST run. Release 1.0 was commit `2dccc1a`
-(`runs/release_1_0.rst`).
+(`runs/release_1_0.rst`): its layout gave `SIGNOFF PASS` at both levels but
+named only the bank of a failing macro, and it failed the budget check too.
+The BIST register moved both layouts, and the new layout misses four
+sign-off items that release 1.0 met (below).
 
 `make signoff` from a clean checkout of `edb21e1` rebuilt both levels to GDS
 and stopped at the bank's sign-off, whose clocks check found the bank's
