@@ -27,7 +27,7 @@ only pending rows and documents), with the release note in
 names the failing macro of an MBIST run. Release 1.0 was commit `2dccc1a`
 (`runs/release_1_0.rst`): its layout gave `SIGNOFF PASS` at both levels but
 named only the bank of a failing macro, and it failed the budget check too.
-The BIST register moved both layouts, and the new layout misses four
+The BIST register moved both layouts, and the new layout misses three
 sign-off items that release 1.0 met (below).
 
 `make signoff` from a clean checkout of `edb21e1` rebuilt both levels to GDS
