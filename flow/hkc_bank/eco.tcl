@@ -46,6 +46,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_route -start_incremental
 repair_design
 
+# Give late-enabled clock gates the low-threshold flavour first
+# The RTL instantiates the regular-threshold gate, whose enable setup is about 60 ps at SS against about 38 ps
+# in the low-threshold flavour of the same footprint. The lease queue's input gate takes its enable from the
+# lop_valid pin, and that setup time was all of its miss at the routed stage (-11.8 ps). The low-threshold gate
+# also passes the clock sooner, so the registers behind it move toward the mean arrival instead of away from it.
+set fast_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(ICG\w+_ASAP7_75t_)(R|L)$} $master -> base]} continue
+  if {[get_property [get_pins "[$inst getName]/ENA"] slack_max] < $setup_margin} {
+    $inst swapMaster [[ord::get_db] findMaster ${base}SL]
+    incr fast_gates
+  }
+}
+puts "eco: $fast_gates clock gates to the low threshold"
+
 # Move late-enabled clock gates toward the registers' mean clock arrival
 # A gate sits high in the tree, so its clock pin leads the mean arrival that the port budgets count from,
 # and an enable straight from a spine port misses setup there however its wire is drawn. A clock buffer
