@@ -8,7 +8,7 @@ import sys
 
 # Instance name prefixes of the cells that the flow adds, by purpose
 PURPOSES = [
-    ("clock tree", re.compile(r"^(clkbuf|clkload|gate_skew)")),
+    ("clock tree", re.compile(r"^(clkbuf|clkload|gate_skew|trim_clock)")),
     ("spine repeaters", re.compile(r"^spine_rep")),
     ("port hold pads", re.compile(r"^port_hold_pad")),
     ("hold buffers", re.compile(r"^(hold|hold_pad)\d")),

@@ -95,6 +95,80 @@ foreach gate [get_cells -hierarchical *.u_spine_gate.u_cell] {
     [register_clock_arrival [get_pins [get_full_name $gate]/GCLK]]]
 }
 
+# spread the builder's delay chains along the band
+# The builder delays the centre registers' branch behind the banks' early pins with a chain of buffers that
+# each drive the next one alone, and stacks the chain in a few square microns: release 1.1's layout (run 59)
+# had 16 such buffers within 3 by 1.4 um at the strip's centre, and its worst static drop there, 14.4 mV on
+# VDD (2.06% against the top's 2%), where the band around it read 12.3 mV. Each chain of four or more such
+# buffers is laid out along its row, in chain order, one pitch apart and centred where it was; the legalizer
+# then finds each its site. The hops of a few microns add well under a picosecond each.
+set chain_pitch 2.7
+set chain_reach 10.0
+set members {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set out [$inst findITerm Y]
+  set in [$inst findITerm A]
+  if {$out eq "NULL" || $in eq "NULL" || [$out getNet] eq "NULL" || [$in getNet] eq "NULL"} continue
+  if {[llength [[$out getNet] getITerms]] != 2} continue
+  set driver [[$in getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  lassign [$inst getLocation] x y
+  lassign [[$driver getInst] getLocation] dx dy
+  if {abs($x - $dx) + abs($y - $dy) > $chain_reach * [dbu]} continue
+  dict set members [$inst getName] [[$driver getInst] getName]
+}
+# follow each chain from its first member, whose driver is not a member
+set chains {}
+dict for {name driver} $members {
+  if {[dict exists $members $driver]} continue
+  set chain [list $name]
+  set next $name
+  while {1} {
+    set load [[[[[ord::get_db_block] findInst $next] findITerm Y] getNet] getITerms]
+    set follower ""
+    foreach term $load {
+      if {[$term isOutputSignal]} continue
+      set candidate [[$term getInst] getName]
+      if {[dict exists $members $candidate]} {
+        set follower $candidate
+      }
+    }
+    if {$follower eq ""} break
+    lappend chain $follower
+    set next $follower
+  }
+  if {[llength $chain] >= 4} {
+    lappend chains $chain
+  }
+}
+foreach chain $chains {
+  set sx 0
+  set sy 0
+  foreach name $chain {
+    lassign [[[ord::get_db_block] findInst $name] getLocation] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set n [llength $chain]
+  set cx [expr {$sx / $n}]
+  set cy [expr {$sy / $n}]
+  # keep the row inside the core
+  set core [[ord::get_db_block] getCoreArea]
+  set half [expr {($n - 1) / 2.0 * $chain_pitch * [dbu]}]
+  set cx [expr {max($cx, [$core xMin] + $half + [dbu])}]
+  set cx [expr {min($cx, [$core xMax] - $half - 3 * [dbu])}]
+  set i 0
+  foreach name $chain {
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setLocation [expr {round($cx + ($i - ($n - 1) / 2.0) * $chain_pitch * [dbu])}] $cy
+    incr i
+  }
+  puts [format "clock: delay chain of %d buffers from %s spread over %.1f um at (%.1f, %.1f)" $n [lindex $chain 0] \
+    [expr {($n - 1) * $chain_pitch}] [expr {double($cx) / [dbu]}] [expr {double($cy) / [dbu]}]]
+}
+estimate_parasitics -placement
+
 # repair setup at SS
 # Hold is repaired on the routed strip's extracted wires. Hold chains added here
 # sat on the reset and BIST paths that the routes then made setup-critical.

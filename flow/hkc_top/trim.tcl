@@ -38,6 +38,15 @@ set trim_setup_margin 6
 set trim_hold_target [expr {$trim_stage eq "trim" ? 3 : 1}]
 set trim_clock_move_hold 30
 
+# A moved register takes the slew of the net that it joins, and sign-off holds every register's clock pin
+# to 60 ps at TT. Release 1.1's layout (run 59) put five lease-spine registers on a net of 72 ps there.
+# The SS session reads that net's slew within 3 ps of TT's (74.5 against 72.4 ps at the same pins), so
+# a register joins the upper net only where the net's worst load reads at most 52 ps at SS; elsewhere it
+# gets a clock buffer of its own on the upper net, which gives back part of the gain (the leaf buffer
+# drives about 30 registers, its own one) and leaves the register's pin a short, sharp edge.
+set trim_clock_slew 52
+set trim_clock_cell BUFx4f_ASAP7_75t_SL
+
 # Read the FF session's hold ends and the data pins' hold slack
 proc read_tsv {file} {
   set rows {}
@@ -121,11 +130,25 @@ foreach path [setup_paths_under $trim_setup_margin] {
     puts "trim: $name stays on its leaf, its input has $input_hold ps of hold at FF"
     continue
   }
+  if {[string match trim_clock* [get_full_name $leaf_buffer]]} {
+    puts "trim: $name has its own clock buffer from an earlier round already"
+    continue
+  }
+  set upper_slew 0.0
+  foreach load [get_pins -of_objects $upper_net -filter direction==input] {
+    set upper_slew [expr {max($upper_slew, [get_property $load slew_max])}]
+  }
   set iterm [[ord::get_db_block] findITerm $name/CLK]
   $iterm disconnect
   $iterm connect [[ord::get_db_block] findNet [get_full_name $upper_net]]
   dict set moved $name [get_full_name $upper_net]
-  puts "trim: $name clocked from [get_full_name $upper_net] in place of [get_full_name $leaf_net] (input hold $input_hold ps at FF)"
+  if {$upper_slew > $trim_clock_slew} {
+    insert_buffer -buffer_cell $trim_clock_cell -load_pins [get_pins $name/CLK] -buffer_name trim_clock -net_name trim_clock
+    set how [format "through a clock buffer of its own (net slew %.1f ps)" $upper_slew]
+  } else {
+    set how [format "directly (net slew %.1f ps)" $upper_slew]
+  }
+  puts "trim: $name clocked from [get_full_name $upper_net] $how in place of [get_full_name $leaf_net] (input hold $input_hold ps at FF)"
 }
 puts "trim: [dict size $moved] launch registers clocked one level up"
 
