@@ -8,8 +8,9 @@ review of the architecture, rows 11 to 15 from the second review of the
 specification, rows 16 to 19 were found later on the RTL, and rows 20 to 30
 come from the review of the revised clock, scan chain, MBIST, reset and budget
 structure that followed the first routed top. Rows 31 to 34 were found
-while closing the top and splitting the bank's budgets, and rows 35 to 38
-while building release 1.1 (run record Release 1.1). Bench tests are
+while closing the top and splitting the bank's budgets, rows 35 to 38
+while building release 1.1 (run record Release 1.1), and rows 39 to 41 from
+the sign-off misses of release 1.1 (run record Release 1.2). Bench tests are
 named by the bench and the ``+test`` argument that selects them, and unit
 tests by their name in ``tests/units``. A test that is needed but not yet
 written is marked *planned*.
@@ -437,3 +438,36 @@ written is marked *planned*.
      - fixed
      - ``make flat-timing`` in every mode, the slack check of the top's
        sign-off in the MBIST mode
+   * - 39
+     - The bank's ECO met the lease queue's gate enable by delaying the
+       gate, two buffers at the frozen outline, and clocked the 61 port
+       registers behind it 52.7 ps after the mean of the bank's port
+       registers, against 41.65 ps (release 1.1).
+     - high
+     - The regular-threshold gate's own enable setup was the whole miss.
+       The ECO swaps a late-enabled gate to the low-threshold flavour of
+       the same footprint before any gate-skew buffer (run 60: one buffer,
+       21.4 ps of port skew).
+     - fixed
+     - the clocks check of the bank's sign-off, ``make signoff`` of release
+       1.2
+   * - 40
+     - The trim hung moved registers on the upper clock net without
+       reading its slew; five lease-spine registers saw 72.5 ps at TT
+       against 60 ps (release 1.1).
+     - medium
+     - Above 52 ps of slew at SS on the upper net, the moved register gets
+       a clock buffer of its own on it. Run 60 moved no register, so the
+       guard has not yet acted on a layout.
+     - fixed, not yet exercised
+     - the clocks check of the top's sign-off; the trim's log lists each
+       move and how it was made
+   * - 41
+     - The clock builder stacked a chain of 16 single-load buffers in a few
+       square microns at the strip's centre, and the top's VDD drop there
+       reached 2.06% against its 2% share (release 1.1).
+     - medium
+     - The clock stage lays each chain of four or more single-load clock
+       buffers along its row at a 2.7 um pitch.
+     - fixed
+     - the ir check of the top's sign-off, ``make signoff`` of release 1.2

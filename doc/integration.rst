@@ -151,9 +151,8 @@ x = 7.5 + 50i um, for i = 0 to 30 (217 pins a rail). Feed each rail at its pins
 5 um a net, under the M9 straps, and no signal.
 
 Static IR drop is limited to 3% a rail, 1% in each bank and 2% in the top's
-grid, with every macro taken as drawing 4 mW. On the layout of release 1.1 (run 59) the bank reads 0.58% (VDD) and 0.55%
-(VSS) and the top 2.06% (VDD) and 1.76% (VSS), the top's VDD drop over its
-share (run record Release 1.1). These figures rest on the abstract SRAM
+grid, with every macro taken as drawing 4 mW. On the layout of release 1.2 (run 60) the bank reads 0.47% (VDD) and 0.55% (VSS)
+and the top 1.80% (VDD) and 1.62% (VSS), within their shares (run record Release 1.2). These figures rest on the abstract SRAM
 models and are estimates.
 
 The bank's LEF gives each M6 supply strap as pieces centred on the bank's own
@@ -183,25 +182,25 @@ the clock reaches the block's pin:
      - TT
      - FF
    * - ``core_clk``
-     - 811.9 ps
-     - 658.9 ps
-     - 579.6 ps
+     - 738.3 ps
+     - 602.8 ps
+     - 532.6 ps
    * - ``ring_clk``
-     - 625.6 ps
-     - 511.4 ps
-     - 452.2 ps
+     - 633.6 ps
+     - 512.4 ps
+     - 449.8 ps
 
-These come from ``make handoff`` on the layout of run 59, the layout of
-release 1.1 (run record Views of the strip), with the pin driven by an ideal
+These come from ``make handoff`` on the layout of run 60, the layout of
+release 1.2 (run record Views of the strip), with the pin driven by an ideal
 edge and the wires of OpenROAD's extraction, which sign-off runs. Flat timing
-of the same layout across both levels puts the top's registers at 710.7 to
-865.9 ps at SS (mean 819.1 ps) and 501.4 to 613.6 ps at FF, and the banks'
-registers at 756.5 to 863.2 ps at SS. Run 48, the layout of release 1.0, gave
+of the same layout across both levels puts the top's registers at 621.8 to
+786.9 ps at SS (mean 745.5 ps) and 447.2 to 567.7 ps at FF, and the banks'
+registers at 705.4 to 808.8 ps at SS. Run 48, the layout of release 1.0, gave
 751.4 ps at SS for ``core_clk``.
 
 The block's sign-off counts each budget from one register near the mean, with
 the 5% derate on that register's whole tree. Timed at the mean latency above,
-the Liberty view therefore gives up to 62 ps more setup slack and 49 ps more
+the Liberty view therefore gives up to 60 ps more setup slack and 48 ps more
 hold slack at SS at the inputs than the block's own sign-off (run record Views
 of the strip). The sign-off frame is the one to meet unless your timing
 credits the clock path that your registers share with the block's.
@@ -212,8 +211,8 @@ Port budgets
 The block is signed off with every input driven by a ``BUFx4_ASAP7_75t_L``
 and every output loading 5 fF. The delays below are what your side may use, counted
 from the mean latency above. The last two columns give the worst slack that the
-block leaves at its side in flat timing of both levels on run 59, the layout
-of release 1.1 (run record Views of the strip).
+block leaves at its side in flat timing of both levels on run 60, the layout
+of release 1.2 (run record Views of the strip).
 
 .. list-table::
    :header-rows: 1
@@ -227,43 +226,43 @@ of release 1.1 (run record Views of the strip).
    * - ``lkp0_*``, ``lkp1_*`` (north inputs)
      - core
      - 333 ps
-     - 53.6 ps
-     - 2.9 ps
+     - 18.1 ps
+     - 16.8 ps
    * - ``rsp0_*``, ``rsp1_*``, ``lkpN_ready`` (north outputs)
      - core
      - 333 ps
-     - 14.8 ps
-     - 39.9 ps
+     - 82.6 ps
+     - 41.8 ps
    * - ``lease_*``, ``lease_ack_ready``, ``time_base`` (south inputs)
      - core
      - 417 ps
-     - 8.6 ps
-     - 2.8 ps
+     - 4.6 ps
+     - 5.8 ps
    * - ``lease_ready``, ``lease_ack_*`` (south outputs)
      - core
      - 417 ps
-     - 97.5 ps
-     - 25.4 ps
+     - 50.4 ps
+     - 27.1 ps
    * - ``ring_in_*``, ``ring_out_*``
      - ring
      - 1.6 ns
-     - 1,548.7 ps
-     - 17.7 ps
+     - 1,559.8 ps
+     - 23.8 ps
    * - ``scan_in[125:0]`` in func and mbist
      - core
      - 333 ps
-     - 22.1 ps
-     - 2.4 ps
+     - 4.4 ps
+     - 14.9 ps
    * - ``scan_out[125:0]`` in func and mbist
      - core
      - 200 ps
-     - 63.0 ps
-     - 57.5 ps
+     - 81.9 ps
+     - 75.5 ps
    * - ``scan_in[131:126]``, ``scan_out[131:126]`` in func and mbist
      - ring
      - 1.6 ns
-     - 489.2 ps
-     - 11.9 ps
+     - 850.4 ps
+     - 20.3 ps
    * - every data and scan port in shift
      - shift
      - 2.0 ns, 40% of the 5 ns period
@@ -272,12 +271,12 @@ of release 1.1 (run record Views of the strip).
    * - ``core_rst_n``, ``ring_rst_n``, ``mbist_start``
      - none
      - at most 833 ps from the pin to the synchronizer, no hold check
-     - 410.7 ps
+     - 667.2 ps
      - none
    * - ``mbist_done``, ``mbist_fail``
      - none
      - at most 833 ps from the register to the pin, no hold check
-     - 166.9 ps
+     - 120.0 ps
      - none
    * - ``mbist_mode``, ``scan_en``
      - static
@@ -285,16 +284,16 @@ of release 1.1 (run record Views of the strip).
      - none
      - none
 
-In flat timing of run 59 the inputs keep little hold at FF: 2.4 ps at the
-core chains' scan inputs (``scan_in[102]``), 2.8 ps at the south inputs
-(``lease_data[115]``) and 2.9 ps at the north inputs, and the south inputs keep
-8.6 ps of setup (``lease_data[320]``), so give them the most margin you can. A ``core_clk`` scan output leaves 200 ps outside in
+In flat timing of run 60 the inputs keep little margin: 4.4 ps of setup at
+the core scan inputs (``scan_in_top[5]``) and 4.6 ps at the south inputs
+(``lease_data[294]``) at SS, and 5.8 ps of hold at the south inputs
+(``lease_data[315]``) at FF, so give them the most margin you can. A ``core_clk`` scan output leaves 200 ps outside in
 the functional modes, for a register of the chip's test logic beside the pin,
 because the core chains end in the east bank late in the cycle.
 
 The Liberty view is wrong for the resets, ``mbist_start``, ``mbist_done`` and
 ``mbist_fail``. Their bounds ignore clock latency, which the view folds into
-their arcs, so it shows the inputs 768 ps better and the outputs 870 ps worse
+their arcs, so it shows the inputs 685 ps better and the outputs 802 ps worse
 than they are at SS. Time those pins against the bounds above, from the
 block's SDC.
 
@@ -305,7 +304,7 @@ Every bank copy is signed off with one set of port budgets
 (``signoff/hkc_bank.toml``), counted from the mean clock arrival at the copy's
 own registers. A set holds when the top's flat timing uses no more than the
 late budget and no less than the early one at every copy. The worst use over
-the eight copies in flat timing of run 59 (``make budget-check``, mode func,
+the eight copies in flat timing of run 60 (``make budget-check``, mode func,
 in ps):
 
 .. list-table::
@@ -319,61 +318,61 @@ in ps):
      - Early use at FF
    * - north inputs (``req*``, ``core_rst_n``)
      - 550
-     - 575.6 (bank 0)
+     - 570.5 (bank 7)
      - 0
-     - 27.2
-     - 24.0
+     - 19.2
+     - 12.2
    * - north outputs (``rsp*``, ``mbist_*``, ``bank_ready``, ``bank_idle``)
      - 550
-     - 510.5
+     - 514.0
      - 0
-     - -28.3 (bank 2)
-     - -40.6 (bank 2)
+     - 9.7
+     - -24.5 (bank 3)
    * - south inputs (``lop_*``, ``time_base``)
      - 550
-     - 619.1 (bank 7)
+     - 585.0 (bank 7)
      - 0
-     - -3.3 (bank 3)
-     - -9.4 (bank 3)
+     - -34.4 (bank 4)
+     - -25.3 (bank 4)
    * - south outputs (``ack_*``)
      - 550
-     - 457.1
+     - 498.6
      - 0
-     - -33.0 (bank 3)
-     - -32.7 (bank 3)
+     - -2.4 (bank 4)
+     - -21.0 (bank 4)
    * - ring inputs
      - 2,000
-     - 1,719.4
+     - 1,701.2
      - 0
-     - 24.9
-     - 8.2
+     - 4.1
+     - -4.7 (bank 7)
    * - ring outputs
      - 2,000
-     - 1,758.3
+     - 1,808.2
      - 0
-     - 71.3
-     - 31.6
+     - 36.1
+     - 2.5
    * - scan inputs
      - 333
-     - 1,786.0 (bank 0, a ring chain)
+     - 1,746.8 (bank 0, a ring chain)
      - 0
-     - -22.0 (bank 0)
-     - -12.0 (bank 0)
+     - -43.3 (bank 0)
+     - -10.2 (bank 0)
    * - scan outputs
      - 333
-     - 1,764.2 (bank 7, a ring chain)
+     - 1,799.5 (bank 7, a ring chain)
      - 0
-     - 42.9
-     - 14.9
+     - 28.1
+     - 4.9
 
 The set does not hold (83 lines over budget in all modes). The end banks'
-spine inputs take up to 619 ps of their 550, the scan ports of the six ring
+spine inputs take up to 585 ps of their 550, the scan ports of the six ring
 chains (``scan_in[131:126]``, ``scan_out[131:126]``) are budgeted as core
 ports although the top gives them the ring budget, the core chains' hops
 between banks take more than the 333 ps that each side is given in the
-functional modes, and the early use falls up to 41 ps below zero at the
-centre banks' outputs (``bank_idle`` at bank 2) and 33 ps at their
-acknowledgment outputs.
+functional modes, and the early use falls up to 34 ps below zero at the
+centre banks' lease inputs (``lop_data[79]`` at bank 4 at SS) and 25 ps at
+their north outputs at FF (bank 3).
 
 ``make budget-windows`` sets the final bank's own slack at each port against
 that use, bus by bus. Four new splits were built from it and are recorded in

@@ -150,10 +150,11 @@ every seed with ``BIST took 5387 cycles, expected 5386``. The bank bench drove
 ``mbist_start`` with a non-blocking write from its initial process, which
 Verilator runs as a blocking one (its INITIALDLY warning), so in the RTL build
 the bank's start register caught the pulse on the edge that drove it, one edge
-early, and the expected count had been taken from that run. Poppy, which
-schedules the write as the standard asks, measured 5,387 on the RTL as well.
-The bench now drives the start 0.1 ns after the edge, and Verilator and Poppy
-both measure 5,386 edges from the start's sampling edge *B0* to the edge that
+early, and the expected count had been taken from that run. The team's
+four-state simulator (``tools/README.rst``), which schedules the write as the
+standard asks, measured 5,387 on the RTL as well.
+The bench now drives the start 0.1 ns after the edge, and both simulators
+measure 5,386 edges from the start's sampling edge *B0* to the edge that
 registers ``mbist_done``, which a receiver first samples high at *B0* + 5,387.
 The interface description gives that edge.
 

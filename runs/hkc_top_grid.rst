@@ -419,3 +419,30 @@ drop is over the top's 2% share and stands in ``signoff/pending``; its cause
 was not analysed. With the bank's 0.58% the worst path from a feed point to a
 bank cell reads 2.64%, within the 3% of the specification. These figures
 rest on the abstract SRAM models and are estimates.
+
+Release 1.2
+-----------
+
+The drop of release 1.1 was read again from that run's voltage files. Both
+rails' worst points lay in one stack of the clock builder's delay chain:
+16 buffers (``clkbuf_8_0_0_core_clk`` to ``clkbuf_23_0_0_core_clk``, each
+driving only the next) within 3 by 1.4 um at (778, 262). Away from that spot
+the worst ``VDD`` drop was 12.3 mV (``spine_rep36369`` at (838.0, 261.6)) and
+the worst ``VSS`` drop 11.5 mV, so the stack added about 2 mV of its own. The
+clock stage now lays each such chain along its row at a 2.7 um pitch (run
+record Release 1.2).
+
+The whole sign-off run of release 1.2 (layout of run 60, ``make signoff`` of
+commit ``02ec143``) read, on the same grid::
+
+   pass drop/VDD: 1.8044 % (at most 2), 12.6 mV at clkbuf_13_3_0_core_clk (837.162, 261.63)
+   pass drop/VSS: 1.62 % (at most 2), 11.3 mV at spine_rep36580 (738.234, 267.3)
+   figures: ... power_mw=805.28 ...
+
+The maps in ``doc/images`` are now drawn from this run (``make top-ir-maps``).
+The worst ``VDD`` point, 12.6 mV, lies at a ``core_clk`` tree buffer in the
+north band at x = 837 um, near run 59's worst point away from the stack; no
+chain stood at the strip's centre in this layout. The share of the
+specification's 3% at each level: the bank's 0.47% on ``VDD`` (0.55% on ``VSS``) within its 1%, the
+top's 1.80% within its 2%, 2.27% on ``VDD`` (2.17% on ``VSS``) along the worst path from a feed point to a
+bank cell. These figures rest on the abstract SRAM models and are estimates.

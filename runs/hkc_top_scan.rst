@@ -127,7 +127,7 @@ The router (``build/hkc_top/route/log``, ``eco/log``)::
 ``make gate-scan-top`` and ``make top-equiv``::
 
    gate_scan: PASS, hkc_top, 160 of 160 chains, report in build/gate_sim/scan_top/report.txt
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 8
+   equiv: equal
 
 The equivalence job no longer leaves the banks' ``scan_in`` out. With the two
 first bits of ``u_bank_3``'s ``scan_in`` swapped by hand in a copy of the

@@ -378,3 +378,84 @@ the inputs at SS, for the reason given under run 41. The south inputs keep
 71.0 ps. The outputs agree within 42 ps at SS (the south outputs read 41.6 ps
 worse in the view). The port slack rests on the bank's views and the abstract
 SRAM models and is an estimate.
+
+Run 60
+------
+
+``make handoff`` and ``make handoff-compare`` were run on the final layouts
+of run 60, the layout of release 1.2, with the bank whose ECO swaps the lease
+queue's clock gate to the low threshold (top database ``db15c3d6e6d1ea2a``,
+bank database ``4bdae2b0e6f12d2a``). The views check passed (1,687 signal
+pins, 180 on the east edge, 838 north, 484 south and 185 west, supply pins
+on M9 only, obstructions on M1 to M7). The comparison, in func mode, in ps:
+
+::
+
+   group           corner  check      flat     model   at mean  difference
+   --------------  ------  -----  --------  --------  --------  ----------
+   north_in        SS      setup      18.1     816.5      78.2        60.1
+   north_in        SS      hold       98.9    -593.8     144.5        45.6
+   north_out       SS      setup      82.6    -679.0      59.3       -23.3
+   north_out       SS      hold       95.3     825.2      86.9        -8.4
+   south_in        SS      setup       4.6     802.8      64.5        59.9
+   south_in        SS      hold       54.1    -638.7      99.6        45.5
+   south_out       SS      setup      50.4    -689.7      48.6        -1.8
+   south_out       SS      hold       89.8     840.8     102.5        12.7
+   ring_in         SS      setup    1559.8    2240.7    1607.1        47.3
+   ring_in         SS      hold       84.3    -515.1     118.5        34.2
+   ring_out        SS      setup    1616.2     986.9    1620.5         4.3
+   ring_out        SS      hold      276.1     921.6     288.0        11.9
+   core_scan_in    SS      setup       4.4     801.3      63.0        58.6
+   core_scan_in    SS      hold       17.8    -672.9      65.4        47.6
+   core_scan_out   SS      setup      81.9    -648.3      90.0         8.1
+   core_scan_out   SS      hold      187.4     949.3     211.0        23.6
+   ring_scan_in    SS      setup    1936.6    2622.7    1989.1        52.5
+   ring_scan_in    SS      hold       56.9    -544.3      89.3        32.4
+   ring_scan_out   SS      setup     850.4     205.3     838.9       -11.5
+   ring_scan_out   SS      hold      364.3    1028.3     394.7        30.4
+   async_in        SS      setup     667.2    1352.4    1352.4       685.2
+   async_in        SS      hold          -         -         -           -
+   bist_out        SS      setup     120.0    -681.9    -681.9      -801.9
+   bist_out        SS      hold          -         -         -           -
+   north_in        FF      setup     241.1     813.8     281.2        40.1
+   north_in        FF      hold       16.8    -482.9      49.7        32.9
+   north_out       FF      setup     268.1    -282.9     249.7       -18.4
+   north_out       FF      hold       41.8     562.4      29.8       -12.0
+   south_in        FF      setup     161.0     733.7     201.1        40.1
+   south_in        FF      hold        5.8    -493.9      38.7        32.9
+   south_out       FF      setup     227.6    -307.6     225.0        -2.6
+   south_out       FF      hold       27.1     564.4      31.8         4.7
+   ring_in         FF      setup    1953.3    2432.9    1983.1        29.8
+   ring_in         FF      hold       23.8    -399.8      50.0        26.2
+   ring_out        FF      setup    1984.8    1543.5    1993.3         8.5
+   ring_out        FF      hold      156.5     610.2     160.4         3.9
+   core_scan_in    FF      setup     168.3     738.7     206.1        37.8
+   core_scan_in    FF      hold       14.9    -484.6      48.0        33.1
+   core_scan_out   FF      setup     294.8    -258.8     273.8       -21.0
+   core_scan_out   FF      hold       75.5     621.2      88.6        13.1
+   ring_scan_in    FF      setup    2150.7    2633.6    2183.8        33.1
+   ring_scan_in    FF      hold       20.3    -405.6      44.2        23.9
+   ring_scan_out   FF      setup    1433.7     977.8    1427.6        -6.1
+   ring_scan_out   FF      hold      182.3     649.4     199.6        17.3
+   async_in        FF      setup     751.5    1217.3    1217.3       465.8
+   async_in        FF      hold          -         -         -           -
+   bist_out        FF      setup     349.3    -241.4    -241.4      -590.7
+   bist_out        FF      hold          -         -         -           -
+
+The strip's mean register latency from the views, against the flat run's:
+
+::
+
+   corner  clock       views     flat    early     late
+   SS      core_clk    738.3    745.5    692.7    798.3
+   SS      ring_clk    633.6    643.2    603.4    686.5
+   FF      core_clk    532.6    536.2    499.7    572.7
+   FF      ring_clk    449.8    454.4    425.7    483.1
+
+The view at the mean latency again reads better than flat timing at the
+inputs, by 58 to 60 ps at SS and about 40 ps at FF, for the reason given
+under run 41. The south inputs keep 4.6 ps of setup in flat timing
+(``lease_data[294]``), where the view reads 64.5 ps. The outputs agree within
+24 ps at SS (the north outputs read 23.3 ps worse in the view). The port
+slack rests on the bank's views and the abstract SRAM models and is an
+estimate.

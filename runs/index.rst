@@ -378,6 +378,26 @@ TNS in ps. Each run's record gives the cause and the fix.
      - 0 (DRC passed)
      - 35,475 and 542,469 die
      - `release_1_1.rst`
+   * - Bank gate in low threshold, delay chains spread, trim slew guard (run 60)
+     - hkc_bank, hkc_top
+     - both levels to GDS, sign-off slack, clocks, ir and electrical, flat timing, own scripts
+     - bank +18.8, top +4.6 (sign-off), +4.4 (flat)
+     - 0
+     - bank +1.1, top +5.8 (FF, sign-off), +5.8 (FF, flat)
+     - 0
+     - 0 (router)
+     - 35,475 and 542,469 die
+     - `release_1_2.rst`
+   * - Release 1.2, ``make signoff`` from a clean checkout of ``02ec143``
+     - hkc_bank, hkc_top
+     - both levels to GDS, both whole sign-off runs, own scripts on the same layouts
+     - bank +18.8, top +4.6 (sign-off), +4.4 (flat)
+     - 0
+     - bank +1.1, top +5.8 (FF, sign-off), +5.8 (FF, flat)
+     - 0
+     - 0 (DRC passed)
+     - 35,475 and 542,469 die
+     - `release_1_2.rst`
 
 Simulation runs are recorded on their own: `hkc_top_bist.rst` gives MBIST over
 the 96 macros, with good macros and with one stuck-at cell planted, and
