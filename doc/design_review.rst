@@ -457,8 +457,9 @@ written is marked *planned*.
        against 60 ps (release 1.1).
      - medium
      - Above 52 ps of slew at SS on the upper net, the moved register gets
-       a clock buffer of its own on it. Run 60 moved no register, so the
-       guard has not yet acted on a layout.
+       a clock buffer of its own on it. Run 60 moved no register; a probe
+       on its ECO database showed the buffered move gains 16 ps where a
+       direct one gains 33.
      - fixed, not yet exercised
      - the clocks check of the top's sign-off; the trim's log lists each
        move and how it was made

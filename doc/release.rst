@@ -103,8 +103,11 @@ Open
        spine registers early for the spine's setup; no shared clock trunk is
        built
    * - the trim's clock-slew guard
-     - not exercised: run 60's trim moved no register
-     - it acts only where a spine launch register is moved
+     - not exercised on the layout: run 60's trim moved no register; on a
+       probe, a move through the register's own buffer gained 16 ps at SS
+       where a direct move gained 33
+     - it acts only where a spine launch register is moved, and gives up
+       half the gain for the slew
    * - one of the top's surviving mutants has no test
      - a configuration word that reaches the core earlier than the interface
        bounds (survivor 15)

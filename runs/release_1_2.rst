@@ -97,8 +97,19 @@ south band); no chain stood at the strip's centre this time. The stages read, at
      - +4.4 ps setup at SS, +5.7 ps hold at FF
 
 Neither trim round of run 60 found a spine launch register under its margin,
-so no register moved and the new slew guard did not act; it stays in the
-flow for the layouts where the trim moves one. The final strip has 84,245
+so no register moved and the new slew guard did not act on the layout. A
+probe after the release run exercised it on run 60's ECO database with a
+copy of the trim script that stops before legalization and writes nothing
+back: with the setup margin raised from 6 to 40 ps, the trim moved two time
+base registers (``u_time_base.bank_time_base[23]`` and ``[31]``) from
+``clknet_leaf_232_core_clk`` to ``clknet_21_1__f_core_clk``, whose slew at SS
+is 29 to 31 ps, so they joined it directly; with the guard's limit lowered to
+20 ps in the copy, each got a ``BUFx4f`` of its own instead. On placement
+parasitics at SS the registers' clock arrived at 842 ps on the leaf, 809 ps
+joined directly (slew 37 ps) and 826 ps through their own buffers (slew
+9 ps). Where the guard acts, the trim therefore gains about half of what a
+direct move gains, 16 ps against 33 here, and a path that needs more stays
+short for the second round. The final strip has 84,245
 cells (run 59: 85,536): 1,454 in the clock tree, 13,665 spine repeaters,
 17,203 hold buffers, 1,397 port hold pads, no trim pads, 9,174 for slew,
 load and length, 3,621 from setup repair and 36,053 synthesized cells

@@ -112,7 +112,10 @@ Open at the time of these figures:
   with any change upstream of the ECO (`runs/release_1_1.rst`, runs 55 to
   59; `runs/release_1_2.rst`, run 60);
 - the trim's new clock-slew guard did not act in run 60, which moved no
-  register, so it has not been seen on a layout (design review row 40);
+  register. A probe on run 60's ECO database showed it hangs a moved
+  register on a buffer of its own, which gains about half of a direct move
+  (16 ps against 33 at SS), so a spine path that needs more would stay short
+  (design review row 40, `runs/release_1_2.rst`);
 - the ECO stage still reads the constraints before its own extraction, so its
   port budgets take a reference register from the placed wires; the trim
   corrects what that leaves (`runs/hkc_top_closure.rst`, Runs 45 to 49);
