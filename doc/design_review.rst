@@ -469,6 +469,9 @@ written is marked *planned*.
        reached 2.06% against its 2% share (release 1.1).
      - medium
      - The clock stage lays each chain of four or more single-load clock
-       buffers along its row at a 2.7 um pitch.
+       buffers along its row at a 2.7 um pitch. In run 60 it spread four
+       chains of five to eight buffers; the builder put none at the
+       centre, and the top read 1.80%, so the spread's share of the gain
+       is not measured apart from the new tree's.
      - fixed
      - the ir check of the top's sign-off, ``make signoff`` of release 1.2
