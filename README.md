@@ -119,6 +119,11 @@ Open at the time of these figures:
 - the ECO stage still reads the constraints before its own extraction, so its
   port budgets take a reference register from the placed wires; the trim
   corrects what that leaves (`runs/hkc_top_closure.rst`, Runs 45 to 49);
+- the bank's rtl check in sign-off passes with 12 of its 31,279 compare
+  points resting on 20,000 random cycles rather than a proof (bits of
+  `u_ecc_stage.e8_syndrome`); the project's own equivalence check
+  (`make bank-equiv`) proves the final netlist equal to the RTL with
+  `scan_en` held at 0;
 - one of the top's surviving mutants has no test (`runs/mutants.rst`): a
   configuration word that reaches the core earlier than the interface
   bounds;
