@@ -107,7 +107,10 @@ written is marked *planned*.
        between centre and bank registers after the tree of run 32). The
        spine to the end banks still misses setup at SS after routing
        (``runs/hkc_top_route.rst``), and how much tree the centre and the
-       banks share was not measured.
+       banks share was not measured. Runs 61 to 63
+       (``runs/hkc_top_skew_floor.rst``): the spine on M6 alone slowed its
+       stages, and a floor under the spine registers read 120.3 ps in flat
+       timing but missed setup on the lease ports.
    * - 8
      - The locked ``cells`` figure was called a ceiling without saying that
        sign-off allows 1.5 times it.

@@ -398,6 +398,36 @@ TNS in ps. Each run's record gives the cause and the fix.
      - 0 (DRC passed)
      - 35,475 and 542,469 die
      - `release_1_2.rst`
+   * - Spine on M6 and M7 (run 61)
+     - hkc_top
+     - global route
+     - -48.2
+     - -613.7
+     - not read
+     - 2,362 gcell edges over the adjusted capacity, 0 over real tracks
+     - not run
+     - 542,469 die
+     - `hkc_top_skew_floor.rst`
+   * - Skew floor under the spine registers (run 62, branch ``attempt/skew-floor``)
+     - hkc_top
+     - final layout, flat timing, budget check
+     - -28.6 (flow), -28.7 (flat)
+     - -2,059.3 (flow)
+     - +1.5 (FF, flow), +3.6 (FF, flat)
+     - 0 over real tracks
+     - not run
+     - 542,469 die
+     - `hkc_top_skew_floor.rst`
+   * - Skew floor, port pad threshold, buffered trim moves (run 63, branch ``attempt/skew-floor``)
+     - hkc_top
+     - final layout, flat timing, budget check
+     - -29.0 (flow), -25.4 (flat)
+     - -2,162.8 (flow)
+     - +2.4 (FF, flow), +3.0 (FF, flat)
+     - 0 over real tracks
+     - not run
+     - 542,469 die
+     - `hkc_top_skew_floor.rst`
 
 Simulation runs are recorded on their own: `hkc_top_bist.rst` gives MBIST over
 the 96 macros, with good macros and with one stuck-at cell planted, and
