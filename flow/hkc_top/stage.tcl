@@ -45,3 +45,60 @@ proc long_nets {length} {
   }
   return $nets
 }
+
+
+# Return the bank's own clock tree delay behind a clock pin at a slew, in ps, from its slow view
+# The view gives it as the pin's max_clock_tree_path, a table over the input slew.
+proc bank_tree_delay {clock_pin slew} {
+  if {![info exists ::bank_tree_tables($clock_pin)]} {
+    set file [open $::bank_view_dir/hkc_bank_slow.lib]
+    set text [read $file]
+    close $file
+    set start [string first "pin(\"$clock_pin\")" $text]
+    if {$start < 0} {
+      error "the bank's slow view has no pin $clock_pin"
+    }
+    set arc [string first "max_clock_tree_path" $text $start]
+    set next_pin [string first "pin(" $text [expr {$start + 4}]]
+    if {$arc < 0 || ($next_pin >= 0 && $arc > $next_pin)} {
+      error "the bank's slow view gives no clock tree delay behind $clock_pin"
+    }
+    if {![regexp -start $arc {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
+      error "the bank's slow view has no cell_rise table behind $clock_pin"
+    }
+    set at [string first "lu_table_template($template)" $text]
+    if {$at < 0 || ![regexp -start $at {index_1\("([^"]*)"\)} $text -> index]} {
+      error "the bank's slow view has no index for $template"
+    }
+    set ::bank_tree_tables($clock_pin) [list [split $index ,] [split $values ,]]
+  }
+  lassign $::bank_tree_tables($clock_pin) slews values
+  if {$slew <= [lindex $slews 0]} {
+    return [lindex $values 0]
+  }
+  for {set k 1} {$k < [llength $slews]} {incr k} {
+    set s1 [lindex $slews $k]
+    if {$slew <= $s1} {
+      set s0 [lindex $slews [expr {$k - 1}]]
+      set v0 [lindex $values [expr {$k - 1}]]
+      set v1 [lindex $values $k]
+      return [expr {$v0 + double($slew - $s0) / ($s1 - $s0) * ($v1 - $v0)}]
+    }
+  }
+  return [lindex $values end]
+}
+
+# Return the latest clock arrival at the banks' registers at SS: each bank pin's arrival and the bank's tree
+proc latest_bank_register {clock_pin} {
+  set latest ""
+  foreach pin [get_pins u_bank_*/$clock_pin] {
+    set inside [expr {[get_property $pin arrival_max_rise] + [bank_tree_delay $clock_pin [get_property $pin slew_max_rise]]}]
+    if {$latest eq "" || $inside > $latest} {
+      set latest $inside
+    }
+  }
+  if {$latest eq ""} {
+    error "no bank pin $clock_pin found"
+  }
+  return $latest
+}
