@@ -32,9 +32,6 @@ estimate_parasitics -placement
 # (run 39), while the paths into the spine registers had 157 ps to spare. Each spine gate moves up the
 # tree by the delay of the gate and its own branch, to the highest clock net whose arrival is no earlier
 # than its own less that delay. Hold behind the gate is repaired on the routed wires.
-# No gate goes so high that its registers come earlier than the banks' latest register less the skew
-# limit and its guard (setup.tcl): release 1.2's layout hung the lease spine's registers 187 ps ahead of
-# the banks' latest at SS in flat timing, against the 120 ps that the specification allows.
 proc register_clock_arrival {pin} {
   set latest 0.0
   foreach end [get_fanout -from $pin -flat -endpoints_only] {
@@ -45,14 +42,11 @@ proc register_clock_arrival {pin} {
   return $latest
 }
 
-set banks_latest [latest_bank_register core_clk]
-set skew_floor [expr {$banks_latest - $skew_limit + $skew_guard_clock}]
-puts [format "clock: banks' latest register at %.1f ps, spine registers no earlier than %.1f ps" $banks_latest $skew_floor]
 foreach gate [get_cells -hierarchical *.u_spine_gate.u_cell] {
   set name [get_full_name $gate]
   set gate_arrival [get_property [get_pins $name/CLK] arrival_max_rise]
   set branch [expr {[register_clock_arrival [get_pins $name/GCLK]] - $gate_arrival}]
-  set target [expr {max($gate_arrival - $branch, $skew_floor - $branch)}]
+  set target [expr {$gate_arrival - $branch}]
   set clock_pin [[ord::get_db_block] findITerm $name/CLK]
   set old_net [$clock_pin getNet]
   set net $old_net

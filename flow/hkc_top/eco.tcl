@@ -54,8 +54,7 @@ global_route -start_incremental
 # Pad port hold once per input bit, ahead of its fanout
 # The port budgets count from the registers' mean clock arrival, so with 5% derates every input path loses
 # about a tenth of the latency at hold. One pad on the port's net serves all its loads, where repair would
-# pad each load, as long as the port's paths have the setup slack to give: each round takes the first cell
-# of port_pad_costs whose delay at SS leaves the port port_pad_setup_keep of setup slack (setup.tcl).
+# pad each load, as long as the port's paths have the setup slack to give.
 proc pad_port_hold {ports} {
   set pads 0
   for {set round 0} {$round < $::hold_pad_rounds} {incr round} {
@@ -65,16 +64,8 @@ proc pad_port_hold {ports} {
       set setup_path [find_timing_paths -from $port -path_delay max -group_path_count 1]
       if {![llength $hold_path] || ![llength $setup_path]} continue
       if {[get_property $hold_path slack] >= $::hold_margin} continue
-      set setup_slack [get_property $setup_path slack]
-      set cell ""
-      foreach {candidate cost} $::port_pad_costs {
-        if {$setup_slack - $cost >= $::port_pad_setup_keep} {
-          set cell $candidate
-          break
-        }
-      }
-      if {$cell eq ""} continue
-      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $port] \
+      if {[get_property $setup_path slack] < $::hold_pad_setup_slack} continue
+      insert_buffer -buffer_cell $::port_hold_cell -net [get_nets -of_objects $port] \
         -buffer_name port_hold_pad -net_name port_hold_pad
       incr padded
     }

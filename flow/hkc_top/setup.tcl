@@ -48,16 +48,6 @@ set repeater_cell BUFx12f_ASAP7_75t_SL
 # clock tree and hold
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-# The centre's registers and the banks' registers may be at most 120 ps apart at SS (specification,
-# Architecture), so no register is clocked earlier than the banks' latest register less that. The
-# clock stage keeps 40 ps more, because the routed strip clocks the lease spine registers about 40 ps
-# earlier against the banks than the clock stage does (run 60: 85 ps earlier from the clock stage to the
-# final layout, where the banks' registers moved 45 ps). The trim, which times the routed strip on late
-# delays, keeps 15: flat timing, which reads arrivals midway between early and late, put run 63's registers
-# 120.3 ps apart where the trim's timing put them 112.1 ps apart.
-set skew_limit 120.0
-set skew_guard_clock 40.0
-set skew_guard_trim 15.0
 set setup_margin 10
 set hold_margin 10
 set hold_pad_cell BUFx2_ASAP7_75t_R
@@ -66,15 +56,6 @@ set hold_pad_setup_slack 60
 set slew_margin 20
 # Pad input ports with the delay cell, which gives about 40 ps at FF where the hold buffer gives 15.
 set port_hold_cell HB4xp67_ASAP7_75t_R
-# A port's pad must leave at least port_pad_setup_keep of setup slack at SS after its own delay there. The
-# delay cell gives about 36 ps of hold at FF for 110 ps at SS, the hold buffer 12 ps for 27 (runs 62 and
-# 63, the trim's records), so a port with less slack takes hold buffers, which give more hold for their
-# cost, and one with still less is left to the repair. The keep also covers the 30 ps by which the ECO's
-# timer reads the clock trunks faster than the extraction that the trim and sign-off time
-# (tools/README.rst, Extraction). In runs 62 and 63 two delay cells on lease_data, taken while the port
-# had 60 and 90 ps of slack, left the lease queue's inputs 25 to 29 ps short in the final layout.
-set port_pad_costs [list $port_hold_cell 110 $hold_pad_cell 27]
-set port_pad_setup_keep 60
 
 # placement and repair
 # Scan flops and clock gates come only from the flow's own steps.

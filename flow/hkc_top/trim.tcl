@@ -46,7 +46,6 @@ set trim_clock_move_hold 30
 # drives about 30 registers, its own one) and leaves the register's pin a short, sharp edge.
 set trim_clock_slew 52
 set trim_clock_cell BUFx4f_ASAP7_75t_SL
-set trim_clock_buffer_delay 17
 
 # Read the FF session's hold ends and the data pins' hold slack
 proc read_tsv {file} {
@@ -113,12 +112,7 @@ global_route -start_incremental
 # register moves from its leaf net to the net that drives its leaf buffer, about 40 ps earlier at SS.
 # The earlier launch takes hold from the paths out of the register, not into it: its own input hold
 # (kept as a guard since run 46) only shows that the register is not a port register of the strip.
-# A register is not moved where its new arrival would come earlier than the banks' latest register
-# less the skew limit and the trim's guard (setup.tcl).
-set skew_floor [expr {[latest_bank_register core_clk] - $skew_limit + $skew_guard_trim}]
-puts [format "trim: no register clocked earlier than %.1f ps at SS" $skew_floor]
 set moved {}
-set swapped_launch {}
 foreach path [setup_paths_under $trim_setup_margin] {
   set start [get_property $path startpoint]
   set end [get_property $path endpoint]
@@ -131,26 +125,6 @@ foreach path [setup_paths_under $trim_setup_margin] {
   set leaf_driver [get_pins -of_objects $leaf_net -filter direction==output]
   set leaf_buffer [get_property $leaf_driver instance]
   set upper_net [get_nets -of_objects [get_pins [get_full_name $leaf_buffer]/A]]
-  set upper_arrival [get_property [get_pins [get_full_name $leaf_buffer]/A] arrival_max_rise]
-  set own_buffer 0
-  if {$upper_arrival < $skew_floor} {
-    # a clock buffer of its own on the upper net lands the register about 17 ps later than a direct move
-    # (probe of run 60's ECO database: 16 ps gained against 33)
-    if {$upper_arrival + $trim_clock_buffer_delay < $skew_floor} {
-      # where the floor keeps the register on its leaf, a low-threshold flavour of the same footprint
-      # launches it sooner without moving its clock
-      set master [get_name [get_property $reg liberty_cell]]
-      if {[regexp {^(SDF\w+)_ASAP7_75t_R$} $master -> base]} {
-        replace_cell $reg ${base}_ASAP7_75t_L
-        dict set swapped_launch $name 1
-        puts [format "trim: %s stays on its leaf (upper net at %.1f ps) and takes low threshold" $name $upper_arrival]
-      } else {
-        puts [format "trim: %s stays on its leaf, the upper net reaches it at %.1f ps" $name $upper_arrival]
-      }
-      continue
-    }
-    set own_buffer 1
-  }
   set input_hold [expr {[dict exists $d_hold $name] ? [dict get $d_hold $name] : -1e9}]
   if {$input_hold < $trim_clock_move_hold} {
     puts "trim: $name stays on its leaf, its input has $input_hold ps of hold at FF"
@@ -168,7 +142,7 @@ foreach path [setup_paths_under $trim_setup_margin] {
   $iterm disconnect
   $iterm connect [[ord::get_db_block] findNet [get_full_name $upper_net]]
   dict set moved $name [get_full_name $upper_net]
-  if {$own_buffer || $upper_slew > $trim_clock_slew} {
+  if {$upper_slew > $trim_clock_slew} {
     insert_buffer -buffer_cell $trim_clock_cell -load_pins [get_pins $name/CLK] -buffer_name trim_clock -net_name trim_clock
     set how [format "through a clock buffer of its own (net slew %.1f ps)" $upper_slew]
   } else {
@@ -176,93 +150,14 @@ foreach path [setup_paths_under $trim_setup_margin] {
   }
   puts "trim: $name clocked from [get_full_name $upper_net] $how in place of [get_full_name $leaf_net] (input hold $input_hold ps at FF)"
 }
-puts "trim: [dict size $moved] launch registers clocked one level up, [dict size $swapped_launch] swapped to low threshold"
-
-# Setup: give back one hold buffer on each port path short of setup
-# The port budgets count from the port registers' mean arrival and a port path gets no reconvergence credit,
-# so the lease ports into the lease queue need about 70 ps of hold at FF and have about 250 ps for setup at
-# SS, and the ECO's port pads and hold repair put up to 265 ps on them (runs 63 to 65, where their hold
-# slack at FF stayed 27 to 36 ps). One hold buffer a port and round comes out where every register behind
-# it keeps more hold at FF than 20 ps, which covers the hold buffers' own delay there (BUFx2 about 13 ps,
-# BUFx4 about 17), and the trim's hold target; its input net takes its loads. No later stage pads what
-# this takes: run 66 took 15 ps a buffer and two buffers from one port, and missed hold by 3.8 ps at FF.
-set trim_give_back_ff 20
-set give_back {}
-set given_ports {}
-foreach path [setup_paths_under $trim_setup_margin] {
-  set port [get_full_name [get_property $path startpoint]]
-  if {![get_property [get_property $path startpoint] is_port] || [dict exists $given_ports $port]} continue
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-    set inst [get_property $pin instance]
-    set name [get_full_name $inst]
-    if {![regexp {^(hold|hold_pad|port_hold_pad)\d+$} $name] || [dict exists $give_back $name]} continue
-    if {![string match BUF* [get_name [get_property $inst liberty_cell]]]} continue
-    set room 1e9
-    set registers {}
-    foreach end [get_fanout -from $pin -flat -endpoints_only] {
-      set end_name [get_full_name $end]
-      set reg [file dirname $end_name]
-      if {![string match */D $end_name] || ![dict exists $d_hold $reg]} {
-        set room -1e9
-        break
-      }
-      set room [expr {min($room, [dict get $d_hold $reg])}]
-      lappend registers $reg
-    }
-    if {$room < $trim_give_back_ff + $trim_hold_target} continue
-    foreach reg $registers {
-      dict set d_hold $reg [expr {[dict get $d_hold $reg] - $trim_give_back_ff}]
-    }
-    dict set give_back $name [list $port $room]
-    dict set given_ports $port 1
-    break
-  }
-}
-# The register that ends such a path takes low threshold, whose setup time at SS is about 10 ps shorter
-# and whose hold time at FF within 0.5 ps of regular threshold's (the cell library's tables): run 67 left
-# lease_ack_ready 3.4 ps short at SS behind seven hold buffers of about 15 ps each.
-set swapped_ends {}
-foreach path [setup_paths_under $trim_setup_margin] {
-  if {![get_property [get_property $path startpoint] is_port]} continue
-  set end [get_property $path endpoint]
-  if {[get_property $end is_port]} continue
-  set reg [get_property $end instance]
-  set master [get_name [get_property $reg liberty_cell]]
-  if {[regexp {^(SDF\w+)_ASAP7_75t_R$} $master -> base] && ![dict exists $swapped_ends [get_full_name $reg]]} {
-    dict set swapped_ends [get_full_name $reg] [list $reg ${base}_ASAP7_75t_L]
-  }
-}
-# Swap the ends and take the chosen buffers out once every path has been read
-dict for {name entry} $swapped_ends {
-  replace_cell {*}$entry
-}
-puts "trim: [dict size $swapped_ends] port path ends swapped to low threshold"
-set given_back 0
-dict for {name entry} $give_back {
-  set buffer [[ord::get_db_block] findInst $name]
-  set in_net [[$buffer findITerm A] getNet]
-  set out_net [[$buffer findITerm Y] getNet]
-  if {[llength [$out_net getBTerms]]} continue
-  foreach term [$out_net getITerms] {
-    if {[$term getInst] eq $buffer} continue
-    $term disconnect
-    $term connect $in_net
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $out_net
-  puts [format "trim: hold buffer %s given back on the path from %s (%.1f ps of hold at FF behind it)" $name {*}$entry]
-  incr given_back
-}
-puts "trim: $given_back hold buffers given back on port paths"
+puts "trim: [dict size $moved] launch registers clocked one level up"
 
 # Pad the scan input that each moved register drives
 # The earlier launch takes about 26 ps of hold at FF from every path out of the register, and its
 # shortest is the scan hop to the next flop of its chain (run 55: three such hops missed by up to
 # 3.9 ps). That hop has most of a cycle of setup in every mode, so one hold buffer on it costs nothing.
 set scan_pads 0
-foreach name [concat [dict keys $moved] [dict keys $swapped_launch]] {
+foreach name [dict keys $moved] {
   foreach output [get_pins -quiet $name/Q*] {
     set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"]
     foreach load $loads {
