@@ -107,10 +107,14 @@ written is marked *planned*.
        between centre and bank registers after the tree of run 32). The
        spine to the end banks still misses setup at SS after routing
        (``runs/hkc_top_route.rst``), and how much tree the centre and the
-       banks share was not measured. Runs 61 to 63
+       banks share was not measured. Runs 61 to 68
        (``runs/hkc_top_skew_floor.rst``): the spine on M6 alone slowed its
-       stages, and a floor under the spine registers read 120.3 ps in flat
-       timing but missed setup on the lease ports.
+       stages; a floor under the spine registers, with the trim's port-path
+       swaps and give-backs, put the registers of both levels 113.4 ps apart
+       at SS in flat timing of run 68 (``a083379``), which meets setup and
+       hold there, without a shared trunk; its top failed the sign-off's
+       port-register skew (46.8 ps at TT against 41.65), and the flow was
+       taken back.
    * - 8
      - The locked ``cells`` figure was called a ceiling without saying that
        sign-off allows 1.5 times it.

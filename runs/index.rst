@@ -428,6 +428,36 @@ TNS in ps. Each run's record gives the cause and the fix.
      - not run
      - 542,469 die
      - `hkc_top_skew_floor.rst`
+   * - Port pads priced by their delay, trim guard 15 ps (runs 64 and 65)
+     - hkc_top
+     - final layout, flat timing, budget check
+     - -17.9 and -16.7 (flow), -14.2 and -16.9 (flat)
+     - -451.7 and -323.3 (flow)
+     - +3.3 and +2.6 (FF, flow)
+     - 0 over real tracks
+     - not run
+     - 542,469 die
+     - `hkc_top_skew_floor.rst`
+   * - Trim swaps and gives back on port paths (runs 66 and 67)
+     - hkc_top
+     - final layout
+     - -0.7 and -3.4 (flow)
+     - -0.7 and -6.0 (flow)
+     - -3.8 and +3.3 (FF, flow)
+     - 0 over real tracks
+     - not run
+     - 542,469 die
+     - `hkc_top_skew_floor.rst`
+   * - Run 68, the top flow of ``a083379`` (taken back by ``94d9ae1``)
+     - hkc_top
+     - final layout, flat timing, budget check, routed check, equivalence, whole sign-off (failed clocks: port-register skew 46.8 ps at TT; power and ir not run)
+     - +0.2 (flow), +3.9 (flat)
+     - 0
+     - +2.3 (FF, flow), +3.0 (FF, flat)
+     - 0 over real tracks
+     - 0 (sign-off drc passed)
+     - 542,469 die
+     - `hkc_top_skew_floor.rst`
 
 Simulation runs are recorded on their own: `hkc_top_bist.rst` gives MBIST over
 the 96 macros, with good macros and with one stuck-at cell planted, and

@@ -20,9 +20,10 @@ and the signal routing drawn faint.
 
 ## Status
 
-This is **release 1.2** of the strip: commit `02ec143` (the later commits add
-only records, documents, pictures and the figures of pending rows), with the
-release note in `doc/release.rst`. Release 1.2 mends the three sign-off misses of
+This is **release 1.2** of the strip: commit `02ec143`, with the release note
+in `doc/release.rst`. The later commits add records, documents, pictures and
+the figures of pending rows; `a083379` changed the top's flow (run 68) and
+`94d9ae1` took that change back, so `main` builds release 1.2's layouts. Release 1.2 mends the three sign-off misses of
 release 1.1 (commit `6227b96`) at their causes: the bank's ECO gives the
 lease queue's late-enabled clock gate the low-threshold flavour before it
 delays it, the top's clock stage spreads the clock builder's delay chains
@@ -46,7 +47,7 @@ budget-check`, 83 lines over budget), and the skew between the centre and
 the banks' registers is 187.0 ps against 120 ps. Both stand in
 `signoff/pending` with their figures, causes and the attempts made (four
 budget splits, runs 50 to 53; the clock structures of runs 43, 48, 59 and
-60, and the skew floor of runs 62 and 63), so `signoff run --release`, whose bars allow nothing open, was not run.
+60, and the skew floor of runs 62 to 68), so `signoff run --release`, whose bars allow nothing open, was not run.
 
 **RTL freeze** was declared at commit `3a591c5`. The RTL changed since then
 only for reasons named in each commit: the MBIST stages and the drain's flags,
@@ -63,7 +64,7 @@ row. Both levels' sign-off figures are recorded in `runs/signoff.csv`.
 |---|---|---|
 | core clock 1.2 GHz at SS, 5% OCV, 25 ps setup uncertainty | bank: +18.8 ps; top: +4.6 ps, +4.4 ps in flat timing across both levels | both sign-off runs of `make signoff` of `02ec143`; its `flat-timing` step on the same layouts (run 60) |
 | hold at every corner, 8 ps uncertainty | bank: +1.1 ps at FF; top: +5.8 ps at FF, +5.8 ps at FF in flat timing | same |
-| skew between centre and bank registers at most 120 ps at SS | **187.0 ps** between the earliest and latest registers of both levels in flat timing; 179.4 ps at the clock stage, which hangs the spine gates higher on the tree. Runs 62 and 63, not on `main`, read 120.3 ps and missed setup by up to 28.7 ps | `make flat-timing`, `make top-clock` (`skew.txt`), run 60; `runs/hkc_top_skew_floor.rst` |
+| skew between centre and bank registers at most 120 ps at SS | **187.0 ps** between the earliest and latest registers of both levels in flat timing; 179.4 ps at the clock stage, which hangs the spine gates higher on the tree. Run 68 (the flow of `a083379`, taken back) read 113.4 ps with setup +3.9 ps and hold +3.0 ps in flat timing, but its top failed the sign-off's port-register skew (46.8 ps at TT against 41.65) | `make flat-timing`, `make top-clock` (`skew.txt`), run 60; `runs/hkc_top_skew_floor.rst` |
 | port-register skew at most 5% of the period (sign-off clocks check) | bank 21.4 ps, top 35.6 ps, against 41.65 ps at SS | both sign-off runs of `make signoff` of `02ec143` |
 | static IR drop at most 3% a rail (bank 1%, top 2%) | bank 0.47% (VDD) and 0.55% (VSS), 95.9 mW; top 1.80% (VDD) and 1.62% (VSS), 0.805 W; 2.27% along the worst path from a feed point to a bank cell (estimates) | both sign-off runs of `make signoff` of `02ec143` |
 | bank port budgets hold in all eight placements | **83 lines over budget**: end banks' spine inputs up to 585 ps of 550, scan ports in the functional modes, early use down to -34 ps at a centre bank's lease inputs | `make budget-check` in `make signoff` of `02ec143`; splits in `runs/hkc_bank_budgets.rst` |
@@ -102,14 +103,17 @@ Open at the time of these figures:
   120 ps at SS in flat timing of the final layouts (179.4 ps at the clock
   stage): the clock stage hangs the spine gates higher on the tree to clock
   the spine registers early for the spine's setup, and both cannot be met
-  without a shared trunk or a faster spine. Runs 61 to 63
-  (`runs/hkc_top_skew_floor.rst`, branch `attempt/skew-floor`, not on
-  `main`) tried again: the spine on M6 alone slowed its stages at global
-  route, and a floor under the spine registers at the clock stage and in the
-  trim read 120.3 ps in flat timing, met the lease spine's setup once the
-  trim hung its registers on clock buffers of their own, but missed setup by
-  25.4 to 28.7 ps on the lease ports into the lease queue, whose hold pads
-  at the pins cost more than their setup slack;
+  without a shared trunk or a faster spine. Runs 61 to 68
+  (`runs/hkc_top_skew_floor.rst`) tried again: the spine on M6 alone slowed
+  its stages at global route; a floor under the spine registers at the clock
+  stage and in the trim, port pads priced by their delay, and a trim that
+  swaps short port paths' ends and blocked spine registers to low threshold
+  and gives back hold buffers, brought run 68 to 113.4 ps with setup +3.9 ps
+  and hold +3.0 ps in flat timing. Its top then failed the sign-off's
+  port-register skew (46.8 ps at TT and 50.7 ps at FF against 41.65, at the
+  first flop of the top's scan chain 16), whose cause was not analysed, and
+  its power and ir checks did not run, so the flow change (`a083379`) was
+  taken back (`94d9ae1`);
 - a shared clock trunk is not built, no tracks are reserved for the spine,
   the spine repeaters are not fixed on their plan (later legalizations can
   move them, design review row 34), and the bank's own insertion delay was
