@@ -7,7 +7,7 @@ export PLATFORM_DIR THREADS
 
 include tools/tools.mk
 
-.PHONY: all ci synth floorplan place abstract checks bank-synth bank-floorplan bank-place bank-clock bank-groute bank-route bank-eco bank-final bank-views bank-equiv bank-abstract bank-picture bank-checks check-fails scan-check-fails FORCE
+.PHONY: all ci synth floorplan place abstract checks bank-synth bank-floorplan bank-place bank-clock bank-groute bank-route bank-eco bank-final bank-views bank-equiv bank-abstract bank-picture bank-checks check-fails scan-check-fails bank-vt top-vt vt-check-fails FORCE
 all: place
 
 # Rewrite a stage's stamp only when the content of its inputs changes, so a
@@ -244,6 +244,47 @@ bank-routed-check: $(BANK)/final/routed_check.txt
 top-routed-check: $(TOP)/final/routed_check.txt
 	python3 scripts/check_routed.py --level hkc_top $<
 
+# SLVT share of each final layout, over the limit only with its pending row
+# The top is counted by its own cells and, with the eight banks, as the whole strip.
+bank-vt: $(BANK)/final/hkc_bank.odb
+	$(PYTHON_EXE) scripts/check_vt.py --key bank-vt $(BANK)/final/hkc_bank.def > $(BANK)/final/vt.txt \
+	  || { cat $(BANK)/final/vt.txt; exit 1; }
+	@cat $(BANK)/final/vt.txt
+
+top-vt: $(TOP)/final/hkc_top.odb $(BANK)/final/hkc_bank.odb
+	$(PYTHON_EXE) scripts/check_vt.py --key top-vt --add $(BANK)/final/hkc_bank.def:8 $(TOP)/final/hkc_top.def \
+	  > $(TOP)/final/vt.txt || { cat $(TOP)/final/vt.txt; exit 1; }
+	@cat $(TOP)/final/vt.txt
+
+# show that the SLVT check fails over the limit, on an unknown flavour, on a file that is no DEF and on a
+# pending row over a pass, and that the row carries a share over the limit
+VT_FAILS := build/check_fails/vt
+VT_PENDING := --pending tests/cases/bad_vt_pending
+check-fails: vt-check-fails
+vt-check-fails:
+	@rm -rf $(VT_FAILS) && mkdir -p $(VT_FAILS)
+	@if $(PYTHON_EXE) scripts/check_vt.py --key bank-vt $(VT_PENDING) tests/cases/bad_vt_bank.def > $(VT_FAILS)/bank.log \
+	    || ! grep -q "^FAIL bad_vt_bank own standard cells .*SLVT 5 (50.0%), over 35%" $(VT_FAILS)/bank.log; then \
+	  cat $(VT_FAILS)/bank.log; echo "check_vt passed a share of 50% without a pending row"; exit 1; \
+	else echo "check_vt failed on a share of 50% without a pending row, as it must"; fi
+	@if $(PYTHON_EXE) scripts/check_vt.py tests/cases/bad_vt_master.def > $(VT_FAILS)/master.log \
+	    || ! grep -q "^FAIL bad_vt_master: DFFHQNx1_ASAP7_75t_SRAM (1 cells) has no known threshold" $(VT_FAILS)/master.log; then \
+	  cat $(VT_FAILS)/master.log; echo "check_vt passed a cell of unknown flavour"; exit 1; \
+	else echo "check_vt failed on a cell of unknown flavour, as it must"; fi
+	@if $(PYTHON_EXE) scripts/check_vt.py tests/cases/bad_vt_pending > $(VT_FAILS)/garbled.log \
+	    || ! grep -q "^FAIL input: .* is not a DEF" $(VT_FAILS)/garbled.log; then \
+	  cat $(VT_FAILS)/garbled.log; echo "check_vt passed a file that is no DEF"; exit 1; \
+	else echo "check_vt failed on a file that is no DEF, as it must"; fi
+	@if ! $(PYTHON_EXE) scripts/check_vt.py --key top-vt $(VT_PENDING) --add tests/cases/bad_vt_bank.def:2 tests/cases/bad_vt_top.def \
+	    > $(VT_FAILS)/top.log || ! grep -q "^PASS bad_vt_top own standard cells .*(20.0%)" $(VT_FAILS)/top.log \
+	    || ! grep -q "^OPEN whole of bad_vt_top + 2 x bad_vt_bank: .*(40.0%), over 35%, pending as top-vt" $(VT_FAILS)/top.log; then \
+	  cat $(VT_FAILS)/top.log; echo "check_vt did not carry the whole strip's share by its pending row"; exit 1; \
+	else echo "check_vt left the whole strip's share of 40% open under its pending row, as it must"; fi
+	@if $(PYTHON_EXE) scripts/check_vt.py --key top-vt $(VT_PENDING) tests/cases/bad_vt_top.def > $(VT_FAILS)/stale.log \
+	    || ! grep -q "^FAIL pending row top-vt stands over a pass" $(VT_FAILS)/stale.log; then \
+	  cat $(VT_FAILS)/stale.log; echo "check_vt passed a pending row over a share within the limit"; exit 1; \
+	else echo "check_vt failed on a pending row over a pass, as it must"; fi
+
 # equivalence of the final top with its RTL, scan_en held low
 $(TOP)/equiv/pass: $(TOP)/final/hkc_top.odb $(TOP_RTL) $(TOP_BANK_LIB) $(TOP_EQUIV_JOB) $(EQUIV_LAYOUT) scripts/remove_port.py
 	@rm -f $@
@@ -293,7 +334,7 @@ equiv-fails: $(TOP)/equiv_fails/hkc_top.v
 
 # whole sign-off, every level from the sources to GDS, stopping at the first step that fails
 SIGNOFF_STEPS := bank-final bank-views top-final signoff-bank signoff-top bank-routed-check top-routed-check \
-  bank-equiv top-equiv gate-scan-top four-state-reset flat-timing budget-check
+  bank-vt top-vt bank-equiv top-equiv gate-scan-top four-state-reset flat-timing budget-check
 
 signoff:
 	@for step in $(SIGNOFF_STEPS); do \

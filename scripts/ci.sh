@@ -87,12 +87,14 @@ layout_lane() {
   needs=bank-final check layout bank-views make bank-views
   needs=bank-final check layout bank-checks make bank-checks
   needs=bank-final check layout bank-routed-check make bank-routed-check
+  needs=bank-final check layout bank-vt make bank-vt
   needs=bank-final check layout bank-equiv make bank-equiv
 
   needs=bank-views check layout top-place make top-place
   needs=top-place check layout top-checks make top-checks
   needs=top-place check layout top-final make top-final
   needs=top-final check layout top-routed-check make top-routed-check
+  needs=top-final check layout top-vt make top-vt
   needs=top-final check layout top-equiv make top-equiv
 
   # Run the fail cases on the layouts built above, and never build them again here

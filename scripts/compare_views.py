@@ -62,7 +62,7 @@ def main():
             for row in csv.DictReader(file, delimiter="\t"):
                 latency_rows[(row["clock"], row["corner"])] = float(row["mean_arrival_ps"])
     except (OSError, KeyError, TypeError, ValueError) as error:
-        print(f"compare_views: {args.latency}: {error}")
+        print(f"FAIL {args.latency}: cannot read the latency table ({error!r})")
         return 1
 
     faults = []

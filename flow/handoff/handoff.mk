@@ -95,6 +95,13 @@ HANDOFF_FLAT_ENV = FLAT_MODE=func FLAT_OUT=$(HANDOFF_COMPARE)/flat FLAT_TOP_NETL
   FLAT_TOP_SPEF=$(TOP)/final/hkc_top.spef FLAT_BANK_NETLIST=$(BANK)/final/hkc_bank.v FLAT_BANK_SPEF=$(BANK)/final/hkc_bank.spef \
   FLAT_PATH_COUNT=10
 
+# Compare the views' port slack with flat timing in DIR and write DIR/report.txt, failing on a miss: DIR
+define compare_views
+$(PYTHON_EXE) scripts/compare_views.py --dir $(1) --latency $(HANDOFF)/latency.tsv --corners "$(HANDOFF_COMPARE_CORNERS)" \
+  > $(1)/report.txt || { cat $(1)/report.txt; exit 1; }; \
+cat $(1)/report.txt
+endef
+
 handoff-compare:
 	@test -s $(HANDOFF)/manifest.sha256 || { echo "handoff-compare: run make handoff first"; exit 1; }
 	@rm -rf $(HANDOFF_COMPARE) && mkdir -p $(HANDOFF_COMPARE)
@@ -108,17 +115,15 @@ handoff-compare:
 	    $(PNR_RUN) flow/handoff/flat_ports.tcl > $(HANDOFF_COMPARE)/flat_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_COMPARE)/flat_$$corner.log; exit 1; }; \
 	done
-	$(PYTHON_EXE) scripts/compare_views.py --dir $(HANDOFF_COMPARE) --latency $(HANDOFF)/latency.tsv \
-	  --corners "$(HANDOFF_COMPARE_CORNERS)" | tee $(HANDOFF_COMPARE)/report.txt
+	$(call compare_views,$(HANDOFF_COMPARE))
 
-# show that the comparison fails when the model lost a port group at one corner
+# show that the comparison, as handoff-compare runs it, fails when the model lost a port group at one corner
 handoff-compare-fails:
 	@test -s $(HANDOFF_COMPARE)/report.txt || { echo "handoff-compare-fails: run make handoff-compare first"; exit 1; }
 	@rm -rf $(HANDOFF_BAD)/compare && mkdir -p $(HANDOFF_BAD)/compare
 	@cp $(HANDOFF_COMPARE)/*.tsv $(HANDOFF_BAD)/compare/
 	@sed -i '/^south_in\t/d' $(HANDOFF_BAD)/compare/model_SS.tsv
-	@status=0; $(PYTHON_EXE) scripts/compare_views.py --dir $(HANDOFF_BAD)/compare --latency $(HANDOFF)/latency.tsv \
-	  --corners "$(HANDOFF_COMPARE_CORNERS)" > $(HANDOFF_BAD)/compare.out 2>&1 || status=$$?; \
-	if [ $$status -eq 1 ] && grep -q "south_in.*missing from model_SS.tsv" $(HANDOFF_BAD)/compare.out; then \
-	  echo "compare_views failed on a model without the south inputs, as it must"; \
-	else cat $(HANDOFF_BAD)/compare.out; echo "compare_views ended with $$status on a lost group, not 1"; exit 1; fi
+	@status=0; ( $(call compare_views,$(HANDOFF_BAD)/compare) ) > $(HANDOFF_BAD)/compare.out 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL south_in.*missing from model_SS.tsv" $(HANDOFF_BAD)/compare.out; then \
+	  echo "handoff-compare failed on a model without the south inputs, as it must"; \
+	else cat $(HANDOFF_BAD)/compare.out; echo "handoff-compare ended with $$status on a lost group, not 1"; exit 1; fi

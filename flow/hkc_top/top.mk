@@ -10,7 +10,7 @@ TOP_BANK_LIB := $(TOP_BANK_VIEWS)/hkc_bank_slow.lib
 TOP_SETUP := flow/lib/common.tcl flow/hkc_top/setup.tcl rtl/hkc_pkg.sv $(TOP_SDC) constraints/hkc_top/mbist.sdc constraints/hkc_top/shift.sdc
 export TOP_BANK_VIEWS
 
-.PHONY: top-bank-views top-synth top-floorplan top-place top-clock top-groute top-route top-eco top-trim top-final top-picture strip-picture top-ir-maps top-clean top-checks top-check-fails
+.PHONY: top-bank-views top-synth top-floorplan top-place top-clock top-groute top-route top-eco top-trim top-final top-picture strip-picture top-ir-maps top-clean top-checks top-check-fails skew-check-fails
 
 # Run one top stage of the flow's own scripts in the router and keep its log
 # The thread count is pinned, because the router's results follow it.
@@ -94,17 +94,49 @@ top-check-fails:
 	@echo "check_top failed on each fault of the bad stitch, as it must"
 
 # top clock tree
-$(TOP)/clock/inputs.sha: $(TOP)/place/hkc_top.odb $(TOP_SETUP) flow/hkc_top/clock.tcl flow/hkc_top/stage.tcl flow/hkc_top/clock_skew.py $(PNR_OPTIONS) $(PNR_REPAIR_HOOK) FORCE
+$(TOP)/clock/inputs.sha: $(TOP)/place/hkc_top.odb $(TOP_SETUP) flow/hkc_top/clock.tcl flow/hkc_top/stage.tcl $(PNR_OPTIONS) $(PNR_REPAIR_HOOK) FORCE
 	$(stamp)
 
 $(TOP)/clock/hkc_top.odb: $(TOP)/clock/inputs.sha
 	$(call top_stage,flow/hkc_top/clock.tcl)
-	$(PYTHON_EXE) flow/hkc_top/clock_skew.py $(TOP)/clock/sinks.tsv $(TOP_BANK_LIB) | tee $(TOP)/clock/skew.txt
 
-top-clock: $(TOP)/clock/hkc_top.odb
+# skew of the clock stage between the centre and the banks' registers, a miss carried only by its pending row
+# The report is kept only when the check passes, so that a miss is judged again by the next make.
+$(TOP)/clock/skew.txt: $(TOP)/clock/hkc_top.odb $(TOP_BANK_LIB) flow/hkc_top/clock_skew.py signoff/pending
+	@rm -f $@
+	$(PYTHON_EXE) flow/hkc_top/clock_skew.py $(@D)/sinks.tsv $(TOP_BANK_LIB) > $@.new || { cat $@.new; exit 1; }
+	@cat $@.new && mv $@.new $@
+
+top-clock: $(TOP)/clock/hkc_top.odb $(TOP)/clock/skew.txt
+
+# show that the skew check fails on a miss without its pending row, stays open with it, and fails on a row
+# that stands over a pass
+SKEW_FAILS := build/check_fails/skew
+SKEW_CASE := tests/cases/bad_skew_sinks.tsv tests/cases/bad_skew_bank.lib
+check-fails: skew-check-fails
+skew-check-fails:
+	@rm -rf $(SKEW_FAILS) && mkdir -p $(SKEW_FAILS)
+	@if $(PYTHON_EXE) flow/hkc_top/clock_skew.py --pending /dev/null $(SKEW_CASE) > $(SKEW_FAILS)/unlisted.log \
+	    || ! grep -q "^FAIL skew core_clk: 145.0 ps, limit 120" $(SKEW_FAILS)/unlisted.log; then \
+	  cat $(SKEW_FAILS)/unlisted.log; echo "clock_skew passed a skew of 145.0 ps without a pending row"; exit 1; \
+	else echo "clock_skew failed on a skew of 145.0 ps without a pending row, as it must"; fi
+	@if ! $(PYTHON_EXE) flow/hkc_top/clock_skew.py --pending tests/cases/bad_skew_pending $(SKEW_CASE) > $(SKEW_FAILS)/listed.log \
+	    || ! grep -q "^OPEN skew core_clk: 145.0 ps, limit 120, pending as top-clock-skew" $(SKEW_FAILS)/listed.log; then \
+	  cat $(SKEW_FAILS)/listed.log; echo "clock_skew did not carry the skew by its pending row"; exit 1; \
+	else echo "clock_skew left the skew open under its pending row, as it must"; fi
+	@if $(PYTHON_EXE) flow/hkc_top/clock_skew.py --pending tests/cases/bad_skew_pending --limit 200 $(SKEW_CASE) > $(SKEW_FAILS)/stale.log \
+	    || ! grep -q "^FAIL pending row top-clock-skew stands over a pass" $(SKEW_FAILS)/stale.log; then \
+	  cat $(SKEW_FAILS)/stale.log; echo "clock_skew passed a pending row over a skew within its limit"; exit 1; \
+	else echo "clock_skew failed on a pending row over a pass, as it must"; fi
+	@if $(PYTHON_EXE) flow/hkc_top/clock_skew.py --pending /dev/null $(SKEW_FAILS)/sinks.tsv tests/cases/bad_skew_bank.lib \
+	    > $(SKEW_FAILS)/missing.log || ! grep -q "^FAIL input: .*sinks.tsv" $(SKEW_FAILS)/missing.log; then \
+	  cat $(SKEW_FAILS)/missing.log; echo "clock_skew passed without its sinks"; exit 1; \
+	else echo "clock_skew failed without its sinks, as it must"; fi
 
 # top global route, with repair on the routes
-$(TOP)/groute/inputs.sha: $(TOP)/clock/hkc_top.odb $(TOP_SETUP) flow/hkc_top/global_route.tcl flow/hkc_top/stage.tcl $(PNR_LAYER_HOOK) $(PNR_REPAIR_HOOK) FORCE
+# The skew check comes first as an order-only input, so that it stops the flow on a miss and
+# leaves the stamp, and so the stage, alone when only the check reruns.
+$(TOP)/groute/inputs.sha: $(TOP)/clock/hkc_top.odb $(TOP_SETUP) flow/hkc_top/global_route.tcl flow/hkc_top/stage.tcl $(PNR_LAYER_HOOK) $(PNR_REPAIR_HOOK) FORCE | $(TOP)/clock/skew.txt
 	$(stamp)
 
 $(TOP)/groute/hkc_top.odb: $(TOP)/groute/inputs.sha
