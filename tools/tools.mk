@@ -36,6 +36,10 @@ bench-four-state:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tb/run.sh bank -s four-state
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tb/run.sh top -s four-state
 
+# the top bench from a random start state of every flop in the block, {seed} standing for the state's seed
+POWERUP_SIM = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 1 --build-threads 1 --two-state-module hkc_top \
+  --two-state=random:{seed}
+
 # gate-level and reset benches in the four-state simulator, at most four threads, netlists without timing
 GATE_SIM = $(SIM_TOOL) sim --threads 4 --timescale 1ns/1ps -nospecify
 RESET_SIM = $(SIM_TOOL) sim --threads 4 --timescale 1ns/1ps
