@@ -226,6 +226,7 @@ readme-picture: doc/images/hkc_bank_routed.png
 .PHONY: bank-routed-check top-routed-check top-equiv routed-check-fails equiv-fails signoff signoff-bank signoff-top
 
 -include tb/gate.mk
+-include tb/powerup.mk
 -include flow/flat/flat.mk
 -include flow/handoff/handoff.mk
 
@@ -334,7 +335,7 @@ equiv-fails: $(TOP)/equiv_fails/hkc_top.v
 
 # whole sign-off, every level from the sources to GDS, stopping at the first step that fails
 SIGNOFF_STEPS := bank-final bank-views top-final signoff-bank signoff-top bank-routed-check top-routed-check \
-  bank-vt top-vt bank-equiv top-equiv gate-scan-top four-state-reset flat-timing budget-check
+  bank-vt top-vt bank-equiv top-equiv gate-scan-top four-state-reset powerup flat-timing budget-check
 
 signoff:
 	@for step in $(SIGNOFF_STEPS); do \

@@ -69,6 +69,7 @@ check() {
 # The early checks read only the placed DEFs, which the layout lane leaves alone once written.
 function_lane() {
   check function units tests/units/run.sh
+  check function powerup make powerup POWERUP_OPTIONS="-j $lane_threads"
   check function bank-function signoff run signoff/hkc_bank.toml --only lock,design,bench,coverage,mutants \
     -j "$lane_threads" --out "$out/signoff/bank_function"
   wait_for bank-final

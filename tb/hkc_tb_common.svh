@@ -163,6 +163,7 @@
   int ring_timeout = 400;
   localparam int RING_IDLE_LIMIT = 60;
   bit ring_out_waiting = 0;
+  bit ring_out_undefined = 0;
   logic [15:0] ring_out_held = '0;
   int ring_out_pass = 0;
 
@@ -220,7 +221,8 @@
     end
     ring_out_waiting = ring_out_valid === 1'b1 && !ring_out_ready;
     ring_out_held = ring_out_data;
-    if (ring_out_valid === 1'b1 && ring_out_ready && ring_rst_n === 1'b1) begin
+    // skip flits while ring_out is undefined, before the ring reset of a power-up test has acted
+    if (ring_out_valid === 1'b1 && ring_out_ready && ring_rst_n === 1'b1 && !ring_out_undefined) begin
       ring_collect(ring_out_data);
       if (ring_out_pass > 0) ring_out_pass--;
     end

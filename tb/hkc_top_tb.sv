@@ -6,7 +6,7 @@ module hkc_top_tb;
   import hkc_pkg::*;
   import hkc_ref_pkg::*;
 
-  localparam int BANKS = 8;
+  parameter int BANKS = 8;
   int core_reset_cycles = 20;
   localparam int RING_RESET_CYCLES = 8;
   localparam logic [29:0] GUARD = 30'd4096;
@@ -2292,6 +2292,196 @@ module hkc_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // powerup: both resets applied to a random start state, then a first grant and read in every bank
+
+  localparam logic [29:0] POWERUP_GUARD = 30'd1000;
+  localparam int READY_EDGE = 262;
+  localparam int POWERUP_READY_LIMIT = 8000;
+
+  bit powerup_watch = 0;
+  longint ready_rise = -1;
+  bit ready_fell = 0;
+  longint done_rise = -1;
+
+  function automatic string edge_text(input longint edge_number);
+    if (core_release < 0) return $sformatf("edge %0d", edge_number);
+    return $sformatf("edge %0d (u + %0d)", edge_number, edge_number - core_release);
+  endfunction
+
+  // Read the outputs between edges, so that each value is the one set by the edge before. The interface's
+  // edges (readies at u + 262) are the edges that set an output, with u as watch_core_reset finds it. The
+  // outputs are undefined until the core reset has acted.
+  always @(negedge core_clk) begin
+    longint edge_number;
+    edge_number = cycle - 1;
+    if (powerup_watch && core_reset_seen && !finishing) begin
+      if (mbist_done !== 1'b0 && done_rise < 0) begin
+        done_rise = edge_number;
+        fail($sformatf("mbist_done %b from %s with mbist_mode 0 and no MBIST_CONTROL write", mbist_done,
+                       edge_text(edge_number)));
+      end
+      if (core_release >= 0 && ready_rise < 0) begin
+        if (lkp_ready == 2'b11 && lease_ready === 1'b1) begin
+          ready_rise = edge_number;
+        end else if (edge_number - core_release == READY_EDGE) begin
+          fail($sformatf("readies still low after %s (lkp %b lease %b mbist_done %b)", edge_text(edge_number),
+                         lkp_ready, lease_ready, mbist_done));
+        end
+      end else if (ready_rise >= 0 && !ready_fell && (lkp_ready != 2'b11 || lease_ready !== 1'b1)) begin
+        ready_fell = 1;
+        fail($sformatf("readies fell at %s after rising at %s (lkp %b lease %b mbist_done %b)",
+                       edge_text(edge_number), edge_text(ready_rise), lkp_ready, lease_ready, mbist_done));
+      end
+    end
+  end
+
+  task automatic test_powerup();
+    string which;
+    real core_fall;
+    real core_rise;
+    real ring_fall;
+    real ring_rise;
+    longint limit;
+    int nodes[$];
+    ring_message_t reply;
+    bit found;
+    logic [63:0] ids[BANKS];
+    logic [255:0] values[BANKS];
+    int seqs[BANKS];
+    int keys[BANKS];
+    response_t response;
+    longint latency;
+
+    if (!$value$plusargs("powerup_case=%s", which)) which = "A";
+    case (which)
+      "A": begin
+        core_fall = 4.0;
+        core_rise = 12.3;
+        ring_fall = 9.0;
+        ring_rise = 49.0;
+      end
+      "B": begin
+        core_fall = 4.0;
+        core_rise = 12.3;
+        ring_fall = 30.0;
+        ring_rise = 70.0;
+      end
+      "C": begin
+        core_fall = 4.0;
+        core_rise = 4.0 + 8.0 * core_period_ns;
+        ring_fall = 4.0;
+        ring_rise = 4.0 + 8.0 * ring_period_ns;
+      end
+      default: begin
+        fail($sformatf("unknown powerup_case %s, expected A, B or C", which));
+        return;
+      end
+    endcase
+
+    // Hold both pins released from power-up, as a chip does before its reset is applied. The other inputs
+    // keep the bench's idle values: valids low, lease_ack_ready and ring_out_ready high, mbist_mode,
+    // mbist_start, scan_en and scan_in low. The time base counts from power-up at one tick a cycle, so the
+    // 1,500 ticks of the grants leave 500 cycles over the guard for the reads.
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    time_step = 1;
+    powerup_watch = 1;
+    ring_out_undefined = 1;
+    fork
+      begin
+        wait (ring_reset_seen);
+        ring_out_undefined = 0;
+      end
+    join_none
+
+    // show the start state that the simulator drew, from outputs that come straight from flops
+    #(0.2);
+    note($sformatf("start state: rsp0_data %h, lease_ack_data %h, ring_out_data %h, readies %b%b%b",
+                   rsp_data[0][31:0], lease_ack_data[31:0], ring_out_data, lkp_ready, lease_ready,
+                   ring_in_ready));
+
+    // pulse both resets at the case's times
+    note($sformatf("case %s: core_rst_n low %0.3f to %0.3f ns, ring_rst_n low %0.3f to %0.3f ns", which,
+                   core_fall, core_rise, ring_fall, ring_rise));
+    fork
+      begin
+        #(core_fall - $realtime);
+        core_rst_n = 1'b0;
+        #(core_rise - core_fall);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(ring_fall - $realtime);
+        ring_rst_n = 1'b0;
+        #(ring_rise - ring_fall);
+        ring_rst_n = 1'b1;
+      end
+    join
+    note($sformatf("resets released, core release seen at edge %0d (u)", core_release));
+
+    // wait for the readies, which must rise at u + 262
+    limit = core_release + POWERUP_READY_LIMIT;
+    while (ready_rise < 0 && cycle < limit) @(posedge core_clk);
+    if (ready_rise < 0) begin
+      fail($sformatf("readies still low at %s (lkp %b lease %b mbist_done %b)", edge_text(cycle), lkp_ready,
+                     lease_ready, mbist_done));
+      return;
+    end
+    if (ready_rise - core_release < READY_EDGE) begin
+      fail($sformatf("readies rose at %s, expected u + %0d", edge_text(ready_rise), READY_EDGE));
+    end
+    note($sformatf("readies rose at %s, mbist_done %b", edge_text(ready_rise), mbist_done));
+    limit = ring_cycle + 20;
+    while (ring_in_ready !== 1'b1 && ring_cycle < limit) @(posedge ring_clk);
+    if (ring_in_ready !== 1'b1) fail("ring_in_ready still low after the core readies rose");
+
+    // write GUARD in every bank node and let it reach the cores
+    all_banks(nodes);
+    foreach (nodes[i]) ring_push(RING_WRITE, nodes[i], REG_GUARD, POWERUP_GUARD);
+    foreach (nodes[i]) begin
+      ring_reply(nodes[i], REG_GUARD, reply, found);
+      if (!found || reply.kind != RING_RESPONSE) begin
+        fail($sformatf("ring: GUARD write of node %0d not answered", nodes[i]));
+      end else if (reply.data != POWERUP_GUARD) begin
+        fail($sformatf("ring: GUARD of node %0d answered %h after writing %h", nodes[i], reply.data,
+                       POWERUP_GUARD));
+      end
+    end
+    ring_cycles(64);
+    for (int b = 0; b < BANKS; b++) model.set_guard(b, POWERUP_GUARD, POWERUP_GUARD, cycle);
+    note($sformatf("GUARD %0d written in %0d bank nodes", POWERUP_GUARD, BANKS));
+
+    // grant one key of length 5 in each bank
+    for (int b = 0; b < BANKS; b++) begin
+      ids[b] = make_id(b, random_below(SETS), BANKS, random64());
+      seqs[b] = new_seq();
+      values[b] = random_value();
+      send_beat(LEASE_GRANT, ids[b], seqs[b], grant_payload(32'(time_now) + 32'd1500, 5));
+      send_beat(LEASE_FILL, ids[b], seqs[b], values[b]);
+    end
+    for (int b = 0; b < BANKS; b++) expect_ack(seqs[b], ACK_GRANTED, $sformatf("first grant in bank %0d", b));
+    note($sformatf("%0d grants acknowledged", BANKS));
+
+    // read each key once, on both ports in turn
+    for (int b = 0; b < BANKS; b++) post_lookup(b % 2, ids[b], LKP_READ, '0, keys[b]);
+    for (int b = 0; b < BANKS; b++) begin
+      wait_answer(keys[b], response, latency);
+      if (latency < 0) continue;
+      if (response.result !== RES_HIT || response.corrected !== 1'b0 || response.length_m1 !== 5'd4 ||
+          response.value !== {216'b0, values[b][39:0]}) begin
+        fail($sformatf("bank %0d: READ of the first grant gave %s corrected %b length %0d value %h, expected HIT corrected 0 length 5 value %h",
+                       b, result_name(response.result), response.corrected, response.length_m1 + 1,
+                       response.value[39:0], values[b][39:0]));
+      end
+    end
+    note($sformatf("%0d reads answered", BANKS));
+
+    // leave time for a late MBIST start to show
+    core_cycles(200);
+    if (done_rise < 0 && !ready_fell) note("no MBIST run, readies held");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
 
   initial begin
@@ -2320,6 +2510,7 @@ module hkc_top_tb;
       "reset_random": test_reset_random();
       "sweep_revoke_race": test_sweep_revoke_race();
       "ring_stall": test_ring_stall();
+      "powerup": test_powerup();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(4);
