@@ -65,8 +65,13 @@ reason = "scan flops are swapped in and stitched by the layout flow"
 # register crossings between core_clk and ring_clk (hkc_cdc_reg, four-phase handshake)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_config_cdc.request", "u_regs.u_config_cdc.acknowledge", "u_regs.u_count_cdc.request", "u_regs.u_count_cdc.acknowledge", "u_regs.u_resend_cdc.request", "u_regs.u_resend_cdc.acknowledge"]
+from = ["u_regs.u_config_cdc.request", "u_regs.u_config_cdc.acknowledge", "u_regs.u_count_cdc.request", "u_regs.u_count_cdc.acknowledge"]
 reason = "each handshake's request and acknowledge enter a two-flop synchronizer on the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_hold_n"]
+reason = "the core's hold after its reset enters a two-flop synchronizer on ring_clk, which resets the ring side of the crossings"
 
 [[crossing]]
 scheme = "qualified"

@@ -83,6 +83,11 @@ from = ["u_regs.u_start_cdc.request", "u_regs.u_start_cdc.acknowledge", "u_regs.
 reason = "each handshake's request and acknowledge enter a two-flop synchronizer on the other clock"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_hold_n"]
+reason = "the core's hold after its reset enters a two-flop synchronizer on ring_clk, which resets the ring side of the crossings"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_start_cdc.hold", "u_regs.u_status_cdc.hold"]
 to = ["u_regs.u_start_cdc.dst_data", "u_regs.u_status_cdc.dst_data"]

@@ -36,7 +36,6 @@ module hkc_bank_regs
   logic                   reg_write;
   // verilator lint_off UNUSEDSIGNAL
   logic                   reg_read;
-  logic                   resend_word;
   // verilator lint_on UNUSEDSIGNAL
   logic [7:0]             reg_address;
   logic [29:0]            reg_write_data;
@@ -55,15 +54,16 @@ module hkc_bank_regs
   logic                   config_ready;
   logic [CONFIG_BITS-1:0] config_word;
   logic                   config_accept;
-  logic                   resend;
+  logic                   core_hold_ring_n;
+  logic                   link_rst_n;
   logic                   shadow_valid;
   logic [COUNT_BITS-1:0]  shadow_word;
 
   // core side
   logic                   core_config_valid;
   logic [CONFIG_BITS-1:0] core_config_word;
-  logic                   resend_pending;
-  logic                   resend_ready;
+  logic [4:0]             hold_count;
+  logic                   core_hold_n;
   logic [29:0]            counter [8];
   logic [7:0]             low_full;
   logic [2:0]             copy_index;
@@ -130,7 +130,7 @@ module hkc_bank_regs
   end
 
   // Queue each configuration register for the core after a write to it, or
-  // all of them when the core asks after its reset. Only a written
+  // all of them while the core is held after its reset. Only a written
   // ECC_INJECT arms the injection, so a resend cannot arm it again.
   assign config_valid = send_guard | send_inject;
   assign config_accept = config_valid & config_ready;
@@ -140,6 +140,10 @@ module hkc_bank_regs
     if (!ring_rst_n) begin
       send_guard <= 1'b0;
       send_inject <= 1'b0;
+      send_arm <= 1'b0;
+    end else if (!core_hold_ring_n) begin
+      send_guard <= 1'b1;
+      send_inject <= 1'b1;
       send_arm <= 1'b0;
     end else begin
       if (config_accept && send_guard) begin
@@ -156,16 +160,12 @@ module hkc_bank_regs
         send_inject <= 1'b1;
         send_arm <= 1'b1;
       end
-      if (resend) begin
-        send_guard <= 1'b1;
-        send_inject <= 1'b1;
-      end
     end
   end
 
   // Counter shadows. Every copy also carries the BIST result.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!link_rst_n) begin
       for (int index = 0; index < 8; index++) begin
         shadow[index] <= 30'd0;
       end
@@ -176,33 +176,41 @@ module hkc_bank_regs
     end
   end
 
+  // Hold both sides of the crossings for 32 cycles after a core reset. The
+  // ring side then drops what it was sending and queues the configuration
+  // again, so no word from a ring side that has not been reset yet, or from
+  // before the core reset, reaches the core.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      hold_count <= 5'd0;
+      core_hold_n <= 1'b0;
+    end else if (!core_hold_n) begin
+      hold_count <= hold_count + 5'd1;
+      core_hold_n <= hold_count == 5'd31;
+    end
+  end
+
+  hkc_sync u_core_hold_sync (
+    .clk(ring_clk),
+    .async_in(core_hold_n),
+    .sync_out(core_hold_ring_n)
+  );
+
+  assign link_rst_n = ring_rst_n & core_hold_ring_n;
+
   // crossings
   hkc_cdc_reg #(
     .WIDTH(CONFIG_BITS)
   ) u_config_cdc (
     .src_clk(ring_clk),
-    .src_rst_n(ring_rst_n),
+    .src_rst_n(link_rst_n),
     .src_valid(config_valid),
     .src_ready(config_ready),
     .src_data(config_word),
     .dst_clk(core_clk),
-    .dst_rst_n(core_rst_n),
+    .dst_rst_n(core_hold_n),
     .dst_valid(core_config_valid),
     .dst_data(core_config_word)
-  );
-
-  hkc_cdc_reg #(
-    .WIDTH(1)
-  ) u_resend_cdc (
-    .src_clk(core_clk),
-    .src_rst_n(core_rst_n),
-    .src_valid(resend_pending),
-    .src_ready(resend_ready),
-    .src_data(1'b1),
-    .dst_clk(ring_clk),
-    .dst_rst_n(ring_rst_n),
-    .dst_valid(resend),
-    .dst_data(resend_word)
   );
 
   hkc_cdc_reg #(
@@ -214,19 +222,10 @@ module hkc_bank_regs
     .src_ready(copy_ready),
     .src_data({bist_fail_by_macro, copy_index, counter[copy_index]}),
     .dst_clk(ring_clk),
-    .dst_rst_n(ring_rst_n),
+    .dst_rst_n(link_rst_n),
     .dst_valid(shadow_valid),
     .dst_data(shadow_word)
   );
-
-  // ask the ring node for the configuration once after each core reset
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      resend_pending <= 1'b1;
-    end else if (resend_ready) begin
-      resend_pending <= 1'b0;
-    end
-  end
 
   // core copy of the configuration
   always_ff @(posedge core_clk) begin

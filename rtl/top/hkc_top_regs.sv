@@ -41,6 +41,10 @@ module hkc_top_regs
   logic                   start_ready;
   logic                   start_valid;
   logic                   start_crossed;
+  logic [4:0]             hold_count;
+  logic                   core_hold_n;
+  logic                   core_hold_ring_n;
+  logic                   link_rst_n;
 
   logic [7:0]             fail_by_bank_wide;
   logic [STATUS_BITS-1:0] core_status;
@@ -103,10 +107,32 @@ module hkc_top_regs
     endcase
   end
 
+  // Hold both sides of the crossings for 32 cycles after a core reset. The
+  // ring side then drops a start that it was sending, so no start from a ring
+  // side that has not been reset yet, or from before the core reset, reaches
+  // the sequencer.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      hold_count <= 5'd0;
+      core_hold_n <= 1'b0;
+    end else if (!core_hold_n) begin
+      hold_count <= hold_count + 5'd1;
+      core_hold_n <= hold_count == 5'd31;
+    end
+  end
+
+  hkc_sync u_core_hold_sync (
+    .clk(ring_clk),
+    .async_in(core_hold_n),
+    .sync_out(core_hold_ring_n)
+  );
+
+  assign link_rst_n = ring_rst_n & core_hold_ring_n;
+
   // Hold a start until the crossing takes it. A second write while one is crossing adds nothing, since the
   // sequencer ignores a start during a run.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!link_rst_n) begin
       start_pending <= 1'b0;
     end else if (reg_write && reg_address == REG_MBIST_CONTROL && reg_write_data[0]) begin
       start_pending <= 1'b1;
@@ -119,12 +145,12 @@ module hkc_top_regs
     .WIDTH(1)
   ) u_start_cdc (
     .src_clk(ring_clk),
-    .src_rst_n(ring_rst_n),
+    .src_rst_n(link_rst_n),
     .src_valid(start_pending),
     .src_ready(start_ready),
     .src_data(1'b1),
     .dst_clk(core_clk),
-    .dst_rst_n(core_rst_n),
+    .dst_rst_n(core_hold_n),
     .dst_valid(start_valid),
     .dst_data(start_crossed)
   );
@@ -161,13 +187,13 @@ module hkc_top_regs
     .src_ready(status_ready),
     .src_data(status_seen),
     .dst_clk(ring_clk),
-    .dst_rst_n(ring_rst_n),
+    .dst_rst_n(link_rst_n),
     .dst_valid(status_valid),
     .dst_data(status_crossed)
   );
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!link_rst_n) begin
       ring_status <= '0;
     end else if (status_valid) begin
       ring_status <= status_crossed;
