@@ -9,8 +9,10 @@ specification, rows 16 to 19 were found later on the RTL, and rows 20 to 30
 come from the review of the revised clock, scan chain, MBIST, reset and budget
 structure that followed the first routed top. Rows 31 to 34 were found
 while closing the top and splitting the bank's budgets, rows 35 to 38
-while building release 1.1 (run record Release 1.1), and rows 39 to 41 from
-the sign-off misses of release 1.1 (run record Release 1.2). Bench tests are
+while building release 1.1 (run record Release 1.1), rows 39 to 41 from
+the sign-off misses of release 1.1 (run record Release 1.2), and rows 42 to
+45 from a power-up probe and a reading of the project's own checks after
+release 1.2. Bench tests are
 named by the bench and the ``+test`` argument that selects them, and unit
 tests by their name in ``tests/units``. A test that is needed but not yet
 written is marked *planned*.
@@ -198,8 +200,9 @@ written is marked *planned*.
      - ``hkc_top_tb +test=reset_random`` (ring reset in each flit of a
        message), ``hkc_top_tb +test=resets``, unit test ``ring_node``
    * - 16
-     - With uniformly random keys a port takes 0.999 and 0.998 lookups per
-       cycle over 100,000 cycles, not one. The merges run at exactly their
+     - With uniformly random keys a port takes 0.996 to 0.999 lookups per
+       cycle over 100,000 cycles (0.998 on average) with 8 banks and about
+       0.955 with 4, not one. The merges run at exactly their
        capacity, so a backlog forms in one bank's response path, and the
        port's single ingress head blocks behind it.
      - medium
@@ -207,15 +210,16 @@ written is marked *planned*.
        eight lookups on a port goes to eight banks), and the shortfall on
        random keys is listed as a limit of the design.
      - open: listed
-     - ``hkc_top_tb +test=workload`` (evenly spread) and a 100,000-cycle
-       uniform run made outside the bench
+     - ``hkc_top_tb +test=workload`` (evenly spread) and 100,000-cycle
+       uniform runs made outside the bench
    * - 17
      - A ring write of 1 to ``MBIST_CONTROL`` while the core is in reset is
        acknowledged by the crossing without a capture, so the run never
        starts.
      - low
-     - Software writes ``MBIST_CONTROL`` only after the core reset has ended.
-       A write during the reset is lost, and no run starts when it ends.
+     - Software writes ``MBIST_CONTROL`` only once the readies have risen
+       after a core reset. A write during the reset or its hold (row 42) is
+       lost, and no run starts when it ends.
      - fixed in the specification
      - unit test ``cdc_reg`` (capture refused in reset),
        ``hkc_top_tb +test=resets`` (a write in a core reset is answered 0
@@ -482,3 +486,53 @@ written is marked *planned*.
        is not measured apart from the new tree's.
      - fixed
      - the ir check of the top's sign-off, ``make signoff`` of release 1.2
+   * - 42
+     - At power-up the core can leave its reset before the ring side enters
+       its own (the resets in any order at their minimum lengths). A crossing
+       then carries a request, held word or pending flag from the ring side's
+       power-up state to a running core: an MBIST run that nobody started,
+       an armed ECC injection or a guard that nobody wrote (about 3 in 1,000
+       random start states with overlapping resets, 1 in 100 with the ring
+       reset after the core's).
+     - high
+     - Each node's registers hold both sides of their crossings for 32 core
+       cycles after a core reset. The hold resets the ring side of every
+       crossing through an ``hkc_sync``, drops a pending start and arming,
+       queues the configuration again and clears the ring-side copies, and
+       the ring side's first transfer waits its 32 ring cycles after the
+       hold. The resend flag from the core is gone, since the hold does its
+       work.
+     - fixed
+     - ``make powerup`` (``hkc_top_tb +test=powerup``, cases A, B and C, from
+       random start states at 8 and 4 banks), ``hkc_top_tb +test=resets``,
+       unit test ``bank_regs``
+   * - 43
+     - A ring reset that starts later than about 150 ns after a core reset
+       ends, with the ring still holding its power-up state, leaves the ring
+       nodes time to form a register write from that state and send it to
+       the core after the hold, while the ring's output lets it drain.
+     - low
+     - None in the design. The integration guide asks for a ring reset that
+       follows the core's within 150 ns.
+     - open: listed
+     - reasoning on the hold's length; not simulated
+   * - 44
+     - The SLVT share was checked only on the placed bank, never on either
+       level's final layout, where the clock tree, repair, ECO and trim add
+       cells.
+     - medium
+     - ``make bank-vt`` and ``make top-vt`` judge both final layouts at 35%
+       in ``make signoff`` and CI, the top by its own cells and as the whole
+       strip.
+     - fixed
+     - ``make bank-vt``, ``make top-vt``, their fail cases in
+       ``make check-fails``
+   * - 45
+     - The clock stage's skew check and the hand-off view comparison ended
+       with the status of ``tee``, so neither could fail.
+     - medium
+     - Each writes its report and fails on a miss. The skew miss stands in
+       ``signoff/pending`` as row ``top-clock-skew``, which the check reads.
+     - fixed
+     - ``make check-fails`` (skew without and with its row, a row over a
+       pass), ``make handoff-compare-fails``

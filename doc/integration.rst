@@ -395,7 +395,8 @@ in every cycle in which ``rsp0_valid`` or ``rsp1_valid`` is high. A lookup is
 answered only on the response port of its own lookup port. Keep the request
 tags of your outstanding lookups on one port distinct if you need to tell
 their responses apart. Each lookup port takes one request per cycle when every
-run of eight consecutive lookups on that port goes to eight different banks.
+run of ``NUM_BANKS`` consecutive lookups on that port goes to ``NUM_BANKS``
+different banks.
 With uniformly random keys expect about 0.998 per cycle (specification,
 section Lookup rate).
 
@@ -493,7 +494,9 @@ The two can be asserted and released in any order.
 At power-up:
 
 #. Start both clocks.
-#. Assert both resets for at least 8 cycles of their clocks.
+#. Assert both resets for at least 8 cycles of their clocks, in any order.
+   If ``ring_rst_n`` falls after ``core_rst_n`` has risen, let it fall within
+   150 ns.
 #. Release them. ``ring_in_ready`` rises 4 ring edges after the ring
    synchronizer sees the release.
 #. Wait for ``lkp0_ready``, ``lkp1_ready`` and ``lease_ready``. They rise 262
@@ -504,7 +507,7 @@ At power-up:
 
 A core reset alone clears the cache, and every lease that it held is lost
 without an acknowledgment. The block then restores its guard from the ring
-nodes by itself, within 100 ns of the release and before the clear ends. A
+nodes by itself, within 180 ns of the release and before the clear ends. A
 ring reset alone leaves the core serving with the guard it had, but the ring
 registers read their reset values, so write ``GUARD`` again to make them agree.
 You need not stop the lookups or the lease channel for either reset, but every
@@ -532,9 +535,9 @@ Writing 1 to bit 0 of ``MBIST_CONTROL`` in the top node starts the same run,
 and ``MBIST_STATUS`` then also gives the failing banks. To find a failing
 macro, wait 1 µs after ``mbist_done`` rises and read ``BIST_FAIL`` in the node
 of each failing bank: bit 0 is ``u_tag_0``, bit 1 ``u_tag_1``, bit 2
-``u_lease`` and bits 3 to 11 ``u_slab_0`` to ``u_slab_8``. Write it only after
-the core reset has ended, because a write that reaches the core during the
-reset is lost and no run starts afterwards. After a run the cache is empty and
+``u_lease`` and bits 3 to 11 ``u_slab_0`` to ``u_slab_8``. Write it only once
+the readies have risen after a core reset, because a write that the node takes
+during the reset or just after it is lost and no run starts afterwards. After a run the cache is empty and
 every lease it held is gone, so the transport engine must grant again the keys
 it wants served.
 

@@ -15,8 +15,10 @@ on a valid/ready port is *accepted* at the edge where valid and ready are both
 high. The block takes a transfer only at such an edge and does not require a
 sender to hold valid, but every valid output of the block is held, with its
 data, until it is accepted. A data output carries meaning only while its
-valid is high. Bit ranges are written high to low, and byte *i* of a value is
-bits ``[8i+7:8i]``.
+valid is high. A change placed at an edge, such as readies low from edge
+*t* + 2 or ``mbist_done`` rising at edge *s* + 5,414, is driven at that edge,
+so it is first sampled one edge later. Bit ranges are written high to low,
+and byte *i* of a value is bits ``[8i+7:8i]``.
 
 Outputs are undefined from power-up until both resets have been applied, so
 you must pulse ``core_rst_n`` and ``ring_rst_n`` before first use.
@@ -685,11 +687,13 @@ of acceptance within one bank. Use the request tag to match them. Every
 accepted lookup is answered exactly once unless a core reset intervenes. No
 latency bound is given under contention.
 
-Both ports take a lookup in every cycle when keys are evenly spread, that is
-when on each port every run of eight consecutive lookups goes to eight
-different banks, the keys being otherwise random. With uniformly random keys
-the rate is slightly lower (0.998 to 0.999 lookups per cycle and port), because
-a backlog in one bank's response path blocks the port's ingress for a while.
+Both ports take a lookup in every cycle, whatever the lease channel carries,
+when keys are evenly spread, that is when on each port every run of
+``NUM_BANKS`` consecutive lookups goes to ``NUM_BANKS`` different banks, the
+keys being otherwise random. With uniformly random keys the rate is lower,
+0.996 to 0.999 lookups per cycle and port over 100,000 cycles (0.998 on
+average) with 8 banks and about 0.955 with 4, because a backlog in one bank's
+response path blocks the port's ingress for a while.
 
 At the bank, a request sampled at edge B0 (``reqN_valid``) is presented on
 ``rsp_valid`` after edge B8 and sampled by the top at B9 without contention.
@@ -799,7 +803,9 @@ Acknowledgment latency and order
 A REVOKE or RENEW beat accepted at edge E0 gives an acknowledgment that you
 sample at E18, for every bank, without contention. For a grant E0 is the edge
 of the FILL beat. For a protocol error E0 is the edge of the beat that settles
-it (the following beat for an unpaired GRANT). No contention here means an
+it (the following beat for an unpaired GRANT). When that following beat is
+itself an operation for another bank, you sample the GRANT's protocol error
+at E18 and the beat's own acknowledgment at E19. No contention here means an
 empty lease queue in the bank, the acknowledgment of the bank's previous
 operation already out of the bank, no lookup of that bank waiting in a queue
 or held back by credits, and ``lease_ack_ready`` high.
@@ -986,7 +992,9 @@ write.
 The counters wrap at 2^30. They count in the core, restart at zero on a core
 reset and are copied to the ring side continuously, so a read can be up to
 400 ns old. Once the block has been idle for 1 µs every counter reads exact,
-and so does ``BIST_FAIL`` 1 µs after ``mbist_done`` rises.
+and so does ``BIST_FAIL`` 1 µs after ``mbist_done`` rises. After a ring reset
+the counters and ``BIST_FAIL`` can read 0 for up to 400 ns after
+``ring_in_ready`` rises.
 
 Top node registers
 ------------------
@@ -1047,7 +1055,10 @@ of the key a HIT with the corrected flag set and the right value. Two flipped
 bits make it an ERROR. The injection stays in the stored word until the key is
 granted again, and a RENEW does not clear it. A write with both enables at 0
 arms a grant that flips nothing. Writing again before the next grant replaces
-the armed value. The resend after a core reset does not arm.
+the armed value. The resend after a core reset does not arm. A write that
+the node takes during a core reset or within about 45 ns after it never arms,
+although the register reads the value written, so write ``ECC_INJECT`` again
+once the readies have risen, as for ``MBIST_CONTROL``.
 
 MBIST
 =====
@@ -1057,8 +1068,9 @@ while ``mbist_mode`` is 1, or on a ring write of 1 to bit 0 of
 ``MBIST_CONTROL``. A start while a run is going on is ignored, and two starts
 that reach the sequencer in one cycle start one run. A pin level
 that is high when a core reset ends counts as a rising edge. A ring write that
-reaches the core while it is in reset is lost, and no run starts when the
-reset ends, so write ``MBIST_CONTROL`` only after the core reset has ended.
+the top node takes during a core reset or within about 45 ns after it is
+lost, and no run starts when the reset ends, so write ``MBIST_CONTROL`` only
+once the readies have risen after a core reset.
 
 Let *s* be the first core edge at which the synchronizer captures the rising
 ``mbist_start``. From edge *s* + 4, ``mbist_done`` and ``mbist_fail`` are low
@@ -1068,11 +1080,13 @@ until then is answered and every operation acknowledged, which needs
 the run. The BIST then runs on all banks at once, followed by the clear of
 every tag. ``mbist_done`` then rises together with ``mbist_fail``, and the
 readies rise one edge later. On an idle block ``mbist_done`` rises at edge
-*s* + 5,414. A run takes fewer than 40,000 cycles as long as
-``lease_ack_ready`` does not hold an acknowledgment back, because the drain
-waits for every acknowledgment to be taken. The cache is empty after a run,
-the counters do not change, and the configuration is kept, an armed
-injection included.
+*s* + 5,414. Idle means that at edge *s* - 2 every accepted lookup has been
+answered and every operation acknowledged, and that nothing is accepted after
+that edge. A GRANT waiting for its FILL does not count. A run takes fewer
+than 40,000 cycles as long as ``lease_ack_ready`` does not hold an
+acknowledgment back, because the drain waits for every acknowledgment to be
+taken. The cache is empty after a run, the counters do not change, and the
+configuration is kept, an armed injection included.
 
 For a ring start, *s* is the edge at which the start reaches the sequencer.
 The readies fall within 64 ring cycles after the first flit of the write's
@@ -1135,13 +1149,25 @@ clearing.
 
 After a core reset alone, the core's guard is 0x3FFFFFFF, so only a lease
 whose deadline is more than 2^30 - 1 ticks ahead can be served, and the ring
-nodes send ``GUARD`` and then ``ECC_INJECT`` to the core again. The guard arrives within 100 ns of the release, before the clear ends,
-so the first lookup accepted when the readies rise already uses it. After a
+nodes send ``GUARD`` and then ``ECC_INJECT`` to the core again. The guard
+arrives within 180 ns of the release, before the clear ends, so the first
+lookup accepted when the readies rise already uses it. Until the core's
+counters, ``BIST_FAIL`` and status are copied again, the ring nodes read 0
+for them. After a
 ring reset alone the core keeps its last guard and injection and goes on
 serving, but the ring registers read their reset values. Write ``GUARD`` again
-to make both agree. When both resets overlap, the core's guard comes back from
-the ring node at its reset value, and until you write ``GUARD`` only leases
-more than 2^30 - 1 ticks ahead are served.
+to make both agree. When both resets overlap, the core's guard is its reset value or comes back
+from the ring node at its reset value, and until you write ``GUARD`` only
+leases more than 2^30 - 1 ticks ahead are served.
+
+The resets can be applied in any order. Until the ring side has been reset,
+its state is undefined, and the core takes nothing from it from edge *t* + 4
+of a core reset until about 170 ns after *u*. So at power-up, once both
+resets have been applied at their minimum lengths, the readies rise at edge
+*u* + 262, no MBIST run starts and no injection is armed, whichever reset
+comes first, as long as a ring reset that comes second starts within about
+150 ns of *u*. A ring reset that starts later leaves the ring nodes time to
+form a register write from their power-up state and send it to the core.
 
 Where requests meet
 ===================
@@ -1230,11 +1256,12 @@ Where requests meet
      - The core keeps either the old or the new value.
    * - MBIST start during a core reset
      - A pin that is high, with ``mbist_mode`` at 1, when the reset ends
-       starts a run. A ring write to ``MBIST_CONTROL`` that reaches the core
-       during the reset is lost and starts no run.
+       starts a run. A ring write to ``MBIST_CONTROL`` that the top node
+       takes during the reset or within about 45 ns after it is lost and
+       starts no run.
    * - A core reset during MBIST
      - The run stops, ``mbist_done`` and ``mbist_fail`` read 0, and the clear
        after the reset empties the cache.
    * - A ring reset during MBIST
-     - The run goes on. ``MBIST_STATUS`` reads 0 until the core's status has
-       been copied again.
+     - The run goes on. ``MBIST_STATUS`` can read 0 for up to 400 ns after
+       ``ring_in_ready`` rises.

@@ -177,16 +177,19 @@ the abstract SRAM model and are estimates.
 Lookup rate
 -----------
 
-Keys are spread evenly when, on each lookup port, every run of eight
-consecutive lookups goes to eight different banks, the keys being otherwise
-random. On such a stream each port accepts one lookup in every cycle.
+Keys are spread evenly when, on each lookup port, every run of ``NUM_BANKS``
+consecutive lookups goes to ``NUM_BANKS`` different banks, the keys being
+otherwise random. On such a stream each port accepts one lookup in every cycle.
 
-With uniformly random keys the rate falls just short of that, to 0.999 and
-0.998 lookups per cycle on the two ports over 100,000 cycles. The two merges
-run at exactly their capacity, so a backlog that forms in one bank's response
-path drains only slowly. While it lasts, that bank's request credits run out,
-and the port's single ingress head waits for them and blocks the requests
-behind it to other banks. This is a limit of the design.
+With uniformly random keys the rate falls short of that. With both ports valid
+in every cycle and keys uniform over the banks, counted over 100,000 cycles
+after a 500-cycle start, a port takes 0.996 to 0.999 lookups per cycle
+(0.998 on average) on 97 random streams with 8 banks, and about 0.955 on 24
+streams with 4. The two merges run at exactly their capacity, so a backlog
+that forms in one bank's response path drains only slowly. While it lasts,
+that bank's request credits run out, and the port's single ingress head waits
+for them and blocks the requests behind it to other banks. This is a limit of
+the design.
 
 Lease operations
 ----------------
@@ -520,15 +523,29 @@ clock ten times slower, so a transfer cut by the reset can deliver only the
 word that was accepted, and its destination drops its acknowledge as soon as
 the request is seen low. A request that reaches a destination in reset is
 acknowledged without a capture. The word is lost, which is harmless for the
-configuration (it is sent again after a core reset) and for the counters and
-the status (they are copied again), but it loses an MBIST start (section
-MBIST). No reset length is therefore needed for the handshakes, and two
-cycles suffice in either domain. The minimum at the pins is set to
-**8 core cycles** for ``core_rst_n`` and **8 ring cycles** for
+guard (it is sent again after a core reset) and for the counters and the
+status (they are copied again), but it loses an MBIST start (section MBIST)
+and the arming of an ECC injection. No reset length is therefore needed for
+the handshakes, and two cycles suffice in either domain. The minimum at the
+pins is set to **8 core cycles** for ``core_rst_n`` and **8 ring cycles** for
 ``ring_rst_n``, four times that.
 
 After a ring reset the configuration crossings wait their 32 ring cycles
 (128 ns) before they carry a new write to the core.
+
+The two resets can come in any order, so at power-up the core can leave its
+reset while the ring side still holds its power-up state, whose requests,
+held words and pending flags can be anything. The core therefore holds both
+sides of every crossing for 32 core cycles after its reset (``core_hold_n``
+in each node's registers). The hold enters the ring clock through an
+``hkc_sync`` and resets the ring side of every crossing and the flags that
+feed it, so the ring side drops what it was sending, a pending MBIST start
+and the arming of an injection included, and queues ``GUARD`` and
+``ECC_INJECT`` again. The core captures nothing while it holds, and the ring
+side's first transfer after the hold waits its 32 ring cycles, about 170 ns
+after the core's release. A ring reset that starts by then clears whatever
+the ring side queued in the meantime. The copies of the counters, ``BIST_FAIL``
+and the MBIST status on the ring side are cleared by the hold as well.
 
 After a core reset
 ------------------
@@ -536,20 +553,24 @@ After a core reset
 The banks write all 256 tag words invalid, one per cycle and tag macros only,
 before ``bank_ready`` rises. The top raises its readies once every bank is
 ready. The core's copy of the guard resets to 2^30 - 1, so only a lease whose
-deadline is more than 2^30 - 1 ticks ahead can pass, and a flag crosses to every ring node, which then sends ``GUARD`` and
-``ECC_INJECT`` to the core again. The flag waits out its source's 32 core
-cycles (27 ns) and crosses in about 12 ns, and each register takes one
-handshake of at most 35 ns, so the guard is back within 100 ns, before the
-clear ends (213 ns). The resend does not arm an ECC injection. The counters
-restart at zero.
+deadline is more than 2^30 - 1 ticks ahead can pass. The hold after the core
+reset makes every ring node send ``GUARD`` and ``ECC_INJECT`` to the core
+again. The hold lasts 32 core cycles (27 ns) and reaches the ring side in
+about 12 ns, the crossing then waits its 32 ring cycles (128 ns), and each
+register takes one handshake of at most 35 ns, so the guard is back within
+180 ns, before the clear ends (213 ns). The resend does not arm an ECC
+injection. The counters restart at zero, and their ring-side copies read 0
+until they are copied again.
 
 A ring reset alone leaves the core running on its last copy. The ring nodes'
 registers go to their reset values and are not sent to the core. The counters
 keep counting in the core and are copied to the ring side again.
 
-When both resets overlap, the resend after the core reset finds the ring
-nodes at their reset values and sends the maximum guard, so only such far
-deadlines are served until the guard is written again. The interface description (Ports and
+When the ring reset ends after the ring side has seen the hold, the ring
+nodes send nothing and the core keeps the maximum guard. When it ends before,
+the resend finds the ring nodes at their reset values and sends the maximum
+guard. Either way only such far deadlines are served until the guard is
+written again. The interface description (Ports and
 registers, section Resets) gives the observable timing.
 
 Clock-domain crossings
@@ -571,9 +592,9 @@ MBIST
 The sequencer at the top starts on a rising edge of the synchronized
 ``mbist_start`` while ``mbist_mode`` is 1, or on a ring write of 1 to bit 0 of
 ``MBIST_CONTROL``, and ignores a start while a run is going on. A ring write
-that reaches the core while the core is in reset is lost and does not start a
-run when the reset ends, so software must write ``MBIST_CONTROL`` after the
-core reset has ended. The sequencer runs four phases:
+that reaches the ring side during a core reset or its hold is lost and does
+not start a run when the reset ends, so software must write
+``MBIST_CONTROL`` once the readies have risen after a core reset. The sequencer runs four phases:
 
 #. Drain. The top lowers the lookup and lease readies and waits until every
    accepted lookup has been answered and every lease operation acknowledged:

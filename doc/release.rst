@@ -114,7 +114,8 @@ Open
      - a test would hold the design to a delivery time that the
        specification does not give (``runs/mutants.rst``)
    * - lookups on uniformly random keys
-     - 99.8% to 99.9% accepted over 100,000 cycles
+     - 0.996 to 0.999 lookups per cycle and port over 100,000 cycles
+       (0.998 on average) with 8 banks, about 0.955 with 4
      - a limit of the design described in the specification
 
 What was not run

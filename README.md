@@ -138,8 +138,9 @@ Open at the time of these figures:
 - one of the top's surviving mutants has no test (`runs/mutants.rst`): a
   configuration word that reaches the core earlier than the interface
   bounds;
-- lookups on uniformly random keys are accepted at 99.8% to 99.9% over
-  100,000 cycles, a limit of the design described in the specification.
+- lookups on uniformly random keys are accepted at 0.996 to 0.999 per cycle
+  and port over 100,000 cycles (0.998 on average) with 8 banks and about
+  0.955 with 4, a limit of the design described in the specification.
 
 ## Use
 
