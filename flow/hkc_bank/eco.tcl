@@ -125,6 +125,69 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# End no scan chain on a synchronizer's first stage
+# The stitch can leave two first stages side by side at a chain's east end, and the last then drives
+# scan_out as well as its second stage, which the crossing checks refuse. Move the chain's last flop that
+# is no first stage behind them. Only scan inputs and the port's path change hands, since each flop's one
+# output also carries its function.
+proc first_stage {inst} {
+  return [string match {*_sync.meta*} [$inst getName]]
+}
+
+# follow a scan path back through buffers: the flop output that drives it and the input it reaches
+proc scan_source {sink} {
+  while {1} {
+    set net [$sink getNet]
+    if {$net eq "NULL"} {
+      return [list NULL $sink]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list NULL $sink]
+    }
+    if {[[$driver getMTerm] getName] eq "QN"} {
+      return [list $driver $sink]
+    }
+    set input NULL
+    foreach term [[$driver getInst] getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        set input $term
+      }
+    }
+    if {$input eq "NULL"} {
+      return [list NULL $sink]
+    }
+    set sink $input
+  }
+}
+
+set moved_ends 0
+foreach port [[ord::get_db_block] getBTerms] {
+  if {![string match {scan_out*} [$port getName]]} continue
+  set tail {}
+  lassign [scan_source $port] output port_sink
+  while {$output ne "NULL" && [first_stage [$output getInst]]} {
+    lappend tail [$output getInst]
+    lassign [scan_source [[$output getInst] findITerm SI]] output
+  }
+  if {![llength $tail] || $output eq "NULL"} continue
+  set last [$output getInst]
+  set first [lindex $tail end]
+
+  set last_input [[$last findITerm SI] getNet]
+  set first_input [[$first findITerm SI] getNet]
+  set end_net [$port_sink getNet]
+  [$first findITerm SI] disconnect
+  [$first findITerm SI] connect $last_input
+  [$last findITerm SI] disconnect
+  [$last findITerm SI] connect $end_net
+  $port_sink disconnect
+  $port_sink connect $first_input
+  puts "eco: [$port getName] ends on [$last getName] behind [llength $tail] synchronizer first stages"
+  incr moved_ends
+}
+puts "eco: $moved_ends scan chain ends moved off synchronizer first stages"
+
 # Take the wires off every net whose pins changed or moved
 set after [net_pins]
 set changed 0

@@ -134,17 +134,11 @@ foreach {domain flops} $domains {
       expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
     }}} [lrange $by_height $start $end]]
 
-    # End no chain on a synchronizer's first stage: move the last flop that is none to the end.
-    # Several first stages can sit side by side at a chain's east end.
-    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-      if {![dict exists $first_stages [lindex $chain $index]]} {
-        break
-      }
+    # End no chain on a synchronizer's first stage
+    set last [lindex $chain end]
+    if {[llength $chain] > 1 && [dict exists $first_stages $last]} {
+      set chain [lreplace $chain end-1 end $last [lindex $chain end-1]]
     }
-    if {$index < 0} {
-      error "chain of $domain holds only synchronizer first stages"
-    }
-    set chain [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
 
     set index [expr {[dict get $first_chain $domain] + $band}]
     set previous [port_net scan_in\[$index\]]
