@@ -11,8 +11,8 @@ structure that followed the first routed top. Rows 31 to 34 were found
 while closing the top and splitting the bank's budgets, rows 35 to 38
 while building release 1.1 (run record Release 1.1), rows 39 to 41 from
 the sign-off misses of release 1.1 (run record Release 1.2), and rows 42 to
-45 from a power-up probe and a reading of the project's own checks after
-release 1.2. Bench tests are
+46 from a power-up probe, a reading of the project's own checks after
+release 1.2 and the first build of release 1.3. Bench tests are
 named by the bench and the ``+test`` argument that selects them, and unit
 tests by their name in ``tests/units``. A test that is needed but not yet
 written is marked *planned*.
@@ -536,3 +536,17 @@ written is marked *planned*.
      - fixed
      - ``make check-fails`` (skew without and with its row, a row over a
        pass), ``make handoff-compare-fails``
+   * - 46
+     - The bank's stitch swaps a chain's last two flops when the last is a
+       synchronizer's first stage, which leaves a first stage at the end when
+       two sit side by side. With the hold synchronizer of row 42, ring chain
+       127 ended on ``u_regs.u_core_hold_sync.meta``, which then also drove
+       ``scan_out[127]`` (run 69).
+     - medium
+     - The bank's ECO moves the chain's last flop that is no first stage
+       behind them, rewiring scan inputs and the port's path only. Mending
+       the stitch itself changed the whole bank and left the top 95.9 ps
+       short (run 70).
+     - fixed
+     - ``check_scan`` on the final bank (``make bank-checks``), the crossings
+       check of the bank's sign-off

@@ -69,9 +69,10 @@ top-synth: $(TOP)/synth/hkc_top.v
 top-floorplan: $(TOP)/grid/hkc_top.odb
 top-place: $(TOP)/place/hkc_top.odb
 
-# the project's own checks of the placed top, with the bank's chain segments and a table of the chains
-top-checks: top-place
-	python3 scripts/check_top.py --setup flow/hkc_top/setup.tcl --bank-def $(BANK)/place/hkc_bank.def \
+# the project's own checks of the placed top, with the final bank's chain segments and a table of the chains
+# The final bank is read, since its ECO moves chain ends off synchronizer first stages.
+top-checks: top-place $(BANK)/final/hkc_bank.odb
+	python3 scripts/check_top.py --setup flow/hkc_top/setup.tcl --bank-def $(BANK)/final/hkc_bank.def \
 	  --table $(TOP)/place/chains.txt $(TOP)/place/hkc_top.def
 
 # show that the top check fails on a known bad strip, and on each scan fault of a bad stitch
