@@ -176,11 +176,12 @@ bank-abstract: $(BANK)/abstract/hkc_bank.lef
 bank-picture: $(BANK)/place/hkc_bank.png $(BANK)/final/hkc_bank.png
 
 # the project's own checks of the placed bank
-# The scan check reads the final bank, since the ECO moves chain ends off synchronizer first stages.
+# The scan and floorplan checks read the final bank, since the ECO moves chain ends off synchronizer
+# first stages.
 bank-checks: bank-place $(BANK)/final/hkc_bank.odb
 	python3 scripts/check_vt.py $(BANK)/place/hkc_bank.def
 	python3 scripts/check_scan.py $(BANK)/final/hkc_bank.def
-	python3 scripts/check_floorplan.py --setup flow/hkc_bank/setup.tcl $(BANK)/place/hkc_bank.def
+	python3 scripts/check_floorplan.py --setup flow/hkc_bank/setup.tcl $(BANK)/final/hkc_bank.def
 
 # show that the floorplan check fails on a known bad layout
 check-fails:
