@@ -11,8 +11,8 @@ structure that followed the first routed top. Rows 31 to 34 were found
 while closing the top and splitting the bank's budgets, rows 35 to 38
 while building release 1.1 (run record Release 1.1), rows 39 to 41 from
 the sign-off misses of release 1.1 (run record Release 1.2), and rows 42 to
-46 from a power-up probe, a reading of the project's own checks after
-release 1.2 and the first build of release 1.3. Bench tests are
+48 from a power-up probe, a reading of the project's own checks after
+release 1.2 and the builds of release 1.3. Bench tests are
 named by the bench and the ``+test`` argument that selects them, and unit
 tests by their name in ``tests/units``. A test that is needed but not yet
 written is marked *planned*.
@@ -545,8 +545,30 @@ written is marked *planned*.
      - medium
      - The bank's ECO moves the chain's last flop that is no first stage
        behind them, rewiring scan inputs and the port's path only. Mending
-       the stitch itself changed the whole bank and left the top 95.9 ps
-       short (run 70).
+       the stitch itself changed the whole bank, and that run's top ended
+       95.9 ps short of setup (run 70).
      - fixed
      - ``check_scan`` on the final bank (``make bank-checks``), the crossings
        check of the bank's sign-off
+   * - 47
+     - In release 1.3's bank, ``u_bist.mismatch[8]`` is clocked 45.1 ps after
+       the mean of the bank's 1,233 port registers at SS, against 41.65 ps
+       (release 1.2: 21.4 ps). TT and FF pass.
+     - medium
+     - None yet. The bank's flow bounds port-register skew only through the
+       clock-gate swap in its ECO. Moving the late registers up the tree
+       would change the bank's views, and so the top.
+     - open: listed
+     - the clocks check of the bank's sign-off (row in ``signoff/pending``)
+   * - 48
+     - The top's placement stage gave two different placements from the same
+       inputs (the same netlist, floorplan and bank views): run 69's, which
+       closed the top at +12.9 ps, and run 71's, which three runs repeated
+       and which closed at +5.8 ps. Its timing-driven global placement
+       diverged at its first repair, so a layout of the top cannot be
+       counted on to repeat bit for bit.
+     - medium
+     - None yet. Each release run is judged on its own layout, and the
+       final DEF's SHA-256 is recorded.
+     - open: listed
+     - the place logs of runs 69 and 71

@@ -458,6 +458,36 @@ TNS in ps. Each run's record gives the cause and the fix.
      - 0 (sign-off drc passed)
      - 542,469 die
      - `hkc_top_skew_floor.rst`
+   * - Run 69, the mended RTL (the content of ``79139cf``) in the build folder, then ``make signoff`` of ``79139cf``
+     - hkc_bank, hkc_top
+     - both levels to GDS; top sign-off clocks, slack and electrical; the bank's sign-off failed crossings (chain 127 ends on a first stage)
+     - bank +10.1, top +12.9 (flow), top +10.9 (sign-off)
+     - 0
+     - bank +11.2, top +4.5 (FF, flow), top +2.7 (FF, sign-off)
+     - 0
+     - not run
+     - 35,475 and 542,469 die
+     - `release_1_3.rst`
+   * - Run 70, ``make signoff`` of ``70d7306`` (stitch mended)
+     - hkc_bank, hkc_top
+     - both levels to GDS; stopped
+     - bank +1.9, top -95.9 (flow)
+     - not read
+     - bank +11.6, top -43.5 (FF, flow)
+     - 0
+     - not run
+     - 35,475 and 542,469 die
+     - `release_1_3.rst`
+   * - Release 1.3 (run 71), ``make signoff`` from a clean checkout of ``6ea30fb``
+     - hkc_bank, hkc_top
+     - both levels to GDS, both whole sign-off runs, own scripts on the same layouts
+     - bank +18.3, top +4.8 (sign-off), +9.2 (flat)
+     - 0
+     - bank +3.7, top +2.3 (FF, sign-off), +2.5 (FF, flat)
+     - 0
+     - 0 (sign-off drc passed)
+     - 35,475 and 542,469 die
+     - `release_1_3.rst`
 
 Simulation runs are recorded on their own: `hkc_top_bist.rst` gives MBIST over
 the 96 macros, with good macros and with one stuck-at cell planted, and

@@ -11,8 +11,8 @@ merges their answers.
 
 ![Routed strip](doc/images/hkc_top_routed.png)
 
-The routed strip of run 60, 1,523.2 x 356.1 um, drawn by `make strip-picture`
-from the layout of release 1.2 (built from commit `02ec143`): the eight banks
+The routed strip of run 71, 1,523.2 x 356.1 um, drawn by `make strip-picture`
+from the layout of release 1.3 (built from commit `6ea30fb`): the eight banks
 with their twelve SRAMs each, the north band (lookup and response ports,
 landings and merges) and the south band (lease ingress and acknowledgment
 merge), the M8 and M9 power straps see-through in red (VDD) and blue (VSS),
@@ -20,117 +20,128 @@ and the signal routing drawn faint.
 
 ## Status
 
-This is **release 1.2** of the strip: commit `02ec143`, with the release note
-in `doc/release.rst`. The later commits add records, documents, pictures and
-the figures of pending rows; `a083379` changed the top's flow (run 68) and
-`94d9ae1` took that change back, so `main` builds release 1.2's layouts. Release 1.2 mends the three sign-off misses of
-release 1.1 (commit `6227b96`) at their causes: the bank's ECO gives the
-lease queue's late-enabled clock gate the low-threshold flavour before it
-delays it, the top's clock stage spreads the clock builder's delay chains
-along the band, and the top's trim gives a moved register its own clock
-buffer where the upper clock net's slew is high (`runs/release_1_2.rst`).
-Release 1.0 was commit `2dccc1a` (`runs/release_1_0.rst`).
+This is **release 1.3** of the strip: its layouts are built by commit
+`6ea30fb`, with the release note in `doc/release.rst` and the run record in
+`runs/release_1_3.rst`. Release 1.3 mends a power-up fault of release 1.2
+(commit `02ec143`): at power-up the core could leave its reset before the ring
+logic entered its own and take an MBIST start, an injection's arming or a
+guard from the ring side's power-up state. Each node's registers now hold
+both sides of their crossings for 32 core cycles after a core reset, which
+resets the ring side of every crossing, and `make powerup` runs the top bench
+from random start states with the resets in three orders. The SLVT share is
+now judged on both final layouts (`make bank-vt`, `make top-vt`), and the
+clock stage's skew check and the hand-off comparison fail on a miss. The
+later commits read the final bank in both levels' own checks, add the pending
+rows and the records, and change no layout.
 
 `make signoff SIGNOFF_ARGS="-j 12 --record"` from a clean checkout of
-`02ec143` rebuilt both levels to GDS and gave `SIGNOFF PASS hkc_bank: 27
-passed` and `SIGNOFF PASS hkc_top: 28 passed` (`runs/release_1_2.rst`). It
-then ran the project's own scripts on the same layouts: the routed-layout
-checks, equivalence of both netlists with the RTL, the scan shift through
-all 160 chains at gate level, the four-state reset check and flat timing
-across both levels passed, and the budget check, the last step, failed as
-listed in `signoff/pending`.
+`6ea30fb` (run 71) rebuilt both levels to GDS. The bank's sign-off failed
+only its clocks check, on port-register skew at SS (45.1 ps against 41.65 at
+2 of 1,233 port registers), which now stands in `signoff/pending`, and the
+loop stopped there. On the same build, with that row added (commit
+`9b25ff8`, no layout input changed), the top's sign-off
+gave `SIGNOFF OPEN hkc_top: 27 passed`, open only on its levels check, which
+carries the bank's open row, and the bank's sign-off, run again, gave
+`SIGNOFF OPEN hkc_bank: 26 passed`, open on that row. The project's own
+scripts then passed on the same layouts (routed-layout checks, SLVT shares,
+equivalence of both netlists with the RTL, the scan shift through all 160
+chains at gate level, the four-state reset check, the power-up test and flat
+timing across both levels), and the budget check failed as listed in
+`signoff/pending` (`runs/release_1_3.rst`).
 
-**The design is not signed off as a release.** Both levels pass the
-sign-off command, but two targets of the specification are still missed:
-the banks' port budgets do not hold in all eight placements (`make
-budget-check`, 83 lines over budget), and the skew between the centre and
-the banks' registers is 187.0 ps against 120 ps. Both stand in
-`signoff/pending` with their figures, causes and the attempts made (four
-budget splits, runs 50 to 53; the clock structures of runs 43, 48, 59 and
-60, and the skew floor of runs 62 to 68), so `signoff run --release`, whose bars allow nothing open, was not run.
+**The design is not signed off as a release.** Neither level gives `SIGNOFF PASS`, and three
+targets of the specification are still missed: the bank's port-register skew
+at SS (45.1 ps against 41.65), the banks' port budgets in all eight
+placements (`make budget-check`, 82 lines over budget), and the skew between
+the centre and the banks' registers (194.7 ps against 120 ps). All three
+stand in `signoff/pending` with their figures and causes, so `signoff run
+--release`, whose bars allow nothing open, was not run.
 
 **RTL freeze** was declared at commit `3a591c5`. The RTL changed since then
 only for reasons named in each commit: the MBIST stages and the drain's flags,
-the lease port registers, the top's reset copies, the top's own scan ports
-and the bank's `BIST_FAIL` register. The outlines are frozen (`doc/plan.rst`,
-Floorplan, Outline at RTL freeze), are locked as die-area goals, and the
-bank's floorplan takes them as fixed numbers.
+the lease port registers, the top's reset copies, the top's own scan ports,
+the bank's `BIST_FAIL` register and the crossings' hold after a core reset.
+The outlines are frozen (`doc/plan.rst`, Floorplan, Outline at RTL freeze),
+are locked as die-area goals, and the bank's floorplan takes them as fixed
+numbers.
 
-The figures below come from that run, from the project's own scripts on the
-same layouts and, where they do not give a figure, from the run named in the
-row. Both levels' sign-off figures are recorded in `runs/signoff.csv`.
+The figures below come from run 71, the project's own scripts on the same
+layouts and, where they do not give a figure, the run named in the row. Both
+levels' sign-off figures are recorded in `runs/signoff.csv`.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 1.2 GHz at SS, 5% OCV, 25 ps setup uncertainty | bank: +18.8 ps; top: +4.6 ps, +4.4 ps in flat timing across both levels | both sign-off runs of `make signoff` of `02ec143`; its `flat-timing` step on the same layouts (run 60) |
-| hold at every corner, 8 ps uncertainty | bank: +1.1 ps at FF; top: +5.8 ps at FF, +5.8 ps at FF in flat timing | same |
-| skew between centre and bank registers at most 120 ps at SS | **187.0 ps** between the earliest and latest registers of both levels in flat timing; 179.4 ps at the clock stage, which hangs the spine gates higher on the tree. Run 68 (the flow of `a083379`, taken back) read 113.4 ps with setup +3.9 ps and hold +3.0 ps in flat timing, but its top failed the sign-off's port-register skew (46.8 ps at TT against 41.65) | `make flat-timing`, `make top-clock` (`skew.txt`), run 60; `runs/hkc_top_skew_floor.rst` |
-| port-register skew at most 5% of the period (sign-off clocks check) | bank 21.4 ps, top 35.6 ps, against 41.65 ps at SS | both sign-off runs of `make signoff` of `02ec143` |
-| static IR drop at most 3% a rail (bank 1%, top 2%) | bank 0.47% (VDD) and 0.55% (VSS), 95.9 mW; top 1.80% (VDD) and 1.62% (VSS), 0.805 W; 2.27% along the worst path from a feed point to a bank cell (estimates) | both sign-off runs of `make signoff` of `02ec143` |
-| bank port budgets hold in all eight placements | **83 lines over budget**: end banks' spine inputs up to 585 ps of 550, scan ports in the functional modes, early use down to -34 ps at a centre bank's lease inputs | `make budget-check` in `make signoff` of `02ec143`; splits in `runs/hkc_bank_budgets.rst` |
-| utilization 63% in each partition | bank 63.1% at the floorplan of the frozen outline; die areas 35,475 and 542,469 um2, the locked goals | bank flow, run 60; goals checks of both sign-off runs |
-| scan chains at most 800 flops | 132 chains through the banks and 28 of the top's own flops (37 to 713 flops), all 160 shifted through at gate level | `gate-scan-top` in `make signoff` of `02ec143` |
-| no control output unknown after reset | every control output 0 or 1 at both levels | `four-state-reset` in `make signoff` of `02ec143` |
+| core clock 1.2 GHz at SS, 5% OCV, 25 ps setup uncertainty | bank: +18.3 ps; top: +4.8 ps, +9.2 ps in flat timing across both levels | both sign-off runs and the `flat-timing` step, run 71 |
+| hold at every corner, 8 ps uncertainty | bank: +3.7 ps at FF; top: +2.3 ps at FF, +2.5 ps at FF in flat timing | same |
+| skew between centre and bank registers at most 120 ps at SS | **194.7 ps** between the earliest and latest registers of both levels in flat timing (top from 689.6 ps, bank 7 up to 884.3 ps); 152.2 ps at the clock stage | `make flat-timing`, `make top-clock` (`skew.txt`), run 71 |
+| port-register skew at most 5% of the period (sign-off clocks check) | bank **45.1 ps** at SS (31.9 at TT, 24.3 at FF); top 41.0 ps; against 41.65 ps | both sign-off runs, run 71 |
+| static IR drop at most 3% a rail (bank 1%, top 2%) | bank 0.41% (VDD) and 0.50% (VSS), 96.0 mW; top 1.88% (VDD) and 1.69% (VSS), 0.806 W (estimates) | both sign-off runs, run 71 |
+| SLVT at most 35% of cells | bank 4.9% (2,235 of 45,384 cells); top 26.5% of its own 84,180 cells, 9.0% of the whole strip's 447,252 | `make bank-vt`, `make top-vt`, run 71 |
+| bank port budgets hold in all eight placements | **82 lines over budget**: end banks' spine inputs up to 602.8 ps of 550 (`req0_data[26]` at bank 7), scan ports in the functional modes, early use down to -25.6 ps | `make budget-check`, run 71; splits in `runs/hkc_bank_budgets.rst` |
+| utilization 63% in each partition | die areas 35,475 and 542,469 um2, the locked goals, at the frozen outlines | goals checks of both sign-off runs, run 71 |
+| scan chains at most 800 flops | 132 chains through the banks and 28 of the top's own flops (36 to 713 flops), all 160 shifted through at gate level | `gate-scan-top`, run 71 |
+| no control output unknown after reset | every control output 0 or 1 at both levels | `four-state-reset`, run 71 |
+| both resets in any order at their minimum lengths from a random start state | 5,400 of 5,400 power-up runs pass (cases A, B and C, 8 and 4 banks): readies at edge *u* + 262, no MBIST run, every first READ a HIT | `make powerup`, run 71 |
 | lookup rate 100% per port on evenly spread keys | 100.0% (`bench_lookup_rate_pct`) | `hkc_top_tb +test=workload`, top sign-off run |
 | MBIST under 40,000 core cycles | 5,414 cycles over all 96 macros (estimate) | `hkc_top_tb +test=mbist`, top sign-off run |
 | a planted fault fails MBIST and names bank and macro | fails, bank 6 in `MBIST_STATUS` and `u_slab_8` in that bank's `BIST_FAIL` | `hkc_top_tb +test=mbist_fault`, `runs/hkc_top_bist.rst` |
 | lookup 14 cycles, revoke to acknowledgment 18 | 14 and 18 on every bank | `hkc_top_tb` latency checks |
 | coverage at least 90% of lines and branches | bank 100% and 98.0%, top 99.8% and 98.9% | bench and coverage checks of both sign-off runs |
-| cells: bank 36,000 planned (locked 72,000) | 28,939 synthesized | bank sign-off run |
-| cells: top 32,000 planned (locked 64,000) | 36,305 synthesized (the eight bank instances aside), 84,245 after the ECO and trim (13,665 spine repeaters, 17,203 hold buffers, 1,397 port hold pads, no trim pads) | top sign-off run; `scripts/count_cells.py` on run 60 |
-| DRC and LVS | both levels: DRC and LVS clean, 0 router violations (the kit has no LVS deck, so LVS traces metal and vias to the cells' pins) | both sign-off runs of `make signoff` of `02ec143` |
-| slew at most 320 ps; clock slew at most 60 ps at TT | data: both levels clean (electrical check); clock: bank 35.6 ps, top 34.7 ps | sign-off electrical and clocks checks |
+| cells: bank 36,000 planned (locked 72,000) | 28,584 synthesized, 45,384 in the final layout | bank sign-off run |
+| cells: top 32,000 planned (locked 64,000) | 36,331 synthesized (the eight bank instances aside), 84,180 after the ECO and trim | top sign-off run, `make top-vt` |
+| DRC and LVS | both levels: DRC and LVS clean, 0 router violations (the kit has no LVS deck, so LVS traces metal and vias to the cells' pins) | both sign-off runs, run 71 |
+| slew at most 320 ps; clock slew at most 60 ps at TT | data: both levels clean (electrical check); clock: bank 35.6 ps, top 38.3 ps | sign-off electrical and clocks checks |
 
 Figures that rest on the abstract SRAM models (the macros' timing, power and
 IR drop) are estimates.
 
 Open at the time of these figures:
 
-- the banks' port budgets: `make budget-check` fails with 83 lines over
-  budget. The end banks' spine inputs use up to 585 ps of their 550, the
+- the bank's port-register skew at SS, 45.1 ps against 41.65 at
+  `u_bist.mismatch[8]` and one more of its 1,233 port registers (TT and FF
+  pass; release 1.2's bank read 21.4 ps). The bank's flow bounds that skew
+  only through the clock-gate swap in its ECO; moving the late registers up
+  the tree would change the bank's views and so the top, and was not done
+  (design review row 47, `signoff/pending`);
+- the banks' port budgets: `make budget-check` fails with 82 lines over
+  budget. The end banks' spine inputs use up to 602.8 ps of their 550, the
   ring chains' scan ports are budgeted as core ports, the core chains' scan
   hops between banks exceed the 333 ps that each side is given in the
-  functional modes, and early use falls to -34 ps on a centre bank's lease
-  inputs. `make budget-windows` shows the buses where the bank's own slack
-  and the top's use leave no room for one set, and four splits (runs 50 to
-  53, `runs/hkc_bank_budgets.rst`) found the causes: a scan chain hop between
-  banks can take more than a core cycle, the lease data's early budget must
-  serve SS and FF with one number, and the top's trim spends the early
-  budget by clocking launch registers earlier. The best of them met the
-  bank's setup at sign-off but missed one hold end by 2.8 ps, and its top
-  was 9.6 ps short in flat timing. None is committed;
-- the skew between the centre and the banks' registers, 187.0 ps against
-  120 ps at SS in flat timing of the final layouts (179.4 ps at the clock
-  stage): the clock stage hangs the spine gates higher on the tree to clock
-  the spine registers early for the spine's setup, and both cannot be met
-  without a shared trunk or a faster spine. Runs 61 to 68
-  (`runs/hkc_top_skew_floor.rst`) tried again: the spine on M6 alone slowed
-  its stages at global route; a floor under the spine registers at the clock
-  stage and in the trim, port pads priced by their delay, and a trim that
-  swaps short port paths' ends and blocked spine registers to low threshold
-  and gives back hold buffers, brought run 68 to 113.4 ps with setup +3.9 ps
-  and hold +3.0 ps in flat timing. Its top then failed the sign-off's
-  port-register skew (46.8 ps at TT and 50.7 ps at FF against 41.65, at the
-  first flop of the top's scan chain 16), whose cause was not analysed, and
-  its power and ir checks did not run, so the flow change (`a083379`) was
-  taken back (`94d9ae1`);
+  functional modes, and early use falls to -25.6 ps. `make budget-windows`
+  shows the buses where the bank's own slack and the top's use leave no room
+  for one set, and four splits (runs 50 to 53, `runs/hkc_bank_budgets.rst`)
+  found the causes: a scan chain hop between banks can take more than a core
+  cycle, the lease data's early budget must serve SS and FF with one number,
+  and the top's trim spends the early budget by clocking launch registers
+  earlier. None is committed;
+- the skew between the centre and the banks' registers, 194.7 ps against
+  120 ps at SS in flat timing (152.2 ps at the clock stage): the clock stage
+  hangs the spine gates higher on the tree to clock the spine registers
+  early for the spine's setup, and both cannot be met without a shared trunk
+  or a faster spine. Runs 61 to 68 (`runs/hkc_top_skew_floor.rst`) tried a
+  floor under the spine registers; the best, run 68, read 113.4 ps but its
+  top failed the sign-off's port-register skew, and its flow was taken back;
+- the top's layout is not reproducible bit for bit: its placement stage gave
+  run 69 and run 71 different placements from the same inputs (design review
+  row 48), and its margins are thin (+5.8 ps of setup at SS and +2.5 ps of
+  hold at FF in the flow's timer), so a rebuild can end on either side of
+  zero. Each release run is judged on its own layout, whose DEF's SHA-256 is
+  in `runs/release_1_3.rst`. The stitch change of run 70, which the bank's
+  ECO replaced, is kept as `runs/attempts/stitch_chain_end_run70.patch` and
+  applies at `79139cf`;
+- a ring reset that comes second and starts more than about 150 ns after the
+  core's release leaves the ring nodes time to form a register write from
+  their power-up state after the crossings' hold (design review row 43). The
+  integration guide asks for a ring reset that follows within 150 ns; the
+  case was not simulated;
 - a shared clock trunk is not built, no tracks are reserved for the spine,
-  the spine repeaters are not fixed on their plan (later legalizations can
-  move them, design review row 34), and the bank's own insertion delay was
-  not lowered;
-- the top's margins are thin: +4.4 ps of setup at SS and +5.7 ps of hold at
-  FF in the flow's timer, and the layout flow's result moves by tens of ps
-  with any change upstream of the ECO (`runs/release_1_1.rst`, runs 55 to
-  59; `runs/release_1_2.rst`, run 60);
-- the trim's new clock-slew guard did not act in run 60, which moved no
-  register. A probe on run 60's ECO database showed it hangs a moved
-  register on a buffer of its own, which gains about half of a direct move
-  (16 ps against 33 at SS), so a spine path that needs more would stay short
-  (design review row 40, `runs/release_1_2.rst`);
+  the spine repeaters are not fixed on their plan (design review row 34),
+  and the bank's own insertion delay was not lowered;
+- the trim's clock-slew guard (design review row 40) did not act in run 71;
 - the ECO stage still reads the constraints before its own extraction, so its
   port budgets take a reference register from the placed wires; the trim
   corrects what that leaves (`runs/hkc_top_closure.rst`, Runs 45 to 49);
-- the bank's rtl check in sign-off passes with 12 of its 31,279 compare
+- the bank's rtl check in sign-off passes with 16 of its 31,261 compare
   points resting on 20,000 random cycles rather than a proof (bits of
   `u_ecc_stage.e8_syndrome`); the project's own equivalence check
   (`make bank-equiv`) proves the final netlist equal to the RTL with
@@ -138,6 +149,9 @@ Open at the time of these figures:
 - one of the top's surviving mutants has no test (`runs/mutants.rst`): a
   configuration word that reaches the core earlier than the interface
   bounds;
+- the hand-off views (`make handoff`, `make handoff-compare`) and the top's
+  drop maps were not made again for release 1.3's layout; those in
+  `runs/hkc_top_views.rst` and `doc/images` are of release 1.2;
 - lookups on uniformly random keys are accepted at 0.996 to 0.999 per cycle
   and port over 100,000 cycles (0.998 on average) with 8 banks and about
   0.955 with 4, a limit of the design described in the specification.
@@ -148,10 +162,11 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the unit tests, the function checks of both levels (locked limits,
-design, benches, coverage, mutants), both levels through detailed
+It runs the unit tests, the power-up test from random start states, the
+function checks of both levels (locked limits, design, benches, coverage,
+mutants), both levels through detailed
 routing, the ECO, the top's trim and GDS, the early constraint and tap checks, the project's
-floorplan, scan and routed-layout checks, equivalence of both final netlists
+floorplan, scan, SLVT and routed-layout checks, equivalence of both final netlists
 with the RTL, and the failure of each own check on a bad case
 (`scripts/ci.sh`). Other targets:
 
@@ -161,6 +176,8 @@ with the RTL, and the failure of each own check on a bad case
 | `make top-place`, `make top-clock`, `make top-eco`, `make top-trim`, `make top-final` | the top through placement, clock tree, ECO, trim (the last ECO in two rounds, timed on OpenROAD's extraction), and to GDS |
 | `make checks`, `make check-fails` | own checks, and their failure on known bad cases |
 | `make gate-scan-top`, `make four-state-reset` | scan shift through every chain at gate level, unknowns after reset |
+| `make powerup` | the top bench from random start states of every flop, with the two resets in three orders at their minimum lengths, at 8 and 4 banks (5,400 runs) |
+| `make bank-vt`, `make top-vt` | the SLVT share of each final layout against 35%, the top by its own cells and as the whole strip |
 | `make flat-timing`, `make budget-check` | flat timing across both levels, and the banks' port budgets against it |
 | `make budget-windows` | for each bank bus, the final bank's own slack at its ports against the flat timing's use, and whether one set of budgets can fit (a report, not a check) |
 | `make strip-picture`, `make top-ir-maps` | the routed strip's picture, and the drop maps of the top's grid from a sign-off run |
