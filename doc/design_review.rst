@@ -507,13 +507,16 @@ written is marked *planned*.
        random start states at 8 and 4 banks), ``hkc_top_tb +test=resets``,
        unit test ``bank_regs``
    * - 43
-     - A ring reset that starts later than about 150 ns after a core reset
-       ends, with the ring still holding its power-up state, leaves the ring
+     - A ring reset that falls more than 140 ns after a core reset ends,
+       with the ring still holding its power-up state, can leave the ring
        nodes time to form a register write from that state and send it to
        the core after the hold, while the ring's output lets it drain.
      - low
      - None in the design. The integration guide asks for a ring reset that
-       follows the core's within 150 ns.
+       falls within 140 ns of the rise of ``core_rst_n``: the ring side's
+       first transfer rises 165.2 ns after the core synchronizer's release
+       at the earliest, and a ring reset reaches the ring logic up to 24 ns
+       after its pin falls.
      - open: listed
      - reasoning on the hold's length; not simulated
    * - 44

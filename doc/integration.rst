@@ -496,7 +496,7 @@ At power-up:
 #. Start both clocks.
 #. Assert both resets for at least 8 cycles of their clocks, in any order.
    If ``ring_rst_n`` falls after ``core_rst_n`` has risen, let it fall within
-   150 ns.
+   140 ns of that rise.
 #. Release them. ``ring_in_ready`` rises 4 ring edges after the ring
    synchronizer sees the release.
 #. Wait for ``lkp0_ready``, ``lkp1_ready`` and ``lease_ready``. They rise 262

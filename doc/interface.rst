@@ -1165,9 +1165,12 @@ its state is undefined, and the core takes nothing from it from edge *t* + 4
 of a core reset until about 170 ns after *u*. So at power-up, once both
 resets have been applied at their minimum lengths, the readies rise at edge
 *u* + 262, no MBIST run starts and no injection is armed, whichever reset
-comes first, as long as a ring reset that comes second starts within about
-150 ns of *u*. A ring reset that starts later leaves the ring nodes time to
-form a register write from their power-up state and send it to the core.
+comes first, as long as a ring reset that comes second falls within 140 ns
+of the rise of ``core_rst_n``. The ring side's first transfer after the hold
+rises 165.2 ns after *u* at the earliest, and a ring reset reaches the ring
+logic up to 24 ns after its pin falls. A ring reset that falls later leaves
+the ring nodes time to form a register write from their power-up state and
+send it to the core.
 
 Where requests meet
 ===================

@@ -113,8 +113,8 @@ Open
      - the placement stage gave two placements from the same inputs (runs
        69 and 71)
      - its timing-driven global placement diverges at its first repair
-   * - a ring reset that follows the core's by more than about 150 ns at
-       power-up
+   * - a ring reset that falls more than 140 ns after ``core_rst_n`` rises
+       at power-up
      - not simulated
      - the ring nodes' power-up state can form a register write after the
        crossings' hold (design review row 43)

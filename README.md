@@ -129,11 +129,11 @@ Open at the time of these figures:
   in `runs/release_1_3.rst`. The stitch change of run 70, which the bank's
   ECO replaced, is kept as `runs/attempts/stitch_chain_end_run70.patch` and
   applies at `79139cf`;
-- a ring reset that comes second and starts more than about 150 ns after the
-  core's release leaves the ring nodes time to form a register write from
-  their power-up state after the crossings' hold (design review row 43). The
-  integration guide asks for a ring reset that follows within 150 ns; the
-  case was not simulated;
+- a ring reset that comes second and falls more than 140 ns after
+  `core_rst_n` rises can leave the ring nodes time to form a register write
+  from their power-up state after the crossings' hold (design review row 43).
+  The integration guide asks for a ring reset that falls within 140 ns of
+  that rise; the case was not simulated;
 - a shared clock trunk is not built, no tracks are reserved for the spine,
   the spine repeaters are not fixed on their plan (design review row 34),
   and the bank's own insertion delay was not lowered;
