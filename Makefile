@@ -104,7 +104,7 @@ $(BANK)/route/hkc_bank.odb: $(BANK)/route/inputs.sha
 	@head -5 $(@D)/report.txt
 
 # bank ECO on the routed block, for what the extracted wires still miss
-$(BANK)/eco/inputs.sha: $(BANK)/route/hkc_bank.odb $(BANK_SETUP) flow/hkc_bank/eco.tcl $(PNR_OPTIONS) FORCE
+$(BANK)/eco/inputs.sha: $(BANK)/route/hkc_bank.odb $(BANK_SETUP) flow/hkc_bank/clock.tcl flow/hkc_bank/eco.tcl $(PNR_OPTIONS) FORCE
 	$(stamp)
 
 $(BANK)/eco/hkc_bank.odb: $(BANK)/eco/inputs.sha

@@ -46,6 +46,34 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_route -start_incremental
 repair_design
 
+# Size up the clock buffers that drive their loads slower than the tree's aim
+# The tree aims at the slew set in clock.tcl at SS, but release 1.3's bank (run 71) kept one BUFx4 at
+# 82.7 ps on 23.6 fF of leaf buffers. Its branch came 45 ps after the port registers' mean arrival at SS,
+# past the 41.65 ps that sign-off allows. The next size of the tree's own buffers is taken until the
+# output's slew is within the aim; repair_design leaves clock nets alone.
+source flow/hkc_bank/clock.tcl
+set sized_clock_buffers 0
+for {set round 0} {$round < [llength $clock_buffers]} {incr round} {
+  set slow {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set index [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+    if {![string match clkbuf_* [$inst getName]] || $index < 0 || $index == [llength $clock_buffers] - 1} continue
+    if {[get_property [get_pins [$inst getName]/Y] slew_max] > $clock_max_slew} {
+      lappend slow $inst [lindex $clock_buffers [expr {$index + 1}]]
+    }
+  }
+  if {![llength $slow]} {
+    break
+  }
+  foreach {inst master} $slow {
+    puts [format "eco: clock buffer %s from %s to %s, %.1f ps at its output" [$inst getName] \
+      [[$inst getMaster] getName] $master [get_property [get_pins [$inst getName]/Y] slew_max]]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr sized_clock_buffers
+  }
+}
+puts "eco: $sized_clock_buffers clock buffers sized up"
+
 # Give late-enabled clock gates the low-threshold flavour first
 # The RTL instantiates the regular-threshold gate, whose enable setup is about 60 ps at SS against about 38 ps
 # in the low-threshold flavour of the same footprint. The lease queue's input gate takes its enable from the
