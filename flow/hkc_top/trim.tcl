@@ -35,6 +35,14 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 # Keep 6 ps of setup and aim past zero at hold as trim_hold.tcl does, since the last routing moves a
 # few wires.
 set trim_setup_margin 6
+# The end banks' spine inputs are budgeted at 550 ps from the bank's mean register clock, and the flat
+# timing of the layout before this margin (commit 41bacf9) read the time base's spine into bank 7 at
+# 606.3 ps of that budget with 21.2 ps of setup slack at the bank's view, and an input with 45 ps of
+# slack there at about 585 ps. In the first round, a spine path into an end bank under this margin moves
+# its launch register up the tree as a path under the setup margin does. The second round moves none of
+# them, since no hold session follows it: moved there a second time, three such registers loaded the
+# upper clock net enough to put two strip inputs 1.9 ps under hold at FF in flat timing.
+set trim_end_bank_margin 45
 set trim_hold_target [expr {$trim_stage eq "trim" ? 3 : 1}]
 set trim_clock_move_hold 30
 
@@ -113,10 +121,17 @@ global_route -start_incremental
 # The earlier launch takes hold from the paths out of the register, not into it: its own input hold
 # (kept as a guard since run 46) only shows that the register is not a port register of the strip.
 set moved {}
-foreach path [setup_paths_under $trim_setup_margin] {
+set end_bank_paths {}
+if {$trim_stage eq "trim"} {
+  set end_bank_paths [find_timing_paths -path_delay max -to [get_pins -quiet {u_bank_0/* u_bank_7/*}] \
+    -group_path_count 2000 -endpoint_path_count 1 -slack_max $trim_end_bank_margin]
+}
+foreach path [concat [setup_paths_under $trim_setup_margin] $end_bank_paths] {
   set start [get_property $path startpoint]
   set end [get_property $path endpoint]
   if {[get_property $start is_port] || ![get_property $end is_port] && ![string match u_bank_* [get_full_name $end]]} continue
+  # scan ports have the shift mode's budget
+  if {[string match *scan* [get_full_name $end]]} continue
   set reg [get_property $start instance]
   set name [get_full_name $reg]
   if {[dict exists $moved $name]} continue
@@ -151,6 +166,26 @@ foreach path [setup_paths_under $trim_setup_margin] {
   puts "trim: $name clocked from [get_full_name $upper_net] $how in place of [get_full_name $leaf_net] (input hold $input_hold ps at FF)"
 }
 puts "trim: [dict size $moved] launch registers clocked one level up"
+
+# Setup from the strip's inputs: swap the capture register to low Vt
+# A spine gate hung high on the tree clocks its registers early, and the south inputs' paths into the
+# lease queue lose that time: the flat timing of commit 41bacf9's layout read lease_data[247] into
+# u_lease.g_queue[1].beat[247] at -1.0 ps. No register before them can move, so the end register takes
+# the low-Vt flop of the same footprint, whose setup time at SS is about 10 ps shorter.
+set port_swaps 0
+foreach path [setup_paths_under $trim_setup_margin] {
+  if {![get_property [get_property $path startpoint] is_port]} continue
+  set end [get_property $path endpoint]
+  if {[get_property $end is_port]} continue
+  set reg [get_property $end instance]
+  set master [get_name [get_property $reg liberty_cell]]
+  if {![regexp {^(SDF\w+)_ASAP7_75t_R$} $master -> base]} continue
+  replace_cell $reg ${base}_ASAP7_75t_L
+  puts [format "trim: %s to low Vt, %.1f ps of setup from %s" [get_full_name $reg] [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]]]
+  incr port_swaps
+}
+puts "trim: $port_swaps registers behind the strip's inputs swapped to low Vt"
 
 # Pad the scan input that each moved register drives
 # The earlier launch takes about 26 ps of hold at FF from every path out of the register, and its
