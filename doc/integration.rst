@@ -11,10 +11,10 @@ power, clock and connect it, how to bring it up, and how to build its views.
 The behaviour at the ports is defined in the interface description (Ports and
 registers), and the design behind it in the specification.
 
-The figures below come from the final layout of run 32 (top of commit 98c3f1f,
-banks of commit 837973f). The top is not signed off yet (run record Whole
-sign-off of the top), so the layout and its figures can still move. Timing and
-power figures rest on the abstract SRAM models and are estimates.
+The figures below come from the final layouts of run 74, the layout of
+release 1.4 (built by commit ``1c07779``), where no other run is named.
+Timing and power figures rest on the abstract SRAM models and are
+estimates.
 
 Outline and pins
 ================
@@ -151,8 +151,8 @@ x = 7.5 + 50i um, for i = 0 to 30 (217 pins a rail). Feed each rail at its pins
 5 um a net, under the M9 straps, and no signal.
 
 Static IR drop is limited to 3% a rail, 1% in each bank and 2% in the top's
-grid, with every macro taken as drawing 4 mW. On the layout of release 1.2 (run 60) the bank reads 0.47% (VDD) and 0.55% (VSS)
-and the top 1.80% (VDD) and 1.62% (VSS), within their shares (run record Release 1.2). These figures rest on the abstract SRAM
+grid, with every macro taken as drawing 4 mW. On the layout of release 1.4 (run 74) the bank reads 0.41% (VDD) and 0.50% (VSS)
+and the top 1.82% (VDD) and 1.71% (VSS), within their shares (run record Release 1.4). These figures rest on the abstract SRAM
 models and are estimates.
 
 The bank's LEF gives each M6 supply strap as pieces centred on the bank's own
@@ -182,25 +182,25 @@ the clock reaches the block's pin:
      - TT
      - FF
    * - ``core_clk``
-     - 738.3 ps
-     - 602.8 ps
-     - 532.6 ps
+     - 774.5 ps
+     - 634.3 ps
+     - 561.0 ps
    * - ``ring_clk``
-     - 633.6 ps
-     - 512.4 ps
-     - 449.8 ps
+     - 591.5 ps
+     - 479.2 ps
+     - 420.9 ps
 
-These come from ``make handoff`` on the layout of run 60, the layout of
-release 1.2 (run record Views of the strip), with the pin driven by an ideal
+These come from ``make handoff`` on the layout of run 74, the layout of
+release 1.4 (run record Views of the strip), with the pin driven by an ideal
 edge and the wires of OpenROAD's extraction, which sign-off runs. Flat timing
-of the same layout across both levels puts the top's registers at 621.8 to
-786.9 ps at SS (mean 745.5 ps) and 447.2 to 567.7 ps at FF, and the banks'
-registers at 705.4 to 808.8 ps at SS. Run 48, the layout of release 1.0, gave
+of the same layout across both levels puts the top's registers at 668.0 to
+818.3 ps at SS (mean 781.7 ps) and 492.4 to 593.2 ps at FF, and the banks'
+registers at 740.7 to 858.1 ps at SS. Run 48, the layout of release 1.0, gave
 751.4 ps at SS for ``core_clk``.
 
 The block's sign-off counts each budget from one register near the mean, with
 the 5% derate on that register's whole tree. Timed at the mean latency above,
-the Liberty view therefore gives up to 60 ps more setup slack and 48 ps more
+the Liberty view therefore gives up to 58 ps more setup slack and 44 ps more
 hold slack at SS at the inputs than the block's own sign-off (run record Views
 of the strip). The sign-off frame is the one to meet unless your timing
 credits the clock path that your registers share with the block's.
@@ -211,8 +211,8 @@ Port budgets
 The block is signed off with every input driven by a ``BUFx4_ASAP7_75t_L``
 and every output loading 5 fF. The delays below are what your side may use, counted
 from the mean latency above. The last two columns give the worst slack that the
-block leaves at its side in flat timing of both levels on run 60, the layout
-of release 1.2 (run record Views of the strip).
+block leaves at its side in flat timing of both levels on run 74, the layout
+of release 1.4 (run record Views of the strip).
 
 .. list-table::
    :header-rows: 1
@@ -226,43 +226,43 @@ of release 1.2 (run record Views of the strip).
    * - ``lkp0_*``, ``lkp1_*`` (north inputs)
      - core
      - 333 ps
-     - 18.1 ps
-     - 16.8 ps
+     - 64.7 ps
+     - 14.2 ps
    * - ``rsp0_*``, ``rsp1_*``, ``lkpN_ready`` (north outputs)
      - core
      - 333 ps
-     - 82.6 ps
-     - 41.8 ps
+     - 104.0 ps
+     - 34.2 ps
    * - ``lease_*``, ``lease_ack_ready``, ``time_base`` (south inputs)
      - core
      - 417 ps
-     - 4.6 ps
-     - 5.8 ps
+     - 4.8 ps
+     - 0.9 ps
    * - ``lease_ready``, ``lease_ack_*`` (south outputs)
      - core
      - 417 ps
-     - 50.4 ps
-     - 27.1 ps
+     - 73.9 ps
+     - 27.8 ps
    * - ``ring_in_*``, ``ring_out_*``
      - ring
      - 1.6 ns
-     - 1,559.8 ps
-     - 23.8 ps
+     - 1,571.9 ps
+     - 32.5 ps
    * - ``scan_in[125:0]`` in func and mbist
      - core
      - 333 ps
-     - 4.4 ps
-     - 14.9 ps
+     - 14.3 ps
+     - 6.8 ps
    * - ``scan_out[125:0]`` in func and mbist
      - core
      - 200 ps
-     - 81.9 ps
-     - 75.5 ps
+     - 85.2 ps
+     - 71.9 ps
    * - ``scan_in[131:126]``, ``scan_out[131:126]`` in func and mbist
      - ring
      - 1.6 ns
-     - 850.4 ps
-     - 20.3 ps
+     - 1,334.9 ps
+     - 26.5 ps
    * - every data and scan port in shift
      - shift
      - 2.0 ns, 40% of the 5 ns period
@@ -271,12 +271,12 @@ of release 1.2 (run record Views of the strip).
    * - ``core_rst_n``, ``ring_rst_n``, ``mbist_start``
      - none
      - at most 833 ps from the pin to the synchronizer, no hold check
-     - 667.2 ps
+     - 452.4 ps
      - none
    * - ``mbist_done``, ``mbist_fail``
      - none
      - at most 833 ps from the register to the pin, no hold check
-     - 120.0 ps
+     - 241.2 ps
      - none
    * - ``mbist_mode``, ``scan_en``
      - static
@@ -284,16 +284,16 @@ of release 1.2 (run record Views of the strip).
      - none
      - none
 
-In flat timing of run 60 the inputs keep little margin: 4.4 ps of setup at
-the core scan inputs (``scan_in_top[5]``) and 4.6 ps at the south inputs
-(``lease_data[294]``) at SS, and 5.8 ps of hold at the south inputs
-(``lease_data[315]``) at FF, so give them the most margin you can. A ``core_clk`` scan output leaves 200 ps outside in
+In flat timing of run 74 the inputs keep little margin: 4.8 ps of setup at
+the south inputs (``lease_data[247]``) and 14.3 ps at the core scan inputs at
+SS, and 0.9 ps of hold at the south inputs (``lease_valid``) and 6.8 ps at
+the core scan inputs at FF, so give them the most margin you can. A ``core_clk`` scan output leaves 200 ps outside in
 the functional modes, for a register of the chip's test logic beside the pin,
 because the core chains end in the east bank late in the cycle.
 
 The Liberty view is wrong for the resets, ``mbist_start``, ``mbist_done`` and
 ``mbist_fail``. Their bounds ignore clock latency, which the view folds into
-their arcs, so it shows the inputs 685 ps better and the outputs 802 ps worse
+their arcs, so it shows the inputs 735 ps better and the outputs 837 ps worse
 than they are at SS. Time those pins against the bounds above, from the
 block's SDC.
 
@@ -304,7 +304,7 @@ Every bank copy is signed off with one set of port budgets
 (``signoff/hkc_bank.toml``), counted from the mean clock arrival at the copy's
 own registers. A set holds when the top's flat timing uses no more than the
 late budget and no less than the early one at every copy. The worst use over
-the eight copies in flat timing of run 60 (``make budget-check``, mode func,
+the eight copies in flat timing of run 74 (``make budget-check``, mode func,
 in ps):
 
 .. list-table::
@@ -318,61 +318,61 @@ in ps):
      - Early use at FF
    * - north inputs (``req*``, ``core_rst_n``)
      - 550
-     - 570.5 (bank 7)
+     - 575.6 (bank 7)
      - 0
-     - 19.2
-     - 12.2
+     - 39.9
+     - 25.1
    * - north outputs (``rsp*``, ``mbist_*``, ``bank_ready``, ``bank_idle``)
      - 550
-     - 514.0
+     - 539.3
      - 0
-     - 9.7
-     - -24.5 (bank 3)
+     - -9.6 (bank 4)
+     - -15.7 (bank 4)
    * - south inputs (``lop_*``, ``time_base``)
      - 550
-     - 585.0 (bank 7)
+     - 587.7 (bank 7)
      - 0
-     - -34.4 (bank 4)
-     - -25.3 (bank 4)
+     - -8.2 (bank 3)
+     - -1.6 (bank 3)
    * - south outputs (``ack_*``)
      - 550
-     - 498.6
+     - 467.5
      - 0
-     - -2.4 (bank 4)
-     - -21.0 (bank 4)
+     - 5.2
+     - -26.4 (bank 5)
    * - ring inputs
      - 2,000
-     - 1,701.2
+     - 1,692.2
      - 0
-     - 4.1
-     - -4.7 (bank 7)
+     - 3.1
+     - -12.5 (bank 7)
    * - ring outputs
      - 2,000
-     - 1,808.2
+     - 1,800.6
      - 0
-     - 36.1
-     - 2.5
+     - 57.4
+     - 14.8
    * - scan inputs
      - 333
-     - 1,746.8 (bank 0, a ring chain)
+     - 1,817.3 (bank 0, a ring chain)
      - 0
-     - -43.3 (bank 0)
-     - -10.2 (bank 0)
+     - -27.0 (bank 0)
+     - -14.7 (bank 0)
    * - scan outputs
      - 333
-     - 1,799.5 (bank 7, a ring chain)
+     - 1,786.0 (bank 7, a ring chain)
      - 0
-     - 28.1
-     - 4.9
+     - 49.0
+     - 20.7
 
-The set does not hold (83 lines over budget in all modes). The end banks'
-spine inputs take up to 585 ps of their 550, the scan ports of the six ring
-chains (``scan_in[131:126]``, ``scan_out[131:126]``) are budgeted as core
-ports although the top gives them the ring budget, the core chains' hops
-between banks take more than the 333 ps that each side is given in the
-functional modes, and the early use falls up to 34 ps below zero at the
-centre banks' lease inputs (``lop_data[79]`` at bank 4 at SS) and 25 ps at
-their north outputs at FF (bank 3).
+The set does not hold (64 lines over budget in all modes). The end banks'
+spine inputs take up to 587.7 ps of their 550 (``lop_data[315]`` at bank 7),
+the scan ports of the six ring chains (``scan_in[131:126]``,
+``scan_out[131:126]``) are budgeted as core ports although the top gives them
+the ring budget, the core chains' hops between banks take more than the
+333 ps that each side is given in the functional modes, and the early use
+falls up to 27.0 ps below zero at bank 0's scan inputs (``scan_in[10]`` at
+SS) and 26.4 ps at bank 5's south outputs at FF (``ack_data[92]``).
 
 ``make budget-windows`` sets the final bank's own slack at each port against
 that use, bus by bus. Four new splits were built from it and are recorded in
@@ -555,9 +555,10 @@ K and R are the package parameters ``SCAN_CORE_CHAINS`` and
 ``SCAN_RING_CHAINS``, set as K = ceil(1.1 x core flops / 800) and
 R = ceil(1.1 x ring flops / 800) (specification, section Scan). They are 126
 and 6 today, and the chains are being restructured, so take the count from the
-package and the port widths from the hand-off netlist. In the layout of run 32
-the 132 chains hold 704 to 728 flops each, and all of them shift through in
-gate-level simulation (``make gate-scan-top``).
+package and the port widths from the hand-off netlist. In the layout of run 74
+the 160 chains (132 through the banks and 28 of the top's own flops) hold 33
+to 713 flops each, and all of them shift through in gate-level simulation
+(``make gate-scan-top``).
 
 To shift, hold ``scan_en`` at 1 and run both clocks at 5.0 ns. Change
 ``scan_en`` only while both clocks are stopped, and wait one shift period

@@ -459,3 +459,83 @@ under run 41. The south inputs keep 4.6 ps of setup in flat timing
 24 ps at SS (the north outputs read 23.3 ps worse in the view). The port
 slack rests on the bank's views and the abstract SRAM models and is an
 estimate.
+
+Run 74
+------
+
+``make handoff`` and ``make handoff-compare`` were run on the final layouts
+of run 74, the layout of release 1.4 (top database ``d382d765d628b014``, bank
+database ``d1f8bff7cf524e44``), in the release run's build folder. The views
+check passed (1,687 signal pins, 180 on the east edge, 838 north, 484 south
+and 185 west, obstructions on M1 to M7), and the comparison passed. The
+comparison, in func mode, in ps:
+
+::
+
+   group           corner  check      flat     model   at mean  difference
+   --------------  ------  -----  --------  --------  --------  ----------
+   north_in        SS      setup      64.7     897.0     122.5        57.8
+   north_in        SS      hold       70.3    -661.0     113.5        43.2
+   north_out       SS      setup     104.0    -712.5      62.0       -42.0
+   north_out       SS      hold      105.2     852.6      78.1       -27.1
+   south_in        SS      setup       4.8     836.6      62.1        57.3
+   south_in        SS      hold       43.7    -687.7      86.8        43.1
+   south_out       SS      setup      73.9    -691.2      83.3         9.4
+   south_out       SS      hold       78.3     876.7     102.2        23.9
+   ring_in         SS      setup    1571.9    2206.3    1614.8        42.9
+   ring_in         SS      hold       98.1    -457.7     133.8        35.7
+   ring_out        SS      setup    1600.1    1014.3    1605.8         5.7
+   ring_out        SS      hold      200.4     763.9     172.4       -28.0
+   core_scan_in    SS      setup      14.3     846.1      71.6        57.3
+   core_scan_in    SS      hold       27.5    -703.6      70.9        43.4
+   core_scan_out   SS      setup      85.2    -694.6      79.9        -5.3
+   core_scan_out   SS      hold      163.5     961.2     186.7        23.2
+   ring_scan_in    SS      setup    2003.2    2641.0    2049.5        46.3
+   ring_scan_in    SS      hold       62.6    -492.9      98.6        36.0
+   ring_scan_out   SS      setup    1334.9     750.4    1341.9         7.0
+   ring_scan_out   SS      hold      376.1     989.5     398.0        21.9
+   async_in        SS      setup     452.4    1187.1    1187.1       734.7
+   async_in        SS      hold          -         -         -           -
+   bist_out        SS      setup     241.2    -596.0    -596.0      -837.2
+   bist_out        SS      hold          -         -         -           -
+   north_in        FF      setup     243.3     844.0     283.0        39.7
+   north_in        FF      hold       14.2    -514.5      46.5        32.3
+   north_out       FF      setup     284.4    -301.9     259.1       -25.3
+   north_out       FF      hold       34.2     578.2      17.2       -17.0
+   south_in        FF      setup     169.1     769.8     208.8        39.7
+   south_in        FF      hold        0.9    -527.7      33.3        32.4
+   south_out       FF      setup     222.6    -331.4     229.6         7.0
+   south_out       FF      hold       27.8     602.8      41.8        14.0
+   ring_in         FF      setup    1973.1    2421.8    2000.9        27.8
+   ring_in         FF      hold       32.5    -362.5      58.4        25.9
+   ring_out        FF      setup    1964.7    1548.4    1969.3         4.6
+   ring_out        FF      hold       94.3     499.6      78.7       -15.6
+   core_scan_in    FF      setup     168.6     768.9     207.9        39.3
+   core_scan_in    FF      hold        6.8    -521.6      39.4        32.6
+   core_scan_out   FF      setup     320.8    -235.0     326.0         5.2
+   core_scan_out   FF      hold       71.9     636.3      75.3         3.4
+   ring_scan_in    FF      setup    2173.9    2620.8    2199.9        26.0
+   ring_scan_in    FF      hold       26.5    -368.0      52.9        26.4
+   ring_scan_out   FF      setup    1678.9    1247.4    1668.3       -10.6
+   ring_scan_out   FF      hold      193.2     627.1     206.2        13.0
+   async_in        FF      setup     616.8    1149.6    1149.6       532.8
+   async_in        FF      hold          -         -         -           -
+   bist_out        FF      setup     414.8    -191.3    -191.3      -606.1
+   bist_out        FF      hold          -         -         -           -
+
+The strip's mean register latency from the views, against the flat run's:
+
+::
+
+   corner  clock       views     flat    early     late
+   SS      core_clk    774.5    781.7    731.2    832.2
+   SS      ring_clk    591.5    598.7    559.7    637.8
+   FF      core_clk    561.0    564.6    528.6    600.7
+   FF      ring_clk    420.9    424.5    397.7    451.4
+
+At TT the views give 634.3 ps (``core_clk``) and 479.2 ps (``ring_clk``).
+The view at the mean latency reads 26 to 58 ps better than flat timing at the
+inputs, for the reason given under run 41. The south inputs keep 4.8 ps of
+setup at SS and 0.9 ps of hold at FF in flat timing, where the view reads
+62.1 and 33.3 ps. The port slack rests on the bank's views and the abstract
+SRAM models and is an estimate.
