@@ -10,9 +10,10 @@ come from the review of the revised clock, scan chain, MBIST, reset and budget
 structure that followed the first routed top. Rows 31 to 34 were found
 while closing the top and splitting the bank's budgets, rows 35 to 38
 while building release 1.1 (run record Release 1.1), rows 39 to 41 from
-the sign-off misses of release 1.1 (run record Release 1.2), and rows 42 to
+the sign-off misses of release 1.1 (run record Release 1.2), rows 42 to
 48 from a power-up probe, a reading of the project's own checks after
-release 1.2 and the builds of release 1.3. Bench tests are
+release 1.2 and the builds of release 1.3, and rows 49 and 50 from the
+builds of release 1.4. Bench tests are
 named by the bench and the ``+test`` argument that selects them, and unit
 tests by their name in ``tests/units``. A test that is needed but not yet
 written is marked *planned*.
@@ -556,13 +557,16 @@ written is marked *planned*.
    * - 47
      - In release 1.3's bank, ``u_bist.mismatch[8]`` is clocked 45.1 ps after
        the mean of the bank's 1,233 port registers at SS, against 41.65 ps
-       (release 1.2: 21.4 ps). TT and FF pass.
+       (release 1.2: 21.4 ps). TT and FF pass. Its branch hangs on one
+       BUFx4 that drives 23.6 fF of leaf buffers at 82.5 ps, where the tree
+       aims at 60 ps.
      - medium
-     - None yet. The bank's flow bounds port-register skew only through the
-       clock-gate swap in its ECO. Moving the late registers up the tree
-       would change the bank's views, and so the top.
-     - open: listed
-     - the clocks check of the bank's sign-off (row in ``signoff/pending``)
+     - The bank's ECO takes the next size of the tree's own buffers for
+       every clock buffer whose output is slower than the tree's aim (one
+       buffer, to BUFx8). The bank's port-register skew reads 28.1 ps at
+       SS, 22.6 at TT and 18.7 at FF.
+     - fixed
+     - the clocks check of the bank's sign-off (run 72, release 1.4)
    * - 48
      - The top's placement stage gave two different placements from the same
        inputs (the same netlist, floorplan and bank views): run 69's, which
@@ -572,6 +576,36 @@ written is marked *planned*.
        counted on to repeat bit for bit.
      - medium
      - None yet. Each release run is judged on its own layout, and the
-       final DEF's SHA-256 is recorded.
+       final DEF's SHA-256 is recorded. Release 1.4's run repeated the
+       placement, tree and global route of the development run 72 bit for
+       bit.
      - open: listed
-     - the place logs of runs 69 and 71
+     - the place logs of runs 69 and 71; the stage DEFs of runs 72 and 74
+   * - 49
+     - The time base's registers that launch the spine into the end banks
+       hang on a late leaf of the top's tree (815.6 ps at SS against the
+       strip's mean of 781.7), and the spine into bank 7 used 606.3 ps of
+       its 550 ps budget (run 72; listed at 585.0 ps for release 1.2).
+     - medium
+     - In its first round, the trim moves the launch register of every
+       spine path into an end bank under 45 ps of setup slack at the
+       bank's view one level up the tree, as it does for paths under its
+       setup margin. The time base's worst input into bank 7 reads
+       584.9 ps; the worst end-bank spine input is now the lease spine's
+       ``lop_data[315]`` at 587.7 ps, whose launch register sits behind the
+       lease spine gate, hung early already.
+     - open: listed
+     - ``make budget-check`` (runs 73 and 74); the trim's log lists each
+       move
+   * - 50
+     - The lease spine gate, hung high on the top's tree, clocks the lease
+       queue early, and the strip input ``lease_data[247]`` missed setup
+       into it by 1.4 ps in the top's sign-off slack check (run 72; -1.0 ps
+       in flat timing).
+     - medium
+     - The trim gives each setup end under its margin whose path starts
+       at a strip input the low-Vt flop of the same footprint, whose setup
+       time at SS is about 10 ps shorter.
+     - fixed
+     - the slack check of the top's sign-off and ``make flat-timing``
+       (runs 73 and 74)

@@ -1,33 +1,33 @@
 ===========
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 of rokycany-hkc is the strip ``hkc_top`` with its eight
-``hkc_bank`` partitions as commit ``6ea30fb`` builds them. The later commits
-read the final bank in the top's own checks, add pending rows, records and
-documents, and change no layout. ``make signoff`` from a clean checkout of
-``6ea30fb`` (run 71) rebuilt both levels to GDS. The bank's sign-off failed
-only its clocks check, on port-register skew at SS, which now stands in
-``signoff/pending``; with that row the bank reads ``SIGNOFF OPEN`` (26 checks
-passed) and the top ``SIGNOFF OPEN`` (27 checks passed), open only on its levels check, which carries the bank's row. The project's own scripts then passed on the
-same layouts but the budget check (run record Release 1.3). Figures that rest
-on the abstract SRAM models (the macros' timing, power and drop) are
-estimates.
+Release 1.4 of rokycany-hkc is the strip ``hkc_top`` with its eight
+``hkc_bank`` partitions as commit ``1c07779`` builds them. The later commits
+add records, documents, pictures and pending rows, and change no layout.
+Run 74 built both levels from a clean checkout with an empty build folder
+(the bank at ``41bacf9``, the top at ``1c07779``, which changes only the
+top's trim) and ran ``make signoff`` at ``1c07779``: the bank reads
+``SIGNOFF PASS`` (27 checks passed) and the top ``SIGNOFF PASS`` (28 checks passed). The project's own scripts then passed on the same layouts but the budget check
+(run record Release 1.4). Figures that rest on the abstract SRAM models (the
+macros' timing, power and drop) are estimates.
 
-Since release 1.2 (commit ``02ec143``) each node's registers hold both sides
-of their crossings for 32 core cycles after a core reset, so that no word
-from a ring side that has not yet been reset reaches the core at power-up,
-whichever reset comes first (``make powerup``). The bank's ECO moves scan
-chain ends off synchronizer first stages. Both final layouts are judged for
-their SLVT share, and the clock stage's skew check and the hand-off
-comparison fail on a miss.
+Since release 1.3 (commit ``6ea30fb``) the bank's ECO sizes up every clock
+buffer that drives slower than the tree's aim, which brings the bank's
+port-register skew at SS from 45.1 ps back to 28.1 ps, within 41.65 ps. The
+top's trim moves the launch registers of the end banks' slowest spine inputs
+one level up the tree in its first round, and gives each strip input that
+misses its setup margin a low-Vt capture register. The integration guide's
+power-up step now asks for a ring reset that comes second to fall within
+140 ns of the rise of ``core_rst_n``. The hand-off views and their
+comparison were made again on this layout.
 
-The design is not signed off as a release. Three targets of the
-specification are still missed and stand in ``signoff/pending`` with their
-figures and causes: the bank's port-register skew at SS, the banks' port
-budgets in all eight placements, and the skew between the centre and the
-banks' registers. So ``signoff run --release``, whose bars allow nothing
-open, was not run.
+The design is not signed off as a release. Two targets of the specification
+are still missed and stand in ``signoff/pending`` with their figures and
+causes: the banks' port budgets in all eight placements and the skew between
+the centre and the banks' registers. Both read above the figures listed for
+release 1.2. So ``signoff run --release``, whose bars allow nothing open, was
+not run.
 
 Closed
 ======
@@ -39,37 +39,41 @@ Closed
      - Figure
      - Run
    * - ``hkc_bank`` sign-off
-     - ``SIGNOFF OPEN``, 26 checks passed, clocks open; setup +18.3 ps at
-       SS, hold +3.7 ps at FF, static drop 0.41% (VDD) and 0.50% (VSS),
-       96.0 mW (estimate)
-     - run 71
+     - ``SIGNOFF PASS``, 27 checks passed; setup +18.4 ps at SS, hold
+       +2.8 ps at FF, port-register skew 28.1 ps at SS, static drop 0.41%
+       (VDD) and 0.50% (VSS), 96.0 mW (estimate)
+     - run 74
    * - ``hkc_top`` sign-off
-     - ``SIGNOFF OPEN``, 27 checks passed, levels open on the bank's row;
-       setup +4.8 ps at SS, hold +2.3 ps at FF, clock slew 38.3 ps at TT,
-       port-register skew 41.0 ps, static drop 1.88% (VDD) and 1.69% (VSS)
-       against 2%, DRC and LVS clean, 0.806 W (estimate)
-     - run 71
+     - ``SIGNOFF PASS``, 28 checks passed; setup +5.9 ps at SS, hold +1.0 ps
+       at FF, clock slew 41.5 ps at TT, port-register skew 34.6 ps, static
+       drop 1.82% (VDD) and 1.71% (VSS) against 2%, DRC and LVS clean,
+       0.806 W (estimate)
+     - run 74
    * - routed layout check, both levels
      - passed; the top's setup and hold met on OpenROAD's extraction
-     - run 71
+     - run 74
    * - flat timing across both levels, every mode at SS and FF
-     - setup +9.2 ps at SS, hold +2.5 ps at FF
-     - run 71
+     - setup +4.8 ps at SS, hold +0.9 ps at FF
+     - run 74
    * - equivalence of both final netlists with the RTL
      - equivalent with ``scan_en`` held at 0
-     - run 71
+     - run 74
    * - SLVT share of the final layouts
-     - bank 4.9%, top 26.5% of its own cells, 9.0% of the whole strip
-     - run 71
+     - bank 4.9%, top 30.0% of its own cells, 9.7% of the whole strip
+     - run 74
    * - scan shift at gate level
-     - 160 of 160 chains (36 to 713 flops)
-     - run 71
+     - 160 of 160 chains (33 to 713 flops)
+     - run 74
    * - no control output unknown after reset
      - both levels
-     - run 71
+     - run 74
    * - power-up from random start states, resets in three orders
      - 5,400 of 5,400 runs pass at 8 and 4 banks
-     - ``make powerup``, run 71
+     - ``make powerup``, run 74
+   * - hand-off views and their comparison with flat timing
+     - views check passed; the views' mean latency at SS is 774.5 ps
+       (``core_clk``) and 591.5 ps (``ring_clk``)
+     - ``make handoff``, ``make handoff-compare``, run 74
    * - MBIST over all 96 macros
      - 5,414 cycles of the 40,000 allowed (estimate)
      - ``hkc_top_tb +test=mbist`` in the top's sign-off
@@ -88,31 +92,26 @@ Open
    * - Item
      - Figure
      - Cause
-   * - the bank's port-register skew at SS (sign-off clocks check)
-     - 45.1 ps against 41.65 at ``u_bist.mismatch[8]`` and one more of
-       1,233 port registers; TT and FF pass
-     - the bank's flow bounds that skew only through the clock-gate swap in
-       its ECO; moving the late registers would change the bank's views and
-       so the top
    * - the banks' port budgets (``make budget-check``)
-     - 82 lines over budget: the end banks' spine inputs use up to 602.8 ps
-       of 550, the ring chains' scan ports are budgeted as core ports, the
-       core chains' scan hops exceed 333 ps in the functional modes, and the
-       early use falls to -25.6 ps
-     - a chain hop between banks can take more than a core cycle, the lease
-       data's early budget must serve two corners with one number, and the
-       top's trim spends the early budget; four splits were built and none
-       closes both levels (``runs/hkc_bank_budgets.rst``)
+     - 64 lines over budget: the end banks' spine inputs use up to 587.7 ps
+       of 550 (release 1.2: 585.0 ps), the ring chains' scan ports are
+       budgeted as core ports, the core chains' scan hops exceed 333 ps in
+       the functional modes, and the early use falls to -27.0 ps
+     - the lease spine's launch registers already sit behind a gate hung
+       early, a chain hop between banks can take more than a core cycle,
+       the lease data's early budget must serve two corners with one number,
+       and the top's trim spends the early budget; four splits were built
+       and none closes both levels (``runs/hkc_bank_budgets.rst``)
    * - skew between the centre and the banks' registers, at most 120 ps
-     - 194.7 ps at SS in flat timing of the final layouts (152.2 ps at the
-       clock stage)
+     - 190.1 ps at SS in flat timing of the final layouts (161.9 ps at the
+       clock stage; release 1.2: 187.0 ps)
      - the clock stage hangs the spine gates higher on the tree to clock the
-       spine registers early for the spine's setup; no shared clock trunk is
-       built
+       spine registers early for the spine's setup, and the banks' clock
+       pins come 47 ps apart from the tree; no shared clock trunk is built
    * - the top's layout repeats
      - the placement stage gave two placements from the same inputs (runs
-       69 and 71)
-     - its timing-driven global placement diverges at its first repair
+       69 and 71); run 74 repeated run 72's
+     - its timing-driven global placement diverged at its first repair
    * - a ring reset that falls more than 140 ns after ``core_rst_n`` rises
        at power-up
      - not simulated
@@ -132,12 +131,12 @@ What was not run
 ================
 
 - ``signoff run --release``, since targets are open.
-- ``make handoff`` and ``make handoff-compare`` on release 1.3's layout; the
-  hand-off views and their comparison in ``runs/hkc_top_views.rst`` are of
-  release 1.2's.
-- The lock check in run 71, which had no lock to compare in the clean
-  checkout's folder. ``signoff run --only lock`` in the project's folder
-  passed at both levels on the same configuration.
+- The lock check in run 74, which had no lock to compare in the clean
+  checkout's folder. ``signoff run --only lock`` and ``signoff lock`` in the
+  project's folder passed on the same configuration.
+- ``make top-ir-maps`` as a target: the drop maps in ``doc/images`` were
+  drawn from run 74's ir check by its script with the same arguments, into a
+  folder outside the release checkout.
 - The abstract was not read by another router, and no chip-level run used
   the views.
 - The fault runs of MBIST were not repeated at gate level.

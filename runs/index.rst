@@ -488,6 +488,36 @@ TNS in ps. Each run's record gives the cause and the fix.
      - 0 (sign-off drc passed)
      - 35,475 and 542,469 die
      - `release_1_3.rst`
+   * - Run 72, the bank's ECO of ``41bacf9`` on run 71's routed bank, and the top rebuilt on its views, in the build folder
+     - hkc_bank, hkc_top
+     - both levels to GDS; bank sign-off clocks and slack; top sign-off slack (failed)
+     - bank +18.4 (sign-off), top +2.2 (flow), -1.4 (sign-off), -1.0 (flat)
+     - -2.1 (top, sign-off)
+     - bank +2.8 (FF, sign-off), top +2.5 (FF, flow and flat)
+     - 0
+     - not run
+     - 35,475 and 542,469 die
+     - `release_1_4.rst`
+   * - Run 73, the top's trim of ``1c07779`` on run 72's ECO layout
+     - hkc_top
+     - trim, final layout and GDS
+     - +5.2 (flow), +4.8 (flat)
+     - 0
+     - +1.4 (FF, flow), +0.9 (FF, flat)
+     - 0
+     - not run
+     - 542,469 die
+     - `release_1_4.rst`
+   * - Release 1.4 (run 74), ``make signoff`` from a clean checkout (the bank at ``41bacf9``, then ``1c07779``)
+     - hkc_bank, hkc_top
+     - both levels to GDS, both whole sign-off runs, own scripts and hand-off views on the same layouts
+     - bank +18.4, top +5.9 (sign-off), +4.8 (flat)
+     - 0
+     - bank +2.8, top +1.0 (FF, sign-off), +0.9 (FF, flat)
+     - 0
+     - 0 (sign-off drc passed)
+     - 35,475 and 542,469 die
+     - `release_1_4.rst`
 
 Simulation runs are recorded on their own: `hkc_top_bist.rst` gives MBIST over
 the 96 macros, with good macros and with one stuck-at cell planted, and
