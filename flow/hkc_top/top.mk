@@ -10,7 +10,7 @@ TOP_BANK_LIB := $(TOP_BANK_VIEWS)/hkc_bank_slow.lib
 TOP_SETUP := flow/lib/common.tcl flow/hkc_top/setup.tcl rtl/hkc_pkg.sv $(TOP_SDC) constraints/hkc_top/mbist.sdc constraints/hkc_top/shift.sdc
 export TOP_BANK_VIEWS
 
-.PHONY: top-bank-views top-synth top-floorplan top-place top-clock top-groute top-route top-eco top-trim top-final top-picture strip-picture top-ir-maps top-clean top-checks top-check-fails skew-check-fails
+.PHONY: top-bank-views top-synth top-floorplan top-place top-clock top-groute top-route top-eco top-trim top-balance top-final top-picture strip-picture top-ir-maps top-clean top-checks top-check-fails skew-check-fails
 
 # Run one top stage of the flow's own scripts in the router and keep its log
 # The thread count is pinned, because the router's results follow it.
@@ -184,16 +184,30 @@ $(TOP)/trim/hkc_top.odb: $(TOP)/trim/inputs.sha
 	$(call top_stage,flow/hkc_top/trim.tcl)
 	@grep '^trim:' $(@D)/log
 
-# A second round times the first round's routed layout, so that its moves and reroutes are seen.
-$(TOP)/trim2/inputs.sha: $(TOP)/trim/hkc_top.odb $(TOP_SETUP) flow/hkc_top/trim.tcl flow/hkc_top/trim_hold.tcl flow/hkc_top/extract.tcl flow/hkc_top/stage.tcl $(PNR_OPTIONS) $(PNR_REPAIR_HOOK) FORCE
+# top balance: threshold-voltage swaps of a few clock buffers on the first round's layout, timed on
+# OpenROAD's extraction of it; no wire changes (flow/hkc_top/balance.tcl)
+$(TOP)/balance/inputs.sha: $(TOP)/trim/hkc_top.odb $(TOP_SETUP) flow/hkc_top/balance.tcl flow/hkc_top/extract.tcl flow/hkc_top/stage.tcl FORCE
+	$(stamp)
+
+$(TOP)/balance/hkc_top.odb: $(TOP)/balance/inputs.sha
+	@mkdir -p $(@D)
+	$(call top_extract,trim,$(@D)/trim.spef)
+	$(call top_stage,flow/hkc_top/balance.tcl)
+	@grep '^balance:' $(@D)/log
+
+top-balance: $(TOP)/balance/hkc_top.odb
+
+# A second round times the balanced layout, so that the first round's moves and reroutes and the
+# balance's swaps are seen.
+$(TOP)/trim2/inputs.sha: $(TOP)/balance/hkc_top.odb $(TOP_SETUP) flow/hkc_top/trim.tcl flow/hkc_top/trim_hold.tcl flow/hkc_top/extract.tcl flow/hkc_top/stage.tcl $(PNR_OPTIONS) $(PNR_REPAIR_HOOK) FORCE
 	$(stamp)
 
 $(TOP)/trim2/hkc_top.odb: $(TOP)/trim2/inputs.sha
 	@mkdir -p $(@D)
-	$(call top_extract,trim,$(@D)/trim.spef)
-	$(call top_stage,flow/hkc_top/trim_hold.tcl,TRIM_FROM=trim TRIM_STAGE=trim2)
+	$(call top_extract,balance,$(@D)/balance.spef)
+	$(call top_stage,flow/hkc_top/trim_hold.tcl,TRIM_FROM=balance TRIM_STAGE=trim2)
 	@mv $(@D)/log $(@D)/hold.log
-	$(call top_stage,flow/hkc_top/trim.tcl,TRIM_FROM=trim TRIM_STAGE=trim2)
+	$(call top_stage,flow/hkc_top/trim.tcl,TRIM_FROM=balance TRIM_STAGE=trim2)
 	@grep '^trim:' $(@D)/log
 
 top-trim: $(TOP)/trim2/hkc_top.odb
@@ -252,4 +266,4 @@ doc/images/hkc_top_ir_vss.png: $(TOP_IR_RUN)/ir/VSS.voltage.csv scripts/ir_map.p
 top-ir-maps: doc/images/hkc_top_ir_vdd.png doc/images/hkc_top_ir_vss.png
 
 top-clean:
-	rm -rf $(TOP)/floorplan $(TOP)/scan $(TOP)/grid $(TOP)/place $(TOP)/clock $(TOP)/groute $(TOP)/route $(TOP)/eco $(TOP)/trim $(TOP)/trim2 $(TOP)/final
+	rm -rf $(TOP)/floorplan $(TOP)/scan $(TOP)/grid $(TOP)/place $(TOP)/clock $(TOP)/groute $(TOP)/route $(TOP)/eco $(TOP)/trim $(TOP)/balance $(TOP)/trim2 $(TOP)/final

@@ -168,9 +168,9 @@ foreach path [concat [setup_paths_under $trim_setup_margin] $end_bank_paths] {
 puts "trim: [dict size $moved] launch registers clocked one level up"
 
 # Setup from the strip's inputs: swap the capture register to low Vt
-# A spine gate hung high on the tree clocks its registers early, and the south inputs' paths into the
-# lease queue lose that time: the flat timing of commit 41bacf9's layout read lease_data[247] into
-# u_lease.g_queue[1].beat[247] at -1.0 ps. No register before them can move, so the end register takes
+# The lease queue's registers hang behind their entry gates about 20 ps before the strip's mean clock
+# arrival at SS (run 74), and the south inputs' paths into them lose that time: the flat timing of commit
+# 41bacf9's layout read lease_data[247] into u_lease.g_queue[1].beat[247] at -1.0 ps. No register before them can move, so the end register takes
 # the low-Vt flop of the same footprint, whose setup time at SS is about 10 ps shorter.
 set port_swaps 0
 foreach path [setup_paths_under $trim_setup_margin] {

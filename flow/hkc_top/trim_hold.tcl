@@ -8,7 +8,7 @@
 source flow/lib/common.tcl
 source flow/hkc_top/stage.tcl
 
-# A second round (TRIM_FROM=trim, TRIM_STAGE=trim2) times the first round's routed layout.
+# A second round (TRIM_FROM=balance, TRIM_STAGE=trim2) times the first round's routed layout after the balance stage.
 set trim_from [expr {[info exists ::env(TRIM_FROM)] ? $::env(TRIM_FROM) : "eco"}]
 set trim_stage [expr {[info exists ::env(TRIM_STAGE)] ? $::env(TRIM_STAGE) : "trim"}]
 
