@@ -12,8 +12,8 @@ while closing the top and splitting the bank's budgets, rows 35 to 38
 while building release 1.1 (run record Release 1.1), rows 39 to 41 from
 the sign-off misses of release 1.1 (run record Release 1.2), rows 42 to
 48 from a power-up probe, a reading of the project's own checks after
-release 1.2 and the builds of release 1.3, and rows 49 and 50 from the
-builds of release 1.4. Bench tests are
+release 1.2 and the builds of release 1.3, rows 49 and 50 from the
+builds of release 1.4, and row 51 from the builds of release 1.5. Bench tests are
 named by the bench and the ``+test`` argument that selects them, and unit
 tests by their name in ``tests/units``. A test that is needed but not yet
 written is marked *planned*.
@@ -578,9 +578,11 @@ written is marked *planned*.
      - None yet. Each release run is judged on its own layout, and the
        final DEF's SHA-256 is recorded. Release 1.4's run repeated the
        placement, tree and global route of the development run 72 bit for
-       bit.
+       bit, and release 1.5's run (76) repeated release 1.4's layout up to
+       the second trim round.
      - open: listed
-     - the place logs of runs 69 and 71; the stage DEFs of runs 72 and 74
+     - the place logs of runs 69 and 71; the stage DEFs of runs 72, 74 and
+       76
    * - 49
      - The time base's registers that launch the spine into the end banks
        hang on a late leaf of the top's tree (815.6 ps at SS against the
@@ -590,13 +592,14 @@ written is marked *planned*.
      - In its first round, the trim moves the launch register of every
        spine path into an end bank under 45 ps of setup slack at the
        bank's view one level up the tree, as it does for paths under its
-       setup margin. The time base's worst input into bank 7 reads
-       584.9 ps; the worst end-bank spine input is now the lease spine's
-       ``lop_data[315]`` at 587.7 ps, whose launch register sits behind the
-       lease spine gate, hung early already.
+       setup margin. The time base's worst input into bank 7 read
+       584.9 ps and the lease spine's ``lop_data[315]`` 587.7 ps (run 74).
+       The balance stage (row 51) clocks bank 7 about 11 ps later, and
+       the worst end-bank spine input reads 583.2 ps (run 76), within the
+       listed 585.0; the 550 ps budget is still missed.
      - open: listed
-     - ``make budget-check`` (runs 73 and 74); the trim's log lists each
-       move
+     - ``make budget-check`` (runs 73, 74 and 76); the trim's and the
+       balance's logs list each move and swap
    * - 50
      - The lease spine gate, hung high on the top's tree, clocks the lease
        queue early, and the strip input ``lease_data[247]`` missed setup
@@ -609,3 +612,22 @@ written is marked *planned*.
      - fixed
      - the slack check of the top's sign-off and ``make flat-timing``
        (runs 73 and 74)
+   * - 51
+     - The earliest registers of both levels are the lease spine's, behind
+       the lease spine gate that the clock stage hangs high on the tree
+       (668.0 ps at SS in flat timing, the next from 698.4 ps), and the
+       latest are bank 1's (858.1 ps), so the skew between them read
+       190.1 ps (run 74; listed at 187.0 ps for release 1.2). Bank 7's
+       pin came 25 ps before bank 1's, and bank 7's latest register at
+       844.2 ps.
+     - medium
+     - The balance stage, between the trim's two rounds, swaps the buffer
+       that the lease spine gate drives and the two buffers that drive
+       bank 7's pin alone from SL to L, which moves no wire: the lease
+       spine comes about 6 ps and bank 7 about 11 ps later at SS. The
+       skew reads 184.5 ps (run 76), within the listed 187.0; the 120 ps
+       target is still missed.
+     - open: listed
+     - ``make flat-timing`` and ``make budget-check`` (runs 75 and 76);
+       the balance stops with an error if bank 7's pin comes within 5 ps
+       of the latest other bank's

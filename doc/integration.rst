@@ -11,8 +11,8 @@ power, clock and connect it, how to bring it up, and how to build its views.
 The behaviour at the ports is defined in the interface description (Ports and
 registers), and the design behind it in the specification.
 
-The figures below come from the final layouts of run 74, the layout of
-release 1.4 (built by commit ``1c07779``), where no other run is named.
+The figures below come from the final layouts of run 76, the layout of
+release 1.5 (built by commit ``2123178``), where no other run is named.
 Timing and power figures rest on the abstract SRAM models and are
 estimates.
 
@@ -151,8 +151,8 @@ x = 7.5 + 50i um, for i = 0 to 30 (217 pins a rail). Feed each rail at its pins
 5 um a net, under the M9 straps, and no signal.
 
 Static IR drop is limited to 3% a rail, 1% in each bank and 2% in the top's
-grid, with every macro taken as drawing 4 mW. On the layout of release 1.4 (run 74) the bank reads 0.41% (VDD) and 0.50% (VSS)
-and the top 1.82% (VDD) and 1.71% (VSS), within their shares (run record Release 1.4). These figures rest on the abstract SRAM
+grid, with every macro taken as drawing 4 mW. On the layout of release 1.5 (run 76) the bank reads 0.41% (VDD) and 0.50% (VSS)
+and the top 1.82% (VDD) and 1.71% (VSS), within their shares (run record Release 1.5). These figures rest on the abstract SRAM
 models and are estimates.
 
 The bank's LEF gives each M6 supply strap as pieces centred on the bank's own
@@ -182,19 +182,19 @@ the clock reaches the block's pin:
      - TT
      - FF
    * - ``core_clk``
-     - 774.5 ps
-     - 634.3 ps
-     - 561.0 ps
+     - 774.6 ps
+     - 634.4 ps
+     - 561.1 ps
    * - ``ring_clk``
      - 591.5 ps
      - 479.2 ps
      - 420.9 ps
 
-These come from ``make handoff`` on the layout of run 74, the layout of
-release 1.4 (run record Views of the strip), with the pin driven by an ideal
+These come from ``make handoff`` on the layout of run 76, the layout of
+release 1.5 (run record Views of the strip), with the pin driven by an ideal
 edge and the wires of OpenROAD's extraction, which sign-off runs. Flat timing
-of the same layout across both levels puts the top's registers at 668.0 to
-818.3 ps at SS (mean 781.7 ps) and 492.4 to 593.2 ps at FF, and the banks'
+of the same layout across both levels puts the top's registers at 673.7 to
+818.3 ps at SS (mean 781.8 ps) and 493.7 to 593.2 ps at FF, and the banks'
 registers at 740.7 to 858.1 ps at SS. Run 48, the layout of release 1.0, gave
 751.4 ps at SS for ``core_clk``.
 
@@ -211,8 +211,8 @@ Port budgets
 The block is signed off with every input driven by a ``BUFx4_ASAP7_75t_L``
 and every output loading 5 fF. The delays below are what your side may use, counted
 from the mean latency above. The last two columns give the worst slack that the
-block leaves at its side in flat timing of both levels on run 74, the layout
-of release 1.4 (run record Views of the strip).
+block leaves at its side in flat timing of both levels on run 76, the layout
+of release 1.5 (run record Views of the strip).
 
 .. list-table::
    :header-rows: 1
@@ -226,23 +226,23 @@ of release 1.4 (run record Views of the strip).
    * - ``lkp0_*``, ``lkp1_*`` (north inputs)
      - core
      - 333 ps
-     - 64.7 ps
-     - 14.2 ps
+     - 65.2 ps
+     - 13.7 ps
    * - ``rsp0_*``, ``rsp1_*``, ``lkpN_ready`` (north outputs)
      - core
      - 333 ps
-     - 104.0 ps
-     - 34.2 ps
+     - 89.7 ps
+     - 29.3 ps
    * - ``lease_*``, ``lease_ack_ready``, ``time_base`` (south inputs)
      - core
      - 417 ps
-     - 4.8 ps
-     - 0.9 ps
+     - 5.3 ps
+     - 1.5 ps
    * - ``lease_ready``, ``lease_ack_*`` (south outputs)
      - core
      - 417 ps
-     - 73.9 ps
-     - 27.8 ps
+     - 74.6 ps
+     - 36.3 ps
    * - ``ring_in_*``, ``ring_out_*``
      - ring
      - 1.6 ns
@@ -251,13 +251,13 @@ of release 1.4 (run record Views of the strip).
    * - ``scan_in[125:0]`` in func and mbist
      - core
      - 333 ps
-     - 14.3 ps
-     - 6.8 ps
+     - 14.7 ps
+     - 6.3 ps
    * - ``scan_out[125:0]`` in func and mbist
      - core
      - 200 ps
-     - 85.2 ps
-     - 71.9 ps
+     - 74.4 ps
+     - 74.7 ps
    * - ``scan_in[131:126]``, ``scan_out[131:126]`` in func and mbist
      - ring
      - 1.6 ns
@@ -284,9 +284,9 @@ of release 1.4 (run record Views of the strip).
      - none
      - none
 
-In flat timing of run 74 the inputs keep little margin: 4.8 ps of setup at
-the south inputs (``lease_data[247]``) and 14.3 ps at the core scan inputs at
-SS, and 0.9 ps of hold at the south inputs (``lease_valid``) and 6.8 ps at
+In flat timing of run 76 the inputs keep little margin: 5.3 ps of setup at
+the south inputs (``lease_data[247]``) and 14.7 ps at the core scan inputs at
+SS, and 1.5 ps of hold at the south inputs (``time_base[31]``) and 6.3 ps at
 the core scan inputs at FF, so give them the most margin you can. A ``core_clk`` scan output leaves 200 ps outside in
 the functional modes, for a register of the chip's test logic beside the pin,
 because the core chains end in the east bank late in the cycle.
@@ -304,7 +304,7 @@ Every bank copy is signed off with one set of port budgets
 (``signoff/hkc_bank.toml``), counted from the mean clock arrival at the copy's
 own registers. A set holds when the top's flat timing uses no more than the
 late budget and no less than the early one at every copy. The worst use over
-the eight copies in flat timing of run 74 (``make budget-check``, mode func,
+the eight copies in flat timing of run 76 (``make budget-check``, mode func,
 in ps):
 
 .. list-table::
@@ -318,7 +318,7 @@ in ps):
      - Early use at FF
    * - north inputs (``req*``, ``core_rst_n``)
      - 550
-     - 575.6 (bank 7)
+     - 564.8 (bank 7)
      - 0
      - 39.9
      - 25.1
@@ -330,13 +330,13 @@ in ps):
      - -15.7 (bank 4)
    * - south inputs (``lop_*``, ``time_base``)
      - 550
-     - 587.7 (bank 7)
+     - 583.2 (bank 7)
      - 0
-     - -8.2 (bank 3)
-     - -1.6 (bank 3)
+     - -3.2 (bank 3)
+     - -0.6 (bank 3)
    * - south outputs (``ack_*``)
      - 550
-     - 467.5
+     - 478.3 (bank 7)
      - 0
      - 5.2
      - -26.4 (bank 5)
@@ -356,8 +356,8 @@ in ps):
      - 333
      - 1,817.3 (bank 0, a ring chain)
      - 0
-     - -27.0 (bank 0)
-     - -14.7 (bank 0)
+     - -26.2 (bank 0)
+     - -15.1 (bank 0)
    * - scan outputs
      - 333
      - 1,786.0 (bank 7, a ring chain)
@@ -366,13 +366,14 @@ in ps):
      - 20.7
 
 The set does not hold (64 lines over budget in all modes). The end banks'
-spine inputs take up to 587.7 ps of their 550 (``lop_data[315]`` at bank 7),
+spine inputs take up to 583.2 ps of their 550 (``lop_data[315]`` at bank 7),
 the scan ports of the six ring chains (``scan_in[131:126]``,
 ``scan_out[131:126]``) are budgeted as core ports although the top gives them
 the ring budget, the core chains' hops between banks take more than the
 333 ps that each side is given in the functional modes, and the early use
-falls up to 27.0 ps below zero at bank 0's scan inputs (``scan_in[10]`` at
-SS) and 26.4 ps at bank 5's south outputs at FF (``ack_data[92]``).
+falls up to 26.4 ps below zero at bank 5's south outputs at FF
+(``ack_data[92]``) and 26.2 ps at bank 0's scan inputs (``scan_in[10]`` at
+SS).
 
 ``make budget-windows`` sets the final bank's own slack at each port against
 that use, bus by bus. Four new splits were built from it and are recorded in
@@ -555,7 +556,7 @@ K and R are the package parameters ``SCAN_CORE_CHAINS`` and
 ``SCAN_RING_CHAINS``, set as K = ceil(1.1 x core flops / 800) and
 R = ceil(1.1 x ring flops / 800) (specification, section Scan). They are 126
 and 6 today, and the chains are being restructured, so take the count from the
-package and the port widths from the hand-off netlist. In the layout of run 74
+package and the port widths from the hand-off netlist. In the layout of run 76
 the 160 chains (132 through the banks and 28 of the top's own flops) hold 33
 to 713 flops each, and all of them shift through in gate-level simulation
 (``make gate-scan-top``).

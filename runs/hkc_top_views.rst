@@ -539,3 +539,86 @@ inputs, for the reason given under run 41. The south inputs keep 4.8 ps of
 setup at SS and 0.9 ps of hold at FF in flat timing, where the view reads
 62.1 and 33.3 ps. The port slack rests on the bank's views and the abstract
 SRAM models and is an estimate.
+
+Run 76
+------
+
+``make handoff`` and ``make handoff-compare`` were run on the final layouts
+of run 76, the layout of release 1.5 (top database ``b7e3fbbef18f4fd0``, bank
+database ``d1f8bff7cf524e44``), in the release run's build folder, after the
+top's final stage. The views check passed (1,687 signal pins, 180 on the east
+edge, 838 north, 484 south and 185 west, obstructions on M1 to M7), and the
+comparison passed. Run 75's layout, the same DEFs, gave the same tables. The
+comparison, in func mode, in ps:
+
+::
+
+   group           corner  check      flat     model   at mean  difference
+   --------------  ------  -----  --------  --------  --------  ----------
+   north_in        SS      setup      65.2     897.0     122.4        57.2
+   north_in        SS      hold       71.0    -661.0     113.6        42.6
+   north_out       SS      setup      89.7    -712.5      62.1       -27.6
+   north_out       SS      hold       90.6     852.6      78.0       -12.6
+   south_in        SS      setup       5.3     836.6      62.0        56.7
+   south_in        SS      hold       44.4    -687.7      86.9        42.5
+   south_out       SS      setup      74.6    -691.2      83.4         8.8
+   south_out       SS      hold       78.8     876.7     102.1        23.3
+   ring_in         SS      setup    1571.9    2206.3    1614.8        42.9
+   ring_in         SS      hold       98.1    -457.7     133.8        35.7
+   ring_out        SS      setup    1600.1    1014.3    1605.8         5.7
+   ring_out        SS      hold      200.4     763.9     172.4       -28.0
+   core_scan_in    SS      setup      14.7     846.1      71.5        56.8
+   core_scan_in    SS      hold       28.2    -703.6      71.0        42.8
+   core_scan_out   SS      setup      74.4    -706.1      68.5        -5.9
+   core_scan_out   SS      hold      164.0     961.3     186.7        22.7
+   ring_scan_in    SS      setup    2003.2    2641.0    2049.5        46.3
+   ring_scan_in    SS      hold       62.6    -492.9      98.6        36.0
+   ring_scan_out   SS      setup    1334.9     750.4    1341.9         7.0
+   ring_scan_out   SS      hold      376.1     989.5     398.0        21.9
+   async_in        SS      setup     452.4    1187.1    1187.1       734.7
+   async_in        SS      hold          -         -         -           -
+   bist_out        SS      setup     241.2    -596.0    -596.0      -837.2
+   bist_out        SS      hold          -         -         -           -
+   north_in        FF      setup     242.8     844.0     282.9        40.1
+   north_in        FF      hold       13.7    -514.5      46.6        32.9
+   north_out       FF      setup     278.6    -301.9     259.2       -19.4
+   north_out       FF      hold       29.3     578.2      17.1       -12.2
+   south_in        FF      setup     168.6     769.8     208.7        40.1
+   south_in        FF      hold        1.5    -526.7      34.4        32.9
+   south_out       FF      setup     222.1    -331.4     229.7         7.6
+   south_out       FF      hold       36.3     611.8      50.7        14.4
+   ring_in         FF      setup    1973.1    2421.8    2000.9        27.8
+   ring_in         FF      hold       32.5    -362.5      58.4        25.9
+   ring_out        FF      setup    1964.7    1548.4    1969.3         4.6
+   ring_out        FF      hold       94.3     499.6      78.7       -15.6
+   core_scan_in    FF      setup     168.1     768.9     207.8        39.7
+   core_scan_in    FF      hold        6.3    -521.6      39.5        33.2
+   core_scan_out   FF      setup     320.4    -235.4     325.7         5.3
+   core_scan_out   FF      hold       74.7     639.5      78.4         3.7
+   ring_scan_in    FF      setup    2173.9    2620.8    2199.9        26.0
+   ring_scan_in    FF      hold       26.5    -368.0      52.9        26.4
+   ring_scan_out   FF      setup    1678.9    1247.4    1668.3       -10.6
+   ring_scan_out   FF      hold      193.2     627.1     206.2        13.0
+   async_in        FF      setup     616.8    1149.6    1149.6       532.8
+   async_in        FF      hold          -         -         -           -
+   bist_out        FF      setup     414.8    -191.3    -191.3      -606.1
+   bist_out        FF      hold          -         -         -           -
+
+The strip's mean register latency from the views, against the flat run's:
+
+::
+
+   corner  clock       views     flat    early     late
+   SS      core_clk    774.6    781.8    731.9    831.7
+   SS      ring_clk    591.5    598.7    559.7    637.8
+   FF      core_clk    561.1    564.7    528.2    601.2
+   FF      ring_clk    420.9    424.5    397.7    451.4
+
+At TT the views give 634.4 ps (``core_clk``) and 479.2 ps (``ring_clk``).
+Against run 74, the north outputs read 14.3 ps and the core scan outputs
+10.8 ps less setup at SS in flat timing (the core chains end in bank 7, which
+the balance stage clocks about 11 ps later; the north outputs' worst path was
+not traced), and the south inputs gain 0.5 ps of setup at SS and 0.6 ps of
+hold at FF. The view at the mean latency reads 26 to 57 ps better than flat timing at
+the inputs, for the reason given under run 41. The port slack rests on the
+bank's views and the abstract SRAM models and is an estimate.

@@ -518,6 +518,26 @@ TNS in ps. Each run's record gives the cause and the fix.
      - 0 (sign-off drc passed)
      - 35,475 and 542,469 die
      - `release_1_4.rst`
+   * - Run 75, the top's balance stage of ``ac0df4e`` on a copy of run 74's build
+     - hkc_top
+     - trim, balance, second trim round, final layout and GDS; the top's sign-off slack and clocks checks
+     - +5.3 (flat)
+     - 0
+     - +1.5 (FF, flat)
+     - 0
+     - not run
+     - 542,469 die
+     - `release_1_5.rst`
+   * - Release 1.5 (run 76), ``make signoff`` from a clean checkout (both levels at ``08654a7``, then ``2123178``)
+     - hkc_bank, hkc_top
+     - both levels to GDS, both whole sign-off runs, own scripts and hand-off views on the same layouts
+     - bank +18.4, top +4.8 (sign-off), +5.3 (flat)
+     - 0
+     - bank +2.8, top +0.9 (FF, sign-off), +1.5 (FF, flat)
+     - 0
+     - 0 (sign-off drc passed)
+     - 35,475 and 542,469 die
+     - `release_1_5.rst`
 
 Simulation runs are recorded on their own: `hkc_top_bist.rst` gives MBIST over
 the 96 macros, with good macros and with one stuck-at cell planted, and

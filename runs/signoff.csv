@@ -23,16 +23,16 @@ hkc_top,bench_mbist_cycles,5414
 hkc_top,bench_mbist_fault_cycles,5414
 hkc_top,bench_workload_end_ns,21183.6
 hkc_top,bench_workload_start_ns,4523.6
-hkc_top,cell_area_um2,15497.2
+hkc_top,cell_area_um2,15497.3
 hkc_top,core_area_um2,542469
 hkc_top,die_area_um2,542469
 hkc_top,excepted_endpoints,132
 hkc_top,exceptions,20
-hkc_top,hold_slack_ns,0.000981
+hkc_top,hold_slack_ns,0.000859
 hkc_top,max_delays_ns,5.833
 hkc_top,period_ns,0.833
-hkc_top,power_mw,805.981
-hkc_top,setup_slack_ns,0.00587
+hkc_top,power_mw,805.974
+hkc_top,setup_slack_ns,0.004784
 hkc_top,synth_cells,36349
 hkc_top,timed_endpoints,131799
 hkc_top,wire_length_um,2.99501e+06

@@ -11,8 +11,8 @@ merges their answers.
 
 ![Routed strip](doc/images/hkc_top_routed.png)
 
-The routed strip of run 74, 1,523.2 x 356.1 um, drawn by `make strip-picture`
-from the layout of release 1.4 (built by commit `1c07779`): the eight banks
+The routed strip of run 76, 1,523.2 x 356.1 um, drawn by `make strip-picture`
+from the layout of release 1.5 (built by commit `2123178`): the eight banks
 with their twelve SRAMs each, the north band (lookup and response ports,
 landings and merges) and the south band (lease ingress and acknowledgment
 merge), the M8 and M9 power straps see-through in red (VDD) and blue (VSS),
@@ -20,33 +20,37 @@ and the signal routing drawn faint.
 
 ## Status
 
-This is **release 1.4** of the strip: its layouts are built by commit
-`1c07779`, with the release note in `doc/release.rst` and the run record in
-`runs/release_1_4.rst`. Since release 1.3 (commit `6ea30fb`) the bank's ECO
-sizes up the clock buffers that drive slower than the tree's 60 ps aim, which
-brings the bank's port-register skew back within the sign-off's 5% of the
-period, and the top's trim moves the launch registers of the end banks'
-slowest spine inputs up the tree and gives the strip inputs that miss its
-setup margin a low-Vt capture register. The later commits add the records,
-documents, pictures and pending rows, and change no layout.
+This is **release 1.5** of the strip: its layouts are built by commit
+`2123178`, with the release note in `doc/release.rst` and the run record in
+`runs/release_1_5.rst`. Since release 1.4 (the layouts of commit `1c07779`) a
+balance stage between the top's two trim rounds swaps three clock buffers
+from the super-low to the low threshold voltage, which moves no wire: the
+lease spine's branch, the strip's earliest registers, comes about 6 ps later
+at SS, and bank 7's clock pin about 11 ps later, which gives its spine inputs
+that time. The later commits add the records, documents, pictures and
+pending rows, and change no layout.
 
-Run 74 is `make signoff SIGNOFF_ARGS="-j 12 --record"` in a clean checkout
-whose build folder started empty: the bank was built and signed off at
-`41bacf9`, the checkout was brought to `1c07779`, which changes only the
-top's trim, and `make signoff` ran there. It gave
-`SIGNOFF PASS hkc_bank: 27 passed` and `SIGNOFF PASS hkc_top: 28 passed`. The project's own
-scripts then passed on the same layouts (routed-layout checks, SLVT shares, equivalence of both netlists with the RTL, the scan shift through all 160 chains at gate level, the four-state reset check, the power-up test and flat timing across both levels), and the budget check failed as listed in `signoff/pending`, which ended the loop (`runs/release_1_4.rst`). The lock check is
-not applicable in a checkout without the lock's source; `signoff run
---only lock` of both levels and `signoff lock` passed in the project's
-folder.
+Run 76 is `make signoff SIGNOFF_ARGS="-j 12 --record"` in a clean checkout
+whose build folder started empty: both levels were built to the top's
+second trim round at `08654a7` (release 1.4's layouts, repeated bit for
+bit), the checkout was brought to `2123178`, which adds the balance stage,
+and `make signoff` ran there. It gave `SIGNOFF PASS hkc_bank: 27 passed`
+and `SIGNOFF PASS hkc_top: 28 passed`. The project's own scripts then
+passed on the same layouts (routed-layout checks, SLVT shares, equivalence
+of both netlists with the RTL, the scan shift through all 160 chains at gate
+level, the four-state reset check, the power-up test and flat timing across
+both levels), and the budget check failed as listed in `signoff/pending`,
+which ended the loop (`runs/release_1_5.rst`). The lock check is not
+applicable in a checkout without the lock's source; `signoff run --only
+lock` of both levels and `signoff lock` passed in the project's folder.
 
 **The design is not signed off as a release.** Two targets of the
 specification are still missed: the banks' port budgets in all eight
 placements (`make budget-check`, 64 lines over budget) and the skew between
-the centre and the banks' registers (190.1 ps against 120 ps). Both stand in
-`signoff/pending` with their figures and causes, and both are above the
+the centre and the banks' registers (184.5 ps against 120 ps). Both stand in
+`signoff/pending` with their figures and causes, and both are within the
 figures listed for release 1.2 (585.0 ps for the end banks' spine inputs,
-187.0 ps for the skew). So `signoff run --release`, whose bars allow nothing
+now 583.2 ps; 187.0 ps for the skew). So `signoff run --release`, whose bars allow nothing
 open, was not run.
 
 **RTL freeze** was declared at commit `3a591c5`. The RTL changed since then
@@ -57,32 +61,32 @@ The outlines are frozen (`doc/plan.rst`, Floorplan, Outline at RTL freeze),
 are locked as die-area goals, and the bank's floorplan takes them as fixed
 numbers.
 
-The figures below come from run 74 and the project's own scripts on the same
+The figures below come from run 76 and the project's own scripts on the same
 layouts, and where they do not give a figure, from the run named in the row.
 Both levels' sign-off figures are recorded in `runs/signoff.csv`.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 1.2 GHz at SS, 5% OCV, 25 ps setup uncertainty | bank: +18.4 ps; top: +5.9 ps, +4.8 ps in flat timing across both levels | both sign-off runs and the `flat-timing` step, run 74 |
-| hold at every corner, 8 ps uncertainty | bank: +2.8 ps at FF; top: +1.0 ps at FF, +0.9 ps at FF in flat timing | same |
-| skew between centre and bank registers at most 120 ps at SS | **190.1 ps** between the earliest and latest registers of both levels in flat timing (top from 668.0 ps, bank 1 up to 858.1 ps); 161.9 ps at the clock stage | `make flat-timing`, `make top-clock` (`skew.txt`), run 74 |
-| port-register skew at most 5% of the period (sign-off clocks check) | bank 28.1 ps at SS (22.6 at TT, 18.7 at FF); top 34.6 ps; against 41.65 ps | both sign-off runs, run 74 |
-| static IR drop at most 3% a rail (bank 1%, top 2%) | bank 0.41% (VDD) and 0.50% (VSS), 96.0 mW; top 1.82% (VDD) and 1.71% (VSS), 0.806 W (estimates) | both sign-off runs, run 74 |
-| SLVT at most 35% of cells | bank 4.9% (2,238 of 45,315 cells); top 30.0% of its own 84,907 cells, 9.7% of the whole strip's 447,427 | `make bank-vt`, `make top-vt`, run 74 |
-| bank port budgets hold in all eight placements | **64 lines over budget**: end banks' spine inputs up to 587.7 ps of 550 (`lop_data[315]` at bank 7), scan ports in the functional modes, early use down to -27.0 ps | `make budget-check`, run 74; splits in `runs/hkc_bank_budgets.rst` |
-| utilization 63% in each partition | die areas 35,475 and 542,469 um2, the locked goals, at the frozen outlines | goals checks of both sign-off runs, run 74 |
-| scan chains at most 800 flops | 132 chains through the banks and 28 of the top's own flops (33 to 713 flops), all 160 shifted through at gate level | `gate-scan-top`, run 74 |
-| no control output unknown after reset | every control output 0 or 1 at both levels | `four-state-reset`, run 74 |
-| both resets in any order at their minimum lengths from a random start state | 5,400 of 5,400 power-up runs pass (cases A, B and C, 8 and 4 banks): readies at edge *u* + 262, no MBIST run, every first READ a HIT | `make powerup`, run 74 |
+| core clock 1.2 GHz at SS, 5% OCV, 25 ps setup uncertainty | bank: +18.4 ps; top: +4.8 ps, +5.3 ps in flat timing across both levels | both sign-off runs and the `flat-timing` step, run 76 |
+| hold at every corner, 8 ps uncertainty | bank: +2.8 ps at FF; top: +0.9 ps at FF, +1.5 ps at FF in flat timing | same |
+| skew between centre and bank registers at most 120 ps at SS | **184.5 ps** between the earliest and latest registers of both levels in flat timing (top from 673.7 ps, bank 1 up to 858.1 ps); 161.9 ps at the clock stage | `make flat-timing`, `make top-clock` (`skew.txt`), run 76 |
+| port-register skew at most 5% of the period (sign-off clocks check) | bank 28.1 ps at SS (22.6 at TT, 18.7 at FF); top 34.5 ps; against 41.65 ps | both sign-off runs, run 76 |
+| static IR drop at most 3% a rail (bank 1%, top 2%) | bank 0.41% (VDD) and 0.50% (VSS), 96.0 mW; top 1.82% (VDD) and 1.71% (VSS), 0.806 W (estimates) | both sign-off runs, run 76 |
+| SLVT at most 35% of cells | bank 4.9% (2,238 of 45,315 cells); top 30.0% of its own 84,909 cells, 9.7% of the whole strip's 447,429 | `make bank-vt`, `make top-vt`, run 76 |
+| bank port budgets hold in all eight placements | **64 lines over budget**: end banks' spine inputs up to 583.2 ps of 550 (`lop_data[315]` at bank 7), scan ports in the functional modes, early use down to -26.4 ps | `make budget-check`, run 76; splits in `runs/hkc_bank_budgets.rst` |
+| utilization 63% in each partition | die areas 35,475 and 542,469 um2, the locked goals, at the frozen outlines | goals checks of both sign-off runs, run 76 |
+| scan chains at most 800 flops | 132 chains through the banks and 28 of the top's own flops (33 to 713 flops), all 160 shifted through at gate level | `gate-scan-top`, run 76 |
+| no control output unknown after reset | every control output 0 or 1 at both levels | `four-state-reset`, run 76 |
+| both resets in any order at their minimum lengths from a random start state | 5,400 of 5,400 power-up runs pass (cases A, B and C, 8 and 4 banks): readies at edge *u* + 262, no MBIST run, every first READ a HIT | `make powerup`, run 76 |
 | lookup rate 100% per port on evenly spread keys | 100.0% (`bench_lookup_rate_pct`) | `hkc_top_tb +test=workload`, top sign-off run |
 | MBIST under 40,000 core cycles | 5,414 cycles over all 96 macros (estimate) | `hkc_top_tb +test=mbist`, top sign-off run |
 | a planted fault fails MBIST and names bank and macro | fails, bank 6 in `MBIST_STATUS` and `u_slab_8` in that bank's `BIST_FAIL` | `hkc_top_tb +test=mbist_fault`, `runs/hkc_top_bist.rst` |
 | lookup 14 cycles, revoke to acknowledgment 18 | 14 and 18 on every bank | `hkc_top_tb` latency checks |
 | coverage at least 90% of lines and branches | bank 100% and 98.0%, top 99.8% and 98.9% | bench and coverage checks of both sign-off runs |
 | cells: bank 36,000 planned (locked 72,000) | 28,584 synthesized, 45,315 in the final layout | bank sign-off run |
-| cells: top 32,000 planned (locked 64,000) | 36,357 synthesized (the eight bank instances aside), 84,907 after the ECO and trim | top sign-off run, `make top-vt` |
-| DRC and LVS | both levels: DRC and LVS clean, 0 router violations (the kit has no LVS deck, so LVS traces metal and vias to the cells' pins) | both sign-off runs, run 74 |
-| slew at most 320 ps; clock slew at most 60 ps at TT | data: both levels clean (electrical check); clock: bank 35.6 ps, top 41.5 ps | sign-off electrical and clocks checks |
+| cells: top 32,000 planned (locked 64,000) | 36,349 synthesized (the eight bank instances aside), 84,909 after the ECO and trim | top sign-off run, `make top-vt` |
+| DRC and LVS | both levels: DRC and LVS clean, 0 router violations (the kit has no LVS deck, so LVS traces metal and vias to the cells' pins) | both sign-off runs, run 76 |
+| slew at most 320 ps; clock slew at most 60 ps at TT | data: both levels clean (electrical check); clock: bank 35.6 ps, top 41.5 ps | sign-off electrical and clocks checks, run 76 |
 
 Figures that rest on the abstract SRAM models (the macros' timing, power and
 IR drop) are estimates.
@@ -90,21 +94,21 @@ IR drop) are estimates.
 Open at the time of these figures:
 
 - the banks' port budgets: `make budget-check` fails with 64 lines over
-  budget. The end banks' spine inputs use up to 587.7 ps of their 550
+  budget. The end banks' spine inputs use up to 583.2 ps of their 550
   (`lop_data[315]` at bank 7, behind the lease spine gate, which the clock
   stage already hangs early; release 1.2 read 585.0 ps), the ring chains'
   scan ports are budgeted as core ports, the core chains' scan hops between
   banks exceed the 333 ps that each side is given in the functional modes,
-  and early use falls to -27.0 ps (`scan_in[10]` at bank 0). `make
+  and early use falls to -26.4 ps (`ack_data[92]` at bank 5 at FF). `make
   budget-windows` shows the buses where the bank's own slack and the top's
   use leave no room for one set, and four splits (runs 50 to 53,
   `runs/hkc_bank_budgets.rst`) found the causes: a scan chain hop between
   banks can take more than a core cycle, the lease data's early budget must
   serve SS and FF with one number, and the top's trim spends the early
   budget by clocking launch registers earlier. None is committed;
-- the skew between the centre and the banks' registers, 190.1 ps against
+- the skew between the centre and the banks' registers, 184.5 ps against
   120 ps at SS in flat timing (161.9 ps at the clock stage; release 1.2 read
-  187.0 ps): the clock stage hangs the spine gates higher on the tree to
+  187.0 ps; the balance stage's swaps take 5.6 ps off): the clock stage hangs the spine gates higher on the tree to
   clock the spine registers early for the spine's setup, the banks' clock
   pins come 47 ps apart from the tree (554.4 to 601.3 ps at the clock
   stage), and both cannot be met without a shared trunk or a faster spine.
@@ -112,11 +116,13 @@ Open at the time of these figures:
   spine registers; the best, run 68, read 113.4 ps but its top failed the
   sign-off's port-register skew, and its flow was taken back;
 - the top's placement was not reproducible bit for bit from run 69 to run 71
-  (design review row 48); run 74 repeated run 72's placement, tree and
-  global route. Its margins are thin (+4.8 ps of setup at SS and +0.9 ps of
-  hold at FF in flat timing), so a change upstream can end on either side of
-  zero. Each release run is judged on its own layout, whose DEFs' SHA-256 are
-  in `runs/release_1_4.rst`;
+  (design review row 48); runs 74 and 76 repeated run 72's placement, tree
+  and global route. Its margins are thin (+5.3 ps of setup at SS and +1.5 ps
+  of hold at FF in flat timing; +4.8 ps and +0.9 ps in the top's sign-off,
+  1.1 ps and 0.1 ps less than release 1.4's, since the balance moved the
+  port budgets' reference register), so a change upstream can end on either
+  side of zero. Each release run is judged on its own layout, whose DEFs' SHA-256
+  are in `runs/release_1_5.rst`;
 - patches of earlier attempts that the layout does not use are kept outside
   the build and CI: `runs/attempts/skew_floor_run62.patch` and
   `skew_floor_run63.patch` apply at `bbf1625`, and
@@ -129,7 +135,7 @@ Open at the time of these figures:
 - a shared clock trunk is not built, no tracks are reserved for the spine,
   the spine repeaters are not fixed on their plan (design review row 34),
   and the bank's own insertion delay was not lowered;
-- the trim's clock-slew guard (design review row 40) did not act in run 74:
+- the trim's clock-slew guard (design review row 40) did not act in run 76:
   each moved register joined its upper net directly, at up to 42.4 ps;
 - the ECO stage still reads the constraints before its own extraction, so its
   port budgets take a reference register from the placed wires; the trim
@@ -163,7 +169,7 @@ with the RTL, and the failure of each own check on a bad case
 | target | what it does |
 |---|---|
 | `make bank-final`, `make bank-views` | the bank to GDS, and its LEF and Liberty views by corner |
-| `make top-place`, `make top-clock`, `make top-eco`, `make top-trim`, `make top-final` | the top through placement, clock tree, ECO, trim (the last ECO in two rounds, timed on OpenROAD's extraction), and to GDS |
+| `make top-place`, `make top-clock`, `make top-eco`, `make top-trim`, `make top-balance`, `make top-final` | the top through placement, clock tree, ECO, trim (the last ECO in two rounds, timed on OpenROAD's extraction, with the balance's clock-buffer swaps between them), and to GDS |
 | `make checks`, `make check-fails` | own checks, and their failure on known bad cases |
 | `make gate-scan-top`, `make four-state-reset` | scan shift through every chain at gate level, unknowns after reset |
 | `make powerup` | the top bench from random start states of every flop, with the two resets in three orders at their minimum lengths, at 8 and 4 banks (5,400 runs) |
@@ -178,7 +184,7 @@ with the RTL, and the failure of each own check on a bad case
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD
-(the top's extraction for its trim and final layout, pictures), KLayout and its Python module (GDS merge, the strip's picture),
+(the top's extraction for its trim, balance and final layout, pictures), KLayout and its Python module (GDS merge, the strip's picture),
 NumPy, Verilator, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts. Synthesis, layout, four-state simulation and
 equivalence run on the team's tools, named with their versions and steps in
 `tools/README.rst`.
